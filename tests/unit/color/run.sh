@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# Color path unit test: reference beats, simulation, and a check that the bench catches a wrong beat
+set -euo pipefail
+
+here="$(cd "$(dirname "$0")" && pwd)"
+root="$(cd "$here/../../.." && pwd)"
+build="${BUILD_DIR:-$(mktemp -d)}"
+mkdir -p "$build"
+
+verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module tb_color_path \
+  -Mdir "$build/obj" -o tb_color_path \
+  "$root/tb/models/sg13g2_slgcp_1.sv" \
+  "$root/rtl/clock_gate.sv" \
+  "$root/rtl/skid_buffer.sv" \
+  "$root/rtl/color_interpolate.sv" \
+  "$root/rtl/color_crosstalk.sv" \
+  "$root/rtl/color_path.sv" \
+  "$here/tb_color_path.sv" > "$build/build.log" 2>&1 || { cat "$build/build.log"; exit 1; }
+
+passed=0
+failed=0
+
+run_case() {
+  local name="$1" frames="$2" gap="$3" stall="$4" seed="$5"
+  shift 5
+  python3 "$here/reference.py" --seed "$seed" --frames "$frames" \
+    --stimulus "$build/$name.stimulus.hex" --expected "$build/$name.expected.hex" "$@" > "$build/$name.reference.log"
+  local beats
+  beats=$(wc -l < "$build/$name.stimulus.hex")
+  "$build/obj/tb_color_path" +stimulus="$build/$name.stimulus.hex" +expected="$build/$name.expected.hex" \
+    +beats="$beats" +gap="$gap" +stall="$stall" +verilator+seed+"$seed" > "$build/$name.log" 2>&1
+}
+
+check() {
+  local name="$1"
+  shift
+  if run_case "$name" "$@"; then
+    passed=$((passed + 1))
+    echo "PASS $name: $(grep 'input beats' "$build/$name.log")"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $name"
+    tail -n 15 "$build/$name.log"
+  fi
+}
+
+# Small frames of every kind, back to back, with gaps and stalls
+check small "64x8:random,64x8:ramp,64x12:stripes,96x8:bars,64x8:flat,64x8:full,128x8:edges,64x16:random" 30 30 11
+check small_heavy_stall "64x8:random,64x8:edges,64x12:random" 10 80 12
+
+# Sensor width
+check wide "1600x8:random,1600x8:edges" 20 40 13
+
+# Full rate: one input beat every cycle
+check full_rate "64x8:random,1600x8:ramp,64x8:stripes,1600x8:random" 0 0 14
+
+# The bench must reject a corrupted expectation
+if run_case corrupted "64x8:random,64x8:ramp" 20 20 15 --corrupt; then
+  failed=$((failed + 1))
+  echo "FAIL corrupted: the bench passed a wrong expected beat"
+else
+  passed=$((passed + 1))
+  echo "PASS corrupted: $(grep -m1 'ERROR' "$build/corrupted.log")"
+fi
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was read against the requirements by engineers who had no part in
+it, each working concrete cases through it: ordinary operation, limits,
+errors and mode changes, and the budgets. A second reading of the plan added
+the cases R13 to R16. Every finding below was fixed in the plan or the
+specification before the RTL was written, and each names the test or run
+that covers it. Bench runs are the ``+test=`` runs of the top-level
+testbench (``doc/verification.rst``), model tests are in
+``model/test_model.py``, and unit tests are under ``tests/unit/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 7 32 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - ``rst_n`` alone in mid-burst: a 16-beat write is cut after 5 beats
+       with its address accepted and reads outstanding, so after release
+       the fabric still owes or expects beats.
+     - high
+     - ``rst_n`` is the AXI interface's ARESETn and the interconnect port is
+       reset with it. In reset every VALID is low and no READY is high.
+     - bench ``reset_core``; AXI protocol checker in every run
+   * - R2
+     - Frame edges: 1,300 lines are 162 bands and 4 lines; the last RGB
+       lines have no input behind them; windows and fetches reach outside
+       the frame; the vector chain can drift out of the stored rows.
+     - high
+     - Short last band of 16x2 binned blocks; end-of-frame flush; mirrored
+       window and edge-replicated reference; fetch clamped in pattern
+       steps; centre clamped to +-32.
+     - bench ``edges`` (1600 x 12, memory model rejects accesses outside
+       the frame buffers); model test of a full 1600 x 1300 pair
+   * - R3
+     - Register-port toggle handshake with one side reset: a replayed
+       request after ``rst_n``, a stale read during ``rst_n``, a spurious
+       access after ``cfg_rst_n``.
+     - high
+     - Detectors reloaded from the synchronized toggle at release, each
+       domain's reset state synchronized to the other, a request waits
+       while ``clk`` is in reset. See R13 and R14 for the refinements.
+     - bench ``reset_cfg`` and ``reset_core``; unit test
+       ``tests/unit/cfg``
+   * - R4
+     - On frame without a reference: the first frame after reset is an on
+       frame and reads luma that was never written; bases moved during an
+       off frame make the on frame read an empty buffer.
+     - high
+     - Reference bases and a valid bit latched when an off frame completes
+       cleanly, from that frame's own settings. An on frame without a
+       reference issues no reads, outputs its raw pixels and sets
+       ``STATUS.NO_REF``.
+     - bench ``noref``; four-state simulation starting with an on frame
+   * - R5
+     - Centre taken as ``(vx, 0)``: left vector (+4, -1) with SADs 800,
+       760 and 1,000 picks (+5, -1) under the late change instead of
+       keeping the centre.
+     - medium
+     - The vector chain carries ``(vx, vy)`` and the centre
+       ``(clamp(vx), vy)`` is evaluated first, on engine 0.
+     - model test of the selection example; bench ``bias`` on both
+       revisions
+   * - R6
+     - Block register loaded only after the previous search: about 159
+       cycles a block at 3 engines and 212 at 2, against 208.
+     - high
+     - Double-buffered block register; luma binned on the strip side so
+       only 64 bytes a block cross to the search.
+     - bench ``workload`` and ``fullrate``; ``tests/engines`` at 2 engines
+   * - R7
+     - The next window prefetched before its vector exists misses up to 9
+       columns when neighbouring vectors step by +9.
+     - medium
+     - No prefetch. The window fills after the vector, centre rows first.
+     - bench ``panning`` (vectors stepping by +9 and -10); model test
+   * - R8
+     - Luma binning at the input needs the line above, 1,300 cycles old,
+       and has nowhere to collect bursts.
+     - medium
+     - Luma formed from the strip buffer's read of line ``2r`` while line
+       ``2r + 1`` arrives.
+     - luma memory compared with the model in bench ``workload`` and
+       ``edges``
+   * - R9
+     - SRAM input hold of up to 1.05 ns at the slow corner would need about
+       1,200 delay cells at the macro pins.
+     - medium
+     - Macro clock pins clocked about 0.7 ns ahead of their flops; hold
+       repaired with both corners loaded.
+     - clock-tree run record (hold on every ``A_DIN`` and ``A_ADDR`` at both
+       corners)
+   * - R10
+     - Late change in series with the compare: a 14-bit subtract before the
+       compare costs about 2.5 ns against a 1.5 ns reserve.
+     - high
+     - The centre reaches the update one cycle ahead of the others and
+       loads the best register alone; the change sits on that load path.
+     - slow-corner timing through ``best_update``; model tests at
+       ``s = t - 1`` and ``s = t``
+   * - R11
+     - Placed-cell overhead underestimated: about 35,000 cells at 3
+       engines, not 32,000.
+     - medium
+     - Overhead itemized; ties shared; ``NUM_ENGINES`` set from the first
+       synthesis and placement counts.
+     - run record of the first placement
+   * - R12
+     - Metal5 straps cannot feed the Metal1 rails, because both layers are
+       horizontal.
+     - medium
+     - Metal1 rails joined by via stacks to TopMetal1 straps; Metal5 straps
+       only over the macros.
+     - ``check_power_grid`` on each net after the grid step
+   * - R13
+     - ``rst_n`` alone while a register request is in flight: the clk side
+       reloads its detector from the new toggle, makes no access and the
+       user waits forever; with both toggles at 1, the reset's cleared
+       acknowledge toggle reads as an acknowledge.
+     - high
+     - The cfg side latches every clk reset until it has seen it, ignores
+       acknowledge edges from before it and sends the unacknowledged
+       request again.
+     - unit test ``tests/unit/cfg``; bench ``reset_core``
+   * - R14
+     - ``cfg_rst_n`` alone while the clk side writes from the held request:
+       cleared address bits mix with old ones, or the falling toggle passes
+       its synchronizer before the reset status and makes an extra access.
+     - high
+     - Held address, data and write flag have no reset. The clk side delays
+       the synchronized toggle two cycles behind the synchronized reset
+       status and ignores its edges while that status is active.
+     - unit test ``tests/unit/cfg``; bench ``reset_cfg``
+   * - R15
+     - A start of frame replaces the settings of the off frame still
+       draining, so the reference bases are latched from the next frame's
+       settings and the on frame is differenced against the wrong buffer.
+     - high
+     - Each unit keeps the settings of the frame it works on; the reference
+       bases travel with the off frame's last write.
+     - bench ``noref`` (base change inside an off frame)
+   * - R16
+     - The IR sink stalls for a frame during an on frame's last band and
+       the next off frame overwrites reference lines not yet fetched.
+     - high
+     - A new off frame's first write waits until every block fetch of the
+       on frames before it has returned.
+     - unit test ``tests/unit/axi`` (write hold while fetches are open)

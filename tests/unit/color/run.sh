@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Color path unit test: reference beats, simulation, and a check that the bench catches a wrong beat
+# Color path unit test: model beats, simulation, and a check that the bench catches a wrong beat
 set -euo pipefail
 
 here="$(cd "$(dirname "$0")" && pwd)"
@@ -23,7 +23,7 @@ failed=0
 run_case() {
   local name="$1" frames="$2" gap="$3" stall="$4" seed="$5"
   shift 5
-  python3 "$here/reference.py" --seed "$seed" --frames "$frames" \
+  python3 "$here/make_beats.py" --seed "$seed" --frames "$frames" \
     --stimulus "$build/$name.stimulus.hex" --expected "$build/$name.expected.hex" "$@" > "$build/$name.reference.log"
   local beats
   beats=$(wc -l < "$build/$name.stimulus.hex")
@@ -45,11 +45,11 @@ check() {
 }
 
 # Small frames of every kind, back to back, with gaps and stalls
-check small "64x8:random,64x8:ramp,64x12:stripes,96x8:bars,64x8:flat,64x8:full,128x8:edges,64x16:random" 30 30 11
+check small "64x8:random,64x8:ramp,64x12:stripes,96x8:bars,64x8:flat,64x8:full,128x8:edges,64x16:scene" 30 30 11
 check small_heavy_stall "64x8:random,64x8:edges,64x12:random" 10 80 12
 
 # Sensor width
-check wide "1600x8:random,1600x8:edges" 20 40 13
+check wide "1600x8:random,1600x8:edges,1600x12:scene" 20 40 13
 
 # Full rate: one input beat every cycle
 check full_rate "64x8:random,1600x8:ramp,64x8:stripes,1600x8:random" 0 0 14

@@ -14,6 +14,9 @@ CASES = REPOSITORY / "tests" / "cases"
 FULL_SCALE = 4095
 CANVAS_MARGIN = 128
 
+# Blocks of the bias case that must round to other vectors in the late change
+BIAS_BLOCKS = 8
+
 
 # Scene
 
@@ -43,7 +46,7 @@ def add_edges(rng, field, count):
     return field
 
 
-def make_scene(rng, height, width, detail=0.04, edges=True):
+def make_scene(rng, height, width, detail=0.04, edges=True, contrast=1.0):
     """Radiance planes R, G, B and ambient IR in DN, on a canvas with a margin."""
     canvas_height = height + 2 * CANVAS_MARGIN
     canvas_width = width + 2 * CANVAS_MARGIN
@@ -54,6 +57,7 @@ def make_scene(rng, height, width, detail=0.04, edges=True):
         base = add_edges(rng, base, canvas_width // 40)
     base = base + detail * rng.standard_normal(base.shape)
     base = np.clip(base, 0.02, 1.2)
+    base = base.mean() + contrast * (base - base.mean())
     planes = np.empty((4, canvas_height, canvas_width))
     planes[model.R] = 2400 * base * (0.75 + 0.5 * smooth_field(rng, canvas_height, canvas_width, 64))
     planes[model.G] = 2600 * base
@@ -162,8 +166,8 @@ class Case:
         block_model = model.BlockModel(late_change=late_change)
         return block_model.run(self.frames, self.coef, self.raw_base, self.luma_base)
 
-    def write(self, base_results, late_results):
-        folder = CASES / self.name
+    def write(self, root, base_results, late_results):
+        folder = root / self.name
         folder.mkdir(parents=True, exist_ok=True)
         pixel_beats = np.concatenate([model.pack_pairs(pixels) for _, pixels in self.frames])
         rgb = [result.rgb for result in base_results if isinstance(result, model.OffResult)]
@@ -284,9 +288,9 @@ def check_noref(case, base_results, late_results):
 
 def build_bias(seed):
     case = Case("bias", 1600, 16, 0x321E28, 0x00010000, 0x00030000,
-                f"static low-detail scene with noise, seed {seed} found by search")
+                f"static low-contrast scene with noise, seed {seed} found by search")
     rng = np.random.default_rng(seed)
-    planes = make_scene(rng, case.height, case.width, detail=0.0, edges=False)
+    planes = make_scene(rng, case.height, case.width, detail=0.0, edges=False, contrast=0.3)
     emitter = emitter_field(rng, case.height, case.width, 150)
     case.add(False, render(planes, case.coef, 0, 0, noise=12.0, rng=rng))
     case.add(True, render(planes, case.coef, 0, 0, emitter=emitter, noise=12.0, rng=rng))
@@ -302,7 +306,7 @@ def bias_differences(base_results, late_results):
 def check_bias(case, base_results, late_results):
     differing = bias_differences(base_results, late_results)
     print(f"  blocks with other rounded vectors in the late change: {differing}")
-    assert differing >= 4, "too few blocks differ between the revisions"
+    assert differing >= BIAS_BLOCKS, "too few blocks differ between the revisions"
 
 
 def build_small():
@@ -319,10 +323,10 @@ def build_small():
 
 
 def find_bias_seed():
-    """First seed from 100 on whose static scene gives at least 4 differing blocks."""
+    """First seed from 100 on whose static scene gives enough differing blocks."""
     for seed in range(100, 200):
         case, _ = build_bias(seed)
-        if bias_differences(case.run(False), case.run(True)) >= 4:
+        if bias_differences(case.run(False), case.run(True)) >= BIAS_BLOCKS:
             return seed
     raise RuntimeError("no bias seed found")
 
@@ -337,15 +341,12 @@ BUILDERS = {
 }
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
-    arguments = parser.parse_args()
-    for name in arguments.names or BUILDERS:
+def write_cases(names, root):
+    for name in names:
         case, checks = BUILDERS[name]()
         base_results = case.run(False)
         late_results = case.run(True)
-        rgb, ir, luma, ir_differing = case.write(base_results, late_results)
+        rgb, ir, luma, ir_differing = case.write(root, base_results, late_results)
         types = "".join("N" if on else "F" for on, _ in case.frames)
         print(f"{name}: {case.width}x{case.height}, frames {types} (F off, N on), "
               f"{rgb} RGB beats, {ir} IR beats ({ir_differing} differ in the late change), {luma} luma words")
@@ -354,6 +355,17 @@ def main():
                 print(f"  vectors: {vector_summary(result)}")
         for check in checks:
             check(case, base_results, late_results)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help=f"cases to write, of {', '.join(BUILDERS)} (default: all)")
+    parser.add_argument("--output", type=Path, default=CASES, help="folder of the case folders")
+    arguments = parser.parse_args()
+    unknown = [name for name in arguments.names if name not in BUILDERS]
+    if unknown:
+        parser.error(f"unknown case {', '.join(unknown)}")
+    write_cases(arguments.names or list(BUILDERS), arguments.output)
 
 
 if __name__ == "__main__":

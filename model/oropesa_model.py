@@ -455,12 +455,7 @@ def repair_stream(beats, width, height, enable=True):
             continue
 
         if dropping_line:
-            frame_done = len(lines) == height
-            if eol:
-                dropping_line = False
-            result.line_error = True
-            if not frame_done:
-                frame.line_error = True
+            dropping_line = not eol
             continue
 
         if len(lines) == height:
@@ -469,7 +464,7 @@ def repair_stream(beats, width, height, enable=True):
 
         line.append(data)
         if eol or len(line) == pairs_per_line:
-            if len(line) < pairs_per_line:
+            if not eol or len(line) < pairs_per_line:
                 frame.line_error = True
                 result.line_error = True
             dropping_line = not eol

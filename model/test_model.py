@@ -78,6 +78,50 @@ def test_choose_matches_register_walk():
         assert walked == chosen
 
 
+def scalar_search(on_luma, ref_luma, late_change):
+    """Block search written pixel by pixel from the SAD and selection rules."""
+    rows, columns = on_luma.shape
+    ref_rows, ref_columns = ref_luma.shape
+    vectors = []
+    for band in range((rows + 3) // 4):
+        block_rows = min(4, rows - 4 * band)
+        left = (0, 0)
+        band_vectors = []
+        for block in range(columns // 16):
+            sad = {}
+            for u, v in model.candidates(left):
+                total = 0
+                for j in range(block_rows):
+                    for i in range(16):
+                        x = int(model.phase_clamp(16 * block + i + u, ref_columns))
+                        y = int(model.phase_clamp(4 * band + j + v, ref_rows))
+                        total += abs(int(on_luma[4 * band + j, 16 * block + i]) - int(ref_luma[y, x]))
+                sad[(u, v)] = total
+            left = model.select_winner(sad, left, late_change)
+            band_vectors.append(list(left))
+        vectors.append(band_vectors)
+    return vectors
+
+
+def search_scenes():
+    rng = np.random.default_rng(4)
+    reference = rng.integers(0, 256, (6, 64)).astype(np.uint8)
+    reference[:, 20:40] //= 8
+    moved = np.roll(reference, (1, 5), axis=(0, 1)).astype(np.int32) + rng.integers(-12, 13, (6, 64))
+    flat = rng.integers(100, 120, (6, 64)).astype(np.uint8)
+    noisy = flat.astype(np.int32) + rng.integers(-10, 11, (6, 64))
+    return [(np.clip(moved, 0, 255).astype(np.uint8), reference), (np.clip(noisy, 0, 255).astype(np.uint8), flat)]
+
+
+def test_search_matches_pixel_rules():
+    (moved, reference), (noisy, flat) = search_scenes()
+    for on, ref in ((moved, reference), (noisy, flat)):
+        for late_change in (False, True):
+            assert model.search(on, ref, late_change).tolist() == scalar_search(on, ref, late_change)
+    assert model.search(moved, reference).tolist() == [[[-5, -1]] * 4] * 2
+    assert model.search(noisy, flat, False).tolist() != model.search(noisy, flat, True).tolist()
+
+
 # Rounding and fetch
 
 def test_rounding():
@@ -353,3 +397,15 @@ def test_pairs_before_start_and_while_disabled_are_dropped():
     assert len(result.frames) == 1
     assert np.array_equal(result.frames[0].pixels, second)
     assert not result.line_error and not result.frame_error
+
+
+# Committed cases
+
+def test_committed_cases_are_current(tmp_path):
+    gen_cases.write_cases(list(gen_cases.BUILDERS), tmp_path)
+    for name in gen_cases.BUILDERS:
+        fresh = sorted(path.name for path in (tmp_path / name).iterdir())
+        assert fresh == sorted(path.name for path in (gen_cases.CASES / name).iterdir()), name
+        for file_name in fresh:
+            committed = (gen_cases.CASES / name / file_name).read_bytes()
+            assert (tmp_path / name / file_name).read_bytes() == committed, f"{name}/{file_name}"

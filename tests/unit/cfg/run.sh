@@ -1,0 +1,69 @@
+#!/bin/bash
+# Unit benches of the register port, pixel input and feedthrough.
+# BUILD_DIR sets the scratch folder and SEEDS the seeds of the random benches.
+set -u
+
+here="$(cd "$(dirname "$0")" && pwd)"
+rtl="$(cd "$here/../../../rtl" && pwd)"
+build="${BUILD_DIR:-${TMPDIR:-/tmp}/oropesa-unit-cfg}"
+seeds="${SEEDS:-1 2 3 4}"
+failed=0
+
+if ! command -v verilator > /dev/null; then
+  echo "FAIL verilator not found"
+  exit 1
+fi
+mkdir -p "$build"
+
+# Build one bench: name, then its sources
+build_bench() {
+  local name="$1"
+  shift
+  rm -rf "$build/$name"
+  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-ZERODLY -j 4 \
+      --top-module "$name" -Mdir "$build/$name" "$@" > "$build/$name.build.log" 2>&1; then
+    echo "FAIL $name does not build, see $build/$name.build.log"
+    failed=1
+    return 1
+  fi
+}
+
+run_bench() {
+  local name="$1"
+  local seed="$2"
+  if "$build/$name/V$name" "+verilator+seed+$seed" > "$build/$name.$seed.log" 2>&1 \
+      && grep -q "^PASS $name" "$build/$name.$seed.log"; then
+    echo "PASS $name seed $seed"
+  else
+    echo "FAIL $name seed $seed, see $build/$name.$seed.log"
+    failed=1
+  fi
+}
+
+if build_bench tb_skid_buffer "$rtl/skid_buffer.sv" "$here/tb_skid_buffer.sv"; then
+  run_bench tb_skid_buffer 1
+fi
+
+if build_bench tb_ft_pipe "$rtl/skid_buffer.sv" "$rtl/ft_pipe.sv" "$here/tb_ft_pipe.sv"; then
+  run_bench tb_ft_pipe 1
+fi
+
+if build_bench tb_cfg_port "$rtl/oropesa_pkg.sv" "$here/sync_2ff_jitter.sv" "$rtl/reset_sync.sv" \
+    "$rtl/cfg_port.sv" "$rtl/cfg_regs.sv" "$here/tb_cfg_port.sv"; then
+  for seed in $seeds; do
+    run_bench tb_cfg_port "$seed"
+  done
+fi
+
+if [ -f "$here/tb_pix_in.sv" ]; then
+  if build_bench tb_pix_in "$rtl/skid_buffer.sv" "$rtl/pix_in.sv" "$here/tb_pix_in.sv"; then
+    for seed in $seeds; do
+      run_bench tb_pix_in "$seed"
+    done
+  fi
+else
+  echo "FAIL tb_pix_in.sv missing"
+  failed=1
+fi
+
+exit $failed

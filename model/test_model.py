@@ -271,13 +271,28 @@ def test_full_size_pair_counts():
     off_result = block_model.off_frame(off, 0x321E28)
     on_result = block_model.on_frame(on)
 
-    assert off_result.rgb.reshape(1300, 800).shape == (1300, 800)
+    assert off_result.rgb.size == 1300 * 800
+    assert off_result.rgb.reshape(1300, 800)[-1].size == 800
     assert len(off_result.raw) == 2 * 1600 * 1300
     assert len(off_result.luma) == 800 * 650
     assert on_result.vectors.shape == (163, 50, 2)
     assert 2 * on_result.ir.size == 1600 * 1300
     assert not on_result.no_reference
     assert np.all(on_result.vectors[1:-1, 1:-1] == (3, -1))
+
+
+def test_full_size_ir_covers_every_pixel_once():
+    rows, columns = np.mgrid[0:1300, 0:1600].astype(np.uint16)
+    pixel_x = model.BlockModel().on_frame(columns).ir
+    pixel_y = model.BlockModel().on_frame(rows).ir
+    x = np.stack([pixel_x & 0xFFF, pixel_x >> 12], axis=1).reshape(-1)
+    y = np.stack([pixel_y & 0xFFF, pixel_y >> 12], axis=1).reshape(-1)
+    position = y.astype(np.int64) * 1600 + x
+    assert np.array_equal(np.sort(position), np.arange(1600 * 1300))
+    assert (x[:32].tolist(), y[:32].tolist()) == (list(range(32)), [0] * 32)
+    assert (x[256:288].tolist(), y[256:288].tolist()) == (list(range(32, 64)), [0] * 32)
+    short_band = 162 * 50 * 256
+    assert (x[short_band + 32 * 3], y[short_band + 32 * 3]) == (0, 1299)
 
 
 def test_panning_vectors():

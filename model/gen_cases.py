@@ -157,6 +157,7 @@ class Case:
         self.luma_base = luma_base
         self.how = how
         self.frames = []
+        self.intended = None
 
     def add(self, on, pixels):
         assert pixels.shape == (self.height, self.width)

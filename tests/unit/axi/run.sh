@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Unit test of the AXI manager and the differencing unit; exits non-zero on failure.
+set -euo pipefail
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${BUILD_DIR:-/var/cache/oropesa-build/axi/unit}
+seed=${SEED:-1}
+sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+for file in "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"; do
+  if [ ! -f "$file" ]; then
+    echo "missing SRAM model $file" >&2
+    exit 1
+  fi
+done
+
+mkdir -p "$build"
+verilator --binary --timing -j 4 --output-split-cfuncs 0 -Wno-fatal -Wno-lint -Wno-style \
+  +define+FUNCTIONAL \
+  --top-module tb_axi -Mdir "$build" -o tb_axi \
+  "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
+  "$root/tb/models/sg13g2_slgcp_1.sv" \
+  "$root/rtl/oropesa_pkg.sv" \
+  "$root/rtl/clock_gate.sv" \
+  "$root/rtl/skid_buffer.sv" \
+  "$root/rtl/sram_2p_512x32.sv" \
+  "$root/rtl/axi_fifo.sv" \
+  "$root/rtl/axi_mgr.sv" \
+  "$root/rtl/ir_diff.sv" \
+  "$here/axi_memory_model.sv" \
+  "$here/axi_protocol_checker.sv" \
+  "$here/tb_axi.sv" > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
+
+"$build/tb_axi" +verilator+seed+"$seed" "$@"

@@ -1,0 +1,118 @@
+# Oropesa-ISP build: synthesis, floorplan and placement, each redone only when the content of its inputs changes
+
+BUILD_DIR ?= build/oropesa_isp
+THREADS ?= 4
+
+include tools/tools.mk
+
+B := $(BUILD_DIR)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Sources, in the order of the design description
+RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+# Libraries
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+SYNTH_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+              $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
+SYNTH_UNITS := pix_in strip_buf color_path motion_search ref_rows ir_diff axi_mgr cfg_port cfg_regs ft_pipe
+
+# Layout flow
+FLOORPLAN_SCRIPTS := flow/scan_swap.tcl flow/macros.tcl flow/macro_place.tcl flow/pdn.tcl flow/pdn_check.tcl flow/write_views.tcl
+PLACE_SCRIPTS := flow/scan_enable_tree.tcl flow/first_place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/pins.tcl flow/macros.tcl flow/write_views.tcl
+ORFS_RESULTS := $(B)/orfs/results/ihp-sg13g2/oropesa_isp/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+        WORK_HOME=$(abspath $(B))/orfs FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
+        SYNTH_NETLIST_FILES=$(abspath $(B))/synth/synth.v
+
+.PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad eqcheck early clean
+all: place picture
+
+# Content stamps
+# A stamp holds the hash of a stage's input files and their names, and is rewritten only when that changes, so
+# make compares the stage's output against the last change of content rather than of dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo $(1); cat $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+.FORCE:
+
+$(B)/stamps/synth.hash: .FORCE
+	$(call content_stamp,$(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(TECH_LEF))
+
+$(B)/stamps/floorplan.hash: $(B)/synth/synth.v .FORCE
+	$(call content_stamp,$(B)/synth/synth.v $(FUNC_SDC) flow/config.mk $(FLOORPLAN_SCRIPTS) tools/tools.mk)
+
+$(B)/stamps/place.hash: $(B)/floorplan.def .FORCE
+	$(call content_stamp,$(B)/floorplan.def $(FUNC_SDC) flow/config.mk $(PLACE_SCRIPTS) flow/count_cells.py)
+
+# Synthesis
+synth: $(B)/synth/synth.v
+
+$(B)/synth/synth.v: $(B)/stamps/synth.hash
+	@mkdir -p $(B)/synth
+	$(call run_synthesis,$(B)/synth,$(B)/synth/synth.log) || { tail -20 $(B)/synth/synth.log; exit 1; }
+	python3 flow/count_cells.py $(B)/synth/synth.v > $(B)/synth/cells_by_unit.txt
+	cat $(B)/synth/cells_by_unit.txt
+
+# Floorplan: scan swap, macros, rows and the power grid
+floorplan: $(B)/floorplan.def
+
+$(B)/floorplan.def: $(B)/stamps/floorplan.hash
+	@mkdir -p $(ORFS_RESULTS)
+	rm -f $(ORFS_RESULTS)/1_* $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
+	cp $(B)/synth/synth.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(ORFS) do-floorplan
+	$(call run_layout,flow/write_views.tcl,STAGE=$(ORFS_RESULTS)/2_floorplan.odb VIEWS=$(B)/floorplan,$(B)/floorplan.log)
+
+# Placement: first global placement, scan stitch, pins, global and detailed placement
+place: $(B)/placed.def
+
+$(B)/placed.def: $(B)/stamps/place.hash
+	rm -f $(ORFS_RESULTS)/3_*
+	$(ORFS) do-place
+	$(call run_layout,flow/write_views.tcl,STAGE=$(ORFS_RESULTS)/3_place.odb VIEWS=$(B)/placed,$(B)/placed.log)
+	python3 flow/count_cells.py $(B)/placed.v > $(B)/placed_cells_by_unit.txt
+	cat $(B)/placed_cells_by_unit.txt
+
+# Picture of the placed design
+picture: $(B)/placed.png
+
+$(B)/placed.png: $(B)/placed.def
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/placed.def PICTURE_PNG=$(abspath $@) PICTURE_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	  openroad -no_init -exit flow/picture.tcl > $(B)/picture.log 2>&1 || { tail $(B)/picture.log; exit 1; }
+
+# Floorplan and scan targets
+check-floorplan: $(B)/placed.def
+	python3 scripts/check_floorplan.py $(B)/placed.def flow/config.mk
+
+# The check must reject a placement with a rotated macro, and for that reason
+check-floorplan-bad:
+	@mkdir -p $(B)
+	@if python3 scripts/check_floorplan.py tests/cases/rotated_macro.def flow/config.mk > $(B)/check_floorplan_bad.log; then \
+	  cat $(B)/check_floorplan_bad.log; echo "check_floorplan passed a placement with a rotated macro"; exit 1; fi
+	@grep "faces S, not N" $(B)/check_floorplan_bad.log
+	@echo "check_floorplan rejects tests/cases/rotated_macro.def, as it should"
+
+# Equivalence of the placed, scan-stitched netlist with the RTL
+eqcheck: $(B)/placed.def
+	$(call run_equivalence,$(B)/placed.v,$(B)/eqcheck)
+
+# Constraints and placement against the sign-off limits, before routing
+early: $(B)/placed.def
+	signoff run signoff/oropesa_isp.toml --early $(B)/placed.def
+
+clean:
+	rm -rf $(B)

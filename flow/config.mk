@@ -1,0 +1,59 @@
+# Layout flow settings for oropesa_isp, by stage
+
+FLOW_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export DESIGN_NAME = oropesa_isp
+export DESIGN_NICKNAME = oropesa_isp
+export PLATFORM = ihp-sg13g2
+
+# Netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/oropesa_isp/synth/synth.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+
+# Macros
+# The 1024x64 views come with the platform; the two-port 512x32 is taken from the kit.
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+                         $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+                              $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
+                              $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+                             $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
+                        $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+
+# Corners
+# Repair sees the slow and the fast corner together, each with the SRAM views.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+
+# Floorplan
+# The core holds three rows of macros and two logic bands; plan.rst derives the sizes.
+export DIE_AREA = 0 0 2740.32 1961.82
+export CORE_AREA = 10.08 11.34 2730.24 1950.48
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export REMOVE_ABC_BUFFERS = 1
+export SKIP_REPAIR_TIE_FANOUT = 1
+
+# Macro placement and power grid
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export MACRO_PLACE_HALO = 10 10
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/pdn_check.tcl
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/first_place.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
+export HOLD_SLACK_MARGIN = 0.1

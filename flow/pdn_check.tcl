@@ -1,0 +1,5 @@
+# Supply nets after the grid
+
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}

@@ -21,7 +21,7 @@ module color_crosstalk (
   assign v_smaller = gradient_v < gradient_h;
 
   // Color estimates
-  logic [11:0] estimate_next [3];
+  logic [2:0][11:0] estimate_next;
 
   always_comb begin
     for (int plane = 0; plane < 3; plane++) begin
@@ -43,7 +43,7 @@ module color_crosstalk (
 
   // Crosstalk products
   logic [11:0] infrared;
-  logic [11:0] crosstalk_next [3];
+  logic [2:0][11:0] crosstalk_next;
 
   assign infrared = primary[47:36];
 
@@ -56,8 +56,8 @@ module color_crosstalk (
   end
 
   // Stage registers
-  logic [11:0] estimate [3];
-  logic [11:0] crosstalk [3];
+  logic [2:0][11:0] estimate;
+  logic [2:0][11:0] crosstalk;
 
   always_ff @(posedge clk) begin
     estimate <= estimate_next;

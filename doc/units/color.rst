@@ -96,8 +96,12 @@ small                        eight frames of 64 to 128 wide     30%, 30%   pass
 small_heavy_stall            three frames of 64 wide            10%, 80%   pass
 wide                         three frames of 1600 wide          20%, 40%   pass
 full_rate                    two 64 and two 1600 wide           0, 0       pass
+four_state                   three frames of 64 and 96 wide     20%, 30%   pass
 corrupted                    two 64 wide, one wrong beat        20%, 20%   fails as
                                                                            expected
 ============================ ================================== ========== ========
 
-The full-rate case took its 13,312 input beats in 13,312 cycles.
+The full-rate case took its 13,312 input beats in 13,312 cycles. A four-state
+run of three small frames, with gaps and stalls, checks that no unknown value
+reaches a taken beat or a handshake, since the datapath registers have no
+reset.

@@ -54,6 +54,23 @@ check wide "1600x8:random,1600x8:edges,1600x12:scene" 20 40 13
 # Full rate: one input beat every cycle
 check full_rate "64x8:random,1600x8:ramp,64x8:stripes,1600x8:random" 0 0 14
 
+# Four-state run: no unknown reaches a taken beat or a handshake
+sources=("$root/tb/models/sg13g2_slgcp_1.sv" "$root/rtl/clock_gate.sv" "$root/rtl/skid_buffer.sv"
+  "$root/rtl/color_interpolate.sv" "$root/rtl/color_crosstalk.sv" "$root/rtl/color_path.sv" "$here/tb_color_path.sv")
+if iverilog -g2012 -s tb_color_path -o "$build/four_state.vvp" "${sources[@]}" > "$build/four_state.build.log" 2>&1 \
+  && python3 "$here/make_beats.py" --seed 16 --frames "64x8:random,64x8:scene,96x12:edges" \
+    --stimulus "$build/four_state.stimulus.hex" --expected "$build/four_state.expected.hex" > /dev/null \
+  && vvp -n "$build/four_state.vvp" +stimulus="$build/four_state.stimulus.hex" +expected="$build/four_state.expected.hex" \
+    +beats="$(wc -l < "$build/four_state.stimulus.hex")" +gap=20 +stall=30 > "$build/four_state.log" 2>&1 \
+  && grep -q "PASS tb_color_path" "$build/four_state.log"; then
+  passed=$((passed + 1))
+  echo "PASS four_state: $(grep 'input beats' "$build/four_state.log")"
+else
+  failed=$((failed + 1))
+  echo "FAIL four_state"
+  tail -n 15 "$build/four_state.build.log" "$build/four_state.log" 2>/dev/null || true
+fi
+
 # The bench must reject a corrupted expectation
 if run_case corrupted "64x8:random,64x8:ramp" 20 20 15 --corrupt; then
   failed=$((failed + 1))

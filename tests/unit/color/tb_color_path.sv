@@ -99,13 +99,19 @@ module tb_color_path;
       if (received >= beats) begin
         $display("ERROR output beat %0d beyond the %0d expected", received, beats);
         errors <= errors + 1;
-      end else if ({rgb_sof, rgb_eol, rgb_data} != expected[received][61:0]) begin
+      end else if ({rgb_sof, rgb_eol, rgb_data} !== expected[received][61:0]) begin
         if (errors < 10) begin
           $display("ERROR beat %0d: got sof %0d eol %0d %015x, expected %016x", received, rgb_sof, rgb_eol, rgb_data, expected[received]);
         end
         errors <= errors + 1;
       end
       received <= received + 1;
+    end
+
+    // Handshakes known out of reset
+    if (rst_n && ($isunknown(rgb_valid) || $isunknown(cw_ready))) begin
+      $display("ERROR rgb_valid or cw_ready unknown");
+      errors <= errors + 1;
     end
 
     // Held beat must not change

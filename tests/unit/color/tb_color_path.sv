@@ -54,6 +54,7 @@ module tb_color_path;
   int sent;
   int received;
   int errors;
+  int total_errors;
   int cycles;
   int first_accept;
   int last_accept;
@@ -73,8 +74,15 @@ module tb_color_path;
   assign cw_height = beat[157:147];
   assign cw_valid = offer && sent < beats;
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer <= 1'b0;
+      rgb_ready <= 1'b0;
+      sent <= 0;
+      cycles <= 0;
+      first_accept <= -1;
+      last_accept <= 0;
+    end else begin
       cycles <= cycles + 1;
       if (cw_valid && cw_ready) begin
         sent <= sent + 1;
@@ -94,37 +102,43 @@ module tb_color_path;
   logic [59:0] held_data;
   logic        held_valid;
 
-  always_ff @(posedge clk) begin
-    if (rgb_valid && rgb_ready) begin
-      if (received >= beats) begin
-        $display("ERROR output beat %0d beyond the %0d expected", received, beats);
-        errors <= errors + 1;
-      end else if ({rgb_sof, rgb_eol, rgb_data} !== expected[received][61:0]) begin
-        if (errors < 10) begin
-          $display("ERROR beat %0d: got sof %0d eol %0d %015x, expected %016x", received, rgb_sof, rgb_eol, rgb_data, expected[received]);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      received <= 0;
+      errors <= 0;
+      held_valid <= 1'b0;
+    end else begin
+      if (rgb_valid && rgb_ready) begin
+        if (received >= beats) begin
+          $display("ERROR output beat %0d beyond the %0d expected", received, beats);
+          errors <= errors + 1;
+        end else if ({rgb_sof, rgb_eol, rgb_data} !== expected[received][61:0]) begin
+          if (errors < 10) begin
+            $display("ERROR beat %0d: got sof %0d eol %0d %015x, expected %016x", received, rgb_sof, rgb_eol, rgb_data, expected[received]);
+          end
+          errors <= errors + 1;
         end
+        received <= received + 1;
+      end
+
+      // Handshakes known out of reset
+      if ($isunknown(rgb_valid) || $isunknown(cw_ready)) begin
+        $display("ERROR rgb_valid or cw_ready unknown");
         errors <= errors + 1;
       end
-      received <= received + 1;
-    end
 
-    // Handshakes known out of reset
-    if (rst_n && ($isunknown(rgb_valid) || $isunknown(cw_ready))) begin
-      $display("ERROR rgb_valid or cw_ready unknown");
-      errors <= errors + 1;
+      // Held beat must not change
+      if (held_valid && !rgb_valid) begin
+        $display("ERROR rgb_valid dropped before the beat was taken");
+        errors <= errors + 1;
+      end
+      if (held_valid && rgb_valid && rgb_data != held_data) begin
+        $display("ERROR rgb_data changed before the beat was taken");
+        errors <= errors + 1;
+      end
+      held_valid <= rgb_valid && !rgb_ready;
+      held_data <= rgb_data;
     end
-
-    // Held beat must not change
-    if (held_valid && !rgb_valid) begin
-      $display("ERROR rgb_valid dropped before the beat was taken");
-      errors <= errors + 1;
-    end
-    if (held_valid && rgb_valid && rgb_data != held_data) begin
-      $display("ERROR rgb_data changed before the beat was taken");
-      errors <= errors + 1;
-    end
-    held_valid <= rgb_valid && !rgb_ready;
-    held_data <= rgb_data;
   end
 
   initial begin
@@ -142,15 +156,6 @@ module tb_color_path;
     $readmemh(expected_file, expected, 0, beats - 1);
 
     rst_n = 1'b0;
-    offer = 1'b0;
-    rgb_ready = 1'b0;
-    sent = 0;
-    received = 0;
-    errors = 0;
-    cycles = 0;
-    first_accept = -1;
-    last_accept = 0;
-    held_valid = 1'b0;
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
@@ -161,17 +166,18 @@ module tb_color_path;
     join_any
     repeat (20) @(posedge clk);
 
+    total_errors = errors;
     if (received != beats) begin
       $display("ERROR %0d of %0d output beats received", received, beats);
-      errors = errors + 1;
+      total_errors++;
     end
     if (gap_percent == 0 && stall_percent == 0 && last_accept - first_accept != beats - 1) begin
       $display("ERROR full rate: %0d input beats took %0d cycles", beats, last_accept - first_accept + 1);
-      errors = errors + 1;
+      total_errors++;
     end
     $display("input beats %0d accepted over %0d cycles, output beats %0d, gap %0d%%, stall %0d%%", sent, last_accept - first_accept + 1, received, gap_percent, stall_percent);
-    if (errors != 0) begin
-      $display("FAIL tb_color_path: %0d errors", errors);
+    if (total_errors != 0) begin
+      $display("FAIL tb_color_path: %0d errors", total_errors);
       $fatal(1);
     end
     $display("PASS tb_color_path");

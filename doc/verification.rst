@@ -1,0 +1,146 @@
+Verification
+============
+
+The top-level testbench drives the block through its ports only, the way the
+camera processor does, and checks every output against the reference model.
+It is written from the block specification and the interface specification,
+not from the RTL. The expected data come from the case files in
+``tests/cases/``, which the reference model writes, and each run is chosen
+with ``+test=NAME``. A run ends with ``BENCH PASS``, or with ``BENCH FAIL``
+followed by an error.
+
+Testbench
+---------
+
+The bench instantiates the block once, as ``dut``, with its default
+parameters. Its parts are listed below.
+
+=================== ==========================================================
+part                function
+=================== ==========================================================
+clocks and resets   ``clk`` from ``+period_ns``, ``cfg_clk`` at 40 ns and
+                    ``ft_clk`` at 7.518 ns, started at unrelated phases; one
+                    reset for each domain
+register driver     four-phase requests on ``cfg_clk``, with a monitor that
+                    counts one acknowledge for each request
+pixel source        frames from ``in.hex`` at sensor timing or at full rate,
+                    honouring ``pix_ready``, with optional short and long
+                    lines, short and long frames and pairs before the first
+                    start of frame
+RGB and IR sinks    optional random back-pressure; every beat compared with
+                    ``rgb.hex`` or ``ir.hex`` (data, ``sof``, ``eol`` or
+                    ``eob``); lines, blocks and frames counted
+memory model        AXI4 subordinate (``tb/axi_memory.sv``) over the raw and
+                    luma buffers of the configured bases and geometry
+feedthrough traffic source and sink on ``ft_clk`` (``tb/ft_traffic.sv``)
+=================== ==========================================================
+
+Sensor timing sends ``W/2`` pairs a line and then leaves ``pix_valid`` low for
+``5W/16`` cycles, so a line takes 1,300 cycles at 1600 wide (800 active and
+500 blanking) and the same share at other widths. Two line periods pass
+between frames. Full rate sends every pair back to back, frames included.
+
+The memory model accepts INCR bursts of 8-byte beats with random latency and,
+where a run asks for it, random ``READY`` and ``VALID`` gaps on every channel.
+It keeps several bursts outstanding, answers each ID in order and returns read
+bursts of different IDs out of order and interleaved, which the integration
+notes allow. It fails a burst that leaves the two frame buffers, crosses a
+4 KB boundary, has a size other than 8 bytes, is longer than 16 beats or has
+partial write strobes. It also fails a ``WLAST`` on any beat but the last, a
+payload that changes or a ``VALID`` that falls before its handshake, a read of
+a word that was never written, a read that overlaps a write not yet answered
+and a write to a word that an outstanding read still covers. The model is
+reset with ``rst_n``, as the interconnect port is with ARESETn, and it keeps
+its contents through that reset.
+
+At the end of a clean case the bench compares the raw buffer with the last
+off frame's pixels as 16-bit containers, and the luma buffer with
+``luma.hex``. It reads ``STATUS``, which must show no error bit, and checks
+that ``FRAME_COUNT`` advanced by the number of frames sent.
+
+The feedthrough source sends numbered beats whose 158 bits follow from the
+number. The sink checks their order and content, and without back-pressure it
+checks that each beat arrives exactly two cycles after it was taken.
+
+In every run, while a domain's reset is asserted and for the first two edges
+after its release, none of that domain's ports may take or offer a transfer
+(``pix_ready``, ``rgb_valid``, ``ir_valid``, every AXI ``VALID`` and ``READY``,
+``cfg_ack``, ``ft_in_ready`` and ``ft_out_valid``). A stream sink fails any
+beat that changes or is withdrawn before it was taken.
+
+Runs
+----
+
+The review findings are those of the design review.
+
+============== ========== ==================================================== ========
+run            case       what it checks                                       finding
+============== ========== ==================================================== ========
+workload       workload   sensor timing, sinks and memory always ready, off    R6, R8
+                          then on at 1600 x 16; ``pix_ready`` never drops;
+                          prints ``FIGURE pixels_per_cycle`` and
+                          ``FIGURE cycles``; it is the activity for power
+fullrate       workload   no blanking; cycles a block at the IR output,        R6, R7
+                          at most 128 (``+block_cycles_limit``, 0 for none)
+backpressure   small      random back-pressure on RGB, IR, AXI and the         R16
+                          feedthrough; the IR sink is held for 3,000 cycles
+                          once the first on frame starts to come out, so the
+                          next off frame arrives meanwhile
+reset_core     small      ``rst_n`` alone, once with a write burst cut and     R1, R3,
+                          once with a read burst cut; a register write made    R13
+                          in reset lands once after release; a frame offered
+                          from reset into the first cycle after release is
+                          dropped, since ``CTRL.ENABLE`` is 0; then a clean
+                          pass of the whole case
+reset_cfg      workload   ``cfg_rst_n`` alone while idle, one and three        R3, R14
+                          cycles into a request and while the acknowledge is
+                          high, each followed by a request in the first cycle
+                          after release; one access and one acknowledge per
+                          request; pixels keep flowing
+reset_ft       small      ``ft_rst_n`` alone twice in mid-traffic, a beat      R1
+                          offered through the reset; pixels and register
+                          reads go on
+edges          edges      1600 x 12, full rate: every RGB line and IR pixel    R2
+                          counted, the short last band, fetches clamped at
+                          both frame edges inside the buffers
+panning        panning    vectors stepping by +9 and -10 at sensor timing,     R7
+                          bit-exact; cycles a block and a band printed
+noref          noref      an on frame first after reset gives its raw pixels   R4, R15
+                          and ``STATUS.NO_REF`` with no reads; bases changed
+                          in the middle of the next off frame do not move it
+                          (the memory model knows only the old buffers)
+bias           bias       static scene on the base revision (``ir.hex``);      R5, R10
+                          ``+eco`` compares with ``ir_eco.hex`` instead
+errors         generated  a short line, a long line, a short frame, a long     R4
+                          frame and pairs before the first start of frame at
+                          64 x 8: ``STATUS`` bits, exactly ``H`` lines for
+                          each off frame, raw IR of the on frame that follows
+                          the short frame; register clipping and unlisted
+                          addresses
+============== ========== ==================================================== ========
+
+Each run has a watchdog of three times the frames' sensor time plus 60,000
+cycles. The bench accepts ``+seed=N`` for its random choices, ``+cases=DIR``
+for another case folder and ``+eco`` for the late-change revision.
+
+Engine count
+------------
+
+``tests/engines/run.sh`` builds the same bench against a copy of the RTL
+whose ``NUM_ENGINES`` default is set to 2, and runs the workload and fullrate
+runs (R6). The workload run fails if ``pix_ready`` drops at sensor timing. At
+full rate two engines cannot keep up with the input, so there the run only
+reports the cycles a block. The script is not one of the sign-off runs.
+
+Decisions on open points
+------------------------
+
+* A frame that starts while ``CTRL.ENABLE`` is 0 is dropped without any
+  ``STATUS`` bit, so after a core reset ``STATUS`` reads 0.
+* An off frame with a line error but no frame error becomes the reference, as
+  in the reference model.
+* The reset checks allow the two edges that the reset synchronizer adds after
+  release, and expect quiet ports there as well.
+* During a register-port reset the requester, which sits in the same domain,
+  drops its request. The interrupted access may or may not have happened, but
+  it must not happen again later.

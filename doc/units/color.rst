@@ -86,8 +86,11 @@ The testbench feeds window-column beats built from the reference model's
 mirroring, with random input gaps and random ``rgb_ready`` stalls, and
 compares every RGB beat, including ``rgb_sof`` and ``rgb_eol``, with the
 model's demosaic. Frames run back to back with changing coefficients. The
-full-rate case also requires one input beat taken in every cycle. The last
-case corrupts one expected beat and passes only if the bench reports it.
+full-rate case also requires one input beat taken in every cycle. The
+mid_reset case resets the unit with beats in flight, requires ``cw_ready``
+and ``rgb_valid`` low during the reset, and then runs the whole stream again
+from its start. The last case corrupts one expected beat and passes only if
+the bench reports it.
 
 ============================ ================================== ========== ========
 case                         frames                             gap, stall result
@@ -96,6 +99,7 @@ small                        eight frames of 64 to 128 wide     30%, 30%   pass
 small_heavy_stall            three frames of 64 wide            10%, 80%   pass
 wide                         three frames of 1600 wide          20%, 40%   pass
 full_rate                    two 64 and two 1600 wide           0, 0       pass
+mid_reset                    two 64 wide, reset at beat 300     20%, 30%   pass
 four_state                   three frames of 64 and 96 wide     20%, 30%   pass
 corrupted                    two 64 wide, one wrong beat        20%, 20%   fails as
                                                                            expected

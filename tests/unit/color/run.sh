@@ -23,12 +23,19 @@ failed=0
 run_case() {
   local name="$1" frames="$2" gap="$3" stall="$4" seed="$5"
   shift 5
+  local generator_options=() bench_options=()
+  for option in "$@"; do
+    case "$option" in
+      +*) bench_options+=("$option") ;;
+      *) generator_options+=("$option") ;;
+    esac
+  done
   python3 "$here/make_beats.py" --seed "$seed" --frames "$frames" \
-    --stimulus "$build/$name.stimulus.hex" --expected "$build/$name.expected.hex" "$@" > "$build/$name.reference.log"
+    --stimulus "$build/$name.stimulus.hex" --expected "$build/$name.expected.hex" "${generator_options[@]}" > "$build/$name.reference.log"
   local beats
   beats=$(wc -l < "$build/$name.stimulus.hex")
   "$build/obj/tb_color_path" +stimulus="$build/$name.stimulus.hex" +expected="$build/$name.expected.hex" \
-    +beats="$beats" +gap="$gap" +stall="$stall" +verilator+seed+"$seed" > "$build/$name.log" 2>&1
+    +beats="$beats" +gap="$gap" +stall="$stall" +verilator+seed+"$seed" "${bench_options[@]}" > "$build/$name.log" 2>&1
 }
 
 check() {
@@ -53,6 +60,9 @@ check wide "1600x8:random,1600x8:edges,1600x12:scene" 20 40 13
 
 # Full rate: one input beat every cycle
 check full_rate "64x8:random,1600x8:ramp,64x8:stripes,1600x8:random" 0 0 14
+
+# Reset with beats in flight, then the stream again from its start
+check mid_reset "64x8:random,64x8:scene" 20 30 17 +reset_beat=300
 
 # Four-state run: no unknown reaches a taken beat or a handshake
 sources=("$root/tb/models/sg13g2_slgcp_1.sv" "$root/rtl/clock_gate.sv" "$root/rtl/skid_buffer.sv"

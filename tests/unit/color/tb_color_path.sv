@@ -49,11 +49,14 @@ module tb_color_path;
   logic [159:0] stimulus [MAX_BEATS];
   logic [63:0]  expected [MAX_BEATS];
   int beats;
+  int reset_beat;
+  int resets = 0;
   int gap_percent;
   int stall_percent;
   int sent;
   int received;
-  int errors;
+  int errors = 0;
+  int reset_errors = 0;
   int total_errors;
   int cycles;
   int first_accept;
@@ -105,7 +108,6 @@ module tb_color_path;
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       received <= 0;
-      errors <= 0;
       held_valid <= 1'b0;
     end else begin
       if (rgb_valid && rgb_ready) begin
@@ -141,6 +143,28 @@ module tb_color_path;
     end
   end
 
+  // No transfer while in reset
+  always @(posedge clk) begin
+    if (!rst_n && (cw_ready || rgb_valid)) begin
+      $display("ERROR cw_ready or rgb_valid high in reset");
+      reset_errors++;
+    end
+  end
+
+  // Reset in mid-traffic once, then the whole stream again from its start
+  initial begin
+    if ($value$plusargs("reset_beat=%d", reset_beat)) begin
+      wait (rst_n);
+      wait (sent >= reset_beat);
+      @(negedge clk);
+      rst_n = 1'b0;
+      resets++;
+      repeat (3) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1'b1;
+    end
+  end
+
   initial begin
     if (!$value$plusargs("stimulus=%s", stimulus_file) || !$value$plusargs("expected=%s", expected_file) || !$value$plusargs("beats=%d", beats)) begin
       $display("FAIL tb_color_path: needs +stimulus, +expected and +beats");
@@ -161,12 +185,12 @@ module tb_color_path;
     rst_n = 1'b1;
 
     fork
-      wait (received >= beats);
-      repeat (20 * beats + 1000) @(posedge clk);
+      wait (received >= beats && rst_n);
+      repeat (40 * beats + 1000) @(posedge clk);
     join_any
     repeat (20) @(posedge clk);
 
-    total_errors = errors;
+    total_errors = errors + reset_errors;
     if (received != beats) begin
       $display("ERROR %0d of %0d output beats received", received, beats);
       total_errors++;
@@ -175,7 +199,7 @@ module tb_color_path;
       $display("ERROR full rate: %0d input beats took %0d cycles", beats, last_accept - first_accept + 1);
       total_errors++;
     end
-    $display("input beats %0d accepted over %0d cycles, output beats %0d, gap %0d%%, stall %0d%%", sent, last_accept - first_accept + 1, received, gap_percent, stall_percent);
+    $display("input beats %0d accepted over %0d cycles, output beats %0d, gap %0d%%, stall %0d%%, resets %0d", sent, last_accept - first_accept + 1, received, gap_percent, stall_percent, resets);
     if (total_errors != 0) begin
       $display("FAIL tb_color_path: %0d errors", total_errors);
       $fatal(1);

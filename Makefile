@@ -9,8 +9,8 @@ B := $(BUILD_DIR)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-# Sources, in the order of the design description
-RTL_SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# Sources, the package first
+RTL_SOURCES := rtl/oropesa_pkg.sv $(filter-out rtl/oropesa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
@@ -21,6 +21,9 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(SRAM_DI
 SYNTH_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
               $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
               $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
+             $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
 SYNTH_UNITS := pix_in strip_buf color_path motion_search ref_rows ir_diff axi_mgr cfg_port cfg_regs ft_pipe
 
@@ -32,7 +35,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
         WORK_HOME=$(abspath $(B))/orfs FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
         SYNTH_NETLIST_FILES=$(abspath $(B))/synth/synth.v
 
-.PHONY: all synth floorplan place picture check-floorplan check-floorplan-bad eqcheck early clean
+.PHONY: all synth floorplan place picture timing check-floorplan check-floorplan-bad eqcheck early clean
 all: place picture
 
 # Content stamps
@@ -50,7 +53,7 @@ $(B)/stamps/synth.hash: .FORCE
 	$(call content_stamp,$(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(TECH_LEF))
 
 $(B)/stamps/floorplan.hash: $(B)/synth/synth.v .FORCE
-	$(call content_stamp,$(B)/synth/synth.v $(FUNC_SDC) flow/config.mk $(FLOORPLAN_SCRIPTS) tools/tools.mk)
+	$(call content_stamp,$(B)/synth/synth.v $(FUNC_SDC) flow/config.mk $(FLOORPLAN_SCRIPTS))
 
 $(B)/stamps/place.hash: $(B)/floorplan.def .FORCE
 	$(call content_stamp,$(B)/floorplan.def $(FUNC_SDC) flow/config.mk $(PLACE_SCRIPTS) flow/count_cells.py)
@@ -116,3 +119,9 @@ early: $(B)/placed.def
 
 clean:
 	rm -rf $(B)
+
+# Setup and hold by clock after placement
+timing: $(B)/placed.def
+	$(call run_layout,flow/report_timing.tcl,STAGE=$(ORFS_RESULTS)/3_place.odb SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)",$(B)/placed_timing.log)
+	grep -E "^(clk|ft_clk|cfg_clk) " $(B)/placed_timing.log

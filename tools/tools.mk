@@ -18,3 +18,40 @@ endef
 define run_layout
 $(2) $(LAYOUT) -exit -no_splash -threads $(THREADS) $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
+
+# Equivalence of a netlist with the RTL
+# Scan is held off and the scan outputs, which the RTL ties low, are left out of both sides. The checker refuses
+# paths through symbolic links and inputs in its own folder, so it runs in the real folder with the inputs below it.
+# $(1): netlist, $(2): work folder
+define run_equivalence
+rm -rf $(2) && mkdir -p $(2)/in
+$(SYNTHESIS) ref --top oropesa_isp $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
+  --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_SOURCES) > $(2)/ref.log 2>&1 || { tail $(2)/ref.log; exit 1; }
+python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+  text = re.sub(r",\s*scan_out\)", ")", text, count=1); text = re.sub(r"\bscan_out,\s*", "", text, count=1); \
+  text = text.replace("output [7:0] scan_out;", "wire [7:0] scan_out;"); open(sys.argv[2], "w").write(text)' $(1) $(2)/in/net.v
+cp -r $(B)/synth/stages $(2)/in/stages
+printf '%s\n' \
+  "input_paths:" \
+  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+  "  - ['in/net.v', 'in/ref.v.boxes']" \
+  "verilog_design1_top: 'oropesa_isp'" \
+  "verilog_design2_top: 'oropesa_isp'" \
+  "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))]" \
+  "mode: replace" \
+  "golden_x: free" \
+  "coarse_cells: true" \
+  "clock: ['clk', 'ft_clk', 'cfg_clk']" \
+  "control_rule: off" \
+  "constants: {scan_en: 0}" \
+  "hints: ['in/stages']" \
+  "threads: $(THREADS)" \
+  "budget_wall_s: 1800" \
+  "report_json: report.json" \
+  "log_file: eqcheck.log" > $(2)/job.yaml
+cd $$(realpath $(2)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -15 $$(realpath $(2))/run.log; exit $$status
+endef
+
+comma := ,
+empty :=
+space := $(empty) $(empty)

@@ -70,7 +70,7 @@ module color_interpolate (
   assign diagonal_down_left = value[position(-1, 1)];
   assign diagonal_down_right = value[position(1, 1)];
 
-  // Pair sums shared by the planes
+  // Pair sums for every plane
   logic [12:0] row_near_sum;
   logic [12:0] row_far_sum;
   logic [12:0] column_near_sum;

@@ -27,9 +27,10 @@ output skid           subtract, clamp and 10-bit cut, into the skid buffer
 The pipeline advances as one piece whenever the skid buffer can take a beat,
 and ``cw_ready`` is the skid buffer's registered ready, so back-pressure on
 ``rgb_ready`` reaches the input without losing a beat. The RGB beat for beat
-``n`` of a line leaves four cycles after beat ``n + 1`` is taken. All
-datapath registers sit behind one clock gate, which runs only in cycles that
-advance with a beat taken, a line end pending or a stage full.
+``n`` of a line leaves four cycles after beat ``n + 1`` is taken. The
+window, estimate and correct registers sit behind one clock gate, which runs
+only in cycles that advance with a beat taken, a line end pending or a stage
+full. The skid buffer stays on the free-running clock.
 
 The IR estimate never needs the gradient compare, because IR positions lie on
 odd rows and odd columns, and an IR plane with both row and column positions

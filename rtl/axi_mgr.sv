@@ -1,9 +1,8 @@
 // AXI4 manager for every memory access of the block. Write beats are collected
 // in a 16-beat FIFO and leave as INCR bursts, each announced on AW once its last
 // beat is in, and the end of an off frame's writes sets the reference state. Read
-// requests of the two clients are split into bursts and the returning beats are
-// routed by RID into one small queue per client, whose free space is reserved
-// before RREADY is raised.
+// requests of the two clients are split into bursts, and the returning beats pass
+// through one small queue to the client that their RID names.
 module axi_mgr
   import oropesa_pkg::*;
 (
@@ -98,7 +97,7 @@ module axi_mgr
 
   localparam int MAX_BURST = 16;
   localparam int WRITE_DEPTH = 16;
-  localparam int ADDRESS_QUEUE_DEPTH = 4;
+  localparam int ADDRESS_QUEUE_DEPTH = 2;
   localparam int WRITE_OUTSTANDING = 16;
   localparam int READ_OUTSTANDING = 64;
   localparam int RESPONSE_DEPTH = 4;
@@ -113,6 +112,10 @@ module axi_mgr
   assign axi_wstrb = 8'hFF;
   assign axi_arsize = SIZE_8_BYTES;
   assign axi_arburst = BURST_INCR;
+  assign axi_awaddr[2:0] = 3'b000;
+  assign axi_araddr[2:0] = 3'b000;
+  assign axi_awlen[7:4] = 4'd0;
+  assign axi_arlen[7:4] = 4'd0;
 
   // Write bursts
 
@@ -130,7 +133,7 @@ module axi_mgr
   logic [64:0] data_head;
   logic        data_pop;
 
-  logic [2:0]  address_count;
+  logic [1:0]  address_count;
   logic [32:0] address_head;
   logic        address_pop;
 
@@ -143,7 +146,7 @@ module axi_mgr
   assign sof_hold = fetch_open | eof_pending;
 
   assign wr_ready = (data_count < 5'(WRITE_DEPTH))
-                  & (address_count < 3'(ADDRESS_QUEUE_DEPTH))
+                  & (address_count < 2'(ADDRESS_QUEUE_DEPTH))
                   & (write_outstanding < 5'(WRITE_OUTSTANDING))
                   & !(wr_sof & sof_hold);
 
@@ -198,20 +201,20 @@ module axi_mgr
   );
 
   // AW register
-  assign address_pop = (address_count != 3'd0) & (!axi_awvalid | axi_awready);
+  assign address_pop = (address_count != 2'd0) & (!axi_awvalid | axi_awready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_awvalid <= 1'b0;
     end else if (!axi_awvalid | axi_awready) begin
-      axi_awvalid <= address_count != 3'd0;
+      axi_awvalid <= address_count != 2'd0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (address_pop) begin
-      axi_awaddr <= {address_head[32:4], 3'b000};
-      axi_awlen <= {4'd0, address_head[3:0]};
+      axi_awaddr[31:3] <= address_head[32:4];
+      axi_awlen[3:0] <= address_head[3:0];
     end
   end
 
@@ -405,8 +408,8 @@ module axi_mgr
 
   always_ff @(posedge clk) begin
     if (issue_burst) begin
-      axi_araddr <= {request_start, 3'b000};
-      axi_arlen <= burst_beats - 8'd1;
+      axi_araddr[31:3] <= request_start;
+      axi_arlen[3:0] <= 4'(burst_beats - 8'd1);
       axi_arid <= request_client ? AXI_ID_BLOCKS : AXI_ID_REF_ROWS;
     end
   end
@@ -438,106 +441,67 @@ module axi_mgr
     .count(pending1_count)
   );
 
-  // Read data
-
-  logic        beat_valid;
+  // Read data. Beats go from the R channel straight into one queue shared by
+  // both clients, and RREADY is raised only while the queue can take a beat
+  // accepted now and one more.
+  logic        beat_take;
   logic        beat_client;
-  logic [63:0] beat_data;
-  logic        beat_bad;
-  logic        beat_last;
+  logic        beat_ends_request;
+  logic [2:0]  queue_count;
+  logic [66:0] queue_head;
+  logic        queue_pop;
+  logic [3:0]  queue_demand;
 
-  logic [2:0]  queue0_count;
-  logic [2:0]  queue1_count;
-  logic [65:0] queue0_head;
-  logic [65:0] queue1_head;
-  logic        queue0_push;
-  logic        queue1_push;
-  logic        queue0_pop;
-  logic        queue1_pop;
-  logic [3:0]  queue0_demand;
-  logic [3:0]  queue1_demand;
-
-  // Capture
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      beat_valid <= 1'b0;
-    end else begin
-      beat_valid <= axi_rvalid & axi_rready;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (axi_rvalid & axi_rready) begin
-      beat_client <= axi_rid[0];
-      beat_data <= axi_rdata;
-      beat_bad <= axi_rresp != 2'b00;
-      beat_last <= axi_rlast;
-    end
-  end
-
-  // Route by RID
-  assign queue0_push = beat_valid & !beat_client;
-  assign queue1_push = beat_valid & beat_client;
-  assign pending0_pop = queue0_push & beat_last;
-  assign pending1_pop = queue1_push & beat_last;
+  assign beat_take = axi_rvalid & axi_rready;
+  assign beat_client = axi_rid[0];
+  assign beat_ends_request = axi_rlast & (beat_client ? pending1_head : pending0_head);
+  assign pending0_pop = beat_take & axi_rlast & !beat_client;
+  assign pending1_pop = beat_take & axi_rlast & beat_client;
 
   axi_fifo #(
-    .WIDTH(66),
+    .WIDTH(67),
     .DEPTH(RESPONSE_DEPTH)
-  ) u_response0 (
+  ) u_read_data (
     .clk(clk),
     .rst_n(rst_n),
-    .push(queue0_push),
-    .push_data({beat_bad, beat_last & pending0_head, beat_data}),
-    .pop(queue0_pop),
-    .head_data(queue0_head),
-    .count(queue0_count)
+    .push(beat_take),
+    .push_data({beat_client, axi_rresp != 2'b00, beat_ends_request, axi_rdata}),
+    .pop(queue_pop),
+    .head_data(queue_head),
+    .count(queue_count)
   );
 
-  axi_fifo #(
-    .WIDTH(66),
-    .DEPTH(RESPONSE_DEPTH)
-  ) u_response1 (
-    .clk(clk),
-    .rst_n(rst_n),
-    .push(queue1_push),
-    .push_data({beat_bad, beat_last & pending1_head, beat_data}),
-    .pop(queue1_pop),
-    .head_data(queue1_head),
-    .count(queue1_count)
-  );
+  assign rs0_valid = (queue_count != 3'd0) & !queue_head[66];
+  assign rs1_valid = (queue_count != 3'd0) & queue_head[66];
+  assign rs0_data = queue_head[63:0];
+  assign rs1_data = queue_head[63:0];
+  assign rs0_last = queue_head[64];
+  assign rs1_last = queue_head[64];
+  assign rs0_error = queue_head[65];
+  assign rs1_error = queue_head[65];
+  assign queue_pop = (rs0_valid & rs0_ready) | (rs1_valid & rs1_ready);
 
-  assign rs0_valid = queue0_count != 3'd0;
-  assign rs0_data = queue0_head[63:0];
-  assign rs0_last = queue0_head[64];
-  assign rs0_error = queue0_head[65];
-  assign queue0_pop = rs0_valid & rs0_ready;
-
-  assign rs1_valid = queue1_count != 3'd0;
-  assign rs1_data = queue1_head[63:0];
-  assign rs1_last = queue1_head[64];
-  assign rs1_error = queue1_head[65];
-  assign queue1_pop = rs1_valid & rs1_ready;
-
-  // RREADY is raised only while both queues can take the beat in capture, a
-  // beat accepted now and one more, whichever client they belong to.
-  assign queue0_demand = {1'b0, queue0_count}
-                       - 4'(queue0_pop)
-                       + 4'(queue0_push)
-                       + 4'(axi_rready)
-                       + 4'd1;
-  assign queue1_demand = {1'b0, queue1_count}
-                       - 4'(queue1_pop)
-                       + 4'(queue1_push)
-                       + 4'(axi_rready)
-                       + 4'd1;
+  assign queue_demand = {1'b0, queue_count}
+                      - 4'(queue_pop)
+                      + 4'(axi_rready)
+                      + 4'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axi_rready <= 1'b0;
     end else begin
-      axi_rready <= (queue0_demand <= 4'(RESPONSE_DEPTH))
-                  & (queue1_demand <= 4'(RESPONSE_DEPTH));
+      axi_rready <= queue_demand <= 4'(RESPONSE_DEPTH);
+    end
+  end
+
+  // Bad read response, registered for the error pulse
+  logic beat_bad;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_bad <= 1'b0;
+    end else begin
+      beat_bad <= beat_take & (axi_rresp != 2'b00);
     end
   end
 
@@ -546,7 +510,7 @@ module axi_mgr
     if (!rst_n) begin
       st_axi_error <= 1'b0;
     end else begin
-      st_axi_error <= (response_valid & response_bad) | (beat_valid & beat_bad);
+      st_axi_error <= (response_valid & response_bad) | beat_bad;
     end
   end
 

@@ -62,6 +62,7 @@ module ir_diff (
     FETCH_IDLE,
     FETCH_PLACE,
     FETCH_MULTIPLY,
+    FETCH_OFFSET,
     FETCH_ADDRESS,
     FETCH_ISSUE
   } fetch_state_t;
@@ -149,6 +150,7 @@ module ir_diff (
 
   // Fetch addresses
   logic [14:0] line_blocks;
+  logic [22:0] block_offset;
   logic [31:0] row_address;
   logic [2:0]  rows_left;
 
@@ -178,8 +180,11 @@ module ir_diff (
       FETCH_MULTIPLY: begin
         line_blocks <= origin_y[10:2] * frame_width[10:5];
       end
+      FETCH_OFFSET: begin
+        block_offset <= {line_blocks, 8'd0} + {11'd0, origin_x, 1'b0};
+      end
       FETCH_ADDRESS: begin
-        row_address <= frame_base + {9'd0, line_blocks, 8'd0} + {20'd0, origin_x, 1'b0};
+        row_address <= frame_base + {9'd0, block_offset};
       end
       FETCH_ISSUE: begin
         if (rq_ready) begin
@@ -206,6 +211,9 @@ module ir_diff (
           fetch_state <= FETCH_MULTIPLY;
         end
         FETCH_MULTIPLY: begin
+          fetch_state <= FETCH_OFFSET;
+        end
+        FETCH_OFFSET: begin
           fetch_state <= FETCH_ADDRESS;
         end
         FETCH_ADDRESS: begin

@@ -33,7 +33,7 @@ PLACE_SCRIPTS := flow/scan_enable_tree.tcl flow/first_place.tcl flow/scan_stitch
 ORFS_RESULTS := $(B)/orfs/results/ihp-sg13g2/oropesa_isp/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
         WORK_HOME=$(abspath $(B))/orfs FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
-        SYNTH_NETLIST_FILES=$(abspath $(B))/synth/synth.v
+        SYNTH_NETLIST_FILES=$(abspath $(B))/synth/synth.v $(ORFS_ARGS)
 
 .PHONY: all synth floorplan place picture timing check-floorplan check-floorplan-bad eqcheck early clean
 all: place picture
@@ -72,7 +72,7 @@ floorplan: $(B)/floorplan.def
 
 $(B)/floorplan.def: $(B)/stamps/floorplan.hash
 	@mkdir -p $(ORFS_RESULTS)
-	rm -f $(ORFS_RESULTS)/1_* $(ORFS_RESULTS)/2_* $(ORFS_RESULTS)/3_*
+	rm -f $(ORFS_RESULTS)/1_* $(ORFS_RESULTS)/2_*
 	cp $(B)/synth/synth.v $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
@@ -122,6 +122,6 @@ clean:
 
 # Setup and hold by clock after placement
 timing: $(B)/placed.def
-	$(call run_layout,flow/report_timing.tcl,STAGE=$(ORFS_RESULTS)/3_place.odb SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call run_layout,flow/report_timing.tcl,STAGE=$(B)/placed.odb SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)",$(B)/placed_timing.log)
 	grep -E "^(clk|ft_clk|cfg_clk) " $(B)/placed_timing.log

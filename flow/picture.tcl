@@ -5,9 +5,10 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 1000 \
+save_image -width 640 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
   -display_option {Blockages/Placement true} \
+  -display_option {{Heat Maps/Placement Density} true} \
   $::env(PICTURE_PNG)

@@ -235,7 +235,14 @@ module motion_search #(
             if (current_eof) begin
               has_reference <= 1'b0;
             end
-            state <= IDLE;
+
+            // The next block of the same frame is planned at once
+            if (!current_eof && block_full[!search_pointer]) begin
+              rr_need_band <= block_band[!search_pointer];
+              state <= PLAN;
+            end else begin
+              state <= IDLE;
+            end
           end
         end
         NO_REFERENCE: begin

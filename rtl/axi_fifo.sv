@@ -1,4 +1,4 @@
-// Register FIFO for the AXI manager's queues; no data reset.
+// Register FIFO of the AXI manager, DEPTH a power of two
 module axi_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4

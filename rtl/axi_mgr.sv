@@ -364,7 +364,7 @@ module axi_mgr
     end
   end
 
-  // Burst length: the request's rest, 16 beats, or up to the 4 KB page end
+  // Burst length, at most 16 beats and never past a 4 KB page
   assign page_left = 10'd512 - {1'b0, request_start[8:0]};
 
   always_comb begin

@@ -1,9 +1,9 @@
 // Differencing unit. Each vector takes one of eight block slots and, unless the
 // frame has no reference, issues one 8-beat read per raw row of the off block at
-// the rounded vector; the returned beats fill the slot in the two fetched-block
-// SRAMs. Slots are then read back in block order, one pixel pair a cycle, into a
-// small queue that meets the on-block stream, and on minus off, clamped at zero,
-// leaves through the IR skid buffer.
+// the rounded vector. The returned beats fill the slot in the two fetched-block
+// SRAMs. Slots are read back in block order, one pixel pair a cycle, into a small
+// queue that meets the on-block stream, and on minus off, clamped at zero, leaves
+// through the IR skid buffer.
 module ir_diff (
   input  logic              clk,
   input  logic              rst_n,

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Unit test of the AXI manager and the differencing unit; exits non-zero on failure.
+# Unit test of the AXI manager and the differencing unit
 set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)

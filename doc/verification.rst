@@ -46,7 +46,8 @@ It keeps several bursts outstanding, answers each ID in order and returns read
 bursts of different IDs out of order and interleaved, which the integration
 notes allow. It fails a burst that leaves the two frame buffers, crosses a
 4 KB boundary, has a size other than 8 bytes, is longer than 16 beats or has
-partial write strobes. It also fails a ``WLAST`` on any beat but the last, a
+partial write strobes. It also fails a write ID other than 0, a read ID other than 2 or 3, a
+``WLAST`` on any beat but the last, a
 payload that changes or a ``VALID`` that falls before its handshake, a read of
 a word that was never written, a read that overlaps a write not yet answered
 and a write to a word that an outstanding read still covers. The model is
@@ -114,9 +115,11 @@ bias           bias       static scene on the base revision (``ir.hex``);      R
 errors         generated  a short line, a long line, a short frame, a long     R4
                           frame and pairs before the first start of frame at
                           64 x 8: ``STATUS`` bits, exactly ``H`` lines for
-                          each off frame, raw IR of the on frame that follows
-                          the short frame; register clipping and unlisted
-                          addresses
+                          each off frame, raw IR of the on frames that follow
+                          the short frame and a write answered with SLVERR
+                          (``AXI_ERR``, no reference); a frame offered while
+                          ``CTRL.ENABLE`` is 0 is dropped and not counted;
+                          register clipping and unlisted addresses
 ============== ========== ==================================================== ========
 
 Each run has a watchdog of three times the frames' sensor time plus 60,000

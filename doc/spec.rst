@@ -84,8 +84,9 @@ is found as follows, where the sets hold the window positions of that color.
 3. If only one of ``H`` and ``V`` is non-empty, ``E`` is its mean.
 4. Otherwise let ``D`` be the four positions with ``|dx| = |dy| = 1``. If
    ``D`` is non-empty, ``E`` is ``mean(D)``.
-5. Otherwise ``E`` is the centre value. This happens only near frame
-   corners.
+5. Otherwise ``E`` is the centre value. This happens only at the frame
+   edges: along the right edge a G centre on an even row has no position of
+   one of R and B, and near the corners IR centres can lack R or B.
 
 ``mean`` of a set of 1, 2 or 4 values is their sum shifted right by 0, 1 or
 2 bits, with the low bits dropped. Within one row or one column a color lies
@@ -226,6 +227,9 @@ OKAY. Its bases, width and height are the values latched at that frame's own
 start, whatever the registers hold later. The start of every off frame marks
 the reference invalid until that frame completes, because its writes can
 overwrite the old reference. Reset clears it.
+
+The reference serves only an on frame of its own width and height. An on
+frame of another geometry is treated as one without a reference.
 
 An on frame waits, before its first read, until every off frame that began
 before it has completed, and then uses the reference if one is valid. An on

@@ -115,9 +115,10 @@ bias           bias       static scene on the base revision (``ir.hex``);      R
 errors         generated  a short line, a long line, a short frame, a long     R4
                           frame and pairs before the first start of frame at
                           64 x 8: ``STATUS`` bits, exactly ``H`` lines for
-                          each off frame, raw IR of the on frames that follow
-                          the short frame and a write answered with SLVERR
-                          (``AXI_ERR``, no reference); a frame offered while
+                          each off frame, raw IR of an on frame after the
+                          short frame, of an on frame 96 wide after a clean
+                          64-wide reference and of one after a write answered
+                          with SLVERR (``AXI_ERR``); a frame offered while
                           ``CTRL.ENABLE`` is 0 is dropped and not counted;
                           register clipping and unlisted addresses
 ============== ========== ==================================================== ========

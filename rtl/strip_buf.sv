@@ -1,0 +1,443 @@
+// Strip buffer: sixteen line slots of 1600 pixels in five single-port SRAMs,
+// 16 pixels packed in 3 words. Word i of a line with rotation r lies in SRAM
+// (i + r) mod 5, and the rotation of line y is y mod 5, so any five
+// consecutive lines of a frame can be read in one cycle. Slots are taken in
+// ring order and freed when every reader of the line is done with it.
+module strip_buf (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // Pixel pairs
+  input  logic [23:0]   px_data,
+  input  logic          px_valid,
+  output logic          px_ready,
+  input  logic          px_sof,
+  input  logic          px_eol,
+  input  logic          px_eof,
+  input  logic          px_on,
+  input  logic          px_error,
+  input  logic [10:0]   fd_width,
+  input  logic [10:0]   fd_height,
+  input  logic [31:0]   fd_raw_base,
+  input  logic [31:0]   fd_luma_base,
+  input  logic [23:0]   fd_coef,
+
+  // Window columns
+  output logic [119:0]  cw_data,
+  output logic          cw_valid,
+  input  logic          cw_ready,
+  output logic          cw_sof,
+  output logic          cw_eol,
+  output logic          cw_eof,
+  output logic [23:0]   cw_coef,
+
+  // Memory writes
+  output logic [31:0]   wr_addr,
+  output logic [63:0]   wr_data,
+  output logic          wr_valid,
+  input  logic          wr_ready,
+  output logic          wr_last,
+  output logic          wr_sof,
+  output logic          wr_eof,
+  output logic [31:0]   wr_ref_raw_base,
+  output logic [31:0]   wr_ref_luma_base,
+  output logic [10:0]   wr_ref_width,
+  output logic [10:0]   wr_ref_height,
+  output logic          wr_ref_error,
+  output logic          off_frame_start,
+
+  // Luma blocks
+  output logic [63:0]   lb_data,
+  output logic          lb_valid,
+  input  logic          lb_ready,
+  output logic          lb_first,
+  output logic          lb_last,
+  output logic          lb_sof,
+  output logic          lb_eof,
+  output logic [5:0]    lb_bx,
+  output logic [7:0]    lb_band,
+  output logic          lb_short,
+  output logic [10:0]   lb_width,
+  output logic [10:0]   lb_height,
+
+  // On blocks
+  output logic [23:0]   ob_data,
+  output logic          ob_valid,
+  input  logic          ob_ready,
+  output logic          ob_first,
+  output logic          ob_last,
+  output logic          ob_sof,
+  output logic          ob_eof
+);
+
+  // SRAM ports
+  logic [4:0]   sram_enable;
+  logic [4:0]   sram_write;
+  logic [49:0]  sram_address;
+  logic [63:0]  sram_wdata;
+  logic [319:0] sram_rdata;
+  logic [319:0] read_data;
+
+  // Slot table
+  logic [15:0]  need_window;
+  logic [15:0]  need_raw;
+  logic [15:0]  need_block;
+  logic [15:0]  slot_written;
+  logic [15:0]  slot_epoch;
+  logic [15:0]  slot_busy;
+  logic         allocate_valid;
+  logic [4:0]   allocate_slot;
+  logic         allocate_off;
+  logic         line_written_valid;
+  logic [3:0]   line_written_slot;
+  logic [4:0]   writing_line;
+  logic [8:0]   writing_words;
+  logic [15:0]  window_release;
+  logic         raw_release_valid;
+  logic [3:0]   raw_release_slot;
+  logic [15:0]  block_release;
+
+  // Frame hand-off
+  logic         push_off;
+  logic         push_on;
+  logic [4:0]   first_slot;
+  logic         window_next_full;
+  logic         raw_next_full;
+  logic         stream_next_full;
+  logic         blocks_next_full;
+  logic         frame_error_valid;
+  logic         frame_error;
+  logic         on_push;
+  logic [3:0]   on_first_slot;
+  logic [10:0]  on_width;
+  logic [10:0]  on_height;
+  logic         on_next_full;
+  logic         block_done;
+
+  // Requests
+  logic         window_valid;
+  logic [4:0]   window_mask;
+  logic [49:0]  window_address;
+  logic         window_grant;
+  logic         write_valid;
+  logic [2:0]   write_sram;
+  logic [9:0]   write_address;
+  logic [63:0]  write_data;
+  logic         write_grant;
+  logic         luma_read_valid;
+  logic [2:0]   luma_read_sram;
+  logic [9:0]   luma_read_address;
+  logic         luma_read_grant;
+  logic         raw_read_valid;
+  logic [2:0]   raw_read_sram;
+  logic [9:0]   raw_read_address;
+  logic         raw_read_grant;
+  logic         block_read_valid;
+  logic [2:0]   block_read_sram_a;
+  logic [9:0]   block_read_address_a;
+  logic [2:0]   block_read_sram_b;
+  logic [9:0]   block_read_address_b;
+  logic         block_read_grant;
+  logic         on_read_valid;
+  logic [2:0]   on_read_sram;
+  logic [9:0]   on_read_address;
+  logic         on_read_grant;
+
+  // Stage links
+  logic         window_ready;
+  logic         window_take;
+  logic         luma_beat_valid;
+  logic [63:0]  luma_beat_data;
+  logic         luma_beat_last;
+  logic         luma_room;
+  logic         raw_beat_valid;
+  logic [63:0]  raw_beat_data;
+  logic         raw_beat_last;
+  logic         raw_beat_ready;
+
+  // SRAMs
+  sram_sp_1024x64 u_sram [4:0] (
+    .clk(clk),
+    .enable(sram_enable),
+    .write(sram_write),
+    .addr(sram_address),
+    .wdata({5{sram_wdata}}),
+    .rdata(sram_rdata)
+  );
+
+  // Read data goes straight into flops, because the macros leave little of the cycle.
+  always_ff @(posedge clk) begin
+    read_data <= sram_rdata;
+  end
+
+  strip_arbiter u_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .window_valid(window_valid),
+    .window_mask(window_mask),
+    .window_address(window_address),
+    .window_grant(window_grant),
+    .write_valid(write_valid),
+    .write_sram(write_sram),
+    .write_address(write_address),
+    .write_data(write_data),
+    .write_grant(write_grant),
+    .luma_valid(luma_read_valid),
+    .luma_sram(luma_read_sram),
+    .luma_address(luma_read_address),
+    .luma_grant(luma_read_grant),
+    .raw_valid(raw_read_valid),
+    .raw_sram(raw_read_sram),
+    .raw_address(raw_read_address),
+    .raw_grant(raw_read_grant),
+    .block_valid(block_read_valid),
+    .block_sram_a(block_read_sram_a),
+    .block_address_a(block_read_address_a),
+    .block_sram_b(block_read_sram_b),
+    .block_address_b(block_read_address_b),
+    .block_grant(block_read_grant),
+    .on_valid(on_read_valid),
+    .on_sram(on_read_sram),
+    .on_address(on_read_address),
+    .on_grant(on_read_grant),
+    .sram_enable(sram_enable),
+    .sram_write(sram_write),
+    .sram_address(sram_address),
+    .sram_wdata(sram_wdata)
+  );
+
+  // Slot table
+  assign slot_busy = need_window | need_raw | need_block;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      need_window <= 16'd0;
+      need_raw <= 16'd0;
+      need_block <= 16'd0;
+      slot_written <= 16'd0;
+      slot_epoch <= 16'hFFFF;
+    end else begin
+      for (int s = 0; s < 16; s++) begin
+        if (allocate_valid && allocate_slot[3:0] == 4'(s)) begin
+          slot_epoch[s] <= allocate_slot[4];
+          need_window[s] <= allocate_off;
+          need_raw[s] <= allocate_off;
+          need_block[s] <= !allocate_off;
+          slot_written[s] <= 1'b0;
+        end else begin
+          if (window_release[s]) begin
+            need_window[s] <= 1'b0;
+          end
+          if (raw_release_valid && raw_release_slot == 4'(s)) begin
+            need_raw[s] <= 1'b0;
+          end
+          if (block_release[s]) begin
+            need_block[s] <= 1'b0;
+          end
+          if (line_written_valid && line_written_slot == 4'(s)) begin
+            slot_written[s] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  strip_input u_input (
+    .clk(clk),
+    .rst_n(rst_n),
+    .px_data(px_data),
+    .px_valid(px_valid),
+    .px_ready(px_ready),
+    .px_sof(px_sof),
+    .px_eol(px_eol),
+    .px_eof(px_eof),
+    .px_on(px_on),
+    .px_error(px_error),
+    .fd_width(fd_width),
+    .off_frame_start(off_frame_start),
+    .slot_busy(slot_busy),
+    .slot_written(slot_written),
+    .slot_epoch(slot_epoch),
+    .allocate_valid(allocate_valid),
+    .allocate_slot(allocate_slot),
+    .allocate_off(allocate_off),
+    .line_written_valid(line_written_valid),
+    .line_written_slot(line_written_slot),
+    .writing_line(writing_line),
+    .writing_words(writing_words),
+    .off_stages_full(window_next_full | raw_next_full | stream_next_full),
+    .on_stage_full(blocks_next_full),
+    .push_off(push_off),
+    .push_on(push_on),
+    .first_slot(first_slot),
+    .frame_error_valid(frame_error_valid),
+    .frame_error(frame_error),
+    .window_ready(window_ready),
+    .window_take(window_take),
+    .write_valid(write_valid),
+    .write_sram(write_sram),
+    .write_address(write_address),
+    .write_data(write_data),
+    .write_grant(write_grant),
+    .luma_read_valid(luma_read_valid),
+    .luma_read_sram(luma_read_sram),
+    .luma_read_address(luma_read_address),
+    .luma_read_grant(luma_read_grant),
+    .read_data(read_data),
+    .luma_beat_valid(luma_beat_valid),
+    .luma_beat_data(luma_beat_data),
+    .luma_beat_last(luma_beat_last),
+    .luma_room(luma_room)
+  );
+
+  strip_window u_window (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(push_off),
+    .push_first_slot(first_slot),
+    .push_width(fd_width),
+    .push_height(fd_height),
+    .push_coef(fd_coef),
+    .next_full(window_next_full),
+    .slot_written(slot_written),
+    .slot_epoch(slot_epoch),
+    .writing_line(writing_line),
+    .writing_words(writing_words),
+    .read_valid(window_valid),
+    .read_mask(window_mask),
+    .read_address(window_address),
+    .read_grant(window_grant),
+    .read_data(read_data),
+    .window_ready(window_ready),
+    .pair_take(window_take),
+    .pair_data(px_data),
+    .release_mask(window_release),
+    .cw_data(cw_data),
+    .cw_valid(cw_valid),
+    .cw_ready(cw_ready),
+    .cw_sof(cw_sof),
+    .cw_eol(cw_eol),
+    .cw_eof(cw_eof),
+    .cw_coef(cw_coef)
+  );
+
+  strip_raw u_raw (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(push_off),
+    .push_first_slot(first_slot),
+    .push_width(fd_width),
+    .push_height(fd_height),
+    .next_full(raw_next_full),
+    .slot_written(slot_written),
+    .slot_epoch(slot_epoch),
+    .writing_line(writing_line),
+    .writing_words(writing_words),
+    .release_valid(raw_release_valid),
+    .release_slot(raw_release_slot),
+    .read_valid(raw_read_valid),
+    .read_sram(raw_read_sram),
+    .read_address(raw_read_address),
+    .read_grant(raw_read_grant),
+    .read_data(read_data),
+    .beat_valid(raw_beat_valid),
+    .beat_data(raw_beat_data),
+    .beat_last(raw_beat_last),
+    .beat_ready(raw_beat_ready)
+  );
+
+  strip_write_stream u_write_stream (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(push_off),
+    .push_raw_base(fd_raw_base),
+    .push_luma_base(fd_luma_base),
+    .push_width(fd_width),
+    .push_height(fd_height),
+    .next_full(stream_next_full),
+    .error_valid(frame_error_valid),
+    .error_value(frame_error),
+    .luma_valid(luma_beat_valid),
+    .luma_data(luma_beat_data),
+    .luma_last(luma_beat_last),
+    .luma_room(luma_room),
+    .raw_valid(raw_beat_valid),
+    .raw_data(raw_beat_data),
+    .raw_last(raw_beat_last),
+    .raw_ready(raw_beat_ready),
+    .wr_addr(wr_addr),
+    .wr_data(wr_data),
+    .wr_valid(wr_valid),
+    .wr_ready(wr_ready),
+    .wr_last(wr_last),
+    .wr_sof(wr_sof),
+    .wr_eof(wr_eof),
+    .wr_ref_raw_base(wr_ref_raw_base),
+    .wr_ref_luma_base(wr_ref_luma_base),
+    .wr_ref_width(wr_ref_width),
+    .wr_ref_height(wr_ref_height),
+    .wr_ref_error(wr_ref_error)
+  );
+
+  strip_luma_blocks u_luma_blocks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(push_on),
+    .push_first_slot(first_slot),
+    .push_width(fd_width),
+    .push_height(fd_height),
+    .next_full(blocks_next_full),
+    .on_push(on_push),
+    .on_first_slot(on_first_slot),
+    .on_width(on_width),
+    .on_height(on_height),
+    .on_next_full(on_next_full),
+    .block_done(block_done),
+    .slot_written(slot_written),
+    .slot_epoch(slot_epoch),
+    .read_valid(block_read_valid),
+    .read_sram_a(block_read_sram_a),
+    .read_address_a(block_read_address_a),
+    .read_sram_b(block_read_sram_b),
+    .read_address_b(block_read_address_b),
+    .read_grant(block_read_grant),
+    .read_data(read_data),
+    .lb_data(lb_data),
+    .lb_valid(lb_valid),
+    .lb_ready(lb_ready),
+    .lb_first(lb_first),
+    .lb_last(lb_last),
+    .lb_sof(lb_sof),
+    .lb_eof(lb_eof),
+    .lb_bx(lb_bx),
+    .lb_band(lb_band),
+    .lb_short(lb_short),
+    .lb_width(lb_width),
+    .lb_height(lb_height)
+  );
+
+  strip_on_blocks u_on_blocks (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(on_push),
+    .push_first_slot(on_first_slot),
+    .push_width(on_width),
+    .push_height(on_height),
+    .next_full(on_next_full),
+    .block_permit(block_done),
+    .read_valid(on_read_valid),
+    .read_sram(on_read_sram),
+    .read_address(on_read_address),
+    .read_grant(on_read_grant),
+    .read_data(read_data),
+    .release_mask(block_release),
+    .ob_data(ob_data),
+    .ob_valid(ob_valid),
+    .ob_ready(ob_ready),
+    .ob_first(ob_first),
+    .ob_last(ob_last),
+    .ob_sof(ob_sof),
+    .ob_eof(ob_eof)
+  );
+
+endmodule

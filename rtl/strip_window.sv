@@ -1,0 +1,386 @@
+// Window columns of off frames. Output row y reads lines y-2 to y+1 from the
+// SRAMs, one word of all four lines in one cycle, into a one-group buffer that
+// is refilled word by word as the pairs go out; line y+2 comes from the input
+// pair. Rows are mirrored at the top and bottom, and the last two rows are sent
+// after the frame's input has ended.
+module strip_window (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // Frame hand-off
+  input  logic          push,
+  input  logic [4:0]    push_first_slot,
+  input  logic [10:0]   push_width,
+  input  logic [10:0]   push_height,
+  input  logic [23:0]   push_coef,
+  output logic          next_full,
+
+  // Written lines
+  input  logic [15:0]   slot_written,
+  input  logic [15:0]   slot_epoch,
+  input  logic [4:0]    writing_line,
+  input  logic [8:0]    writing_words,
+
+  // SRAM reads
+  output logic          read_valid,
+  output logic [4:0]    read_mask,
+  output logic [49:0]   read_address,
+  input  logic          read_grant,
+  input  logic [319:0]  read_data,
+
+  // Input coupling
+  output logic          window_ready,
+  input  logic          pair_take,
+  input  logic [23:0]   pair_data,
+
+  // Slot release
+  output logic [15:0]   release_mask,
+
+  // Window columns
+  output logic [119:0]  cw_data,
+  output logic          cw_valid,
+  input  logic          cw_ready,
+  output logic          cw_sof,
+  output logic          cw_eol,
+  output logic          cw_eof,
+  output logic [23:0]   cw_coef
+);
+
+  // Frame settings
+  logic        active;
+  logic [4:0]  first_slot;
+  logic [6:0]  last_group;
+  logic [10:0] height;
+  logic [23:0] coef;
+  logic        next_valid;
+  logic [4:0]  next_first_slot;
+  logic [10:0] next_width;
+  logic [10:0] next_height;
+  logic [23:0] next_coef;
+  logic        start;
+
+  // Read pointer
+  logic        read_active;
+  logic [10:0] read_row;
+  logic [6:0]  read_group;
+  logic [1:0]  read_word;
+  logic [8:0]  read_index;
+  logic [3:0]  line_ready;
+  logic [5:0]  read_quotient;
+  logic [2:0]  read_remainder;
+  logic [2:0]  read_rotation;
+  logic [2:0]  base_sram;
+  logic [2:0]  line_sram [4];
+  logic [9:0]  line_address [4];
+  logic [4:0]  line_slot [4];
+  logic        read_last_group;
+  logic        read_last_row;
+
+  // Group buffer, four lines of three words
+  logic [2:0]  word_valid;
+  logic [2:0]  word_pending;
+  logic [63:0] buffer_word [4][3];
+  logic [2:0]  return_valid;
+  logic [1:0]  return_word [3];
+  logic [2:0]  return_base [3];
+
+  // Emission
+  logic [10:0] row;
+  logic [6:0]  group;
+  logic [2:0]  pair;
+  logic        flush_row;
+  logic        top_row;
+  logic        second_row;
+  logic        next_to_last_row;
+  logic        last_row;
+  logic        words_ready;
+  logic        skid_ready;
+  logic        emit;
+  logic        row_done;
+  logic [23:0] line_pair [4];
+  logic [23:0] window_pair [5];
+  logic [119:0] beat_data;
+  logic [10:0] next_row;
+
+  // Frame hand-off
+  assign next_full = next_valid;
+  assign start = !active & next_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid <= 1'b0;
+    end else if (push) begin
+      next_valid <= 1'b1;
+    end else if (start) begin
+      next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      next_first_slot <= push_first_slot;
+      next_width <= push_width;
+      next_height <= push_height;
+      next_coef <= push_coef;
+    end
+
+    if (start) begin
+      first_slot <= next_first_slot;
+      last_group <= next_width[10:4] - 7'd1;
+      height <= next_height;
+      coef <= next_coef;
+    end
+  end
+
+  // Read addresses: line j of the window is line read_row-2+j.
+  assign base_sram = add_mod5(read_remainder, read_rotation);
+
+  for (genvar j = 0; j < 4; j++) begin : g_line
+    logic in_frame;
+    logic word_ready;
+
+    assign line_slot[j] = first_slot + 5'(read_row) + 5'(j) - 5'd2;
+    assign in_frame = ({1'b0, read_row} + 12'(j) >= 12'd2) & ({1'b0, read_row} + 12'(j) < {1'b0, height} + 12'd2);
+    assign line_ready[j] = !in_frame | word_ready;
+
+    strip_word_ready u_ready (
+      .line(line_slot[j]),
+      .word(read_index),
+      .slot_written(slot_written),
+      .slot_epoch(slot_epoch),
+      .writing_line(writing_line),
+      .writing_words(writing_words),
+      .ready(word_ready)
+    );
+
+    strip_locate u_locate (
+      .slot(line_slot[j][3:0]),
+      .rotation(add_mod5(read_rotation, 3'(j))),
+      .word_quotient(read_quotient),
+      .word_remainder(read_remainder),
+      .sram(line_sram[j]),
+      .address(line_address[j])
+    );
+  end
+
+  always_comb begin
+    read_mask = 5'd0;
+    read_address = 50'd0;
+    for (int j = 0; j < 4; j++) begin
+      read_mask[line_sram[j]] = 1'b1;
+      read_address[10*line_sram[j] +: 10] = line_address[j];
+    end
+  end
+
+  assign read_valid = active & read_active & !word_valid[read_word] & !word_pending[read_word] & (line_ready == 4'b1111);
+  assign read_last_group = (read_group == last_group);
+  assign read_last_row = (read_row == height - 11'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_active <= 1'b0;
+      read_row <= 11'd0;
+      read_group <= 7'd0;
+      read_word <= 2'd0;
+      read_index <= 9'd0;
+      read_quotient <= 6'd0;
+      read_remainder <= 3'd0;
+      read_rotation <= 3'd0;
+      return_valid <= 3'd0;
+    end else begin
+      return_valid <= {return_valid[1:0], read_grant};
+
+      if (start) begin
+        read_active <= 1'b1;
+        read_row <= 11'd0;
+        read_group <= 7'd0;
+        read_word <= 2'd0;
+        read_index <= 9'd0;
+        read_quotient <= 6'd0;
+        read_remainder <= 3'd0;
+        read_rotation <= 3'd3;
+      end else if (read_grant) begin
+        read_word <= (read_word == 2'd2) ? 2'd0 : read_word + 2'd1;
+        read_index <= read_index + 9'd1;
+        if (read_remainder == 3'd4) begin
+          read_quotient <= read_quotient + 6'd1;
+          read_remainder <= 3'd0;
+        end else begin
+          read_remainder <= read_remainder + 3'd1;
+        end
+
+        if (read_word == 2'd2) begin
+          read_group <= read_group + 7'd1;
+        end
+
+        if (read_word == 2'd2 && read_last_group) begin
+          read_group <= 7'd0;
+          read_row <= read_row + 11'd1;
+          read_index <= 9'd0;
+          read_rotation <= add_mod5(read_rotation, 3'd1);
+          read_quotient <= 6'd0;
+          read_remainder <= 3'd0;
+          if (read_last_row) begin
+            read_active <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // Returned words
+  always_ff @(posedge clk) begin
+    return_word[0] <= read_word;
+    return_base[0] <= base_sram;
+    return_word[1] <= return_word[0];
+    return_base[1] <= return_base[0];
+    return_word[2] <= return_word[1];
+    return_base[2] <= return_base[1];
+
+    if (return_valid[2]) begin
+      for (int j = 0; j < 4; j++) begin
+        buffer_word[j][return_word[2]] <= read_data[64*add_mod5(return_base[2], 3'(j)) +: 64];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 3'd0;
+      word_pending <= 3'd0;
+    end else begin
+      for (int k = 0; k < 3; k++) begin
+        if (read_grant && read_word == 2'(k)) begin
+          word_pending[k] <= 1'b1;
+        end else if (return_valid[2] && return_word[2] == 2'(k)) begin
+          word_pending[k] <= 1'b0;
+        end
+
+        if (return_valid[2] && return_word[2] == 2'(k)) begin
+          word_valid[k] <= 1'b1;
+        end else if (emit && frees_word(pair, k)) begin
+          word_valid[k] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Emission
+  always_comb begin
+    case (pair)
+      3'd0, 3'd1: words_ready = word_valid[0];
+      3'd2: words_ready = word_valid[0] & word_valid[1];
+      3'd3, 3'd4: words_ready = word_valid[1];
+      3'd5: words_ready = word_valid[1] & word_valid[2];
+      default: words_ready = word_valid[2];
+    endcase
+  end
+
+  assign window_ready = active & !flush_row & words_ready & skid_ready;
+  assign emit = active & words_ready & skid_ready & (flush_row | pair_take);
+  assign row_done = emit & (pair == 3'd7) & (group == last_group);
+
+  for (genvar j = 0; j < 4; j++) begin : g_pair
+    logic [191:0] line_group;
+    assign line_group = {buffer_word[j][2], buffer_word[j][1], buffer_word[j][0]};
+    assign line_pair[j] = line_group[24*pair +: 24];
+  end
+
+  // Mirrored rows: row -2 reads line 2, row -1 line 1, row H line H-2, row H+1 line H-3.
+  assign window_pair[0] = top_row ? pair_data : (second_row ? line_pair[2] : line_pair[0]);
+  assign window_pair[1] = top_row ? line_pair[3] : line_pair[1];
+  assign window_pair[2] = line_pair[2];
+  assign window_pair[3] = last_row ? line_pair[1] : line_pair[3];
+  assign window_pair[4] = next_to_last_row ? line_pair[2] : (last_row ? line_pair[0] : pair_data);
+
+  always_comb begin
+    for (int r = 0; r < 5; r++) begin
+      beat_data[12*r +: 12] = window_pair[r][11:0];
+      beat_data[60 + 12*r +: 12] = window_pair[r][23:12];
+    end
+  end
+
+  skid_buffer #(
+    .WIDTH(147)
+  ) u_skid (
+    .clk(clk),
+    .rst_n(rst_n),
+    .in_data({coef, last_row & (group == last_group) & (pair == 3'd7), (group == last_group) & (pair == 3'd7), top_row & (group == 7'd0) & (pair == 3'd0), beat_data}),
+    .in_valid(emit),
+    .in_ready(skid_ready),
+    .out_data({cw_coef, cw_eof, cw_eol, cw_sof, cw_data}),
+    .out_valid(cw_valid),
+    .out_ready(cw_ready)
+  );
+
+  // Row state
+  assign next_row = row + 11'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      row <= 11'd0;
+      group <= 7'd0;
+      pair <= 3'd0;
+      flush_row <= 1'b0;
+      top_row <= 1'b0;
+      second_row <= 1'b0;
+      next_to_last_row <= 1'b0;
+      last_row <= 1'b0;
+    end else if (start) begin
+      active <= 1'b1;
+      row <= 11'd0;
+      group <= 7'd0;
+      pair <= 3'd0;
+      flush_row <= 1'b0;
+      top_row <= 1'b1;
+      second_row <= 1'b0;
+      next_to_last_row <= 1'b0;
+      last_row <= 1'b0;
+    end else if (emit) begin
+      pair <= pair + 3'd1;
+      if (pair == 3'd7) begin
+        group <= (group == last_group) ? 7'd0 : group + 7'd1;
+      end
+
+      if (row_done) begin
+        row <= next_row;
+        top_row <= 1'b0;
+        second_row <= (row == 11'd0);
+        flush_row <= (next_row + 11'd2 >= height);
+        next_to_last_row <= (next_row + 11'd2 == height);
+        last_row <= (next_row + 11'd1 == height);
+        if (last_row) begin
+          active <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Lines leave the window once row y is done: line y-2, and at the last row the last three.
+  always_comb begin
+    release_mask = 16'd0;
+    if (row_done && row >= 11'd2) begin
+      release_mask[first_slot[3:0] + 4'(row) - 4'd2] = 1'b1;
+    end
+    if (row_done && last_row) begin
+      release_mask[first_slot[3:0] + 4'(row) - 4'd1] = 1'b1;
+      release_mask[first_slot[3:0] + 4'(row)] = 1'b1;
+    end
+  end
+
+  function automatic logic [2:0] add_mod5(input logic [2:0] a, input logic [2:0] b);
+    logic [3:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    return (sum >= 4'd5) ? 3'(sum - 4'd5) : sum[2:0];
+  endfunction
+
+  function automatic logic frees_word(input logic [2:0] index, input int k);
+    case (k)
+      0: return index == 3'd2;
+      1: return index == 3'd5;
+      default: return index == 3'd7;
+    endcase
+  endfunction
+
+endmodule

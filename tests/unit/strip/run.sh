@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Strip buffer unit test: builds the testbench in Verilator and runs each case.
+set -euo pipefail
+
+repo=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${STRIP_BUILD:-/var/cache/oropesa-build/strip/unit}
+sram=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+
+for f in "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
+  if [ ! -f "$f" ]; then
+    echo "missing SRAM model $f"
+    exit 1
+  fi
+done
+
+mkdir -p "$build"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  +define+FUNCTIONAL --top-module tb_strip_buf -Mdir "$build/obj" \
+  "$repo/rtl/skid_buffer.sv" "$repo/rtl/sram_sp_1024x64.sv" "$repo"/rtl/strip_*.sv \
+  "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
+  "$repo/tests/unit/strip/tb_strip_buf.sv" > "$build/build.log" 2>&1 || {
+  tail -40 "$build/build.log"
+  echo "build failed"
+  exit 1
+}
+
+passed=0
+failed=0
+
+run_case() {
+  local name=$1
+  local expect=$2
+  shift 2
+  local log="$build/$name.log"
+  "$build/obj/Vtb_strip_buf" "$@" > "$log" 2>&1 || true
+  local result=FAIL
+  if grep -q '^PASS$' "$log"; then
+    result=PASS
+  fi
+  if [ "$result" = "$expect" ]; then
+    passed=$((passed + 1))
+    echo "ok    $name: $(grep '^cycles' "$log" || echo 'no summary')"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $name (expected $expect)"
+    grep -E 'ERROR|FAIL|cycles|%Error' "$log" | head -8
+  fi
+}
+
+# Sensor timing: 800 active and 500 idle cycles a line at 1600 wide, sinks ready, no stall allowed.
+run_case sensor_timing PASS +blank=500 +check_stalls=1
+# Full rate without blanking, off frames only, sinks ready, no stall allowed.
+run_case full_rate_off PASS +frames=off +check_stalls=1
+# Full rate with random back-pressure on every sink.
+run_case backpressure PASS +cw_ready=60 +wr_ready=50 +lb_ready=40 +ob_ready=70 +seed=7
+# Long write stalls with random input gaps.
+run_case write_stalls PASS +gap=1 +wr_ready=5 +cw_ready=80 +ob_ready=30 +seed=3
+# The checker must catch a wrong window pixel and a wrong write.
+run_case checker_window_fault FAIL +corrupt=1 +frames=off
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -152,6 +152,10 @@ phase checks
 3     off frame with one bad write response (one error pulse, reference
       invalid), an off frame with ``wr_ref_error``, and a clean frame at new
       bases with a memory that holds WREADY until it has seen the address
+3b    two off frames at 300 to 500 cycles of write latency, the second
+      started before the first has its responses: its first write waits
+      for every earlier response, the reference stays invalid until the
+      second completes, and then takes the second frame's bases
 4     on frame without a reference: IR equals the on pixels, no read with
       ARID 3
 5     client-0 request across 4 KB into a region that answers SLVERR:
@@ -167,16 +171,21 @@ the same testbench in the four-state simulator:
 =========================================== ===========================
 run                                         result
 =========================================== ===========================
-seed 1                                      13,761 checks pass
-seeds 2 to 5                                14,710 to 18,679 checks pass
-four-state simulator, seed 1                17,759 checks pass
-``+corrupt_reference`` (expected IR of row  fails as expected, 136
+seed 1                                      15,689 checks pass
+seeds 2 to 5                                16,516 to 20,264 checks pass
+four-state simulator, seed 1                19,896 checks pass
+``+corrupt_reference`` (expected IR of row  fails as expected, 142
 3 in every third block from a wrong pixel)  mismatches
 write path without the 4 KB close           fails, "crosses 4 KB"
+first write not held for the previous       fails, "taken before every
+frame's responses                           earlier write response"
+reference set by a frame that completes     fails, "reference invalid
+after a later one started                   while busy"
 =========================================== ===========================
 
-With seed 1 the first write of the second off frame was held for 2,054
-cycles while ``fetch_open`` was high. In phase 2 the read load was 0.53 beats
+With seed 1 the first write of the off frame in phase 2 was held for 2,054
+cycles while ``fetch_open`` was high, and that of phase 3b for 465 cycles
+until the previous frame completed. In phase 2 the read load was 0.53 beats
 a cycle over 3,191 cycles, with 1,061 beats for client 0 and 640 for the
 fetches, and 0.53 to 0.65 over seeds 1 to 5. In phase 6 the fetches alone
 gave 0.33 beats a cycle, and after the first frame a block left every 135 to

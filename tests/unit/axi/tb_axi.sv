@@ -284,6 +284,7 @@ module tb_axi;
   int errors = 0;
   int checks = 0;
   int sof_held_cycles = 0;
+  int sof_waiting_cycles = 0;
   int axi_error_pulses = 0;
   int wr_gap_percent = 20;
   int mv_gap_percent = 30;
@@ -357,8 +358,30 @@ module tb_axi;
   endtask
 
   // Off frame writes: raw lines with a luma row after every second line
+  write_beat_t written [$];
+
+  // Wait for completion and compare every word written since the last check
+  task automatic finish_frames();
+    for (int t = 0; ref_busy && (t < 20000); t++) begin
+      check(!ref_valid, "reference invalid while busy");
+      @(negedge clk);
+    end
+    #1;
+    check(!ref_busy, "off frame completes");
+    foreach (written[n]) begin
+      logic [31:0] addr;
+      addr = written[n].addr;
+      if (!((addr >= u_memory.error_low) && (addr < u_memory.error_high))) begin
+        check(u_memory.read_word(addr[31:3]) == written[n].data,
+              $sformatf("written word at %h", addr));
+      end
+    end
+    written.delete();
+  endtask
+
   task automatic write_frame(input logic [31:0] raw_base, input logic [31:0] luma_base,
-                             input bit frame_error, input bit wait_for_fetch);
+                             input bit frame_error, input bit wait_for_fetch,
+                             input bit wait_done = 1);
     write_beat_t beats [$];
     logic [11:0] pixels [HEIGHT][WIDTH];
     int luma_row;
@@ -433,26 +456,19 @@ module tb_axi;
         if (wr_sof && fetch_open) begin
           sof_held_cycles++;
         end
+        if (wr_sof && !fetch_open) begin
+          sof_waiting_cycles++;
+        end
         @(negedge clk);
       end
     end
     @(negedge clk);
     wr_valid = 1'b0;
-
-    // Completion: every response back, then the reference state
-    for (int t = 0; ref_busy && (t < 20000); t++) begin
-      check(!ref_valid, "reference invalid while busy");
-      @(negedge clk);
-    end
-    #1;
-    check(!ref_busy, "off frame completes");
     foreach (beats[n]) begin
-      logic [31:0] addr;
-      addr = beats[n].addr;
-      if (!((addr >= u_memory.error_low) && (addr < u_memory.error_high))) begin
-        check(u_memory.read_word(addr[31:3]) == beats[n].data,
-              $sformatf("written word at %h", addr));
-      end
+      written.push_back(beats[n]);
+    end
+    if (wait_done) begin
+      finish_frames();
     end
   endtask
 
@@ -549,6 +565,8 @@ module tb_axi;
     #1;
     if (rst_n && wr_valid && wr_ready && wr_sof) begin
       check(!fetch_open, "first write of an off frame taken while fetch_open is high");
+      check((u_memory.response_queue.size() == 0) && !bvalid && (u_memory.address_queue.size() == 0),
+            "first write of an off frame taken before every earlier write response");
     end
     if (st_axi_error) begin
       axi_error_pulses++;
@@ -782,6 +800,18 @@ module tb_axi;
     u_memory.write_data_waits = 0;
     check_reference(1, raw_base, luma_base);
     $display("phase 3: reference state after error, frame error and clean frame");
+
+    // Next off frame started before the previous one has its responses
+    u_memory.write_latency_min = 300;
+    u_memory.write_latency_max = 500;
+    write_frame(32'h0070_0000, 32'h0078_0000, 0, 0, 0);
+    write_frame(raw_base, luma_base, 0, 0, 0);
+    finish_frames();
+    check_reference(1, raw_base, luma_base);
+    check(sof_waiting_cycles > 0, "first write held until the previous frame completes");
+    u_memory.write_latency_min = 5;
+    u_memory.write_latency_max = 60;
+    $display("phase 3b: overlapping off frames, first write held %0d cycles", sof_waiting_cycles);
 
     // On frame without a reference fetches nothing
     reads_before = u_memory.read_beats[3];

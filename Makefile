@@ -17,18 +17,18 @@ SHIFT_SDC := constraints/shift.sdc
 # Libraries
 TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
-MACRO_LEFS := $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+MACRO_LEFS := $(SRAM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
 SYNTH_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-              $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+              $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
               $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-             $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
+             $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*
 SYNTH_UNITS := pix_in strip_buf color_path motion_search ref_rows ir_diff axi_mgr cfg_port cfg_regs ft_pipe
 
 # Layout flow
-FLOORPLAN_SCRIPTS := flow/scan_swap.tcl flow/macros.tcl flow/macro_place.tcl flow/pdn.tcl flow/pdn_check.tcl flow/write_views.tcl
+FLOORPLAN_SCRIPTS := flow/scan_swap.tcl flow/macros.tcl flow/macro_place.tcl flow/capture_regions.tcl flow/pdn.tcl flow/pdn_check.tcl flow/write_views.tcl
 PLACE_SCRIPTS := flow/scan_enable_tree.tcl flow/first_place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/pins.tcl flow/macros.tcl flow/write_views.tcl
 ORFS_RESULTS := $(B)/orfs/results/ihp-sg13g2/oropesa_isp/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \

@@ -18,17 +18,18 @@ margin of 10.08 um east and west and 11.34 um north and south for the pins.
 quantity                       value
 ============================== ==================
 macro area (7 + 2 macros)      2.149 mm2
-standard cells at floorplan    1.440 mm2
+standard cells at floorplan    1.385 mm2
 core                           3117.12 x 2226.42 um (6.940 mm2)
 rows                           589 rows of 6494 sites
 aspect                         1.400
-starting utilization           51.7%
+starting utilization           50.9%
 die                            3137.28 x 2249.10 um
 ============================== ==================
 
-The plan assumed about 0.6 mm2 of standard cells, which gave a 2.72 x 1.94 mm core. The first full synthesis has
-82,200 cells and 1.44 mm2, so the core grew to keep 52%. The outline must be derived again from the netlist at RTL
-freeze, and the sizes in the flow settings and in this table change with it.
+The plan assumed about 0.6 mm2 of standard cells, which gave a 2.72 x 1.94 mm core. The first full synthesis had
+83,100 cells and 1.46 mm2 at the floorplan, 68% of that core, so the core was sized to 52% of that netlist. The
+netlist in the table (74,200 cells) is a later one at the same outline. The outline must be derived again from the
+netlist at RTL freeze, and the sizes in the flow settings and in this table change with it.
 
 Macro rows
 ----------
@@ -90,14 +91,15 @@ and late, drive every input from ``sg13g2_buf_4`` and load every port with 20 fF
 SRAM read and hold
 ------------------
 
-The SRAM read path binds the main clock. On the placed design with ideal clocks, the slowest read reaches the
-capture flop at 8.07 ns of the 9.708 ns period at the slow corner, and the scan flop's setup takes another 0.59 ns,
-which leaves 0.19 ns. No logic may stand between an ``A_DOUT`` pin and its flop.
+The SRAM read path binds the main clock. Read data leaves a 1024x64 macro 7.66 ns after the clock edge at the slow
+corner, derate included, and the capture flop's setup takes 0.35 ns, which leaves 1.23 ns of the 9.708 ns period on
+the placed design with ideal clocks. No logic may stand between an ``A_DOUT`` pin and its flop, and the data pins
+can drive only 64 fF. Each capture flop is therefore kept to a strip 30 um deep along its macro's pin edge.
 
-Hold into the macros is the opposite problem. ``A_DIN`` needs 0.88 ns of hold at the slow corner and 0.33 ns at the
-fast one, so a flop next to the pin misses hold by 0.60 ns and 0.24 ns with ideal clocks. The clock tree should
-reach the macro clock pins about 0.7 ns ahead of their flops, which removes most of that hold repair and adds the
-same to the read slack.
+Hold into the macros is the opposite problem. ``A_DIN`` of the 512x32 macro needs 0.87 ns of hold at the slow corner
+and 0.33 ns at the fast one, so a flop next to the pin misses hold by 0.55 ns and 0.22 ns with ideal clocks. The
+clock tree should reach the macro clock pins about 0.7 ns ahead of their flops, which removes most of that hold
+repair and adds the same to the read slack.
 
 Power grid
 ----------
@@ -123,3 +125,4 @@ Every flop is swapped to its scan twin after the floorplan and before the grid. 
 flops are stitched by location into eight chains, six on ``clk`` in bands of equal count from the south, one on
 ``ft_clk`` and one on ``cfg_clk``, so no chain crosses clocks. No chain ends on a synchronizer's first stage.
 ``scan_en`` gets its buffer tree in the repair step, and each group of up to eight tied pins gets its own tie cell.
+Placement is timing driven.

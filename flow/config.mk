@@ -13,16 +13,17 @@ export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/oropesa_isp/synth/synth.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
 
 # Macros
-# The 1024x64 views come with the platform; the two-port 512x32 is taken from the kit.
-export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+# Both SRAMs take the kit's own views. The platform's copy of the 1024x64 Liberty gives A_DOUT a capacitance limit
+# of 6.4e-14 pF, which no load meets, where the kit has 0.064 pF.
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
                          $(SRAM_DIR)/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
-export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib \
                               $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
-export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib \
                               $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib
-export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib \
                              $(SRAM_DIR)/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
-export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds \
                         $(SRAM_DIR)/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
 
 # Corners
@@ -53,7 +54,8 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export PLACE_DENSITY = 0.60
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven placement took the placed setup slack from -0.65 to +0.76 ns on clk (runs/README.rst).
+export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
 export HOLD_SLACK_MARGIN = 0.1

@@ -69,3 +69,5 @@ set channel [odb::dbBlockage_create $block [ord::microns_to_dbu [expr {$channel_
   [ord::microns_to_dbu $middle_row] [ord::microns_to_dbu [expr {$channel_right - $halo}]] \
   [ord::microns_to_dbu [expr {$middle_row + $tall}]]]
 $channel setSoft
+
+source [file join [file dirname [info script]] capture_regions.tcl]

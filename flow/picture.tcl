@@ -5,7 +5,11 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 640 \
+# Density in bins of 40 um, coarse enough for a small picture
+gui::set_heatmap Placement GridX 40
+gui::set_heatmap Placement GridY 40
+
+save_image -width 480 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \

@@ -120,7 +120,7 @@ def main():
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
     sram = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
     cells = read_lef_cells([os.path.join(platform, "sg13g2_stdcell.lef"),
-                            os.path.join(platform, "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"),
+                            os.path.join(sram, "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"),
                             os.path.join(sram, "RM_IHPSG13_2P_512x32_c2_bm_bist.lef")])
 
     die, components, pins, blockages, nets, text = read_def(def_path)
@@ -255,27 +255,34 @@ def main():
         return None
 
     def next_link(net, index):
-        """The scan flop or scan_out port that a net reaches, through buffers only."""
-        frontier = [net]
+        """The scan flop or scan_out port that a net reaches through buffers and inverters, and the inversions."""
+        frontier = [(net, 0)]
         for _ in range(16):
             following = []
-            for current in frontier:
+            for current, inversions in frontier:
                 for inst, pin in loads.get(current, []):
                     if inst == "PIN" and pin == f"scan_out[{index}]":
-                        return "PIN"
+                        return "PIN", inversions
                     if pin == "SCD":
-                        return inst
-                    if inst != "PIN" and pin == "A" and re.match(r"sg13g2_(buf|dly)", components[inst][0]):
-                        following.append(pin_net.get((inst, "X")))
-            frontier = [current for current in following if current]
-        return None
+                        return inst, inversions
+                    if inst == "PIN" or pin != "A":
+                        continue
+                    master = components[inst][0]
+                    if re.match(r"sg13g2_(buf|dly)", master):
+                        following.append((pin_net.get((inst, "X")), inversions))
+                    elif re.match(r"sg13g2_inv_", master):
+                        following.append((pin_net.get((inst, "Y")), inversions + 1))
+            frontier = [(current, inversions) for current, inversions in following if current]
+        return None, 0
 
     for index, clock in enumerate(CHAIN_CLOCKS):
         net = pin_net.get(("PIN", f"scan_in[{index}]"))
         flops = []
+        inverted = 0
         ends = False
         while net is not None and len(flops) <= len(components):
-            link = next_link(net, index)
+            link, inversions = next_link(net, index)
+            inverted += inversions
             if link == "PIN":
                 ends = True
                 break
@@ -286,6 +293,8 @@ def main():
         if not flops or not ends:
             fail(f"scan chain {index} does not run from scan_in[{index}] to scan_out[{index}]")
             continue
+        if inverted % 2:
+            fail(f"scan chain {index} inverts between scan_in[{index}] and scan_out[{index}]")
         clocks = {clock_of(inst) for inst in flops}
         if clocks != {clock}:
             fail(f"scan chain {index} is clocked by {sorted(map(str, clocks))}, not {clock}")

@@ -1,0 +1,27 @@
+Runs
+====
+
+Each row is one run of synthesis, floorplan and placement of the full RTL. Timing is at the placement stage with
+ideal clocks and placement parasitics: setup at the slow corner and hold at the fast corner, before the clock tree
+and before any hold repair. No run has been routed yet, so the overflow column gives the global placer's final
+overflow, and there is no DRC count.
+
+=================== ========= =============== ================= ================= ======== ===== ==================
+run                 stage     WNS clk, ft_clk TNS clk, ft_clk   hold clk (TNS)    overflow DRC   area (cells, core)
+=================== ========= =============== ================= ================= ======== ===== ==================
+outline             floorplan not timed       not timed         not timed         none     none  3.61 of 5.27 mm2
+density-060         placement -0.65, -0.65    -8.07, -5.03      -0.28 (-16.12)    0.099    none  3.66 of 6.94 mm2
+density-050         placement -2.99, -0.62    -86.50, -5.19     -0.25 (-18.68)    0.099    none  3.75 of 6.94 mm2
+timing-driven       placement +0.76, +1.39    0, 0              -0.24 (-6.45)     0.099    none  3.72 of 6.94 mm2
+kit-sram-views      placement +1.14, +1.32    0, 0              -0.19 (-4.23)     0.096    none  3.66 of 6.94 mm2
+=================== ========= =============== ================= ================= ======== ===== ==================
+
+The cell area includes the macros (2.15 mm2). ``cfg_clk`` meets setup by 15 ns or more and hold in every run.
+
+========================================= ================================================================
+record                                    runs
+========================================= ================================================================
+``outline.rst``                           outline
+``placement-mode.rst``                    density-060, density-050, timing-driven
+``kit-sram-views.rst``                    kit-sram-views
+========================================= ================================================================

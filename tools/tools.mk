@@ -44,12 +44,14 @@ printf '%s\n' \
   "clock: ['clk', 'ft_clk', 'cfg_clk']" \
   "control_rule: off" \
   "constants: {scan_en: 0}" \
+  "reset: {rst_n: 0, cfg_rst_n: 0, ft_rst_n: 0}" \
+  "reset_cycles: 4" \
   "hints: ['in/stages']" \
   "threads: $(THREADS)" \
   "budget_wall_s: 1800" \
   "report_json: report.json" \
   "log_file: eqcheck.log" > $(2)/job.yaml
-cd $$(realpath $(2)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -15 $$(realpath $(2))/run.log; exit $$status
+cd $$(realpath $(2)) && { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; exit $$status; }
 endef
 
 comma := ,

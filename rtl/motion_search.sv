@@ -95,11 +95,29 @@ module motion_search #(
     end
   end
 
+  // Block register slots, one clock gate for each 8-byte slot
+  for (genvar b = 0; b < 2; b++) begin : g_block
+    for (genvar t = 0; t < 8; t++) begin : g_slot
+      logic             slot_clk;
+      logic [7:0][7:0]  slot_data;
+
+      clock_gate u_slot_gate (
+        .clk(clk),
+        .enable(load_fire && (load_pointer == 1'(b)) && (load_beat == 3'(t))),
+        .test_enable(scan_en),
+        .gated_clk(slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        slot_data <= lb_data;
+      end
+
+      assign block_data[b][t / 2][8 * (t % 2) +: 8] = slot_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (load_fire) begin
-      for (int i = 0; i < 8; i++) begin
-        block_data[load_pointer][load_beat[2:1]][8*load_beat[0] + i] <= lb_data[8*i +: 8];
-      end
       if (lb_first) begin
         block_bx[load_pointer] <= lb_bx;
         block_band[load_pointer] <= lb_band;
@@ -452,13 +470,41 @@ module motion_search #(
   assign row_words[3] = arrived_word;
   assign aligned_row = row_words >> (8 * word_offset);
 
-  always_ff @(posedge clk) begin
-    if (read_tag[2].valid && !read_tag[2].row_done) begin
-      staged_word[read_tag[2].word] <= arrived_word;
+  // Staged words and window rows load through clock gates instead of enables
+  for (genvar m = 0; m < 3; m++) begin : g_staged
+    logic             staged_clk;
+    logic [15:0][7:0] staged_data;
+
+    clock_gate u_staged_gate (
+      .clk(clk),
+      .enable(read_tag[2].valid && !read_tag[2].row_done && (read_tag[2].word == 2'(m))),
+      .test_enable(scan_en),
+      .gated_clk(staged_clk)
+    );
+
+    always_ff @(posedge staged_clk) begin
+      staged_data <= arrived_word;
     end
-    if (read_tag[2].valid && read_tag[2].row_done) begin
-      window[read_tag[2].row] <= aligned_row[WINDOW_COLUMNS-1:0];
+
+    assign staged_word[m] = staged_data;
+  end
+
+  for (genvar r = 0; r < WINDOW_ROWS; r++) begin : g_window
+    logic                           row_clk;
+    logic [WINDOW_COLUMNS-1:0][7:0] row_data;
+
+    clock_gate u_row_gate (
+      .clk(clk),
+      .enable(read_tag[2].valid && read_tag[2].row_done && (read_tag[2].row == 3'(r))),
+      .test_enable(scan_en),
+      .gated_clk(row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      row_data <= aligned_row[WINDOW_COLUMNS-1:0];
     end
+
+    assign window[r] = row_data;
   end
 
   // Candidate schedule

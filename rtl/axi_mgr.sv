@@ -148,7 +148,7 @@ module axi_mgr
   assign wr_ready = (data_count < 5'(WRITE_DEPTH))
                   & (address_count < 2'(ADDRESS_QUEUE_DEPTH))
                   & (write_outstanding < 5'(WRITE_OUTSTANDING))
-                  & !(wr_sof & sof_hold);
+                  & !(wr_valid & wr_sof & sof_hold);
 
   assign wr_take = wr_valid & wr_ready;
   assign beat_index = burst_open ? burst_count : 4'd0;

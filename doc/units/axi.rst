@@ -199,7 +199,7 @@ without port delays, gave the following estimates.
 ========== ====== ========== ===================================
 unit       cells  registers  estimated slack at 9.708 ns
 ========== ====== ========== ===================================
-axi_mgr    8,315  1,858      0.14 ns, area-driven build
+axi_mgr    8,310  1,858      0.25 ns, area-driven build
 ir_diff    2,680  536        0.18 ns, area-driven build
 ========== ====== ========== ===================================
 

@@ -112,15 +112,12 @@ module strip_input (
   logic [5:0]  luma_quotient;
   logic [2:0]  luma_remainder;
   logic [8:0]  luma_index;
-  logic [1:0]  luma_word;
   logic        luma_word_ready;
-  logic [2:0]  luma_word_valid;
-  logic [2:0]  luma_word_pending;
-  logic [63:0] luma_words [3];
+  logic        luma_issue_ready;
+  logic [1:0]  luma_issue_slot;
   logic [2:0]  return_valid;
-  logic [1:0]  return_word [3];
+  logic [1:0]  return_slot [3];
   logic [2:0]  return_sram [3];
-  logic [191:0] luma_group;
   logic [23:0] luma_pair;
   logic [13:0] luma_sum;
   logic [55:0] luma_bytes;
@@ -294,7 +291,7 @@ module strip_input (
     .ready(luma_word_ready)
   );
 
-  assign luma_read_valid = luma_active & (luma_index != words_per_line) & !luma_word_valid[luma_word] & !luma_word_pending[luma_word] & luma_word_ready;
+  assign luma_read_valid = luma_active & (luma_index != words_per_line) & luma_issue_ready & luma_word_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -304,9 +301,6 @@ module strip_input (
       luma_quotient <= 6'd0;
       luma_remainder <= 3'd0;
       luma_index <= 9'd0;
-      luma_word <= 2'd0;
-      luma_word_valid <= 3'd0;
-      luma_word_pending <= 3'd0;
       return_valid <= 3'd0;
     end else begin
       return_valid <= {return_valid[1:0], luma_read_grant};
@@ -318,7 +312,6 @@ module strip_input (
         luma_quotient <= 6'd0;
         luma_remainder <= 3'd0;
         luma_index <= 9'd0;
-        luma_word <= 2'd0;
       end else begin
         if (luma_take && px_eol) begin
           luma_active <= 1'b0;
@@ -326,7 +319,6 @@ module strip_input (
 
         if (luma_read_grant) begin
           luma_index <= luma_index + 9'd1;
-          luma_word <= (luma_word == 2'd2) ? 2'd0 : luma_word + 2'd1;
           if (luma_remainder == 3'd4) begin
             luma_quotient <= luma_quotient + 6'd1;
             luma_remainder <= 3'd0;
@@ -335,58 +327,37 @@ module strip_input (
           end
         end
       end
-
-      for (int k = 0; k < 3; k++) begin
-        if (luma_read_grant && luma_word == 2'(k)) begin
-          luma_word_pending[k] <= 1'b1;
-        end else if (return_valid[2] && return_word[2] == 2'(k)) begin
-          luma_word_pending[k] <= 1'b0;
-        end
-
-        if (return_valid[2] && return_word[2] == 2'(k)) begin
-          luma_word_valid[k] <= 1'b1;
-        end else if (luma_take && luma_frees_word(pair, k)) begin
-          luma_word_valid[k] <= 1'b0;
-        end
-      end
     end
   end
 
   always_ff @(posedge clk) begin
-    return_word[0] <= luma_word;
+    return_slot[0] <= luma_issue_slot;
     return_sram[0] <= luma_read_sram;
-    return_word[1] <= return_word[0];
+    return_slot[1] <= return_slot[0];
     return_sram[1] <= return_sram[0];
-    return_word[2] <= return_word[1];
+    return_slot[2] <= return_slot[1];
     return_sram[2] <= return_sram[1];
-
-    if (return_valid[2]) begin
-      luma_words[return_word[2]] <= read_data[64*return_sram[2] +: 64];
-    end
   end
 
-  // Words of a group used by each pair
-  function automatic logic luma_frees_word(input logic [2:0] index, input int k);
-    case (k)
-      0: return index == 3'd2;
-      1: return index == 3'd5;
-      default: return index == 3'd7;
-    endcase
-  endfunction
-
-  always_comb begin
-    case (pair)
-      3'd0, 3'd1: luma_pair_ready = luma_word_valid[0];
-      3'd2: luma_pair_ready = luma_word_valid[0] & luma_word_valid[1];
-      3'd3, 3'd4: luma_pair_ready = luma_word_valid[1];
-      3'd5: luma_pair_ready = luma_word_valid[1] & luma_word_valid[2];
-      default: luma_pair_ready = luma_word_valid[2];
-    endcase
-  end
+  strip_group_buffer #(
+    .ROWS(1)
+  ) u_luma_buffer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(1'b0),
+    .issue_ready(luma_issue_ready),
+    .issue_slot(luma_issue_slot),
+    .issue(luma_read_grant),
+    .load(return_valid[2]),
+    .load_slot(return_slot[2]),
+    .load_data(read_data[64*return_sram[2] +: 64]),
+    .pair(pair),
+    .pair_ready(luma_pair_ready),
+    .pair_data(luma_pair),
+    .consume(luma_take)
+  );
 
   // Binned luma
-  assign luma_group = {luma_words[2], luma_words[1], luma_words[0]};
-  assign luma_pair = luma_group[24*pair +: 24];
   assign luma_sum = {2'b0, px_data[11:0]} + {2'b0, px_data[23:12]} + {2'b0, luma_pair[11:0]} + {2'b0, luma_pair[23:12]};
 
   always_ff @(posedge clk) begin

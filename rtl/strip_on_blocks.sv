@@ -63,14 +63,13 @@ module strip_on_blocks (
   logic [3:0]  read_slot;
   logic [2:0]  read_rotation;
 
-  // Group buffer
-  logic [63:0] buffer_word [3];
-  logic [2:0]  word_valid;
-  logic [2:0]  word_pending;
-  logic [1:0]  buffer_index;
+  // Read-ahead buffer
+  logic        issue_ready;
+  logic [1:0]  issue_slot;
   logic [2:0]  return_valid;
-  logic [1:0]  return_word [3];
+  logic [1:0]  return_slot [3];
   logic [2:0]  return_sram [3];
+  logic [23:0] buffer_pair;
 
   // Emission
   logic [10:0] band_line;
@@ -88,7 +87,6 @@ module strip_on_blocks (
   logic        words_ready;
   logic        skid_ready;
   logic        emit;
-  logic [191:0] group_bits;
 
   // Frame hand-off
   assign next_full = next_valid;
@@ -123,8 +121,7 @@ module strip_on_blocks (
   assign read_block_start = (read_row == 3'd0) & (read_word == 3'd0);
   assign read_slot = read_band_slot + {1'b0, read_row};
   assign read_rotation = add_mod5(read_band_rotation, read_row);
-  assign buffer_index = (read_word >= 3'd3) ? 2'(read_word - 3'd3) : read_word[1:0];
-  assign read_valid = active & read_active & !word_valid[buffer_index] & !word_pending[buffer_index] & (!read_block_start | (permits != 8'd0));
+  assign read_valid = active & read_active & issue_ready & (!read_block_start | (permits != 8'd0));
 
   strip_locate u_locate (
     .slot(read_slot),
@@ -222,49 +219,33 @@ module strip_on_blocks (
 
   // Returned words
   always_ff @(posedge clk) begin
-    return_word[0] <= buffer_index;
+    return_slot[0] <= issue_slot;
     return_sram[0] <= read_sram;
     for (int i = 1; i < 3; i++) begin
-      return_word[i] <= return_word[i-1];
+      return_slot[i] <= return_slot[i-1];
       return_sram[i] <= return_sram[i-1];
     end
-
-    if (return_valid[2]) begin
-      buffer_word[return_word[2]] <= read_data[64*return_sram[2] +: 64];
-    end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_valid <= 3'd0;
-      word_pending <= 3'd0;
-    end else begin
-      for (int k = 0; k < 3; k++) begin
-        if (read_grant && buffer_index == 2'(k)) begin
-          word_pending[k] <= 1'b1;
-        end else if (return_valid[2] && return_word[2] == 2'(k)) begin
-          word_pending[k] <= 1'b0;
-        end
-
-        if (return_valid[2] && return_word[2] == 2'(k)) begin
-          word_valid[k] <= 1'b1;
-        end else if (emit && frees_word(pair, k)) begin
-          word_valid[k] <= 1'b0;
-        end
-      end
-    end
-  end
+  strip_group_buffer #(
+    .ROWS(1)
+  ) u_buffer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(start),
+    .issue_ready(issue_ready),
+    .issue_slot(issue_slot),
+    .issue(read_grant),
+    .load(return_valid[2]),
+    .load_slot(return_slot[2]),
+    .load_data(read_data[64*return_sram[2] +: 64]),
+    .pair(pair),
+    .pair_ready(words_ready),
+    .pair_data(buffer_pair),
+    .consume(emit)
+  );
 
   // Emission
-  always_comb begin
-    case (pair)
-      3'd0, 3'd1: words_ready = word_valid[0];
-      3'd2: words_ready = word_valid[0] & word_valid[1];
-      3'd3, 3'd4: words_ready = word_valid[1];
-      3'd5: words_ready = word_valid[1] & word_valid[2];
-      default: words_ready = word_valid[2];
-    endcase
-  end
 
   assign short_band = (height - band_line == 11'd4);
   assign last_band = (height - band_line <= 11'd8);
@@ -272,14 +253,13 @@ module strip_on_blocks (
   assign block_end = last_row & half & (pair == 3'd7);
   assign band_end = block_end & (block == last_block);
   assign emit = active & words_ready & skid_ready;
-  assign group_bits = {buffer_word[2], buffer_word[1], buffer_word[0]};
 
   skid_buffer #(
     .WIDTH(28)
   ) u_skid (
     .clk(clk),
     .rst_n(rst_n),
-    .in_data({band_end & last_band, frame_first, block_end, (row == 3'd0) & !half & (pair == 3'd0), group_bits[24*pair +: 24]}),
+    .in_data({band_end & last_band, frame_first, block_end, (row == 3'd0) & !half & (pair == 3'd0), buffer_pair}),
     .in_valid(emit),
     .in_ready(skid_ready),
     .out_data({ob_eof, ob_sof, ob_last, ob_first, ob_data}),
@@ -348,14 +328,6 @@ module strip_on_blocks (
       return 3'(sum - 4'd10);
     end
     return (sum >= 4'd5) ? 3'(sum - 4'd5) : sum[2:0];
-  endfunction
-
-  function automatic logic frees_word(input logic [2:0] index, input int k);
-    case (k)
-      0: return index == 3'd2;
-      1: return index == 3'd5;
-      default: return index == 3'd7;
-    endcase
   endfunction
 
 endmodule

@@ -57,7 +57,12 @@ module strip_window (
   logic [10:0] next_width;
   logic [10:0] next_height;
   logic [23:0] next_coef;
+  logic        next_read;
   logic        start;
+  logic        read_start;
+  logic [4:0]  read_first_slot;
+  logic [6:0]  read_final_group;
+  logic [10:0] read_height;
 
   // Read pointer
   logic        read_active;
@@ -73,16 +78,17 @@ module strip_window (
   logic [2:0]  line_sram [4];
   logic [9:0]  line_address [4];
   logic [4:0]  line_slot [4];
-  logic        read_last_group;
+  logic        read_group_end;
   logic        read_last_row;
 
-  // Group buffer, four lines of three words
-  logic [2:0]  word_valid;
-  logic [2:0]  word_pending;
-  logic [63:0] buffer_word [4][3];
+  // Read-ahead buffer of four lines
+  logic        issue_ready;
+  logic [1:0]  issue_slot;
   logic [2:0]  return_valid;
-  logic [1:0]  return_word [3];
+  logic [1:0]  return_slot [3];
   logic [2:0]  return_base [3];
+  logic [255:0] return_data;
+  logic [95:0] buffer_pair;
 
   // Emission
   logic [10:0] row;
@@ -102,17 +108,22 @@ module strip_window (
   logic [119:0] beat_data;
   logic [10:0] next_row;
 
-  // Frame hand-off
+  // Frame hand-off: the reads move on to the next frame while this one's last pairs go out.
   assign next_full = next_valid;
-  assign start = !active & next_valid;
+  assign read_start = !read_active & next_valid & !next_read;
+  assign start = (!active | (row_done & last_row)) & next_valid & (next_read | read_start);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_valid <= 1'b0;
+      next_read <= 1'b0;
     end else if (push) begin
       next_valid <= 1'b1;
     end else if (start) begin
       next_valid <= 1'b0;
+      next_read <= 1'b0;
+    end else if (read_start) begin
+      next_read <= 1'b1;
     end
   end
 
@@ -130,6 +141,12 @@ module strip_window (
       height <= next_height;
       coef <= next_coef;
     end
+
+    if (read_start) begin
+      read_first_slot <= next_first_slot;
+      read_final_group <= next_width[10:4] - 7'd1;
+      read_height <= next_height;
+    end
   end
 
   // Read addresses: line j of the window is line read_row-2+j.
@@ -139,8 +156,8 @@ module strip_window (
     logic in_frame;
     logic word_ready;
 
-    assign line_slot[j] = first_slot + 5'(read_row) + 5'(j) - 5'd2;
-    assign in_frame = ({1'b0, read_row} + 12'(j) >= 12'd2) & ({1'b0, read_row} + 12'(j) < {1'b0, height} + 12'd2);
+    assign line_slot[j] = read_first_slot + 5'(read_row) + 5'(j) - 5'd2;
+    assign in_frame = ({1'b0, read_row} + 12'(j) >= 12'd2) & ({1'b0, read_row} + 12'(j) < {1'b0, read_height} + 12'd2);
     assign line_ready[j] = !in_frame | word_ready;
 
     strip_word_ready u_ready (
@@ -172,9 +189,9 @@ module strip_window (
     end
   end
 
-  assign read_valid = active & read_active & !word_valid[read_word] & !word_pending[read_word] & (line_ready == 4'b1111);
-  assign read_last_group = (read_group == last_group);
-  assign read_last_row = (read_row == height - 11'd1);
+  assign read_valid = read_active & issue_ready & (line_ready == 4'b1111);
+  assign read_group_end = (read_group == read_final_group);
+  assign read_last_row = (read_row == read_height - 11'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,7 +207,7 @@ module strip_window (
     end else begin
       return_valid <= {return_valid[1:0], read_grant};
 
-      if (start) begin
+      if (read_start) begin
         read_active <= 1'b1;
         read_row <= 11'd0;
         read_group <= 7'd0;
@@ -213,7 +230,7 @@ module strip_window (
           read_group <= read_group + 7'd1;
         end
 
-        if (read_word == 2'd2 && read_last_group) begin
+        if (read_word == 2'd2 && read_group_end) begin
           read_group <= 7'd0;
           read_row <= read_row + 11'd1;
           read_index <= 9'd0;
@@ -230,60 +247,46 @@ module strip_window (
 
   // Returned words
   always_ff @(posedge clk) begin
-    return_word[0] <= read_word;
+    return_slot[0] <= issue_slot;
     return_base[0] <= base_sram;
-    return_word[1] <= return_word[0];
+    return_slot[1] <= return_slot[0];
     return_base[1] <= return_base[0];
-    return_word[2] <= return_word[1];
+    return_slot[2] <= return_slot[1];
     return_base[2] <= return_base[1];
+  end
 
-    if (return_valid[2]) begin
-      for (int j = 0; j < 4; j++) begin
-        buffer_word[j][return_word[2]] <= read_data[64*add_mod5(return_base[2], 3'(j)) +: 64];
-      end
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      return_data[64*j +: 64] = read_data[64*add_mod5(return_base[2], 3'(j)) +: 64];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      word_valid <= 3'd0;
-      word_pending <= 3'd0;
-    end else begin
-      for (int k = 0; k < 3; k++) begin
-        if (read_grant && read_word == 2'(k)) begin
-          word_pending[k] <= 1'b1;
-        end else if (return_valid[2] && return_word[2] == 2'(k)) begin
-          word_pending[k] <= 1'b0;
-        end
-
-        if (return_valid[2] && return_word[2] == 2'(k)) begin
-          word_valid[k] <= 1'b1;
-        end else if (emit && frees_word(pair, k)) begin
-          word_valid[k] <= 1'b0;
-        end
-      end
-    end
-  end
+  strip_group_buffer #(
+    .ROWS(4)
+  ) u_buffer (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(1'b0),
+    .issue_ready(issue_ready),
+    .issue_slot(issue_slot),
+    .issue(read_grant),
+    .load(return_valid[2]),
+    .load_slot(return_slot[2]),
+    .load_data(return_data),
+    .pair(pair),
+    .pair_ready(words_ready),
+    .pair_data(buffer_pair),
+    .consume(emit)
+  );
 
   // Emission
-  always_comb begin
-    case (pair)
-      3'd0, 3'd1: words_ready = word_valid[0];
-      3'd2: words_ready = word_valid[0] & word_valid[1];
-      3'd3, 3'd4: words_ready = word_valid[1];
-      3'd5: words_ready = word_valid[1] & word_valid[2];
-      default: words_ready = word_valid[2];
-    endcase
-  end
 
   assign window_ready = active & !flush_row & words_ready & skid_ready;
   assign emit = active & words_ready & skid_ready & (flush_row | pair_take);
   assign row_done = emit & (pair == 3'd7) & (group == last_group);
 
   for (genvar j = 0; j < 4; j++) begin : g_pair
-    logic [191:0] line_group;
-    assign line_group = {buffer_word[j][2], buffer_word[j][1], buffer_word[j][0]};
-    assign line_pair[j] = line_group[24*pair +: 24];
+    assign line_pair[j] = buffer_pair[24*j +: 24];
   end
 
   // Mirrored rows: row -2 reads line 2, row -1 line 1, row H line H-2, row H+1 line H-3.
@@ -373,14 +376,6 @@ module strip_window (
     logic [3:0] sum;
     sum = {1'b0, a} + {1'b0, b};
     return (sum >= 4'd5) ? 3'(sum - 4'd5) : sum[2:0];
-  endfunction
-
-  function automatic logic frees_word(input logic [2:0] index, input int k);
-    case (k)
-      0: return index == 3'd2;
-      1: return index == 3'd5;
-      default: return index == 3'd7;
-    endcase
   endfunction
 
 endmodule

@@ -63,11 +63,11 @@ module strip_write_stream (
   logic [20:0] luma_offset;
 
   // Luma queue
-  logic [63:0] queue_data [4];
-  logic        queue_last [4];
-  logic [1:0]  queue_write;
-  logic [1:0]  queue_read;
-  logic [2:0]  queue_count;
+  logic [63:0] queue_data [8];
+  logic        queue_last [8];
+  logic [2:0]  queue_write;
+  logic [2:0]  queue_read;
+  logic [3:0]  queue_count;
 
   // Runs
   logic [1:0]  run;
@@ -128,17 +128,17 @@ module strip_write_stream (
   end
 
   // Luma queue
-  assign luma_room = (queue_count != 3'd4);
+  assign luma_room = (queue_count != 4'd8);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_write <= 2'd0;
-      queue_read <= 2'd0;
-      queue_count <= 3'd0;
+      queue_write <= 3'd0;
+      queue_read <= 3'd0;
+      queue_count <= 4'd0;
     end else begin
-      queue_write <= queue_write + {1'b0, luma_valid};
-      queue_read <= queue_read + {1'b0, take_luma};
-      queue_count <= queue_count + {2'd0, luma_valid} - {2'd0, take_luma};
+      queue_write <= queue_write + {2'd0, luma_valid};
+      queue_read <= queue_read + {2'd0, take_luma};
+      queue_count <= queue_count + {3'd0, luma_valid} - {3'd0, take_luma};
     end
   end
 
@@ -151,9 +151,9 @@ module strip_write_stream (
 
   // Run selection
   assign out_free = !wr_valid | wr_ready;
-  assign pick_luma = (run == RUN_LUMA) | ((run == RUN_NONE) & active & !luma_done & (queue_count == 3'd4));
+  assign pick_luma = (run == RUN_LUMA) | ((run == RUN_NONE) & active & !luma_done & (queue_count >= 4'd4));
   assign pick_raw = (run == RUN_RAW) | ((run == RUN_NONE) & active & !raw_done & raw_valid & !pick_luma);
-  assign take_luma = out_free & pick_luma & (queue_count != 3'd0);
+  assign take_luma = out_free & pick_luma & (queue_count != 4'd0);
   assign take_raw = out_free & pick_raw & raw_valid;
   assign load = take_luma | take_raw;
   assign raw_ready = take_raw;

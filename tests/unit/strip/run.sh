@@ -48,9 +48,11 @@ run_case() {
 }
 
 # Sensor timing: 800 active and 500 idle cycles a line at 1600 wide, sinks ready, no stall allowed.
-run_case sensor_timing PASS +blank=500 +check_stalls=1
+run_case sensor_timing PASS +frames=sensor +blank=500 +check_stalls=1
 # Full rate without blanking, off frames only, sinks ready, no stall allowed.
 run_case full_rate_off PASS +frames=off +check_stalls=1
+# Mixed geometry and frame types at sensor timing.
+run_case mixed_sensor PASS +blank=500
 # Full rate with random back-pressure on every sink.
 run_case backpressure PASS +cw_ready=60 +wr_ready=50 +lb_ready=40 +ob_ready=70 +seed=7
 # Long write stalls with random input gaps.

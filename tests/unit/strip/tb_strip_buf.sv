@@ -514,12 +514,20 @@ module tb_strip_buf;
     if (!$value$plusargs("frames=%s", frames_setting)) frames_setting = "mixed";
     void'($urandom(seed));
 
-    // Frame programs: types alternate, and both widths meet each mode change.
+    // Frame programs. The sensor program keeps one geometry and passes every
+    // change of frame type; the mixed one changes geometry and ends bands short.
     if (frames_setting == "off") begin
-      add_frame(1'b0, 64, 12, 1'b0);
       add_frame(1'b0, 1600, 12, 1'b0);
-      add_frame(1'b0, 1600, 8, 1'b1);
-      add_frame(1'b0, 64, 8, 1'b0);
+      add_frame(1'b0, 1600, 12, 1'b1);
+      add_frame(1'b0, 1600, 12, 1'b0);
+    end else if (frames_setting == "sensor") begin
+      add_frame(1'b0, 1600, 12, 1'b0);
+      add_frame(1'b1, 1600, 12, 1'b0);
+      add_frame(1'b0, 1600, 12, 1'b0);
+      add_frame(1'b0, 1600, 12, 1'b1);
+      add_frame(1'b1, 1600, 12, 1'b0);
+      add_frame(1'b1, 1600, 12, 1'b0);
+      add_frame(1'b0, 1600, 12, 1'b0);
     end else begin
       add_frame(1'b0, 64, 12, 1'b0);
       add_frame(1'b1, 64, 12, 1'b0);

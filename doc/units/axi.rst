@@ -61,7 +61,7 @@ Reference state
 
 An ``off_frame_start`` pulse clears ``ref_valid`` and raises ``ref_busy``.
 The frame completes when its ``wr_eof`` beat has been taken and every write
-burst before it has its response. ``ref_valid`` is then set unless the eof
+burst of the frame, the last one included, has its response. ``ref_valid`` is then set unless the eof
 beat carried ``wr_ref_error`` or a write response of the frame was not OKAY.
 ``ref_raw_base`` and ``ref_luma_base`` take ``wr_ref_raw_base`` and
 ``wr_ref_luma_base`` when the eof beat is taken, so they change only while

@@ -135,8 +135,33 @@ Of the 129 cycles at 3 engines, 108 are the 27 groups, 15 are the window
 rows that the first group needs less 2, 3 come from the vector to the first
 read and 5 from the last group to the vector. A centre at ``ly = 1`` needs
 all seven rows first and adds 6 cycles, and a window that needs four words a
-row adds one cycle for every row that the first group needs. Every case stays
-well inside the 208 cycles a block that a band allows at 2 engines.
+row adds one cycle for every row that the first group needs. The slowest case,
+a centre at ``ly = 1`` with four words a row, takes 142 cycles at 3 engines
+and 194 at 2, against the 208 cycles a block that a band allows.
+
+Size
+----
+
+A first synthesis of the units alone at the slow corner, with the clock at
+9.708 ns and 1 ns of input and output delay, gave these figures.
+
+===================== ========= ========= ================================
+module                cells     registers worst slack (ns)
+===================== ========= ========= ================================
+``sad_engine``        4,750     210       1.37, window select to ``picked``
+``best_update``       256       21        4.35, engine 0 SAD to ``best_sad``
+``motion_search``     9,204     4,065
+(own logic)
+``motion_search``     23,722    4,719
+(3 engines)
+``ref_rows``          802       228       met, 1.86 by the layout estimate
+===================== ========= ========= ================================
+
+The engine is well above the 2,800 cells of the plan. Most of it is the window
+select, a 7-to-1 row choice of 35 bytes followed by a 20-position byte shift,
+which each engine has on its own. The load path of the best register is the
+last multiplexer of the path in the table, so it keeps more than the 3 ns that
+the late change needs.
 
 Decisions
 ---------

@@ -145,17 +145,15 @@ Size
 A first synthesis of the units alone at the slow corner, with the clock at
 9.708 ns and 1 ns of input and output delay, gave these figures.
 
-===================== ========= ========= ================================
-module                cells     registers worst slack (ns)
-===================== ========= ========= ================================
-``sad_engine``        4,750     210       1.37, window select to ``picked``
-``best_update``       256       21        4.35, engine 0 SAD to ``best_sad``
-``motion_search``     9,204     4,065
-(own logic)
-``motion_search``     23,722    4,719
-(3 engines)
-``ref_rows``          802       228       met, 1.86 by the layout estimate
-===================== ========= ========= ================================
+=========================== ======= ========= ====================================
+module                      cells   registers worst slack (ns)
+=========================== ======= ========= ====================================
+``sad_engine``              4,750   210       1.37, window select to ``picked``
+``best_update``             256     21        4.35, engine 0 SAD to ``best_sad``
+``motion_search`` own logic 9,204   4,065
+``motion_search`` in all    23,722  4,719     1.37
+``ref_rows``                802     228       met, 1.86 by the layout estimate
+=========================== ======= ========= ====================================
 
 The engine is well above the 2,800 cells of the plan. Most of it is the window
 select, a 7-to-1 row choice of 35 bytes followed by a 20-position byte shift,

@@ -1,5 +1,5 @@
 // Grants the five strip-buffer SRAMs in a fixed priority order: window reads,
-// line writes, luma-source reads, raw reads, luma-block reads, on-block reads.
+// line writes, luma-source reads, raw reads, on-block reads, luma-block reads.
 // Grants are decided from the requests of this cycle and every SRAM input is
 // registered, so a granted access reaches the macros one cycle later.
 module strip_arbiter (
@@ -83,11 +83,12 @@ module strip_arbiter (
   assign raw_grant = raw_valid & ((raw_mask & taken_luma) == 5'd0);
   assign taken_raw = taken_luma | (raw_grant ? raw_mask : 5'd0);
 
-  assign block_grant = block_valid & ((block_mask & taken_raw) == 5'd0);
-  assign taken_block = taken_raw | (block_grant ? block_mask : 5'd0);
+  // The luma blocks come last because their grant has the least logic behind it.
+  assign on_grant = on_valid & ((on_mask & taken_raw) == 5'd0);
+  assign taken_on = taken_raw | (on_grant ? on_mask : 5'd0);
 
-  assign on_grant = on_valid & ((on_mask & taken_block) == 5'd0);
-  assign taken_on = taken_block | (on_grant ? on_mask : 5'd0);
+  assign block_grant = block_valid & ((block_mask & taken_on) == 5'd0);
+  assign taken_block = taken_on | (block_grant ? block_mask : 5'd0);
 
   // Enables
   always_ff @(posedge clk or negedge rst_n) begin
@@ -95,7 +96,7 @@ module strip_arbiter (
       sram_enable <= 5'd0;
       sram_write <= 5'd0;
     end else begin
-      sram_enable <= taken_on;
+      sram_enable <= taken_block;
       sram_write <= write_grant ? write_mask : 5'd0;
     end
   end
@@ -111,18 +112,17 @@ module strip_arbiter (
         sram_address[10*s +: 10] <= luma_address;
       end else if (raw_grant && raw_mask[s]) begin
         sram_address[10*s +: 10] <= raw_address;
+      end else if (on_grant && on_mask[s]) begin
+        sram_address[10*s +: 10] <= on_address;
       end else if (block_grant && block_sram_a == 3'(s)) begin
         sram_address[10*s +: 10] <= block_address_a;
       end else if (block_grant && block_sram_b == 3'(s)) begin
         sram_address[10*s +: 10] <= block_address_b;
-      end else if (on_grant && on_mask[s]) begin
-        sram_address[10*s +: 10] <= on_address;
       end
     end
 
-    if (write_grant) begin
-      sram_wdata <= write_data;
-    end
+    // Write data follows the queue head without an enable, to keep the grant off its 64 loads.
+    sram_wdata <= write_data;
   end
 
 endmodule

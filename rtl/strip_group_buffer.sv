@@ -59,7 +59,7 @@ module strip_group_buffer #(
   for (genvar r = 0; r < ROWS; r++) begin : g_row
     logic [127:0] window;
     assign window = {words[r][second_slot], words[r][first_slot]};
-    assign pair_data[24*r +: 24] = window[shift +: 24];
+    assign pair_data[24*r +: 24] = window[{1'b0, shift} +: 24];
   end
 
   // The last pair that uses a word frees it.

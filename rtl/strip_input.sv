@@ -111,6 +111,7 @@ module strip_input (
   logic [2:0]  luma_rotation;
   logic [5:0]  luma_quotient;
   logic [2:0]  luma_remainder;
+  logic [2:0]  luma_sram;
   logic [8:0]  luma_index;
   logic        luma_word_ready;
   logic        luma_issue_ready;
@@ -120,7 +121,7 @@ module strip_input (
   logic [2:0]  return_sram [3];
   logic [23:0] luma_pair;
   logic [13:0] luma_sum;
-  logic [55:0] luma_bytes;
+  logic [63:0] luma_bytes;
 
   assign beat_on = px_sof ? px_on : frame_on;
   assign beat_line = px_sof ? 11'd0 : line;
@@ -276,7 +277,7 @@ module strip_input (
     .rotation(luma_rotation),
     .word_quotient(luma_quotient),
     .word_remainder(luma_remainder),
-    .sram(luma_read_sram),
+    .sram(),
     .address(luma_read_address)
   );
 
@@ -291,6 +292,8 @@ module strip_input (
     .ready(luma_word_ready)
   );
 
+  // The SRAM index steps with the word, so that no sum of rotation and word sits on the grant chain.
+  assign luma_read_sram = luma_sram;
   assign luma_read_valid = luma_active & (luma_index != words_per_line) & luma_issue_ready & luma_word_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -300,6 +303,7 @@ module strip_input (
       luma_rotation <= 3'd0;
       luma_quotient <= 6'd0;
       luma_remainder <= 3'd0;
+      luma_sram <= 3'd0;
       luma_index <= 9'd0;
       return_valid <= 3'd0;
     end else begin
@@ -311,6 +315,7 @@ module strip_input (
         luma_rotation <= beat_rotation;
         luma_quotient <= 6'd0;
         luma_remainder <= 3'd0;
+        luma_sram <= beat_rotation;
         luma_index <= 9'd0;
       end else begin
         if (luma_take && px_eol) begin
@@ -319,6 +324,7 @@ module strip_input (
 
         if (luma_read_grant) begin
           luma_index <= luma_index + 9'd1;
+          luma_sram <= (luma_sram == 3'd4) ? 3'd0 : luma_sram + 3'd1;
           if (luma_remainder == 3'd4) begin
             luma_quotient <= luma_quotient + 6'd1;
             luma_remainder <= 3'd0;
@@ -360,14 +366,22 @@ module strip_input (
   // Binned luma
   assign luma_sum = {2'b0, px_data[11:0]} + {2'b0, px_data[23:12]} + {2'b0, luma_pair[11:0]} + {2'b0, luma_pair[23:12]};
 
+  // The beat is registered before the luma queue to keep the sums off its inputs.
   always_ff @(posedge clk) begin
-    if (luma_take && pair != 3'd7) begin
+    if (luma_take) begin
       luma_bytes[8*pair +: 8] <= luma_sum[13:6];
+      luma_beat_last <= px_eof;
     end
   end
 
-  assign luma_beat_valid = luma_take & (pair == 3'd7);
-  assign luma_beat_data = {luma_sum[13:6], luma_bytes};
-  assign luma_beat_last = px_eof;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      luma_beat_valid <= 1'b0;
+    end else begin
+      luma_beat_valid <= luma_take & (pair == 3'd7);
+    end
+  end
+
+  assign luma_beat_data = luma_bytes;
 
 endmodule

@@ -85,6 +85,11 @@ module strip_luma_blocks (
   logic [3:0]  slot_b;
   logic [2:0]  rotation_a;
   logic [2:0]  rotation_b;
+  logic [2:0]  sram_a;
+  logic [2:0]  sram_b;
+  logic [9:0]  address_a;
+  logic [9:0]  address_b;
+  logic        request_stale;
 
   // Group buffer of two lines
   logic [63:0] words_a [3];
@@ -154,8 +159,8 @@ module strip_luma_blocks (
     .rotation(rotation_a),
     .word_quotient(word_quotient),
     .word_remainder(word_remainder),
-    .sram(read_sram_a),
-    .address(read_address_a)
+    .sram(sram_a),
+    .address(address_a)
   );
 
   strip_locate u_locate_b (
@@ -163,11 +168,20 @@ module strip_luma_blocks (
     .rotation(rotation_b),
     .word_quotient(word_quotient),
     .word_remainder(word_remainder),
-    .sram(read_sram_b),
-    .address(read_address_b)
+    .sram(sram_b),
+    .address(address_b)
   );
 
-  assign read_valid = active & band_written & (read_word != 2'd3);
+  // The request is registered to keep the word placement off the grant chain,
+  // so it is stale, and waits, for one cycle after the pointer moves.
+  assign read_valid = active & band_written & (read_word != 2'd3) & !request_stale;
+
+  always_ff @(posedge clk) begin
+    read_sram_a <= sram_a;
+    read_sram_b <= sram_b;
+    read_address_a <= address_a;
+    read_address_b <= address_b;
+  end
   assign emit = active & (word_valid == 3'b111) & skid_ready;
   assign block_done = emit & last_beat;
 
@@ -185,8 +199,10 @@ module strip_luma_blocks (
       read_word <= 2'd0;
       word_valid <= 3'd0;
       return_valid <= 3'd0;
+      request_stale <= 1'b1;
     end else begin
       return_valid <= {return_valid[1:0], read_grant};
+      request_stale <= read_grant | emit | start;
 
       for (int k = 0; k < 3; k++) begin
         if (return_valid[2] && return_word[2] == 2'(k)) begin

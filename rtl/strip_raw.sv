@@ -52,6 +52,7 @@ module strip_raw (
   logic [8:0]  word;
   logic [5:0]  word_quotient;
   logic [2:0]  word_remainder;
+  logic [2:0]  word_sram;
   logic        line_end;
   logic        frame_end;
   logic [2:0]  in_flight;
@@ -108,7 +109,7 @@ module strip_raw (
     .rotation(line_rotation),
     .word_quotient(word_quotient),
     .word_remainder(word_remainder),
-    .sram(read_sram),
+    .sram(),
     .address(read_address)
   );
 
@@ -122,6 +123,8 @@ module strip_raw (
     .ready(word_ready)
   );
 
+  // The SRAM index steps with the word, so that no sum of rotation and word sits on the grant chain.
+  assign read_sram = word_sram;
   assign read_valid = active & word_ready & ((queue_count + in_flight) < 3'd4);
   assign line_end = (word == last_word);
   assign frame_end = line_end & (line == height - 11'd1);
@@ -137,6 +140,7 @@ module strip_raw (
       word <= 9'd0;
       word_quotient <= 6'd0;
       word_remainder <= 3'd0;
+      word_sram <= 3'd0;
       in_flight <= 3'd0;
       return_valid <= 3'd0;
       return_last <= 3'd0;
@@ -153,11 +157,13 @@ module strip_raw (
         word <= 9'd0;
         word_quotient <= 6'd0;
         word_remainder <= 3'd0;
+        word_sram <= 3'd0;
       end else if (read_grant) begin
         if (line_end) begin
           line <= line + 11'd1;
           line_slot <= line_slot + 5'd1;
           line_rotation <= (line_rotation == 3'd4) ? 3'd0 : line_rotation + 3'd1;
+          word_sram <= (line_rotation == 3'd4) ? 3'd0 : line_rotation + 3'd1;
           word <= 9'd0;
           word_quotient <= 6'd0;
           word_remainder <= 3'd0;
@@ -166,6 +172,7 @@ module strip_raw (
           end
         end else begin
           word <= word + 9'd1;
+          word_sram <= (word_sram == 3'd4) ? 3'd0 : word_sram + 3'd1;
           if (word_remainder == 3'd4) begin
             word_quotient <= word_quotient + 6'd1;
             word_remainder <= 3'd0;

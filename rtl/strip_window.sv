@@ -48,7 +48,7 @@ module strip_window (
 
   // Frame settings
   logic        active;
-  logic [4:0]  first_slot;
+  logic [3:0]  first_slot;
   logic [6:0]  last_group;
   logic [10:0] height;
   logic [23:0] coef;
@@ -71,6 +71,8 @@ module strip_window (
   logic [1:0]  read_word;
   logic [8:0]  read_index;
   logic [3:0]  line_ready;
+  logic        lines_ready;
+  logic        read_moved;
   logic [5:0]  read_quotient;
   logic [2:0]  read_remainder;
   logic [2:0]  read_rotation;
@@ -136,7 +138,7 @@ module strip_window (
     end
 
     if (start) begin
-      first_slot <= next_first_slot;
+      first_slot <= next_first_slot[3:0];
       last_group <= next_width[10:4] - 7'd1;
       height <= next_height;
       coef <= next_coef;
@@ -150,7 +152,6 @@ module strip_window (
   end
 
   // Read addresses: line j of the window is line read_row-2+j.
-  assign base_sram = add_mod5(read_remainder, read_rotation);
 
   for (genvar j = 0; j < 4; j++) begin : g_line
     logic in_frame;
@@ -159,6 +160,7 @@ module strip_window (
     assign line_slot[j] = read_first_slot + 5'(read_row) + 5'(j) - 5'd2;
     assign in_frame = ({1'b0, read_row} + 12'(j) >= 12'd2) & ({1'b0, read_row} + 12'(j) < {1'b0, read_height} + 12'd2);
     assign line_ready[j] = !in_frame | word_ready;
+    assign line_sram[j] = add_mod5(base_sram, 3'(j));
 
     strip_word_ready u_ready (
       .line(line_slot[j]),
@@ -175,7 +177,7 @@ module strip_window (
       .rotation(add_mod5(read_rotation, 3'(j))),
       .word_quotient(read_quotient),
       .word_remainder(read_remainder),
-      .sram(line_sram[j]),
+      .sram(),
       .address(line_address[j])
     );
   end
@@ -189,7 +191,9 @@ module strip_window (
     end
   end
 
-  assign read_valid = read_active & issue_ready & (line_ready == 4'b1111);
+  // Line readiness is registered to keep it off the grant chain, so it is
+  // stale for one cycle after the pointer moves and a read then waits.
+  assign read_valid = read_active & issue_ready & lines_ready & !read_moved;
   assign read_group_end = (read_group == read_final_group);
   assign read_last_row = (read_row == read_height - 11'd1);
 
@@ -203,9 +207,14 @@ module strip_window (
       read_quotient <= 6'd0;
       read_remainder <= 3'd0;
       read_rotation <= 3'd0;
+      base_sram <= 3'd0;
       return_valid <= 3'd0;
+      lines_ready <= 1'b0;
+      read_moved <= 1'b0;
     end else begin
       return_valid <= {return_valid[1:0], read_grant};
+      lines_ready <= (line_ready == 4'b1111);
+      read_moved <= read_grant | read_start;
 
       if (read_start) begin
         read_active <= 1'b1;
@@ -216,9 +225,11 @@ module strip_window (
         read_quotient <= 6'd0;
         read_remainder <= 3'd0;
         read_rotation <= 3'd3;
+        base_sram <= 3'd3;
       end else if (read_grant) begin
         read_word <= (read_word == 2'd2) ? 2'd0 : read_word + 2'd1;
         read_index <= read_index + 9'd1;
+        base_sram <= add_mod5(base_sram, 3'd1);
         if (read_remainder == 3'd4) begin
           read_quotient <= read_quotient + 6'd1;
           read_remainder <= 3'd0;
@@ -235,6 +246,7 @@ module strip_window (
           read_row <= read_row + 11'd1;
           read_index <= 9'd0;
           read_rotation <= add_mod5(read_rotation, 3'd1);
+          base_sram <= add_mod5(read_rotation, 3'd1);
           read_quotient <= 6'd0;
           read_remainder <= 3'd0;
           if (read_last_row) begin
@@ -364,11 +376,11 @@ module strip_window (
   always_comb begin
     release_mask = 16'd0;
     if (row_done && row >= 11'd2) begin
-      release_mask[first_slot[3:0] + 4'(row) - 4'd2] = 1'b1;
+      release_mask[first_slot + 4'(row) - 4'd2] = 1'b1;
     end
     if (row_done && last_row) begin
-      release_mask[first_slot[3:0] + 4'(row) - 4'd1] = 1'b1;
-      release_mask[first_slot[3:0] + 4'(row)] = 1'b1;
+      release_mask[first_slot + 4'(row) - 4'd1] = 1'b1;
+      release_mask[first_slot + 4'(row)] = 1'b1;
     end
   end
 

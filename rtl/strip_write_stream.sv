@@ -59,8 +59,8 @@ module strip_write_stream (
   logic        first_beat;
   logic        raw_done;
   logic        luma_done;
-  logic [22:0] raw_offset;
-  logic [20:0] luma_offset;
+  logic [28:0] raw_address;
+  logic [28:0] luma_address;
 
   // Luma queue
   logic [63:0] queue_data [8];
@@ -169,15 +169,11 @@ module strip_write_stream (
       first_beat <= 1'b0;
       raw_done <= 1'b0;
       luma_done <= 1'b0;
-      raw_offset <= 23'd0;
-      luma_offset <= 21'd0;
     end else begin
       if (start) begin
         first_beat <= 1'b1;
         raw_done <= 1'b0;
         luma_done <= 1'b0;
-        raw_offset <= 23'd0;
-        luma_offset <= 21'd0;
       end
 
       if (load) begin
@@ -188,7 +184,6 @@ module strip_write_stream (
         if (take_luma) begin
           wr_last <= (run_beat == 3'd3);
           wr_eof <= queue_last[queue_read] & raw_done;
-          luma_offset <= luma_offset + 21'd1;
           run <= (run_beat == 3'd3) ? RUN_NONE : RUN_LUMA;
           if (run_beat == 3'd3) begin
             run_beat <= 3'd0;
@@ -199,7 +194,6 @@ module strip_write_stream (
         end else begin
           wr_last <= (run_beat == 3'd7);
           wr_eof <= raw_last & luma_done;
-          raw_offset <= raw_offset + 23'd1;
           run <= (run_beat == 3'd7) ? RUN_NONE : RUN_RAW;
           if (raw_last) begin
             raw_done <= 1'b1;
@@ -211,13 +205,23 @@ module strip_write_stream (
     end
   end
 
+  // Both buffers are contiguous, so each address steps by one beat.
   always_ff @(posedge clk) begin
+    if (start) begin
+      raw_address <= next_raw_base[31:3];
+      luma_address <= next_luma_base[31:3];
+    end else if (take_luma) begin
+      luma_address <= luma_address + 29'd1;
+    end else if (take_raw) begin
+      raw_address <= raw_address + 29'd1;
+    end
+
     if (take_luma) begin
       wr_data <= queue_data[queue_read];
-      wr_addr <= wr_ref_luma_base + {8'd0, luma_offset, 3'd0};
+      wr_addr <= {luma_address, 3'd0};
     end else if (take_raw) begin
       wr_data <= raw_data;
-      wr_addr <= wr_ref_raw_base + {6'd0, raw_offset, 3'd0};
+      wr_addr <= {raw_address, 3'd0};
     end
   end
 

@@ -34,8 +34,10 @@ adjacent columns of the 5-row window for output row ``y``, already mirrored
 vertically: ``cw_data[12*r +: 12]`` is row ``y - 2 + r`` of the even column
 (``r`` = 0 to 4) and ``cw_data[60 + 12*r +: 12]`` the same for the odd
 column. There are ``W/2`` beats a row and ``H`` rows, with ``cw_sof``,
-``cw_eol`` and ``cw_eof`` as for pixel pairs. ``cw_coef`` holds the frame's
-coefficients and is valid on every beat. Horizontal mirroring is the color
+``cw_eol`` and ``cw_eof`` as for pixel pairs. ``cw_coef`` and ``cw_height``
+hold the frame's coefficients and height and are valid on every beat. The
+color path needs the height from the first beat of row ``H - 2``, whose
+mirrored bottom rows change the colors of the even columns. Horizontal mirroring is the color
 path's.
 
 Memory writes (``wr_*``, ``strip_buf`` to ``axi_mgr``). One beat is 8 bytes

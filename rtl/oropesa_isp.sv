@@ -251,6 +251,7 @@ module oropesa_isp #(
   logic         cw_eol;
   logic         cw_eof;
   logic [23:0]  cw_coef;
+  logic [10:0]  cw_height;
 
   logic [31:0]  wr_addr;
   logic [63:0]  wr_data;
@@ -310,6 +311,7 @@ module oropesa_isp #(
     .cw_eol(cw_eol),
     .cw_eof(cw_eof),
     .cw_coef(cw_coef),
+    .cw_height(cw_height),
     .wr_addr(wr_addr),
     .wr_data(wr_data),
     .wr_valid(wr_valid),
@@ -356,6 +358,7 @@ module oropesa_isp #(
     .cw_eol(cw_eol),
     .cw_eof(cw_eof),
     .cw_coef(cw_coef),
+    .cw_height(cw_height),
     .rgb_data(rgb_data),
     .rgb_valid(rgb_valid),
     .rgb_ready(rgb_ready),

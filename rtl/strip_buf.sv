@@ -30,6 +30,7 @@ module strip_buf (
   output logic          cw_eol,
   output logic          cw_eof,
   output logic [23:0]   cw_coef,
+  output logic [10:0]   cw_height,
 
   // Memory writes
   output logic [31:0]   wr_addr,
@@ -318,7 +319,8 @@ module strip_buf (
     .cw_sof(cw_sof),
     .cw_eol(cw_eol),
     .cw_eof(cw_eof),
-    .cw_coef(cw_coef)
+    .cw_coef(cw_coef),
+    .cw_height(cw_height)
   );
 
   strip_raw u_raw (

@@ -43,7 +43,8 @@ module strip_window (
   output logic          cw_sof,
   output logic          cw_eol,
   output logic          cw_eof,
-  output logic [23:0]   cw_coef
+  output logic [23:0]   cw_coef,
+  output logic [10:0]   cw_height
 );
 
   // Frame settings
@@ -316,14 +317,14 @@ module strip_window (
   end
 
   skid_buffer #(
-    .WIDTH(147)
+    .WIDTH(158)
   ) u_skid (
     .clk(clk),
     .rst_n(rst_n),
-    .in_data({coef, last_row & (group == last_group) & (pair == 3'd7), (group == last_group) & (pair == 3'd7), top_row & (group == 7'd0) & (pair == 3'd0), beat_data}),
+    .in_data({height, coef, last_row & (group == last_group) & (pair == 3'd7), (group == last_group) & (pair == 3'd7), top_row & (group == 7'd0) & (pair == 3'd0), beat_data}),
     .in_valid(emit),
     .in_ready(skid_ready),
-    .out_data({cw_coef, cw_eof, cw_eol, cw_sof, cw_data}),
+    .out_data({cw_height, cw_coef, cw_eof, cw_eol, cw_sof, cw_data}),
     .out_valid(cw_valid),
     .out_ready(cw_ready)
   );

@@ -41,6 +41,7 @@ module tb_strip_buf;
   logic         cw_eol;
   logic         cw_eof;
   logic [23:0]  cw_coef;
+  logic [10:0]  cw_height;
   logic [31:0]  wr_addr;
   logic [63:0]  wr_data;
   logic         wr_valid;
@@ -229,6 +230,9 @@ module tb_strip_buf;
     end
     if (cw_coef !== 24'(f.coef)) begin
       fail($sformatf("frame %0d window coefficients %h", f.id, cw_coef));
+    end
+    if (cw_height !== 11'(f.height)) begin
+      fail($sformatf("frame %0d window height %0d", f.id, cw_height));
     end
     cw_beats++;
     cw_pair++;

@@ -33,7 +33,7 @@ build_bench() {
   local engines="$1"
   local folder="$build/engines_$engines"
   mkdir -p "$folder"
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     +define+FUNCTIONAL --top-module tb_search -GNUM_ENGINES="$engines" \
     --Mdir "$folder/obj" -o tb_search "${sources[@]}" > "$folder/build.log" 2>&1 || {
       tail -n 30 "$folder/build.log" >&2

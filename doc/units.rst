@@ -83,8 +83,8 @@ returns the 16 bytes ``16 * word`` to ``16 * word + 15`` of that row on
 every cycle. Edge replication is the reader's.
 
 Reference state (``axi_mgr`` outputs). ``ref_busy`` is high while an off
-frame that has started has not completed. ``ref_valid``, ``ref_raw_base``
-and ``ref_luma_base`` describe the reference and are meaningful while
+frame that has started has not completed. ``ref_valid``, ``ref_raw_base``,
+``ref_luma_base``, ``ref_width`` and ``ref_height`` describe the reference and are meaningful while
 ``ref_busy`` is low. ``fetch_open`` (from ``ir_diff``) is high from an on
 frame's first block fetch request until the data of its last one has
 returned, and holds back the first write of a new off frame.

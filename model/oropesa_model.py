@@ -356,7 +356,7 @@ class BlockModel:
         height, width = frame.shape
         check_geometry(width, height)
         bands = sum(group[1] for group in band_groups(height))
-        if self.reference is None:
+        if self.reference is None or self.reference.frame.shape != frame.shape:
             vectors = np.zeros((bands, width // TILE_WIDTH, 2), dtype=np.int32)
             ir, origins = difference(frame, None, vectors)
             return OnResult(vectors, origins, pack_pairs(ir), True)

@@ -343,6 +343,18 @@ def test_reference_is_last_clean_off_frame():
     assert block_model.on_frame(second).no_reference
 
 
+def test_reference_of_other_geometry_counts_as_none():
+    rng = np.random.default_rng(11)
+    wide = rng.integers(0, 4096, (8, 96)).astype(np.uint16)
+    narrow = rng.integers(0, 4096, (8, 64)).astype(np.uint16)
+    block_model = model.BlockModel()
+    block_model.off_frame(wide, 0)
+    result = block_model.on_frame(narrow)
+    assert result.no_reference
+    assert not result.vectors.any()
+    assert not block_model.on_frame(wide).no_reference
+
+
 # Input repair
 
 def stream(width, height, on=False, seed=0):

@@ -30,6 +30,8 @@ module axi_mgr
   output logic        ref_valid,
   output logic [31:0] ref_raw_base,
   output logic [31:0] ref_luma_base,
+  output logic [10:0] ref_width,
+  output logic [10:0] ref_height,
 
   // Read client 0
   input  logic        rq0_valid,
@@ -286,6 +288,8 @@ module axi_mgr
       ref_valid <= 1'b0;
       ref_raw_base <= 32'd0;
       ref_luma_base <= 32'd0;
+      ref_width <= 11'd0;
+      ref_height <= 11'd0;
     end else begin
       if (wr_take & wr_sof) begin
         frame_bad <= 1'b0;
@@ -298,6 +302,8 @@ module axi_mgr
         eof_error <= wr_ref_error;
         ref_raw_base <= wr_ref_raw_base;
         ref_luma_base <= wr_ref_luma_base;
+        ref_width <= wr_ref_width;
+        ref_height <= wr_ref_height;
       end else if (frame_completes) begin
         eof_pending <= 1'b0;
       end

@@ -24,6 +24,8 @@ module motion_search #(
   input  logic [10:0]         lb_height,
   input  logic                ref_busy,
   input  logic                ref_valid,
+  input  logic [10:0]         ref_width,
+  input  logic [10:0]         ref_height,
   output logic                rr_frame_start,
   output logic [10:0]         rr_width,
   output logic [10:0]         rr_height,
@@ -154,6 +156,7 @@ module motion_search #(
   logic                   vector_push;
   logic                   vector_push_ready;
   logic                   vector_no_reference;
+  logic                   reference_fits;
   logic signed [6:0]      vector_x;
   logic signed [2:0]      vector_y;
   logic [VECTOR_BITS-1:0] vector_beat;
@@ -228,8 +231,8 @@ module motion_search #(
         end
         REFERENCE: begin
           if (!ref_busy) begin
-            has_reference <= ref_valid;
-            if (ref_valid) begin
+            has_reference <= reference_fits;
+            if (reference_fits) begin
               rr_frame_start <= 1'b1;
               rr_width <= current_width;
               rr_height <= current_height;
@@ -279,6 +282,9 @@ module motion_search #(
   assign vector_push = ((state == SEARCH) && vector_ready) || ((state == NO_REFERENCE) && vector_push_ready);
   assign block_release = vector_push;
   assign vector_no_reference = (state == NO_REFERENCE);
+
+  // A reference of another geometry counts as none
+  assign reference_fits = ref_valid & (ref_width == current_width) & (ref_height == current_height);
   assign vector_x = (state == NO_REFERENCE) ? 7'sd0 : found_x;
   assign vector_y = (state == NO_REFERENCE) ? 3'sd0 : found_y;
 

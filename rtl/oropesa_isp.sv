@@ -371,6 +371,8 @@ module oropesa_isp #(
   logic        ref_valid;
   logic [31:0] ref_raw_base;
   logic [31:0] ref_luma_base;
+  logic [10:0] ref_width;
+  logic [10:0] ref_height;
 
   assign st_ref_valid = ref_valid;
 
@@ -466,6 +468,8 @@ module oropesa_isp #(
     .lb_height(lb_height),
     .ref_busy(ref_busy),
     .ref_valid(ref_valid),
+    .ref_width(ref_width),
+    .ref_height(ref_height),
     .rr_frame_start(rr_frame_start),
     .rr_width(rr_width),
     .rr_height(rr_height),
@@ -557,6 +561,8 @@ module oropesa_isp #(
     .ref_valid(ref_valid),
     .ref_raw_base(ref_raw_base),
     .ref_luma_base(ref_luma_base),
+    .ref_width(ref_width),
+    .ref_height(ref_height),
     .rq0_valid(rq0_valid),
     .rq0_ready(rq0_ready),
     .rq0_addr(rq0_addr),

@@ -134,6 +134,8 @@ module tb_axi;
     .ref_valid(ref_valid),
     .ref_raw_base(ref_raw_base),
     .ref_luma_base(ref_luma_base),
+    .ref_width(),
+    .ref_height(),
     .rq0_valid(rq0_valid),
     .rq0_ready(rq0_ready),
     .rq0_addr(rq0_addr),

@@ -89,6 +89,8 @@ module tb_search;
     .lb_height(lb_height),
     .ref_busy(ref_busy),
     .ref_valid(ref_valid),
+    .ref_width(11'(frame[waiting_frame].width)),
+    .ref_height(11'(frame[waiting_frame].height)),
     .rr_frame_start(rr_frame_start),
     .rr_width(rr_width),
     .rr_height(rr_height),

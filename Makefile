@@ -61,8 +61,13 @@ $(B)/stamps/place.hash: $(B)/floorplan.def .FORCE
 # Synthesis
 synth: $(B)/synth/synth.v
 
+# Synthesis and the equivalence check both read this copy of the sources, so that they see the same RTL
+RTL_SNAPSHOT := $(addprefix $(B)/synth/rtl/,$(notdir $(RTL_SOURCES)))
+
 $(B)/synth/synth.v: $(B)/stamps/synth.hash
-	@mkdir -p $(B)/synth
+	rm -rf $(B)/synth
+	mkdir -p $(B)/synth/rtl
+	cp $(RTL_SOURCES) $(B)/synth/rtl/
 	$(call run_synthesis,$(B)/synth,$(B)/synth/synth.log) || { tail -20 $(B)/synth/synth.log; exit 1; }
 	python3 flow/count_cells.py $(B)/synth/synth.v > $(B)/synth/cells_by_unit.txt
 	cat $(B)/synth/cells_by_unit.txt

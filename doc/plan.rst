@@ -18,17 +18,17 @@ margin of 10.08 um east and west and 11.34 um north and south for the pins.
 quantity                       value
 ============================== ==================
 macro area (7 + 2 macros)      2.149 mm2
-standard cells at floorplan    1.385 mm2
+standard cells at floorplan    1.477 mm2
 core                           3117.12 x 2226.42 um (6.940 mm2)
 rows                           589 rows of 6494 sites
 aspect                         1.400
-starting utilization           50.9%
+starting utilization           52.2%
 die                            3137.28 x 2249.10 um
 ============================== ==================
 
 The plan assumed about 0.6 mm2 of standard cells, which gave a 2.72 x 1.94 mm core. The first full synthesis had
 83,100 cells and 1.46 mm2 at the floorplan, 68% of that core, so the core was sized to 52% of that netlist. The
-netlist in the table (74,200 cells) is a later one at the same outline. The outline must be derived again from the
+netlist in the table (79,500 cells) is a later one at the same outline. The outline must be derived again from the
 netlist at RTL freeze, and the sizes in the flow settings and in this table change with it.
 
 Macro rows

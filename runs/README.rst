@@ -14,6 +14,7 @@ density-060         placement -0.65, -0.65    -8.07, -5.03      -0.28 (-16.12)  
 density-050         placement -2.99, -0.62    -86.50, -5.19     -0.25 (-18.68)    0.099    none  3.75 of 6.94 mm2
 timing-driven       placement +0.76, +1.39    0, 0              -0.24 (-6.45)     0.099    none  3.72 of 6.94 mm2
 kit-sram-views      placement +1.14, +1.32    0, 0              -0.19 (-4.23)     0.096    none  3.66 of 6.94 mm2
+rtl-snapshot        placement +1.15, +0.73    0, 0              -0.25 (-6.95)     0.095    none  3.74 of 6.94 mm2
 =================== ========= =============== ================= ================= ======== ===== ==================
 
 The cell area includes the macros (2.15 mm2). ``cfg_clk`` meets setup by 15 ns or more and hold in every run.
@@ -24,4 +25,5 @@ record                                    runs
 ``outline.rst``                           outline
 ``placement-mode.rst``                    density-060, density-050, timing-driven
 ``kit-sram-views.rst``                    kit-sram-views
+``rtl-snapshot.rst``                      rtl-snapshot
 ========================================= ================================================================

@@ -29,9 +29,5 @@ kit-sram-views +1.14     +1.32     -0.19     -4.23            83,238       +1.23
 The floorplan check passes: utilization 52.6% at placement, eight chains (six of 2,222 or 2,223 flops on ``clk``,
 640 on ``ft_clk``, 86 on ``cfg_clk``), every pin on its edge, every macro in its row and orientation.
 
-.. image:: placed-kit-sram-views.png
-
-The picture shows placement density, from blue (low) to red, with the macros in their three rows, the soft blockage
-in the middle row's channel, and the pins (red north and south, green east and west). The hold misses are all into
-the SRAM data and address pins and are left to the clock tree, which should clock the macros early. Nothing here
-was routed.
+The hold misses are all into the SRAM data and address pins and are left to the clock tree, which should clock the
+macros early. Nothing here was routed. The picture of this flow is in the record of the next run.

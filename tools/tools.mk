@@ -9,7 +9,7 @@ SIMULATOR := poppy
 # $(1): output folder, $(2): log file
 define run_synthesis
 SYNTH_OUT=$(1) SYNTH_LIBS="$(SYNTH_LIBS)" TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) MACRO_LEFS="$(MACRO_LEFS)" \
-SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_UNITS="$(SYNTH_UNITS)" SYNTH_SOURCES="$(RTL_SOURCES)" \
+SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_UNITS="$(SYNTH_UNITS)" SYNTH_SOURCES="$(RTL_SNAPSHOT)" \
 SYNTH_SDC=$(FUNC_SDC) $(SYNTHESIS) tools/synth.tcl > $(2) 2>&1
 endef
 
@@ -26,7 +26,7 @@ endef
 define run_equivalence
 rm -rf $(2) && mkdir -p $(2)/in
 $(SYNTHESIS) ref --top oropesa_isp $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
-  --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_SOURCES) > $(2)/ref.log 2>&1 || { tail $(2)/ref.log; exit 1; }
+  --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_SNAPSHOT) > $(2)/ref.log 2>&1 || { tail $(2)/ref.log; exit 1; }
 python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
   text = re.sub(r",\s*scan_out\)", ")", text, count=1); text = re.sub(r"\bscan_out,\s*", "", text, count=1); \
   text = text.replace("output [7:0] scan_out;", "wire [7:0] scan_out;"); open(sys.argv[2], "w").write(text)' $(1) $(2)/in/net.v
@@ -46,6 +46,7 @@ printf '%s\n' \
   "constants: {scan_en: 0}" \
   "reset: {rst_n: 0, cfg_rst_n: 0, ft_rst_n: 0}" \
   "reset_cycles: 4" \
+  "unset_registers: chosen_after_reset" \
   "hints: ['in/stages']" \
   "threads: $(THREADS)" \
   "budget_wall_s: 1800" \

@@ -125,7 +125,8 @@ errors         generated  a short line, a long line, a short frame, a long     R
 
 Each run has a watchdog of three times the frames' sensor time plus 60,000
 cycles. The bench accepts ``+seed=N`` for its random choices, ``+cases=DIR``
-for another case folder and ``+eco`` for the late-change revision.
+for another case folder, ``+eco`` for the late-change revision and
+``+reports=N`` to print more than the first 20 failures.
 
 Engine count
 ------------

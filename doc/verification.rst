@@ -72,55 +72,59 @@ beat that changes or is withdrawn before it was taken.
 Runs
 ----
 
-The review findings are those of the design review.
+Each run names the findings of the design review that it covers.
 
 ============== ========== ==================================================== ========
 run            case       what it checks                                       finding
 ============== ========== ==================================================== ========
-workload       workload   sensor timing, sinks and memory always ready, off    R6, R8
-                          then on at 1600 x 16; ``pix_ready`` never drops;
-                          prints ``FIGURE pixels_per_cycle`` and
-                          ``FIGURE cycles``; it is the activity for power
-fullrate       workload   no blanking; cycles a block at the IR output,        R6, R7
-                          at most 128 (``+block_cycles_limit``, 0 for none)
-backpressure   small      random back-pressure on RGB, IR, AXI and the         R16
-                          feedthrough; the IR sink is held for 3,000 cycles
-                          once the first on frame starts to come out, so the
-                          next off frame arrives meanwhile
+workload       workload   Off then on at 1600 x 16 with sensor timing, sinks   R6, R8
+                          and memory always ready. ``pix_ready`` must never
+                          drop. It prints ``FIGURE pixels_per_cycle`` and
+                          ``FIGURE cycles`` and gives the activity for power.
+fullrate       workload   No blanking. The cycles a block at the IR output     R6, R7
+                          must be 128 or fewer (``+block_cycles_limit``, 0
+                          for no limit).
+backpressure   small      Random back-pressure on RGB, IR, AXI and the         R16
+                          feedthrough. The IR sink is also held for 3,000
+                          cycles once the first on frame starts to come out,
+                          so the next off frame arrives meanwhile.
 reset_core     small      ``rst_n`` alone, once with a write burst cut and     R1, R3,
-                          once with a read burst cut; a register write made    R13
-                          in reset lands once after release; a frame offered
+                          once with a read burst cut. A register write made    R13
+                          in reset lands once after release. A frame offered
                           from reset into the first cycle after release is
-                          dropped, since ``CTRL.ENABLE`` is 0; then a clean
-                          pass of the whole case
+                          dropped, because ``CTRL.ENABLE`` is 0. A clean pass
+                          of the whole case follows.
 reset_cfg      workload   ``cfg_rst_n`` alone while idle, one and three        R3, R14
                           cycles into a request and while the acknowledge is
                           high, each followed by a request in the first cycle
-                          after release; one access and one acknowledge per
-                          request; pixels keep flowing
-reset_ft       small      ``ft_rst_n`` alone twice in mid-traffic, a beat      R1
-                          offered through the reset; pixels and register
-                          reads go on
-edges          edges      1600 x 12, full rate: every RGB line and IR pixel    R2
-                          counted, the short last band, fetches clamped at
-                          both frame edges inside the buffers
-panning        panning    vectors stepping by +9 and -10 at sensor timing,     R7
-                          bit-exact; cycles a block and a band printed
-noref          noref      an on frame first after reset gives its raw pixels   R4, R15
-                          and ``STATUS.NO_REF`` with no reads; bases changed
-                          in the middle of the next off frame do not move it
-                          (the memory model knows only the old buffers)
-bias           bias       static scene on the base revision (``ir.hex``);      R5, R10
-                          ``+eco`` compares with ``ir_eco.hex`` instead
-errors         generated  a short line, a long line, a short frame, a long     R4
+                          after release. Every request gets one access and
+                          one acknowledge while pixels keep flowing.
+reset_ft       small      ``ft_rst_n`` alone twice in mid-traffic, with a      R1
+                          beat offered through the reset. Pixels and register
+                          reads go on.
+edges          edges      1600 x 12 at full rate. Every RGB line and IR pixel  R2
+                          is counted, including the short last band, and the
+                          fetches clamped at both frame edges stay inside the
+                          buffers.
+panning        panning    Vectors stepping by +9 and -10 at sensor timing,     R7
+                          bit-exact, with the cycles a block and a band
+                          printed.
+noref          noref      An on frame first after reset gives its raw pixels   R4, R15
+                          and ``STATUS.NO_REF`` without reads. Bases changed
+                          in the middle of the next off frame must not move
+                          it, and the memory model knows only the old buffers.
+bias           bias       Static scene on the base revision (``ir.hex``).      R5, R10
+                          With ``+eco`` it compares with ``ir_eco.hex``.
+errors         generated  A short line, a long line, a short frame, a long     R4
                           frame and pairs before the first start of frame at
-                          64 x 8: ``STATUS`` bits, exactly ``H`` lines for
-                          each off frame, raw IR of an on frame after the
-                          short frame, of an on frame 96 wide after a clean
-                          64-wide reference and of one after a write answered
-                          with SLVERR (``AXI_ERR``); a frame offered while
-                          ``CTRL.ENABLE`` is 0 is dropped and not counted;
-                          register clipping and unlisted addresses
+                          64 x 8, checked by their ``STATUS`` bits and by
+                          exactly ``H`` lines for each off frame. On frames
+                          without a reference (after the short frame, at 96
+                          wide after a clean 64-wide frame, and after a write
+                          answered with SLVERR) give their raw pixels. A
+                          frame offered while ``CTRL.ENABLE`` is 0 is dropped
+                          and not counted. Register clipping and unlisted
+                          addresses are read back.
 ============== ========== ==================================================== ========
 
 Each run has a watchdog of three times the frames' sensor time plus 60,000
@@ -140,12 +144,15 @@ reports the cycles a block. The script is not one of the sign-off runs.
 Decisions on open points
 ------------------------
 
+Where the specification leaves a point open for the bench, we settled it as
+follows.
+
 * A frame that starts while ``CTRL.ENABLE`` is 0 is dropped without any
-  ``STATUS`` bit, so after a core reset ``STATUS`` reads 0.
+  ``STATUS`` bit, so ``STATUS`` reads 0 after a core reset and such a frame.
 * An off frame with a line error but no frame error becomes the reference, as
   in the reference model.
-* The reset checks allow the two edges that the reset synchronizer adds after
-  release, and expect quiet ports there as well.
+* The reset checks also cover the two edges that the reset synchronizer adds
+  after release, because the logic is still in reset there.
 * During a register-port reset the requester, which sits in the same domain,
-  drops its request. The interrupted access may or may not have happened, but
-  it must not happen again later.
+  drops its request. The interrupted access may or may not have been made,
+  but it must not be made again later.

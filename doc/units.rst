@@ -26,8 +26,9 @@ of a repaired frame: exactly ``W/2`` beats a line and ``H`` lines.
 ``px_eof`` the last of the frame. ``px_on`` is the frame type and is held for
 the whole frame. ``px_error`` is high on the ``px_eof`` beat of a frame that
 had a frame error. The frame settings ``fd_*`` (width, height, bases,
-coefficients) change only in the cycle in which a ``px_sof`` beat is taken,
-so a consumer copies them on that beat.
+coefficients) are those of the frame whose ``px_sof`` beat is presented, and
+hold until that beat is taken, so a consumer copies them on that beat. They
+can change while the previous frame's last beats are still waiting.
 
 Window columns (``cw_*``, ``strip_buf`` to ``color_path``). One beat is two
 adjacent columns of the 5-row window for output row ``y``, already mirrored

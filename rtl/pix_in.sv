@@ -2,8 +2,8 @@
 // the sensor stream into complete frames of W/2 pairs a line and H lines:
 // short lines and short frames are padded with zero pairs while pix_ready is
 // held low, and pairs beyond a line or a frame are dropped. The frame settings
-// are copied from the registers when a frame starts and move to fd_* when
-// that frame's first beat is taken downstream.
+// are copied from the registers when a frame starts and are valid on fd_*
+// from that frame's first beat at the output.
 module pix_in (
   input  logic        clk,
   input  logic        rst_n,
@@ -92,8 +92,6 @@ module pix_in (
   logic [28:0] next_raw_base;
   logic [28:0] next_luma_base;
   logic [23:0] next_coef;
-  logic [28:0] raw_base;
-  logic [28:0] luma_base;
 
   assign head_data = head[23:0];
   assign head_sof = head[24];
@@ -305,18 +303,12 @@ module pix_in (
   assign px_on = out_beat[27];
   assign px_error = out_beat[28];
 
-  // Settings handed downstream with the first beat of the frame
-  always_ff @(posedge clk) begin
-    if (px_valid && px_ready && px_sof) begin
-      fd_width <= next_width;
-      fd_height <= next_height;
-      raw_base <= next_raw_base;
-      luma_base <= next_luma_base;
-      fd_coef <= next_coef;
-    end
-  end
-
-  assign fd_raw_base = {raw_base, 3'd0};
-  assign fd_luma_base = {luma_base, 3'd0};
+  // Settings of the latest frame started. A frame is far longer than the
+  // output buffer, so they hold from its first beat until the next frame's.
+  assign fd_width = next_width;
+  assign fd_height = next_height;
+  assign fd_raw_base = {next_raw_base, 3'd0};
+  assign fd_luma_base = {next_luma_base, 3'd0};
+  assign fd_coef = next_coef;
 
 endmodule

@@ -252,18 +252,16 @@ module tb_pix_in;
     px_ready = ($urandom_range(1, 100) <= ready_percent);
   end
 
-  // Frame settings move only with a taken start of frame
+  // Frame settings hold while a start of frame waits at the output
   logic [109:0] settings_before;
-  logic         sof_taken_before;
+  logic         sof_waiting_before;
   always @(posedge clk) begin
-    if (rst_n && sof_taken_before && settings_before != {fd_width, fd_height, fd_raw_base, fd_luma_base, fd_coef}) begin
-      // changed with the start of frame, as allowed
-    end else if (rst_n && settings_before !== {fd_width, fd_height, fd_raw_base, fd_luma_base, fd_coef}) begin
-      $display("ERROR %t frame settings changed without a start of frame", $time);
+    if (rst_n && sof_waiting_before && settings_before !== {fd_width, fd_height, fd_raw_base, fd_luma_base, fd_coef}) begin
+      $display("ERROR %t frame settings changed under a waiting start of frame", $time);
       errors = errors + 1;
     end
     settings_before = {fd_width, fd_height, fd_raw_base, fd_luma_base, fd_coef};
-    sof_taken_before = px_valid && px_ready && px_sof;
+    sof_waiting_before = px_valid && px_sof && !px_ready;
   end
 
   // Base and coefficients change all the time, and each frame must carry

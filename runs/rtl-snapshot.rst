@@ -36,5 +36,33 @@ check passes at 54.0% utilization after placement.
 
 .. image:: placed-rtl-snapshot.png
 
+The early sign-off run on this placed DEF passes lock, constrained and exceptions, and fails sdc on the scan
+ports alone:
+
+.. code-block:: text
+
+   FAIL  sdc          22 of 24 items passed
+         fail input_delay/func: scan_in[0], scan_in[1], scan_in[2] and 3 more: no [[timing.port]] gives input_ns
+         fail output_delay/func: scan_out[0], scan_out[1], scan_out[2] and 3 more: no [[timing.port]] gives output_ns
+
+The functional constraints give the scan ports a delay on their chain's clock (3.9, 3.4 or 20 ns), because the
+constrained check fails without one, and the limits have no functional budget for them yet. An entry for
+``scan_in*`` and ``scan_out*`` in the functional mode of the sign-off configuration settles it.
+
+The equivalence check of the placed, scan-stitched netlist against this RTL copy ran its whole budget of 1,800 s
+and gave no answer, so ``make eqcheck`` fails:
+
+.. code-block:: text
+
+   diagnosis: registers without partner (no port rests on them): golden _13599_[0], golden _13599_[1],
+   golden _13669_[0], golden _13669_[1] and 135 more
+   diagnosis: no trace: no run was found that reaches a case in which the designs part; 8932 registers of the
+   golden stayed unknown
+   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1681 s
+
+No difference was found either. The reference holds 44 arrays of the RTL as memories (``words``, ``pairs``,
+``queue_data`` and others), and the registers without partner carry made-up names, so the next try names array
+bits alike in synthesis and reference, or checks the units one by one.
+
 The picture shows placement density in 40 um bins, from blue (low) to red, with the macros in their three rows,
 the soft blockage in the middle row's channel, and the pins (red north and south, green east and west).

@@ -224,8 +224,8 @@ Reference
 The reference is the last off frame that completed cleanly: every line
 arrived in order without a frame error and every write response returned
 OKAY. Its bases, width and height are the values latched at that frame's own
-start, whatever the registers hold later. The start of every off frame marks
-the reference invalid until that frame completes, because its writes can
+start, whatever the registers hold later. The first write of every off frame
+marks the reference invalid until that frame completes, because its writes can
 overwrite the old reference. Reset clears it.
 
 The reference serves only an on frame of its own width and height. An on
@@ -236,9 +236,14 @@ before it has completed, and then uses the reference if one is valid. An on
 frame without a valid reference issues no reads, outputs its raw on pixels
 as IR (``off`` taken as 0) and sets ``STATUS.NO_REF``.
 
-A new off frame issues its first write only after every block fetch of the
-on frames that began before it has returned, so an on frame never reads
-reference lines that the next off frame has replaced.
+A new off frame issues its first write only after every on frame that began
+before it has had all its block fetches returned, so an on frame never reads
+reference lines that the next off frame has replaced. The wait counts from
+the on frame's start, not its first fetch, because an on frame of one band
+can still be waiting for its search when the next off frame's first line is
+complete. Because the strip buffer holds fewer lines than a frame, every off
+frame has issued its first write before the next frame starts, so an on frame
+always finds the off frames before it counted.
 
 Input format errors
 -------------------

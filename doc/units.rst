@@ -46,8 +46,8 @@ at byte address ``wr_addr`` (8-byte aligned). Beats between two ``wr_last``
 beats have consecutive addresses, and the AXI manager may merge them into
 bursts. ``wr_sof`` marks the first beat of an off frame and ``wr_eof`` its
 last, on which ``wr_ref_*`` give that frame's raw base, luma base, width,
-height and error flag. ``off_frame_start`` pulses for one cycle when
-``strip_buf`` takes the ``px_sof`` beat of an off frame.
+height and error flag. ``on_frame_start`` pulses for one cycle after
+``strip_buf`` takes the ``px_sof`` beat of an on frame.
 
 Luma blocks (``lb_*``, ``strip_buf`` to ``motion_search``). One beat is 8
 binned pixels of one block row: the first beat of a block holds binned
@@ -83,12 +83,13 @@ returns the 16 bytes ``16 * word`` to ``16 * word + 15`` of that row on
 ``rr_rd_data`` two cycles later, byte 0 in bits 7:0. Reads are served in
 every cycle. Edge replication is the reader's.
 
-Reference state (``axi_mgr`` outputs). ``ref_busy`` is high while an off
-frame that has started has not completed. ``ref_valid``, ``ref_raw_base``,
+Reference state (``axi_mgr`` outputs). ``ref_busy`` is high from an off
+frame's first write until it has completed. ``ref_valid``, ``ref_raw_base``,
 ``ref_luma_base``, ``ref_width`` and ``ref_height`` describe the reference and are meaningful while
 ``ref_busy`` is low. ``fetch_open`` (from ``ir_diff``) is high from an on
-frame's first block fetch request until the data of its last one has
-returned, and holds back the first write of a new off frame.
+frame's ``on_frame_start`` until the data of its last block fetch has
+returned (or its last vector has been taken, without a reference), and holds
+back the first write of a new off frame.
 
 Memory reads (``rq*``/``rs*``, clients 0 = ``ref_rows`` and 1 =
 ``ir_diff``). A request asks for ``rq_beats`` (1 to 255) beats of 8 bytes

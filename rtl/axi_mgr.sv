@@ -22,7 +22,6 @@ module axi_mgr
   input  logic [10:0] wr_ref_width,
   input  logic [10:0] wr_ref_height,
   input  logic        wr_ref_error,
-  input  logic        off_frame_start,
   input  logic        fetch_open,
 
   // Reference state
@@ -252,7 +251,7 @@ module axi_mgr
   logic       response_bad;
   logic       frame_bad;
   logic       eof_error;
-  logic [1:0] started_frames;
+  logic       frame_open;
   logic       frame_completes;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -284,7 +283,7 @@ module axi_mgr
       eof_pending <= 1'b0;
       eof_error <= 1'b0;
       frame_bad <= 1'b0;
-      started_frames <= 2'd0;
+      frame_open <= 1'b0;
       ref_valid <= 1'b0;
       ref_raw_base <= 32'd0;
       ref_luma_base <= 32'd0;
@@ -308,23 +307,21 @@ module axi_mgr
         eof_pending <= 1'b0;
       end
 
-      if (off_frame_start & !frame_completes) begin
-        started_frames <= started_frames + 2'd1;
-      end else if (frame_completes & !off_frame_start & (started_frames != 2'd0)) begin
-        started_frames <= started_frames - 2'd1;
-      end
-
-      // A frame that completes after a later off frame has started stays
-      // invalid, because the later frame may already overwrite it.
-      if (off_frame_start) begin
+      // The reference changes hands at an off frame's first write. Every
+      // earlier on frame has finished its reads by then, and no later on frame
+      // can start before it, because the strip buffer holds fewer lines than a
+      // frame.
+      if (wr_take & wr_sof) begin
+        frame_open <= 1'b1;
         ref_valid <= 1'b0;
-      end else if (frame_completes & (started_frames == 2'd1)) begin
+      end else if (frame_completes) begin
+        frame_open <= 1'b0;
         ref_valid <= !(frame_bad | eof_error);
       end
     end
   end
 
-  assign ref_busy = started_frames != 2'd0;
+  assign ref_busy = frame_open;
 
   // Read bursts
 

@@ -17,6 +17,7 @@ module ir_diff (
   input  logic              mv_no_reference,
   input  logic              mv_sof,
   input  logic              mv_eof,
+  input  logic              on_frame_start,
   input  logic [5:0]        mv_bx,
   input  logic [7:0]        mv_band,
   input  logic              mv_short,
@@ -277,24 +278,25 @@ module ir_diff (
     end
   end
 
-  // Fetch window. It opens with the first vector that needs a fetch, stays open
-  // across gaps between blocks, and closes when the frame's last block has
-  // landed with no later fetch started.
-  logic fetch_start;
-  logic fetch_busy;
+  // On frames in flight, from their start at the strip buffer to the landing
+  // of their last fetch. A new off frame's first write waits for all of them,
+  // so it never replaces a reference that an earlier on frame still needs.
+  logic [1:0] open_frames;
+  logic       frame_ends_fetched;
+  logic       frame_ends_unfetched;
 
-  assign fetch_start = mv_take & !mv_no_reference;
-  assign fetch_busy = (fetch_state != FETCH_IDLE) | (receive_count != 4'd1) | receive_push;
+  assign frame_ends_fetched = receive_done & slot_eof[receive_slot];
+  assign frame_ends_unfetched = mv_take & mv_eof & mv_no_reference;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_open <= 1'b0;
-    end else if (fetch_start) begin
-      fetch_open <= 1'b1;
-    end else if (receive_done & slot_eof[receive_slot] & !fetch_busy) begin
-      fetch_open <= 1'b0;
+      open_frames <= 2'd0;
+    end else begin
+      open_frames <= open_frames + 2'(on_frame_start) - 2'(frame_ends_fetched) - 2'(frame_ends_unfetched);
     end
   end
+
+  assign fetch_open = open_frames != 2'd0;
 
   // SRAM writes
   logic        write_enable;

@@ -265,7 +265,7 @@ module oropesa_isp #(
   logic [10:0]  wr_ref_width;
   logic [10:0]  wr_ref_height;
   logic         wr_ref_error;
-  logic         off_frame_start;
+  logic         on_frame_start;
 
   logic [63:0]  lb_data;
   logic         lb_valid;
@@ -324,7 +324,7 @@ module oropesa_isp #(
     .wr_ref_width(wr_ref_width),
     .wr_ref_height(wr_ref_height),
     .wr_ref_error(wr_ref_error),
-    .off_frame_start(off_frame_start),
+    .on_frame_start(on_frame_start),
     .lb_data(lb_data),
     .lb_valid(lb_valid),
     .lb_ready(lb_ready),
@@ -514,6 +514,7 @@ module oropesa_isp #(
     .mv_short(mv_short),
     .mv_width(mv_width),
     .mv_height(mv_height),
+    .on_frame_start(on_frame_start),
     .ref_raw_base(ref_raw_base),
     .ob_data(ob_data),
     .ob_valid(ob_valid),
@@ -555,7 +556,6 @@ module oropesa_isp #(
     .wr_ref_width(wr_ref_width),
     .wr_ref_height(wr_ref_height),
     .wr_ref_error(wr_ref_error),
-    .off_frame_start(off_frame_start),
     .fetch_open(fetch_open),
     .ref_busy(ref_busy),
     .ref_valid(ref_valid),

@@ -45,7 +45,7 @@ module strip_buf (
   output logic [10:0]   wr_ref_width,
   output logic [10:0]   wr_ref_height,
   output logic          wr_ref_error,
-  output logic          off_frame_start,
+  output logic          on_frame_start,
 
   // Luma blocks
   output logic [63:0]   lb_data,
@@ -255,7 +255,7 @@ module strip_buf (
     .px_on(px_on),
     .px_error(px_error),
     .fd_width(fd_width),
-    .off_frame_start(off_frame_start),
+    .on_frame_start(on_frame_start),
     .slot_busy(slot_busy),
     .slot_written(slot_written),
     .slot_epoch(slot_epoch),

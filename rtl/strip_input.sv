@@ -17,7 +17,7 @@ module strip_input (
   input  logic         px_on,
   input  logic         px_error,
   input  logic [10:0]  fd_width,
-  output logic         off_frame_start,
+  output logic         on_frame_start,
 
   // Slot table
   input  logic [15:0]  slot_busy,
@@ -161,9 +161,9 @@ module strip_input (
       words_per_line <= 9'd0;
       word_quotient <= 6'd0;
       word_remainder <= 3'd0;
-      off_frame_start <= 1'b0;
+      on_frame_start <= 1'b0;
     end else begin
-      off_frame_start <= push_off;
+      on_frame_start <= push_on;
 
       if (take) begin
         pair <= pair + 3'd1;

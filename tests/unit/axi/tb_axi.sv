@@ -26,7 +26,7 @@ module tb_axi;
   logic [31:0] wr_ref_raw_base;
   logic [31:0] wr_ref_luma_base;
   logic        wr_ref_error;
-  logic        off_frame_start = 1'b0;
+  logic        on_frame_start = 1'b0;
 
   logic        fetch_open;
   logic        ref_busy;
@@ -128,7 +128,6 @@ module tb_axi;
     .wr_ref_width(11'(WIDTH)),
     .wr_ref_height(11'(HEIGHT)),
     .wr_ref_error(wr_ref_error),
-    .off_frame_start(off_frame_start),
     .fetch_open(fetch_open),
     .ref_busy(ref_busy),
     .ref_valid(ref_valid),
@@ -219,6 +218,7 @@ module tb_axi;
     .rs_ready(rs1_ready),
     .rs_last(rs1_last),
     .rs_error(rs1_error),
+    .on_frame_start(on_frame_start),
     .fetch_open(fetch_open),
     .ir_data(ir_data),
     .ir_valid(ir_valid),
@@ -422,12 +422,6 @@ module tb_axi;
     beats[0].sof = 1;
     beats[beats.size()-1].eof = 1;
 
-    @(negedge clk);
-    off_frame_start = 1'b1;
-    @(negedge clk);
-    off_frame_start = 1'b0;
-    #1;
-    check(ref_busy && !ref_valid, "reference busy and invalid after an off frame starts");
     if (wait_for_fetch) begin
       while (!fetch_open) begin
         @(negedge clk);
@@ -453,6 +447,12 @@ module tb_axi;
       forever begin
         #1;
         if (wr_ready) begin
+          if (wr_sof) begin
+            @(negedge clk);
+            #1;
+            check(ref_busy && !ref_valid, "reference busy and invalid after an off frame's first write");
+            wr_valid = 1'b0;
+          end
           break;
         end
         if (wr_sof && fetch_open) begin
@@ -661,6 +661,13 @@ module tb_axi;
       begin
         foreach (vectors[n]) begin
           @(negedge clk);
+          if (vectors[n].sof) begin
+            mv_valid = 1'b0;
+            on_frame_start = 1'b1;
+            @(negedge clk);
+            on_frame_start = 1'b0;
+            @(negedge clk);
+          end
           while (chance(mv_gap_percent)) begin
             mv_valid = 1'b0;
             @(negedge clk);

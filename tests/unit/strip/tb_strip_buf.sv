@@ -54,7 +54,7 @@ module tb_strip_buf;
   logic [10:0]  wr_ref_width;
   logic [10:0]  wr_ref_height;
   logic         wr_ref_error;
-  logic         off_frame_start;
+  logic         on_frame_start;
   logic [63:0]  lb_data;
   logic         lb_valid;
   logic         lb_ready = 1'b0;
@@ -101,7 +101,7 @@ module tb_strip_buf;
   int wr_beats = 0;
   int lb_beats = 0;
   int ob_beats = 0;
-  int off_starts = 0;
+  int on_starts = 0;
   int off_frames = 0;
   int on_frames = 0;
   bit input_done = 1'b0;
@@ -462,8 +462,8 @@ module tb_strip_buf;
       if (ob_valid && ob_ready) begin
         check_ob();
       end
-      if (off_frame_start) begin
-        off_starts++;
+      if (on_frame_start) begin
+        on_starts++;
       end
     end
   end
@@ -566,8 +566,8 @@ module tb_strip_buf;
     if (cw_frames.size() != 0 || wr_frames.size() != 0 || lb_frames.size() != 0 || ob_frames.size() != 0) begin
       fail($sformatf("streams incomplete: window %0d, writes %0d, luma %0d, on %0d frames left", cw_frames.size(), wr_frames.size(), lb_frames.size(), ob_frames.size()));
     end
-    if (off_starts != off_frames) begin
-      fail($sformatf("off_frame_start pulsed %0d times for %0d off frames", off_starts, off_frames));
+    if (on_starts != on_frames) begin
+      fail($sformatf("on_frame_start pulsed %0d times for %0d on frames", on_starts, on_frames));
     end
     if (check_stalls != 0 && stalls != 0) begin
       fail($sformatf("input stalled for %0d cycles", stalls));

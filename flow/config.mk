@@ -54,7 +54,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export PLACE_DENSITY = 0.60
-# Timing-driven placement took the placed setup slack from -0.65 to +0.76 ns on clk (runs/README.rst).
+# Timing-driven placement took the placed setup slack on clk from -0.65 to +0.76 ns in the run records.
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl

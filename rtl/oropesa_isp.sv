@@ -2,7 +2,7 @@
 // stored with their binned luma; on frames are motion-matched against the stored
 // off frame and differenced to give ambient-free IR.
 module oropesa_isp #(
-  parameter int NUM_ENGINES = 3
+  parameter int NUM_ENGINES = 2
 ) (
   // Clocks and resets
   input  logic         clk,

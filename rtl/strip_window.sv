@@ -152,6 +152,12 @@ module strip_window (
     end
   end
 
+  function automatic logic [2:0] add_mod5(input logic [2:0] a, input logic [2:0] b);
+    logic [3:0] sum;
+    sum = {1'b0, a} + {1'b0, b};
+    return (sum >= 4'd5) ? 3'(sum - 4'd5) : sum[2:0];
+  endfunction
+
   // Read addresses: line j of the window is line read_row-2+j.
 
   for (genvar j = 0; j < 4; j++) begin : g_line
@@ -384,11 +390,5 @@ module strip_window (
       release_mask[first_slot + 4'(row)] = 1'b1;
     end
   end
-
-  function automatic logic [2:0] add_mod5(input logic [2:0] a, input logic [2:0] b);
-    logic [3:0] sum;
-    sum = {1'b0, a} + {1'b0, b};
-    return (sum >= 4'd5) ? 3'(sum - 4'd5) : sum[2:0];
-  endfunction
 
 endmodule

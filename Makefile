@@ -30,12 +30,13 @@ SYNTH_UNITS := pix_in strip_buf color_path motion_search ref_rows ir_diff axi_mg
 # Layout flow
 FLOORPLAN_SCRIPTS := flow/scan_swap.tcl flow/macros.tcl flow/macro_place.tcl flow/capture_regions.tcl flow/pdn.tcl flow/pdn_check.tcl flow/write_views.tcl
 PLACE_SCRIPTS := flow/scan_enable_tree.tcl flow/first_place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/pins.tcl flow/macros.tcl flow/write_views.tcl
+CTS_SCRIPTS := flow/post_cts.tcl flow/write_views.tcl
 ORFS_RESULTS := $(B)/orfs/results/ihp-sg13g2/oropesa_isp/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
         WORK_HOME=$(abspath $(B))/orfs FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
         SYNTH_NETLIST_FILES=$(abspath $(B))/synth/synth.v $(ORFS_ARGS)
 
-.PHONY: all synth floorplan place picture timing check-floorplan check-floorplan-bad eqcheck early clean
+.PHONY: all synth floorplan place cts picture timing check-floorplan check-floorplan-bad eqcheck early clean
 all: place picture
 
 # Content stamps
@@ -57,6 +58,9 @@ $(B)/stamps/floorplan.hash: $(B)/synth/synth.v .FORCE
 
 $(B)/stamps/place.hash: $(B)/floorplan.def .FORCE
 	$(call content_stamp,$(B)/floorplan.def $(FUNC_SDC) flow/config.mk $(PLACE_SCRIPTS) flow/count_cells.py)
+
+$(B)/stamps/cts.hash: $(B)/placed.def .FORCE
+	$(call content_stamp,$(B)/placed.def $(FUNC_SDC) flow/config.mk $(CTS_SCRIPTS))
 
 # Synthesis
 synth: $(B)/synth/synth.v
@@ -94,6 +98,15 @@ $(B)/placed.def: $(B)/stamps/place.hash
 	python3 flow/count_cells.py $(B)/placed.v > $(B)/placed_cells_by_unit.txt
 	cat $(B)/placed_cells_by_unit.txt
 
+# Clock trees, then setup and hold repair against them
+cts: $(B)/cts.def
+
+$(B)/cts.def: $(B)/stamps/cts.hash
+	rm -f $(ORFS_RESULTS)/4_*
+	$(ORFS) do-cts
+	$(call run_layout,flow/write_views.tcl,STAGE=$(ORFS_RESULTS)/4_cts.odb VIEWS=$(B)/cts,$(B)/cts.log)
+	python3 flow/count_cells.py $(B)/cts.v > $(B)/cts_cells_by_unit.txt
+
 # Picture of the placed design
 picture: $(B)/placed.png
 
@@ -130,3 +143,8 @@ timing: $(B)/placed.def
 	$(call run_layout,flow/report_timing.tcl,STAGE=$(B)/placed.odb SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)",$(B)/placed_timing.log)
 	grep -E "^(clk|ft_clk|cfg_clk) " $(B)/placed_timing.log
+
+# The project's test command
+.PHONY: check
+check:
+	bash scripts/check.sh

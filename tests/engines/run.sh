@@ -1,12 +1,13 @@
 #!/bin/sh
-# Top-level bench at NUM_ENGINES = 2: workload and fullrate runs on a copy of the RTL.
-# Usage: tests/engines/run.sh [BUILD_DIR]   (default build/engines under the repository)
+# Top-level bench at another engine count than the RTL's default: workload and
+# fullrate runs on a copy of the RTL.
+# Usage: ENGINES=N tests/engines/run.sh [BUILD_DIR]   (N defaults to 3; build/engines under the repository)
 set -eu
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 BUILD=${1:-$ROOT/build/engines}
 KIT=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-ENGINES=2
+ENGINES=${ENGINES:-3}
 
 mkdir -p "$BUILD/rtl"
 rm -f "$BUILD"/rtl/*.sv
@@ -36,7 +37,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 \
 }
 
 # The workload run fails when pix_ready drops at sensor timing. At full rate
-# two engines fall behind the input, so only the block period is reported.
+# the search may fall behind the input, so only the block period is reported.
 status=0
 cd "$ROOT"
 for run in "+test=workload" "+test=fullrate +block_cycles_limit=0"; do

@@ -291,3 +291,13 @@ both high. A sender never lowers ``valid`` or changes the beat before it
 has been taken.
 
 .. include:: units.rst
+
+Unit details
+~~~~~~~~~~~~
+
+Each large unit has a page of its own with its pipeline, its timing and its
+unit test: the strip buffer (``doc/units/strip.rst``), the color path
+(``doc/units/color.rst``), the motion search and reference rows
+(``doc/units/search.rst``), and the AXI manager and differencing
+(``doc/units/axi.rst``). The register port, the pixel input and the
+feedthrough are described in the interface specification.

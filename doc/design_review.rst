@@ -7,8 +7,8 @@ errors and mode changes, and the budgets. A second reading of the plan added
 the cases R13 to R16. Every finding below was fixed in the plan or the
 specification before the RTL was written, and each names the test or run
 that covers it. Bench runs are the ``+test=`` runs of the top-level
-testbench (``doc/verification.rst``), model tests are in
-``model/test_model.py``, and unit tests are under ``tests/unit/``.
+testbench (see *Verification*), model tests are those of the reference
+model, and unit tests are under ``tests/unit/``.
 
 .. list-table::
    :header-rows: 1

@@ -10,11 +10,11 @@ the binned luma against the stored off frame, fetches the off-frame block at
 the winning vector and subtracts it, which gives ambient-free IR. The block is
 implemented in IHP SG13G2 at 103 MHz, with nine SRAM macros.
 
-This page is the specification that the RTL, the reference model
-(``model/oropesa_model.py``) and the testbench are written from. Ports and
-registers, and the outcome wherever requests meet on one resource, are in the
-interface specification (``doc/interface.rst``). The floorplan and clocking
-are derived in ``doc/plan.rst``.
+This page is the specification that the RTL, the reference model and the
+testbench are written from. Ports and registers, and the outcome wherever
+requests meet on one resource, are in the *Oropesa-ISP interface
+specification*. The floorplan and clocking are derived in *Floorplan and
+clocking*.
 
 Pixel format and pattern
 ------------------------
@@ -296,8 +296,6 @@ Unit details
 ~~~~~~~~~~~~
 
 Each large unit has a page of its own with its pipeline, its timing and its
-unit test: the strip buffer (``doc/units/strip.rst``), the color path
-(``doc/units/color.rst``), the motion search and reference rows
-(``doc/units/search.rst``), and the AXI manager and differencing
-(``doc/units/axi.rst``). The register port, the pixel input and the
-feedthrough are described in the interface specification.
+unit test: *Strip buffer*, *Color path*, *Motion search and reference rows*,
+and *AXI manager and differencing*. The register port, the pixel input and
+the feedthrough are described in the interface specification.

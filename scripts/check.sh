@@ -1,40 +1,52 @@
 #!/usr/bin/env bash
 # The project's test command: model, unit and block tests, the layout flow
 # through placement, equivalence, early sign-off and the floorplan targets.
-set -euo pipefail
+# A step that fails is a listed miss only when signoff/pending has a row
+# under its key; a listed step that passes fails too, so the list stays true.
+set -uo pipefail
 cd "$(dirname "$0")/.."
 
-step() {
-  echo
-  echo "== $*"
+pending=signoff/pending
+failed=0
+misses=0
+
+listed() {
+  [ -f "$pending" ] && grep -q "^$1[[:space:]]" "$pending"
 }
 
-step "reference model"
-python3 -m pytest -q model/test_model.py
+step() {
+  local key=$1
+  shift
+  echo
+  echo "== $key: $*"
+  if "$@"; then
+    if listed "$key"; then
+      echo "== $key passes but is listed in $pending: remove its row"
+      failed=$((failed + 1))
+    else
+      echo "== $key: pass"
+    fi
+  elif listed "$key"; then
+    echo "== $key: fail, listed miss ($(grep "^$key[[:space:]]" "$pending" | sed "s/^$key[[:space:]]*//"))"
+    misses=$((misses + 1))
+  else
+    echo "== $key: FAIL"
+    failed=$((failed + 1))
+  fi
+}
 
+step model python3 -m pytest -q model/test_model.py
 for unit in tests/unit/*/run.sh; do
-  step "unit test $(basename "$(dirname "$unit")")"
-  bash "$unit"
+  step "unit_$(basename "$(dirname "$unit")")" bash "$unit"
 done
-
-step "block bench at three engines"
-bash tests/engines/run.sh
-
-step "sign-off of the sources: lock, design, bench, coverage, mutants"
-signoff run signoff/oropesa_isp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_sources
-
-step "synthesis, floorplan and placement"
-make place
-
-step "equivalence of the placed netlist with the RTL"
-make eqcheck
-
-step "early sign-off of the placed design"
-make early
-
-step "floorplan and scan targets"
-make check-floorplan
-make check-floorplan-bad
+step engines bash tests/engines/run.sh
+step sources signoff run signoff/oropesa_isp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_sources
+step place make place
+step eqcheck make eqcheck
+step early make early
+step floorplan make check-floorplan
+step floorplan_bad make check-floorplan-bad
 
 echo
-echo "check: every step passed"
+echo "check: $failed failed, $misses listed misses"
+[ "$failed" -eq 0 ]

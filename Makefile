@@ -30,7 +30,7 @@ SYNTH_UNITS := pix_in strip_buf color_path motion_search ref_rows ir_diff axi_mg
 # Layout flow
 FLOORPLAN_SCRIPTS := flow/scan_swap.tcl flow/macros.tcl flow/macro_place.tcl flow/capture_regions.tcl flow/pdn.tcl flow/pdn_check.tcl flow/write_views.tcl
 PLACE_SCRIPTS := flow/scan_enable_tree.tcl flow/first_place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/pins.tcl flow/macros.tcl flow/write_views.tcl
-CTS_SCRIPTS := flow/post_cts.tcl flow/write_views.tcl
+CTS_SCRIPTS := flow/post_cts.tcl flow/macro_clock.tcl flow/write_views.tcl flow/stage_timing.tcl
 ORFS_RESULTS := $(B)/orfs/results/ihp-sg13g2/oropesa_isp/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
         WORK_HOME=$(abspath $(B))/orfs FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
@@ -106,6 +106,8 @@ $(B)/cts.def: $(B)/stamps/cts.hash
 	$(ORFS) do-cts
 	$(call run_layout,flow/write_views.tcl,STAGE=$(ORFS_RESULTS)/4_cts.odb VIEWS=$(B)/cts,$(B)/cts.log)
 	python3 flow/count_cells.py $(B)/cts.v > $(B)/cts_cells_by_unit.txt
+	$(call STAGE_TIMING,$(B)/cts.odb,placement,$(B)/cts_timing.log)
+	sed -n '1,/^Clock /p' $(B)/cts_timing.log | grep -v "^read\|^\[INFO\|^generated\|^Clock"
 
 # Picture of the placed design
 picture: $(B)/placed.png
@@ -137,6 +139,10 @@ early: $(B)/placed.def
 
 clean:
 	rm -rf $(B)
+
+# Setup and hold by clock, macro input hold and clock arrival behind the tree
+STAGE_TIMING = $(call run_layout,flow/stage_timing.tcl,STAGE=$(1) SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+  SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" PARASITICS=$(2),$(3))
 
 # Setup and hold by clock after placement
 timing: $(B)/placed.def

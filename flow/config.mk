@@ -59,3 +59,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
 export HOLD_SLACK_MARGIN = 0.1
+
+# Clock tree
+# The library's fanout limit of 8 holds on clock nets too, so each leaf buffer drives at most eight sinks. Timing
+# repair waits until the tree is built and the constraints are read again, since port delays follow the tree.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/func.sdc

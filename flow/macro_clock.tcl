@@ -1,0 +1,172 @@
+# Early macro clocks
+#
+# The SRAM inputs need up to 1.05 ns of hold at the slow corner, so each macro clock pin is clocked about 0.7 ns
+# ahead of the flops that feed and capture it. The tree builder gives every macro pin a leaf buffer of its own; we
+# move that buffer's input up the tree to the ancestor net whose arrival comes closest to the aim, and keep the moved
+# buffers out of later repair.
+
+set block [ord::get_db_block]
+set macro_lead 0.7
+set max_fanout 8
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc rise_arrival {iterm} {
+  get_property [get_pins [pin_name $iterm]] arrival_max_rise
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [rise_arrival $pin]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+proc load_count {net} {
+  expr {[llength [$net getITerms]] - 1}
+}
+
+# Drivers of a pin through buffers and inverters, up to the first register
+proc register_behind {iterm} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+      return [$inst findITerm CLK]
+    }
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
+  }
+  return ""
+}
+
+# Clock pins of the registers that feed a macro port and capture its read data
+proc neighbour_clock_pins {macro port} {
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {![string match ${port}_* $name] || [string match *BIST* $name] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[string match ${port}_DOUT* $name]} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[[$load getMTerm] getName] eq "D" && [[$load getInst] findITerm CLK] ne "NULL"} {
+          lappend pins [[$load getInst] findITerm CLK]
+        }
+      }
+    } elseif {[$iterm isInputSignal]} {
+      set clock [register_behind $iterm]
+      if {$clock ne ""} {
+        lappend pins $clock
+      }
+    }
+  }
+  lsort -unique $pins
+}
+
+# Macro clock pins with a leaf buffer of their own, and the ancestor nets above that buffer
+set leaves {}
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} {
+    continue
+  }
+  foreach clock_pin [$macro getITerms] {
+    if {![regexp {^([AB])_CLK$} [[$clock_pin getMTerm] getName] -> port] || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set neighbours [neighbour_clock_pins $macro $port]
+    if {[llength $neighbours] == 0} {
+      utl::warn FLW 951 "[pin_name $clock_pin] has no neighbouring registers and keeps its place in the tree."
+      continue
+    }
+
+    # The leaf buffer must drive this pin alone, or moving it would move registers too
+    set leaf_net [$clock_pin getNet]
+    set leaf [driver_of $leaf_net]
+    if {$leaf eq "" || [load_count $leaf_net] != 1} {
+      utl::warn FLW 952 "[pin_name $clock_pin] shares its leaf buffer and keeps its place in the tree."
+      continue
+    }
+    set leaf_input [[$leaf getInst] findITerm A]
+    set ancestors {}
+    set net [$leaf_input getNet]
+    for {set level 0} {$level < 32 && $net ne "NULL"} {incr level} {
+      set driver [driver_of $net]
+      if {$driver eq ""} {
+        break
+      }
+      lappend ancestors $net
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+    lappend leaves [list $clock_pin $neighbours $leaf_input $ancestors]
+  }
+}
+
+# Moves in rounds, since the new input wire of a leaf buffer changes its delay
+set moved 0
+for {set round 0} {$round < 3} {incr round} {
+  foreach entry $leaves {
+    lassign $entry clock_pin neighbours leaf_input ancestors
+    set aim [expr {[mean_arrival $neighbours] - $macro_lead}]
+    set parent [$leaf_input getNet]
+    set leaf_delay [expr {[rise_arrival $clock_pin] - [rise_arrival [driver_of $parent]]}]
+
+    # Nearest the aim, among ancestors with room for one more load
+    set best $parent
+    set best_error [expr {abs([rise_arrival $clock_pin] - $aim)}]
+    foreach net $ancestors {
+      set error [expr {abs([rise_arrival [driver_of $net]] + $leaf_delay - $aim)}]
+      if {$net ne $parent && [load_count $net] < $max_fanout && $error < $best_error - 0.02} {
+        set best $net
+        set best_error $error
+      }
+    }
+    if {$best ne $parent} {
+      $leaf_input disconnect
+      $leaf_input connect $best
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+}
+
+utl::info FLW 954 "Made $moved moves of macro clock leaf buffers."
+
+# Later repair must leave the moved buffers alone
+foreach entry $leaves {
+  lassign $entry clock_pin neighbours leaf_input
+  [$leaf_input getInst] setDoNotTouch 1
+  [$clock_pin getNet] setDoNotTouch 1
+}
+
+# Arrival at each macro clock pin against its neighbours after the moves
+foreach entry $leaves {
+  lassign $entry clock_pin neighbours
+  utl::info FLW 955 [format "%s arrives at %.3f ns, %.3f ns ahead of %d registers." [pin_name $clock_pin] \
+    [rise_arrival $clock_pin] [expr {[mean_arrival $neighbours] - [rise_arrival $clock_pin]}] [llength $neighbours]]
+}

@@ -1,0 +1,91 @@
+# Setup, hold, macro input hold and clock arrival of a stage behind the clock tree
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(STAGE)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {$::env(PARASITICS) eq "extracted"} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+} else {
+  estimate_parasitics -$::env(PARASITICS)
+}
+
+# Worst and total negative slack over the endpoints that a report_checks call lists
+proc slack_summary {args} {
+  with_output_to_variable text {
+    report_checks {*}$args -format end -group_path_count 1000000 -endpoint_path_count 1
+  }
+  set worst ""
+  set total 0.0
+  set count 0
+  foreach line [split $text "\n"] {
+    if {[regexp {(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> required arrival slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+        incr count
+      }
+    }
+  }
+  if {$worst eq ""} {
+    return [format "%8s  %10s  %6s" none - -]
+  }
+  format "%8.3f  %10.3f  %6d" $worst $total $count
+}
+
+# Slack by clock and corner
+puts [format "%-8s %-5s %-5s %8s  %10s  %6s" clock corner check worst total failing]
+foreach clock {clk ft_clk cfg_clk} {
+  foreach corner {slow fast} {
+    puts [format "%-8s %-5s %-5s %s" $clock $corner setup [slack_summary -path_group $clock -corner $corner -path_delay max]]
+    puts [format "%-8s %-5s %-5s %s" $clock $corner hold [slack_summary -path_group $clock -corner $corner -path_delay min]]
+  }
+}
+
+# Hold into the macro data and address pins
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pattern {A_DIN* A_ADDR* B_ADDR*} {
+      foreach pin [get_pins -quiet "[$inst getName]/$pattern"] {
+        if {[get_property $pin net] ne ""} {
+          lappend macro_pins $pin
+        }
+      }
+    }
+  }
+}
+puts ""
+puts "macro input hold, [llength $macro_pins] pins"
+foreach corner {slow fast} {
+  puts [format "%-5s %s" $corner [slack_summary -to $macro_pins -corner $corner -path_delay min]]
+}
+
+# Delay cells and hold buffers
+set delay_cells 0
+set hold_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_dly* [[$inst getMaster] getName]]} {
+    incr delay_cells
+  }
+  if {[string match hold* [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+puts "delay cells $delay_cells, hold buffers $hold_buffers"
+puts ""
+
+report_clock_latency -digits 3
+report_clock_skew -digits 3
+report_checks -corner slow -path_delay max -group_path_count 3
+report_checks -corner fast -path_delay min -group_path_count 3

@@ -31,13 +31,15 @@ SYNTH_UNITS := pix_in strip_buf color_path motion_search ref_rows ir_diff axi_mg
 FLOORPLAN_SCRIPTS := flow/scan_swap.tcl flow/macros.tcl flow/macro_place.tcl flow/capture_regions.tcl flow/pdn.tcl flow/pdn_check.tcl flow/write_views.tcl
 PLACE_SCRIPTS := flow/scan_enable_tree.tcl flow/first_place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/pins.tcl flow/macros.tcl flow/write_views.tcl
 CTS_SCRIPTS := flow/post_cts.tcl flow/macro_clock.tcl flow/write_views.tcl flow/stage_timing.tcl
+ROUTE_SCRIPTS := flow/pre_global_route.tcl flow/macro_antennas.tcl flow/write_views.tcl flow/stage_timing.tcl
 ORFS_RESULTS := $(B)/orfs/results/ihp-sg13g2/oropesa_isp/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
         WORK_HOME=$(abspath $(B))/orfs FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
         SYNTH_NETLIST_FILES=$(abspath $(B))/synth/synth.v $(ORFS_ARGS)
 
-.PHONY: all synth floorplan place cts picture timing check-floorplan check-floorplan-bad eqcheck early clean
-all: place picture
+.PHONY: all synth floorplan place cts grt route final gds picture layout-picture timing check-floorplan \
+        check-floorplan-bad eqcheck early clean
+all: gds picture layout-picture
 
 # Content stamps
 # A stamp holds the hash of a stage's input files and their names, and is rewritten only when that changes, so
@@ -61,6 +63,9 @@ $(B)/stamps/place.hash: $(B)/floorplan.def .FORCE
 
 $(B)/stamps/cts.hash: $(B)/placed.def .FORCE
 	$(call content_stamp,$(B)/placed.def $(FUNC_SDC) flow/config.mk $(CTS_SCRIPTS))
+
+$(B)/stamps/grt.hash: $(B)/cts.def .FORCE
+	$(call content_stamp,$(B)/cts.def $(FUNC_SDC) flow/config.mk $(ROUTE_SCRIPTS))
 
 # Synthesis
 synth: $(B)/synth/synth.v
@@ -108,6 +113,44 @@ $(B)/cts.def: $(B)/stamps/cts.hash
 	python3 flow/count_cells.py $(B)/cts.v > $(B)/cts_cells_by_unit.txt
 	$(call STAGE_TIMING,$(B)/cts.odb,placement,$(B)/cts_timing.log)
 	sed -n '1,/^Clock /p' $(B)/cts_timing.log | grep -v "^read\|^\[INFO\|^generated\|^Clock"
+
+# Global routing, judged before detailed routing
+grt: $(B)/grt.def
+
+$(B)/grt.def: $(B)/stamps/grt.hash
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
+	$(ORFS) do-5_1_grt
+	$(call run_layout,flow/write_views.tcl,STAGE=$(ORFS_RESULTS)/5_1_grt.odb VIEWS=$(B)/grt,$(B)/grt.log)
+	$(call STAGE_TIMING,$(B)/grt.odb,global_routing,$(B)/grt_timing.log)
+	sed -n '1,/^Clock /p' $(B)/grt_timing.log | grep -v "^read\|^\[INFO\|^generated\|^Clock"
+
+# Detailed routing, antenna repair and fill cells
+route: $(B)/routed.def
+
+$(B)/routed.def: $(B)/grt.def
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call run_layout,flow/write_views.tcl,STAGE=$(ORFS_RESULTS)/5_route.odb VIEWS=$(B)/routed,$(B)/routed.log)
+
+# Final database, DEF and netlist, timed on extracted parasitics
+final: $(B)/final.def
+
+$(B)/final.def: $(B)/routed.def
+	rm -f $(ORFS_RESULTS)/6_*
+	$(ORFS) do-finish
+	cp $(ORFS_RESULTS)/6_final.def $(B)/final.def.new
+	cp $(ORFS_RESULTS)/6_final.v $(B)/final.v
+	$(call STAGE_TIMING,$(ORFS_RESULTS)/6_final.odb,extracted,$(B)/final_timing.log)
+	sed -n '1,/^Clock /p' $(B)/final_timing.log | grep -v "^read\|^\[INFO\|^generated\|^Clock"
+	mv $(B)/final.def.new $@
+
+# Layout of the cells and macros merged into the routed design
+gds: $(B)/final.gds
+
+$(B)/final.gds: $(B)/final.def
+	rm -f $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_1_merged.gds
+	$(ORFS) do-gds
+	cp $(ORFS_RESULTS)/6_final.gds $@
 
 # Picture of the placed design
 picture: $(B)/placed.png

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Color path unit test: model beats, simulation, and a check that the bench catches a wrong beat
+# Color path unit test, on the RTL and on its Yosys reading
 set -euo pipefail
 
 here="$(cd "$(dirname "$0")" && pwd)"
@@ -7,22 +7,39 @@ root="$(cd "$here/../../.." && pwd)"
 build="${BUILD_DIR:-$(mktemp -d)}"
 mkdir -p "$build"
 
+units=("$root/rtl/clock_gate.sv" "$root/rtl/skid_buffer.sv" "$root/rtl/color_interpolate.sv"
+  "$root/rtl/color_crosstalk.sv" "$root/rtl/color_path.sv")
+cell_model="$root/tb/models/sg13g2_slgcp_1.sv"
+bench="$here/tb_color_path.sv"
+
+# RTL build
 verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module tb_color_path \
-  -Mdir "$build/obj" -o tb_color_path \
-  "$root/tb/models/sg13g2_slgcp_1.sv" \
-  "$root/rtl/clock_gate.sv" \
-  "$root/rtl/skid_buffer.sv" \
-  "$root/rtl/color_interpolate.sv" \
-  "$root/rtl/color_crosstalk.sv" \
-  "$root/rtl/color_path.sv" \
-  "$here/tb_color_path.sv" > "$build/build.log" 2>&1 || { cat "$build/build.log"; exit 1; }
+  -Mdir "$build/rtl" -o tb_color_path \
+  "$cell_model" "${units[@]}" "$bench" > "$build/rtl.build.log" 2>&1 || { cat "$build/rtl.build.log"; exit 1; }
+
+# Netlist build
+# The sign-off mutation check simulates the RTL as Yosys writes it back, so we
+# run the same cases on that reading. Yosys writes a variable part-select that
+# reaches outside its vector, which Verilator reads as zero, so SELRANGE stays
+# fatal here while the writer's width and flattening warnings are waived.
+yosys -q -l "$build/netlist.yosys.log" -p "read_verilog -sv -lib $cell_model; \
+  read_slang --top color_path -j 1 --single-unit --compat vcs --timescale 1ns/1ps --ignore-timing --ignore-assertions ${units[*]}; \
+  setattr -unset keep_hierarchy -unset keep; setattr -mod -unset keep_hierarchy -unset keep; \
+  proc; flatten; chformal -remove; delete t:\$print t:\$scopeinfo; tribuf; \
+  opt_expr -mux_undef -mux_bool; opt_clean; opt_reduce -fine; wreduce; \
+  opt_expr -mux_undef -mux_bool; opt_clean; wreduce; opt_clean; pmuxtree; bwmuxmap; \
+  write_verilog -noattr $build/color_path_netlist.v" > /dev/null 2>&1 || { cat "$build/netlist.yosys.log"; exit 1; }
+verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module tb_color_path \
+  -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-UNOPTFLAT \
+  -Mdir "$build/netlist" -o tb_color_path \
+  "$cell_model" "$build/color_path_netlist.v" "$bench" > "$build/netlist.build.log" 2>&1 || { cat "$build/netlist.build.log"; exit 1; }
 
 passed=0
 failed=0
 
 run_case() {
-  local name="$1" frames="$2" gap="$3" stall="$4" seed="$5"
-  shift 5
+  local reading="$1" name="$2" frames="$3" gap="$4" stall="$5" seed="$6"
+  shift 6
   local generator_options=() bench_options=()
   for option in "$@"; do
     case "$option" in
@@ -34,21 +51,23 @@ run_case() {
     --stimulus "$build/$name.stimulus.hex" --expected "$build/$name.expected.hex" "${generator_options[@]}" > "$build/$name.reference.log"
   local beats
   beats=$(wc -l < "$build/$name.stimulus.hex")
-  "$build/obj/tb_color_path" +stimulus="$build/$name.stimulus.hex" +expected="$build/$name.expected.hex" \
-    +beats="$beats" +gap="$gap" +stall="$stall" +verilator+seed+"$seed" "${bench_options[@]}" > "$build/$name.log" 2>&1
+  "$build/$reading/tb_color_path" +stimulus="$build/$name.stimulus.hex" +expected="$build/$name.expected.hex" \
+    +beats="$beats" +gap="$gap" +stall="$stall" +verilator+seed+"$seed" "${bench_options[@]}" > "$build/$name.$reading.log" 2>&1
 }
 
 check() {
   local name="$1"
   shift
-  if run_case "$name" "$@"; then
-    passed=$((passed + 1))
-    echo "PASS $name: $(grep 'input beats' "$build/$name.log")"
-  else
-    failed=$((failed + 1))
-    echo "FAIL $name"
-    tail -n 15 "$build/$name.log"
-  fi
+  for reading in rtl netlist; do
+    if run_case "$reading" "$name" "$@"; then
+      passed=$((passed + 1))
+      echo "PASS $name ($reading): $(grep 'input beats' "$build/$name.$reading.log")"
+    else
+      failed=$((failed + 1))
+      echo "FAIL $name ($reading)"
+      tail -n 15 "$build/$name.$reading.log"
+    fi
+  done
 }
 
 # Small frames of every kind, back to back, with gaps and stalls
@@ -65,8 +84,7 @@ check full_rate "64x8:random,1600x8:ramp,64x8:stripes,1600x8:random" 0 0 14
 check mid_reset "64x8:random,64x8:scene" 20 30 17 +reset_beat=300
 
 # Four-state run: no unknown reaches a taken beat or a handshake
-sources=("$root/tb/models/sg13g2_slgcp_1.sv" "$root/rtl/clock_gate.sv" "$root/rtl/skid_buffer.sv"
-  "$root/rtl/color_interpolate.sv" "$root/rtl/color_crosstalk.sv" "$root/rtl/color_path.sv" "$here/tb_color_path.sv")
+sources=("$cell_model" "${units[@]}" "$bench")
 if iverilog -g2012 -s tb_color_path -o "$build/four_state.vvp" "${sources[@]}" > "$build/four_state.build.log" 2>&1 \
   && python3 "$here/make_beats.py" --seed 16 --frames "64x8:random,64x8:scene,96x12:edges" \
     --stimulus "$build/four_state.stimulus.hex" --expected "$build/four_state.expected.hex" > /dev/null \
@@ -81,14 +99,16 @@ else
   tail -n 15 "$build/four_state.build.log" "$build/four_state.log" 2>/dev/null || true
 fi
 
-# The bench must reject a corrupted expectation
-if run_case corrupted "64x8:random,64x8:ramp" 20 20 15 --corrupt; then
-  failed=$((failed + 1))
-  echo "FAIL corrupted: the bench passed a wrong expected beat"
-else
-  passed=$((passed + 1))
-  echo "PASS corrupted: $(grep -m1 'ERROR' "$build/corrupted.log")"
-fi
+# The bench must reject a corrupted expectation on either reading
+for reading in rtl netlist; do
+  if run_case "$reading" corrupted "64x8:random,64x8:ramp" 20 20 15 --corrupt; then
+    failed=$((failed + 1))
+    echo "FAIL corrupted ($reading): the bench passed a wrong expected beat"
+  else
+    passed=$((passed + 1))
+    echo "PASS corrupted ($reading): $(grep -m1 'ERROR' "$build/corrupted.$reading.log")"
+  fi
+done
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

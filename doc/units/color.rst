@@ -93,20 +93,31 @@ and ``rgb_valid`` low during the reset, and then runs the whole stream again
 from its start. The last case corrupts one expected beat and passes only if
 the bench reports it.
 
-============================ ================================== ========== ========
-case                         frames                             gap, stall result
-============================ ================================== ========== ========
-small                        eight frames of 64 to 128 wide     30%, 30%   pass
-small_heavy_stall            three frames of 64 wide            10%, 80%   pass
-wide                         three frames of 1600 wide          20%, 40%   pass
-full_rate                    two 64 and two 1600 wide           0, 0       pass
-mid_reset                    two 64 wide, reset at beat 300     20%, 30%   pass
-four_state                   three frames of 64 and 96 wide     20%, 30%   pass
-corrupted                    two 64 wide, one wrong beat        20%, 20%   fails as
-                                                                           expected
-============================ ================================== ========== ========
+================= ================================== ========== ========== ==========
+case              frames                             gap, stall RTL        netlist
+================= ================================== ========== ========== ==========
+small             eight frames of 64 to 128 wide     30%, 30%   pass       pass
+small_heavy_stall three frames of 64 wide            10%, 80%   pass       pass
+wide              three frames of 1600 wide          20%, 40%   pass       pass
+full_rate         two 64 and two 1600 wide           0, 0       pass       pass
+mid_reset         two 64 wide, reset at beat 300     20%, 30%   pass       pass
+four_state        three frames of 64 and 96 wide     20%, 30%   pass       not run
+corrupted         two 64 wide, one wrong beat        20%, 20%   rejected   rejected
+================= ================================== ========== ========== ==========
 
 The full-rate case took its 13,312 input beats in 13,312 cycles. A four-state
 run of three small frames, with gaps and stalls, checks that no unknown value
 reaches a taken beat or a handshake, since the datapath registers have no
 reset.
+
+Each case except the four-state run also runs on the netlist that Yosys
+writes back from the color path, read with ``read_slang`` and cleaned up by
+the steps of the sign-off mutation check, since that check simulates this
+reading of the RTL and not the RTL itself. Yosys turns a write through a
+part-select with a variable index into a select that can reach outside its
+vector, and Verilator reads such a select as zero where the standard gives
+the bits that lie inside. We therefore keep Verilator's SELRANGE warning fatal
+on the netlist build. The color path has no variable-index write. A copy with
+one, writing the two RGB pixels of a beat at an index that swaps with
+``correct_sof``, stopped the netlist build at SELRANGE, and with the warning
+waived it failed every netlist case while all RTL cases passed.

@@ -160,6 +160,14 @@ $(B)/placed.png: $(B)/placed.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/placed.def PICTURE_PNG=$(abspath $@) PICTURE_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
 	  openroad -no_init -exit flow/picture.tcl > $(B)/picture.log 2>&1 || { tail $(B)/picture.log; exit 1; }
 
+# Picture of the routed layout
+layout-picture: $(B)/final.png
+
+$(B)/final.png: $(B)/final.def
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/final.def PICTURE_PNG=$(abspath $@) PICTURE_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	  openroad -no_init -exit flow/layout_picture.tcl > $(B)/layout_picture.log 2>&1 || { tail $(B)/layout_picture.log; exit 1; }
+
 # Floorplan and scan targets
 check-floorplan: $(B)/placed.def
 	python3 scripts/check_floorplan.py $(B)/placed.def flow/config.mk

@@ -13,7 +13,8 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(PARASITICS) eq "extracted"} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 } else {
   estimate_parasitics -$::env(PARASITICS)
 }

@@ -184,6 +184,16 @@ check-floorplan-bad:
 eqcheck: $(B)/placed.def
 	$(call run_equivalence,$(B)/placed.v,$(B)/eqcheck)
 
+# The check must find the difference in a netlist whose cfg_ack output buffer is an inverter
+.PHONY: eqcheck-bad
+eqcheck-bad: $(B)/placed.def
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text, count = re.subn(r"sg13g2_buf_(\d+) (\S+) \(\.A\(([^)]*)\),\s*\.X\(cfg_ack\)\);", \
+	    r"sg13g2_inv_\1 \2 (.A(\3), .Y(cfg_ack));", text); \
+	  sys.exit("no buffer drives cfg_ack") if count != 1 else open(sys.argv[2], "w").write(text)' \
+	  $(B)/placed.v $(B)/inverted_ack.v
+	$(call run_equivalence,$(B)/inverted_ack.v,$(B)/eqcheck_bad,1)
+
 # Constraints and placement against the sign-off limits, before routing
 early: $(B)/placed.def
 	signoff run signoff/oropesa_isp.toml --early $(B)/placed.def

@@ -1,6 +1,51 @@
 Oropesa-ISP interface specification
 ===================================
 
+Oropesa-ISP has six interfaces and three clocks. Every input is registered
+directly inside the block, every output comes from a register, and every
+``ready`` is a registered output of a two-entry skid buffer. A stream
+transfers a beat in each cycle in which its ``valid`` and ``ready`` are both
+high, and a sender holds the beat until it is taken.
+
+Ports
+-----
+
+================================ ===== ======= ===== ===========================================
+port                             dir   width   clock function
+================================ ===== ======= ===== ===========================================
+``clk``, ``rst_n``               in    1, 1          main clock and its reset (also ARESETn)
+``cfg_clk``, ``cfg_rst_n``       in    1, 1          register-port clock and its reset
+``ft_clk``, ``ft_rst_n``         in    1, 1          feedthrough clock and its reset
+``pix_data``                     in    24      clk   two pixels, even column in bits 11:0
+``pix_valid``, ``pix_ready``     in/out 1, 1   clk   pixel handshake
+``pix_sof``, ``pix_eol``         in    1, 1    clk   first pair of a frame, last pair of a line
+``pix_emitter_on``               in    1       clk   frame type, sampled with ``pix_sof``
+``cfg_*``                        both  75      cfg   register port (below)
+``rgb_data``                     out   60      clk   two pixels of ``{R, G, B}``, 10 bits each
+``rgb_valid``, ``rgb_ready``     out/in 1, 1   clk   RGB handshake
+``rgb_sof``, ``rgb_eol``         out   1, 1    clk   first pair of a frame, last pair of a line
+``ir_data``                      out   24      clk   two IR pixels, even column in bits 11:0
+``ir_valid``, ``ir_ready``       out/in 1, 1   clk   IR handshake
+``ir_sof``, ``ir_eob``           out   1, 1    clk   first pair of a frame, last pair of a block
+``axi_aw*``, ``axi_w*``          out   51, 75  clk   AXI4 write address and data (``*ready`` in)
+``axi_b*``                       in    8       clk   AXI4 write response (``axi_bready`` out)
+``axi_ar*``                      out   51      clk   AXI4 read address (``axi_arready`` in)
+``axi_r*``                       in    73      clk   AXI4 read data (``axi_rready`` out)
+``ft_in_data``, ``ft_in_ctrl``   in    128, 30 ft    feedthrough input, north edge
+``ft_in_valid``, ``ft_in_ready`` in/out 1, 1   ft    feedthrough input handshake
+``ft_out_*``                     out   160     ft    the same at the south edge (``ft_out_ready`` in)
+``scan_en``, ``test_mode``       in    1, 1          scan shift enable, reset-synchronizer bypass
+``scan_in``, ``scan_out``        in/out 8, 8         eight scan chains
+================================ ===== ======= ===== ===========================================
+
+The AXI4 port has 4-bit IDs, 32-bit addresses and 64-bit data, and no cache,
+protection, lock or QoS signals. It issues INCR bursts of 8-byte beats, at
+most 16 long, never across a 4 KB boundary, with all write strobes set.
+Writes use ID 0, reference-row reads ID 2 and block fetches ID 3. Read data
+of the two read IDs may come back interleaved. A response other than OKAY
+sets ``STATUS.AXI_ERR``; a write error keeps the off frame from becoming the
+reference, and read data with an error is used as it came.
+
 Registers
 ---------
 
@@ -169,6 +214,34 @@ points are settled as follows.
   ``LINE_ERR``.
 
 The frame settings (width, height, bases and coefficients) are copied from
-the registers when the frame's first pair is taken at the input. They appear
-on ``fd_*`` in the cycle in which the frame's ``px_sof`` beat is taken
-downstream and stay until the next frame's ``px_sof`` beat is taken.
+the registers when the frame's first pair is taken at the input. They are on
+``fd_*`` while the frame's ``px_sof`` beat waits downstream, and stay until
+the next frame starts at the input.
+
+Where requests meet
+-------------------
+
+================================================ ==============================================
+case                                             outcome
+================================================ ==============================================
+register write in the cycle a frame starts       the frame takes the value before the write;
+                                                 the next frame takes the new one
+register write during a frame                    no effect on that frame, whose settings were
+                                                 copied at its start
+status event and write of 1 to its bit together  the bit stays set
+two register requests                            served one at a time, in order; a new request
+                                                 is taken only after ``cfg_ack`` has fallen
+off-frame writes and a following on frame's      every read of the on frame is issued after the
+reads of the same buffers                        last write response of the off frame
+an on frame's fetches and the next off frame's   the off frame's first write waits until every
+writes                                           fetch of the earlier on frames has returned
+reads of the two read IDs                        the order between them is free; each ID keeps
+                                                 its own order
+strip-buffer SRAM port (writes of the arriving   internal; the order is free and never visible at
+line, window, write-back and block reads)        the ports, and no access is lost
+``rst_n`` during a register request              see Main clock reset: exactly one ``cfg_ack``
+``cfg_rst_n`` during a register request          see Register port reset: abandoned, may have
+                                                 been made
+``rst_n`` during AXI bursts                      bursts are abandoned; the fabric port is reset
+                                                 with ``rst_n``, as AXI4 requires
+================================================ ==============================================

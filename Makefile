@@ -38,7 +38,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
         SYNTH_NETLIST_FILES=$(abspath $(B))/synth/synth.v $(ORFS_ARGS)
 
 .PHONY: all synth floorplan place cts grt route final gds picture layout-picture timing check-floorplan \
-        check-floorplan-bad eqcheck early clean
+        check-floorplan-bad eqcheck early clean signoff feed-points
 all: gds picture layout-picture
 
 # Content stamps

@@ -194,6 +194,23 @@ eqcheck-bad: $(B)/placed.def
 	  $(B)/placed.v $(B)/inverted_ack.v
 	$(call run_equivalence,$(B)/inverted_ack.v,$(B)/eqcheck_bad,1)
 
+# Sign-off of the final layout, then the project's own checks of what the sign-off command leaves out: a shift
+# through every scan chain, a four-state reset of the final netlist, and the outline. The sign-off configuration reads
+# its files from build/oropesa_isp, so this target runs with the default build folder.
+SIGNOFF_OUT ?= build/signoff/oropesa_isp
+
+signoff: $(B)/final.gds
+	@status=0; \
+	signoff run signoff/oropesa_isp.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	bash scripts/scan_shift.sh $(B)/final.v $(B)/scan_shift || status=1; \
+	bash scripts/four_state.sh $(B)/final.v $(B)/four_state || status=1; \
+	python3 scripts/check_outline.py $(B)/floorplan.def $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) || status=1; \
+	exit $$status
+
+# Supply feed points of the IR-drop check, from the block's straps; run after a change of the power grid
+feed-points: $(B)/floorplan.def
+	python3 flow/feed_points.py $(B)/floorplan.def --config signoff/oropesa_isp.toml
+
 # Constraints and placement against the sign-off limits, before routing
 early: $(B)/placed.def
 	signoff run signoff/oropesa_isp.toml --early $(B)/placed.def

@@ -21,9 +21,9 @@ $(2) $(LAYOUT) -exit -no_splash -threads $(THREADS) $(1) > $(3) 2>&1 || { tail -
 endef
 
 # Equivalence of a netlist with the RTL
-# The reference holds an x where the RTL can read past the end of an array (read data of the strip buffer, window
-# rows of the SAD engines), and the netlist some value, so an x of the reference is taken as a don't-care. Under
-# golden_x free the checker has to prove those reads unreachable, and it ran out of its budget with no answer.
+# Where the RTL can read past the end of an array, the reference holds an x and the netlist some value. Under
+# golden_x free the checker has to prove such reads unreachable, and it ran out of its budget with no answer, so
+# while the findings list such reads the job takes an x of the reference as a don't-care.
 # Scan is held off and the scan outputs, which the RTL ties low, are left out of both sides. The checker refuses
 # paths through symbolic links and inputs in its own folder, so it runs in the real folder with the inputs below it.
 # $(1): netlist, $(2): work folder, $(3): the exit status that passes, 0 if not given
@@ -35,6 +35,10 @@ python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
   text = re.sub(r",\s*scan_out\)", ")", text, count=1); text = re.sub(r"\bscan_out,\s*", "", text, count=1); \
   text = text.replace("output [7:0] scan_out;", "wire [7:0] scan_out;"); open(sys.argv[2], "w").write(text)' $(1) $(2)/in/net.v
 cp -r $(B)/synth/stages $(2)/in/stages
+sed -n 's/^warning .*\/\([^/]*:[0-9]*\): this read of \([^ ]*\) can pass the end.*/\1 \2/p' $(2)/in/findings.txt \
+  > $(2)/reads_past_end.txt
+if [ -s $(2)/reads_past_end.txt ]; then echo "reads past the end of an array, x taken as a don't-care:"; \
+  cat $(2)/reads_past_end.txt; fi
 printf '%s\n' \
   "input_paths:" \
   "  - ['in/ref.v', 'in/ref.v.boxes']" \
@@ -43,7 +47,7 @@ printf '%s\n' \
   "verilog_design2_top: 'oropesa_isp'" \
   "liberty_files: [$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))]" \
   "mode: replace" \
-  "golden_x: dont_care" \
+  "golden_x: $$(if [ -s $(2)/reads_past_end.txt ]; then echo dont_care; else echo free; fi)" \
   "coarse_cells: true" \
   "clock: ['clk', 'ft_clk', 'cfg_clk']" \
   "control_rule: off" \

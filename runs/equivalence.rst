@@ -9,7 +9,7 @@ Register names were not the cause. Of the 14,742 register bits of the reference,
 name in the netlist, arrays included (``u_strip_buf.u_input.queue_data[0][13]`` on both sides). The other 148 are
 bits that synthesis removed because nothing reads them or they never change, such as 72 bits of ``beat_held[0]`` in
 the color path and the two low bits of ``held_addr`` in the configuration port. The names like ``_13599_[0]`` in
-the report quoted in ``rtl-snapshot.rst`` are the reference's own names for whole registers,
+the report quoted in "Placement of the RTL as copied at synthesis" are the reference's own names for whole registers,
 ``u_cfg_port.held_addr`` in that case.
 
 The cause is six reads that can pass the end of an array. The reference gives an unknown value there, and the

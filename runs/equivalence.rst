@@ -2,15 +2,15 @@ Equivalence of the placed netlist
 =================================
 
 The equivalence check of the placed, scan-stitched netlist now passes in about 15 s with four threads, where it
-had run its whole budget of 1,800 s without an answer. The netlist of these runs has 83,136 cells and 14,600
-flops, from the RTL as it stood at the run.
+had run its whole budget of 1,800 s without an answer. The placed netlist of these runs has 83,136 cells and
+14,600 flops, from the RTL as it stood at the run.
 
 Register names were not the cause. Of the 14,742 register bits of the reference, 14,594 have a flop of the same
 name in the netlist, arrays included (``u_strip_buf.u_input.queue_data[0][13]`` on both sides). The other 148 are
 bits that synthesis removed because nothing reads them or they never change, such as 72 bits of ``beat_held[0]`` in
 the color path and the two low bits of ``held_addr`` in the configuration port. The names like ``_13599_[0]`` in
-the report quoted in "Placement of the RTL as copied at synthesis" are the reference's own names for whole registers,
-``u_cfg_port.held_addr`` in that case.
+the report quoted in "Placement of the RTL as copied at synthesis" are the reference's own names for whole
+registers, ``u_cfg_port.held_addr`` in that case.
 
 The cause is six reads that can pass the end of an array. The reference gives an unknown value there, and the
 netlist gives whatever its logic makes of the index. Held to the strict rule, the check must prove that no such

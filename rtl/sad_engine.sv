@@ -42,7 +42,12 @@ module sad_engine #(
   logic [WINDOW_COLUMNS-1:0][7:0] window_row;
   logic [WINDOW_COLUMNS-1:0][7:0] shifted_row;
 
-  assign window_row = window[select_row];
+  // Row numbers past the window never occur. Folding them onto the last row
+  // keeps the read inside the array, so no reading of the RTL sees an unknown.
+  logic [2:0] safe_row;
+
+  assign safe_row = (select_row >= 3'(WINDOW_ROWS)) ? 3'(WINDOW_ROWS - 1) : select_row;
+  assign window_row = window[safe_row];
   assign shifted_row = window_row >> (8 * select_column);
 
   logic [15:0][7:0]    picked;

@@ -1,8 +1,8 @@
 // Strip buffer: sixteen line slots of 1600 pixels in five single-port SRAMs,
-// 16 pixels packed in 3 words. Word i of a line with rotation r lies in SRAM
-// (i + r) mod 5, and the rotation of line y is y mod 5, so any five
-// consecutive lines of a frame can be read in one cycle. Slots are taken in
-// ring order and freed when every reader of the line is done with it.
+// 16 pixels packed in 3 words. Lines are numbered in the order they arrive,
+// and word i of line n lies in SRAM (i + n) mod 5, at address 16 * floor(i/5)
+// plus the slot n mod 16, so any five consecutive lines can be read in one
+// cycle. Slots are freed when every reader of the line is done with it.
 module strip_buf (
   input  logic          clk,
   input  logic          rst_n,
@@ -83,33 +83,30 @@ module strip_buf (
   logic [15:0]  need_window;
   logic [15:0]  need_raw;
   logic [15:0]  need_block;
-  logic [15:0]  slot_written;
-  logic [15:0]  slot_epoch;
   logic [15:0]  slot_busy;
   logic         allocate_valid;
-  logic [4:0]   allocate_slot;
+  logic [3:0]   allocate_slot;
   logic         allocate_off;
-  logic         line_written_valid;
-  logic [3:0]   line_written_slot;
-  logic [4:0]   writing_line;
-  logic [8:0]   writing_words;
   logic [15:0]  window_release;
   logic         raw_release_valid;
   logic [3:0]   raw_release_slot;
   logic [15:0]  block_release;
+  logic [4:0]   lines_written;
+  logic [8:0]   words_written;
 
   // Frame hand-off
   logic         push_off;
   logic         push_on;
-  logic [4:0]   first_slot;
+  logic [4:0]   first_line;
+  logic [2:0]   first_rotation;
   logic         window_next_full;
-  logic         raw_next_full;
   logic         stream_next_full;
   logic         blocks_next_full;
   logic         frame_error_valid;
   logic         frame_error;
   logic         on_push;
-  logic [3:0]   on_first_slot;
+  logic [4:0]   on_first_line;
+  logic [2:0]   on_first_rotation;
   logic [10:0]  on_width;
   logic [10:0]  on_height;
   logic         on_next_full;
@@ -119,7 +116,6 @@ module strip_buf (
   logic         window_valid;
   logic [4:0]   window_mask;
   logic [49:0]  window_address;
-  logic         window_grant;
   logic         write_valid;
   logic [2:0]   write_sram;
   logic [9:0]   write_address;
@@ -129,32 +125,46 @@ module strip_buf (
   logic [2:0]   luma_read_sram;
   logic [9:0]   luma_read_address;
   logic         luma_read_grant;
-  logic         raw_read_valid;
-  logic [2:0]   raw_read_sram;
-  logic [9:0]   raw_read_address;
-  logic         raw_read_grant;
+  logic         luma_write_valid;
+  logic [2:0]   luma_write_sram;
+  logic [9:0]   luma_write_address;
+  logic [63:0]  luma_write_data;
+  logic         luma_write_grant;
+  logic         luma_full;
+  logic         stream_valid;
+  logic [2:0]   stream_sram;
+  logic [9:0]   stream_address;
+  logic         stream_grant;
+  logic         on_read_valid;
+  logic [2:0]   on_read_sram;
+  logic [9:0]   on_read_address;
+  logic         on_read_grant;
   logic         block_read_valid;
   logic [2:0]   block_read_sram_a;
   logic [9:0]   block_read_address_a;
   logic [2:0]   block_read_sram_b;
   logic [9:0]   block_read_address_b;
   logic         block_read_grant;
-  logic         on_read_valid;
-  logic [2:0]   on_read_sram;
-  logic [9:0]   on_read_address;
-  logic         on_read_grant;
+
+  // Grants
+  logic [4:0]   write_mask;
+  logic [4:0]   luma_read_mask;
+  logic [4:0]   luma_write_mask;
+  logic [4:0]   stream_mask;
+  logic [4:0]   on_read_mask;
+  logic [4:0]   block_mask_a;
+  logic [4:0]   block_mask_b;
+  logic [4:0]   taken_window;
+  logic [4:0]   taken_write;
+  logic [4:0]   taken_luma_read;
+  logic [4:0]   taken_luma_write;
+  logic [4:0]   taken_stream;
+  logic [4:0]   taken_on;
+  logic [4:0]   taken_block;
 
   // Stage links
   logic         window_ready;
   logic         window_take;
-  logic         luma_beat_valid;
-  logic [63:0]  luma_beat_data;
-  logic         luma_beat_last;
-  logic         luma_room;
-  logic         raw_beat_valid;
-  logic [63:0]  raw_beat_data;
-  logic         raw_beat_last;
-  logic         raw_beat_ready;
 
   // SRAMs
   sram_sp_1024x64 u_sram [4:0] (
@@ -171,41 +181,72 @@ module strip_buf (
     read_data <= sram_rdata;
   end
 
-  strip_arbiter u_arbiter (
-    .clk(clk),
-    .rst_n(rst_n),
-    .window_valid(window_valid),
-    .window_mask(window_mask),
-    .window_address(window_address),
-    .window_grant(window_grant),
-    .write_valid(write_valid),
-    .write_sram(write_sram),
-    .write_address(write_address),
-    .write_data(write_data),
-    .write_grant(write_grant),
-    .luma_valid(luma_read_valid),
-    .luma_sram(luma_read_sram),
-    .luma_address(luma_read_address),
-    .luma_grant(luma_read_grant),
-    .raw_valid(raw_read_valid),
-    .raw_sram(raw_read_sram),
-    .raw_address(raw_read_address),
-    .raw_grant(raw_read_grant),
-    .block_valid(block_read_valid),
-    .block_sram_a(block_read_sram_a),
-    .block_address_a(block_read_address_a),
-    .block_sram_b(block_read_sram_b),
-    .block_address_b(block_read_address_b),
-    .block_grant(block_read_grant),
-    .on_valid(on_read_valid),
-    .on_sram(on_read_sram),
-    .on_address(on_read_address),
-    .on_grant(on_read_grant),
-    .sram_enable(sram_enable),
-    .sram_write(sram_write),
-    .sram_address(sram_address),
-    .sram_wdata(sram_wdata)
-  );
+  // Arbitration in a fixed order. The window never waits, the line write waits
+  // at most one cycle for it, and the luma source at most two, which its ring
+  // covers. A read granted in cycle c is in read_data in cycle c + 3.
+  assign write_mask = 5'd1 << write_sram;
+  assign luma_read_mask = 5'd1 << luma_read_sram;
+  assign luma_write_mask = 5'd1 << luma_write_sram;
+  assign stream_mask = 5'd1 << stream_sram;
+  assign on_read_mask = 5'd1 << on_read_sram;
+  assign block_mask_a = 5'd1 << block_read_sram_a;
+  assign block_mask_b = 5'd1 << block_read_sram_b;
+
+  assign taken_window = window_valid ? window_mask : 5'd0;
+
+  assign write_grant = write_valid & ((write_mask & taken_window) == 5'd0);
+  assign taken_write = taken_window | (write_grant ? write_mask : 5'd0);
+
+  assign luma_read_grant = luma_read_valid & ((luma_read_mask & taken_write) == 5'd0);
+  assign taken_luma_read = taken_write | (luma_read_grant ? luma_read_mask : 5'd0);
+
+  // Both writes share the write data register.
+  assign luma_write_grant = luma_write_valid & !write_grant & ((luma_write_mask & taken_luma_read) == 5'd0);
+  assign taken_luma_write = taken_luma_read | (luma_write_grant ? luma_write_mask : 5'd0);
+
+  assign stream_grant = stream_valid & ((stream_mask & taken_luma_write) == 5'd0);
+  assign taken_stream = taken_luma_write | (stream_grant ? stream_mask : 5'd0);
+
+  assign on_read_grant = on_read_valid & ((on_read_mask & taken_stream) == 5'd0);
+  assign taken_on = taken_stream | (on_read_grant ? on_read_mask : 5'd0);
+
+  assign block_read_grant = block_read_valid & (((block_mask_a | block_mask_b) & taken_on) == 5'd0);
+  assign taken_block = taken_on | (block_read_grant ? (block_mask_a | block_mask_b) : 5'd0);
+
+  // SRAM inputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_enable <= 5'd0;
+      sram_write <= 5'd0;
+    end else begin
+      sram_enable <= taken_block;
+      sram_write <= (write_grant ? write_mask : 5'd0) | (luma_write_grant ? luma_write_mask : 5'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 5; s++) begin
+      if (window_valid && window_mask[s]) begin
+        sram_address[10*s +: 10] <= window_address[10*s +: 10];
+      end else if (write_grant && write_mask[s]) begin
+        sram_address[10*s +: 10] <= write_address;
+      end else if (luma_read_grant && luma_read_mask[s]) begin
+        sram_address[10*s +: 10] <= luma_read_address;
+      end else if (luma_write_grant && luma_write_mask[s]) begin
+        sram_address[10*s +: 10] <= luma_write_address;
+      end else if (stream_grant && stream_mask[s]) begin
+        sram_address[10*s +: 10] <= stream_address;
+      end else if (on_read_grant && on_read_mask[s]) begin
+        sram_address[10*s +: 10] <= on_read_address;
+      end else if (block_read_grant && block_mask_a[s]) begin
+        sram_address[10*s +: 10] <= block_read_address_a;
+      end else if (block_read_grant && block_mask_b[s]) begin
+        sram_address[10*s +: 10] <= block_read_address_b;
+      end
+    end
+
+    sram_wdata <= write_grant ? write_data : luma_write_data;
+  end
 
   // Slot table
   assign slot_busy = need_window | need_raw | need_block;
@@ -215,16 +256,12 @@ module strip_buf (
       need_window <= 16'd0;
       need_raw <= 16'd0;
       need_block <= 16'd0;
-      slot_written <= 16'd0;
-      slot_epoch <= 16'hFFFF;
     end else begin
       for (int s = 0; s < 16; s++) begin
-        if (allocate_valid && allocate_slot[3:0] == 4'(s)) begin
-          slot_epoch[s] <= allocate_slot[4];
+        if (allocate_valid && allocate_slot == 4'(s)) begin
           need_window[s] <= allocate_off;
           need_raw[s] <= allocate_off;
           need_block[s] <= !allocate_off;
-          slot_written[s] <= 1'b0;
         end else begin
           if (window_release[s]) begin
             need_window[s] <= 1'b0;
@@ -234,9 +271,6 @@ module strip_buf (
           end
           if (block_release[s]) begin
             need_block[s] <= 1'b0;
-          end
-          if (line_written_valid && line_written_slot == 4'(s)) begin
-            slot_written[s] <= 1'b1;
           end
         end
       end
@@ -257,20 +291,17 @@ module strip_buf (
     .fd_width(fd_width),
     .off_frame_start(off_frame_start),
     .slot_busy(slot_busy),
-    .slot_written(slot_written),
-    .slot_epoch(slot_epoch),
     .allocate_valid(allocate_valid),
     .allocate_slot(allocate_slot),
     .allocate_off(allocate_off),
-    .line_written_valid(line_written_valid),
-    .line_written_slot(line_written_slot),
-    .writing_line(writing_line),
-    .writing_words(writing_words),
-    .off_stages_full(window_next_full | raw_next_full | stream_next_full),
+    .lines_written(lines_written),
+    .words_written(words_written),
+    .off_stages_full(window_next_full | stream_next_full),
     .on_stage_full(blocks_next_full),
     .push_off(push_off),
     .push_on(push_on),
-    .first_slot(first_slot),
+    .first_line(first_line),
+    .first_rotation(first_rotation),
     .frame_error_valid(frame_error_valid),
     .frame_error(frame_error),
     .window_ready(window_ready),
@@ -285,29 +316,30 @@ module strip_buf (
     .luma_read_address(luma_read_address),
     .luma_read_grant(luma_read_grant),
     .read_data(read_data),
-    .luma_beat_valid(luma_beat_valid),
-    .luma_beat_data(luma_beat_data),
-    .luma_beat_last(luma_beat_last),
-    .luma_room(luma_room)
+    .luma_write_valid(luma_write_valid),
+    .luma_write_sram(luma_write_sram),
+    .luma_write_address(luma_write_address),
+    .luma_write_data(luma_write_data),
+    .luma_write_grant(luma_write_grant),
+    .luma_full(luma_full)
   );
 
   strip_window u_window (
     .clk(clk),
     .rst_n(rst_n),
     .push(push_off),
-    .push_first_slot(first_slot),
+    .push_first_line(first_line),
+    .push_first_rotation(first_rotation),
     .push_width(fd_width),
     .push_height(fd_height),
     .push_coef(fd_coef),
     .next_full(window_next_full),
-    .slot_written(slot_written),
-    .slot_epoch(slot_epoch),
-    .writing_line(writing_line),
-    .writing_words(writing_words),
+    .lines_written(lines_written),
+    .words_written(words_written),
     .read_valid(window_valid),
     .read_mask(window_mask),
     .read_address(window_address),
-    .read_grant(window_grant),
+    .read_grant(window_valid),
     .read_data(read_data),
     .window_ready(window_ready),
     .pair_take(window_take),
@@ -323,31 +355,6 @@ module strip_buf (
     .cw_height(cw_height)
   );
 
-  strip_raw u_raw (
-    .clk(clk),
-    .rst_n(rst_n),
-    .push(push_off),
-    .push_first_slot(first_slot),
-    .push_width(fd_width),
-    .push_height(fd_height),
-    .next_full(raw_next_full),
-    .slot_written(slot_written),
-    .slot_epoch(slot_epoch),
-    .writing_line(writing_line),
-    .writing_words(writing_words),
-    .release_valid(raw_release_valid),
-    .release_slot(raw_release_slot),
-    .read_valid(raw_read_valid),
-    .read_sram(raw_read_sram),
-    .read_address(raw_read_address),
-    .read_grant(raw_read_grant),
-    .read_data(read_data),
-    .beat_valid(raw_beat_valid),
-    .beat_data(raw_beat_data),
-    .beat_last(raw_beat_last),
-    .beat_ready(raw_beat_ready)
-  );
-
   strip_write_stream u_write_stream (
     .clk(clk),
     .rst_n(rst_n),
@@ -356,17 +363,21 @@ module strip_buf (
     .push_luma_base(fd_luma_base),
     .push_width(fd_width),
     .push_height(fd_height),
+    .push_first_line(first_line),
+    .push_first_rotation(first_rotation),
     .next_full(stream_next_full),
     .error_valid(frame_error_valid),
     .error_value(frame_error),
-    .luma_valid(luma_beat_valid),
-    .luma_data(luma_beat_data),
-    .luma_last(luma_beat_last),
-    .luma_room(luma_room),
-    .raw_valid(raw_beat_valid),
-    .raw_data(raw_beat_data),
-    .raw_last(raw_beat_last),
-    .raw_ready(raw_beat_ready),
+    .lines_written(lines_written),
+    .luma_written(luma_write_grant),
+    .luma_full(luma_full),
+    .release_valid(raw_release_valid),
+    .release_slot(raw_release_slot),
+    .read_valid(stream_valid),
+    .read_sram(stream_sram),
+    .read_address(stream_address),
+    .read_grant(stream_grant),
+    .read_data(read_data),
     .wr_addr(wr_addr),
     .wr_data(wr_data),
     .wr_valid(wr_valid),
@@ -385,18 +396,19 @@ module strip_buf (
     .clk(clk),
     .rst_n(rst_n),
     .push(push_on),
-    .push_first_slot(first_slot),
+    .push_first_line(first_line),
+    .push_first_rotation(first_rotation),
     .push_width(fd_width),
     .push_height(fd_height),
     .next_full(blocks_next_full),
     .on_push(on_push),
-    .on_first_slot(on_first_slot),
+    .on_first_line(on_first_line),
+    .on_first_rotation(on_first_rotation),
     .on_width(on_width),
     .on_height(on_height),
     .on_next_full(on_next_full),
     .block_done(block_done),
-    .slot_written(slot_written),
-    .slot_epoch(slot_epoch),
+    .lines_written(lines_written),
     .read_valid(block_read_valid),
     .read_sram_a(block_read_sram_a),
     .read_address_a(block_read_address_a),
@@ -422,7 +434,8 @@ module strip_buf (
     .clk(clk),
     .rst_n(rst_n),
     .push(on_push),
-    .push_first_slot(on_first_slot),
+    .push_first_line(on_first_line),
+    .push_first_rotation(on_first_rotation),
     .push_width(on_width),
     .push_height(on_height),
     .next_full(on_next_full),

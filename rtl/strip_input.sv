@@ -1,8 +1,8 @@
 // Input side of the strip buffer. Every accepted pair is packed into its line
-// slot, three words for each eight pairs, and the words are written through a
-// two-entry queue. On off frames the last even line is read back in step with
-// the odd line after it, so that each odd-line pair also gives one binned luma
-// byte. A pair is taken only when every unit that needs it can take it too.
+// slot, three words for each eight pairs, through one write register. On off
+// frames each even line is read back through a ring of its own while the odd
+// line after it arrives, so that each odd-line pair also gives one binned luma
+// byte, and each eight bytes go to the luma queue in the spare SRAM rows.
 module strip_input (
   input  logic         clk,
   input  logic         rst_n,
@@ -21,22 +21,21 @@ module strip_input (
 
   // Slot table
   input  logic [15:0]  slot_busy,
-  input  logic [15:0]  slot_written,
-  input  logic [15:0]  slot_epoch,
   output logic         allocate_valid,
-  output logic [4:0]   allocate_slot,
+  output logic [3:0]   allocate_slot,
   output logic         allocate_off,
-  output logic         line_written_valid,
-  output logic [3:0]   line_written_slot,
-  output logic [4:0]   writing_line,
-  output logic [8:0]   writing_words,
+
+  // Written lines
+  output logic [4:0]   lines_written,
+  output logic [8:0]   words_written,
 
   // Frame hand-off
   input  logic         off_stages_full,
   input  logic         on_stage_full,
   output logic         push_off,
   output logic         push_on,
-  output logic [4:0]   first_slot,
+  output logic [4:0]   first_line,
+  output logic [2:0]   first_rotation,
   output logic         frame_error_valid,
   output logic         frame_error,
 
@@ -58,93 +57,93 @@ module strip_input (
   input  logic         luma_read_grant,
   input  logic [319:0] read_data,
 
-  // Luma beats
-  output logic         luma_beat_valid,
-  output logic [63:0]  luma_beat_data,
-  output logic         luma_beat_last,
-  input  logic         luma_room
+  // Luma queue writes
+  output logic         luma_write_valid,
+  output logic [2:0]   luma_write_sram,
+  output logic [9:0]   luma_write_address,
+  output logic [63:0]  luma_write_data,
+  input  logic         luma_write_grant,
+  input  logic         luma_full
 );
 
   // Frame and line state
   logic        frame_on;
   logic [10:0] line;
-  logic [2:0]  line_rotation;
   logic        line_open;
-  logic [4:0]  line_slot;
-  logic [4:0]  next_slot;
+  logic [4:0]  line_id;
+  logic [4:0]  next_line;
+  logic [2:0]  next_rotation;
   logic [2:0]  pair;
-  logic [8:0]  words_per_line;
-  logic [5:0]  word_quotient;
-  logic [2:0]  word_remainder;
-  logic [23:0] pairs [7];
+  logic [8:0]  last_word;
 
   // Acceptance
   logic        beat_on;
   logic [10:0] beat_line;
-  logic [2:0]  beat_rotation;
   logic        line_start;
   logic        slot_ok;
   logic        handoff_ok;
-  logic        queue_ok;
+  logic        word_ends;
+  logic        write_ok;
   logic        window_ok;
   logic        luma_ok;
-  logic        luma_pair_ready;
   logic        take;
   logic        luma_take;
 
-  // Write queue
-  logic [1:0]  queue_count;
-  logic [63:0] queue_data [2];
-  logic [2:0]  queue_sram [2];
-  logic [9:0]  queue_address [2];
-  logic [4:0]  queue_slot [2];
-  logic        queue_last [2];
-  logic        word_done;
+  // Word packing
+  logic [55:0] stage;
   logic [63:0] word_data;
+  logic        word_done;
+  logic [5:0]  word_quotient;
+  logic [2:0]  word_remainder;
   logic [2:0]  word_sram;
-  logic [9:0]  word_address;
-  logic [1:0]  push_index;
+  logic        write_last;
 
   // Luma source reads
-  logic        luma_active;
-  logic [4:0]  luma_slot;
-  logic [2:0]  luma_rotation;
-  logic [5:0]  luma_quotient;
-  logic [2:0]  luma_remainder;
-  logic [2:0]  luma_sram;
-  logic [8:0]  luma_index;
-  logic        luma_word_ready;
-  logic        luma_issue_ready;
-  logic [1:0]  luma_issue_slot;
+  logic        source_active;
+  logic [4:0]  source_line;
+  logic [8:0]  source_index;
+  logic [5:0]  source_quotient;
+  logic [2:0]  source_remainder;
+  logic [2:0]  source_sram;
+  logic [4:0]  source_distance;
+  logic        source_ready;
+  logic        ring_ready;
+  logic [1:0]  ring_slot;
   logic [2:0]  return_valid;
   logic [1:0]  return_slot [3];
   logic [2:0]  return_sram [3];
+  logic [63:0] return_word;
+  logic        luma_pair_ready;
   logic [23:0] luma_pair;
+
+  // Binned luma
   logic [13:0] luma_sum;
-  logic [63:0] luma_bytes;
+  logic [55:0] luma_bytes;
+  logic [5:0]  queue_quotient;
 
   assign beat_on = px_sof ? px_on : frame_on;
   assign beat_line = px_sof ? 11'd0 : line;
-  assign beat_rotation = px_sof ? 3'd0 : line_rotation;
   assign line_start = px_sof | !line_open;
 
   // An off frame holds at most seven slots, so line L waits for line L-7.
-  assign slot_ok = !slot_busy[next_slot[3:0]] & (beat_on | (beat_line < 11'd7) | !slot_busy[next_slot[3:0] - 4'd7]);
+  assign slot_ok = !slot_busy[next_line[3:0]] & (beat_on | (beat_line < 11'd7) | !slot_busy[next_line[3:0] - 4'd7]);
   assign handoff_ok = !px_sof | (px_on ? !on_stage_full : !off_stages_full);
-  assign queue_ok = (queue_count != 2'd2);
+  assign word_ends = (pair == 3'd2) | (pair == 3'd5) | (pair == 3'd7);
+  assign write_ok = !word_ends | !write_valid | write_grant;
   assign window_ok = beat_on | (beat_line < 11'd2) | window_ready;
-  assign luma_ok = beat_on | !beat_line[0] | (luma_pair_ready & (luma_room | (pair != 3'd7)));
-  assign px_ready = handoff_ok & (!line_start | slot_ok) & queue_ok & window_ok & luma_ok;
+  assign luma_ok = beat_on | !beat_line[0] | (luma_pair_ready & ((pair != 3'd7) | (!luma_write_valid & !luma_full)));
+  assign px_ready = handoff_ok & (!line_start | slot_ok) & write_ok & window_ok & luma_ok;
   assign take = px_valid & px_ready;
   assign luma_take = take & !beat_on & beat_line[0];
 
   // Slot allocation and hand-off
   assign allocate_valid = take & line_start;
-  assign allocate_slot = next_slot;
+  assign allocate_slot = next_line[3:0];
   assign allocate_off = !beat_on;
   assign push_off = take & px_sof & !px_on;
   assign push_on = take & px_sof & px_on;
-  assign first_slot = next_slot;
+  assign first_line = next_line;
+  assign first_rotation = next_rotation;
   assign frame_error_valid = take & px_eof & !beat_on;
   assign frame_error = px_error;
   assign window_take = take & !beat_on & (beat_line >= 11'd2);
@@ -153,14 +152,12 @@ module strip_input (
     if (!rst_n) begin
       frame_on <= 1'b0;
       line <= 11'd0;
-      line_rotation <= 3'd0;
       line_open <= 1'b0;
-      line_slot <= 5'd0;
-      next_slot <= 5'd0;
+      line_id <= 5'd0;
+      next_line <= 5'd0;
+      next_rotation <= 3'd0;
       pair <= 3'd0;
-      words_per_line <= 9'd0;
-      word_quotient <= 6'd0;
-      word_remainder <= 3'd0;
+      last_word <= 9'd0;
       off_frame_start <= 1'b0;
     end else begin
       off_frame_start <= push_off;
@@ -170,193 +167,179 @@ module strip_input (
 
         if (px_sof) begin
           frame_on <= px_on;
-          words_per_line <= {1'b0, fd_width[10:4], 1'b0} + {2'b0, fd_width[10:4]};
+          last_word <= {1'b0, fd_width[10:4], 1'b0} + {2'b0, fd_width[10:4]} - 9'd1;
           line <= 11'd0;
-          line_rotation <= 3'd0;
         end
 
         if (line_start) begin
           line_open <= 1'b1;
-          line_slot <= next_slot;
-          next_slot <= next_slot + 5'd1;
-          word_quotient <= 6'd0;
-          word_remainder <= 3'd0;
-        end else if (word_done) begin
-          if (word_remainder == 3'd4) begin
-            word_quotient <= word_quotient + 6'd1;
-            word_remainder <= 3'd0;
-          end else begin
-            word_remainder <= word_remainder + 3'd1;
-          end
+          line_id <= next_line;
+          next_line <= next_line + 5'd1;
+          next_rotation <= (next_rotation == 3'd4) ? 3'd0 : next_rotation + 3'd1;
         end
 
         if (px_eol) begin
           line_open <= 1'b0;
           line <= beat_line + 11'd1;
-          line_rotation <= (beat_rotation == 3'd4) ? 3'd0 : beat_rotation + 3'd1;
         end
       end
     end
   end
 
-  // Word packing
+  // Word packing: pairs wait in the stage until their word is complete.
   always_ff @(posedge clk) begin
-    if (take && pair != 3'd7) begin
-      pairs[pair] <= px_data;
+    if (take) begin
+      case (pair)
+        3'd0: stage[23:0] <= px_data;
+        3'd1: stage[47:24] <= px_data;
+        3'd2: stage[7:0] <= px_data[23:16];
+        3'd3: stage[31:8] <= px_data;
+        3'd4: stage[55:32] <= px_data;
+        3'd5: stage[15:0] <= px_data[23:8];
+        3'd6: stage[39:16] <= px_data;
+        default: ;
+      endcase
     end
   end
-
-  assign word_done = take & ((pair == 3'd2) | (pair == 3'd5) | (pair == 3'd7));
 
   always_comb begin
     case (pair)
-      3'd2: word_data = {px_data[15:0], pairs[1], pairs[0]};
-      3'd5: word_data = {px_data[7:0], pairs[4], pairs[3], pairs[2][23:16]};
-      default: word_data = {px_data, pairs[6], pairs[5][23:8]};
+      3'd2: word_data = {px_data[15:0], stage[47:0]};
+      3'd5: word_data = {px_data[7:0], stage[55:0]};
+      default: word_data = {px_data, stage[39:0]};
     endcase
   end
 
-  strip_locate u_write_locate (
-    .slot(line_slot[3:0]),
-    .rotation(line_rotation),
-    .word_quotient(word_quotient),
-    .word_remainder(word_remainder),
-    .sram(word_sram),
-    .address(word_address)
-  );
+  assign word_done = take & word_ends;
 
-  // Write queue
-  assign write_valid = (queue_count != 2'd0);
-  assign write_sram = queue_sram[0];
-  assign write_address = queue_address[0];
-  assign write_data = queue_data[0];
-  assign line_written_valid = write_grant & queue_last[0];
-  assign line_written_slot = queue_slot[0][3:0];
-  assign push_index = queue_count - {1'b0, write_grant};
-
+  // Word i of a line lies in SRAM (i + rotation) mod 5 at address 16 * floor(i/5) + slot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count <= 2'd0;
+      word_quotient <= 6'd0;
+      word_remainder <= 3'd0;
+      word_sram <= 3'd0;
+      write_valid <= 1'b0;
     end else begin
-      queue_count <= queue_count + {1'b0, word_done} - {1'b0, write_grant};
-    end
-  end
+      if (take && line_start) begin
+        word_quotient <= 6'd0;
+        word_remainder <= 3'd0;
+        word_sram <= next_rotation;
+      end else if (word_done) begin
+        word_sram <= (word_sram == 3'd4) ? 3'd0 : word_sram + 3'd1;
+        if (word_remainder == 3'd4) begin
+          word_quotient <= word_quotient + 6'd1;
+          word_remainder <= 3'd0;
+        end else begin
+          word_remainder <= word_remainder + 3'd1;
+        end
+      end
 
-  // Words written so far of the line being written
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      writing_line <= 5'd0;
-      writing_words <= 9'd0;
-    end else if (write_grant) begin
-      writing_line <= queue_slot[0];
-      writing_words <= (queue_slot[0] == writing_line) ? writing_words + 9'd1 : 9'd1;
+      if (word_done) begin
+        write_valid <= 1'b1;
+      end else if (write_grant) begin
+        write_valid <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_grant) begin
-      queue_data[0] <= queue_data[1];
-      queue_sram[0] <= queue_sram[1];
-      queue_address[0] <= queue_address[1];
-      queue_slot[0] <= queue_slot[1];
-      queue_last[0] <= queue_last[1];
-    end
-
     if (word_done) begin
-      queue_data[push_index[0]] <= word_data;
-      queue_sram[push_index[0]] <= word_sram;
-      queue_address[push_index[0]] <= word_address;
-      queue_slot[push_index[0]] <= line_slot;
-      queue_last[push_index[0]] <= px_eol;
+      write_data <= word_data;
+      write_sram <= word_sram;
+      write_address <= {word_quotient, line_id[3:0]};
+      write_last <= px_eol;
+    end
+  end
+
+  // Written lines: lines are written in order, so one line count and one word count tell every reader.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lines_written <= 5'd0;
+      words_written <= 9'd0;
+    end else if (write_grant) begin
+      if (write_last) begin
+        lines_written <= lines_written + 5'd1;
+        words_written <= 9'd0;
+      end else begin
+        words_written <= words_written + 9'd1;
+      end
     end
   end
 
   // Luma source reads
-  strip_locate u_luma_locate (
-    .slot(luma_slot[3:0]),
-    .rotation(luma_rotation),
-    .word_quotient(luma_quotient),
-    .word_remainder(luma_remainder),
-    .sram(),
-    .address(luma_read_address)
-  );
-
-  // A word of the even line is read only once its own write has been granted.
-  strip_word_ready u_luma_ready (
-    .line(luma_slot),
-    .word(luma_index),
-    .slot_written(slot_written),
-    .slot_epoch(slot_epoch),
-    .writing_line(writing_line),
-    .writing_words(writing_words),
-    .ready(luma_word_ready)
-  );
-
-  // The SRAM index steps with the word, so that no sum of rotation and word sits on the grant chain.
-  assign luma_read_sram = luma_sram;
-  assign luma_read_valid = luma_active & (luma_index != words_per_line) & luma_issue_ready & luma_word_ready;
+  assign source_distance = lines_written - source_line;
+  assign source_ready = ((source_distance != 5'd0) & (source_distance <= 5'd16)) | ((source_distance == 5'd0) & (source_index < words_written));
+  assign luma_read_valid = source_active & ring_ready & source_ready;
+  assign luma_read_sram = source_sram;
+  assign luma_read_address = {source_quotient, source_line[3:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      luma_active <= 1'b0;
-      luma_slot <= 5'd0;
-      luma_rotation <= 3'd0;
-      luma_quotient <= 6'd0;
-      luma_remainder <= 3'd0;
-      luma_sram <= 3'd0;
-      luma_index <= 9'd0;
+      source_active <= 1'b0;
+      source_line <= 5'd0;
+      source_index <= 9'd0;
+      source_quotient <= 6'd0;
+      source_remainder <= 3'd0;
+      source_sram <= 3'd0;
       return_valid <= 3'd0;
     end else begin
       return_valid <= {return_valid[1:0], luma_read_grant};
 
       if (take && line_start && !beat_on && !beat_line[0]) begin
-        luma_active <= 1'b1;
-        luma_slot <= next_slot;
-        luma_rotation <= beat_rotation;
-        luma_quotient <= 6'd0;
-        luma_remainder <= 3'd0;
-        luma_sram <= beat_rotation;
-        luma_index <= 9'd0;
-      end else begin
-        if (luma_take && px_eol) begin
-          luma_active <= 1'b0;
+        source_active <= 1'b1;
+        source_line <= next_line;
+        source_index <= 9'd0;
+        source_quotient <= 6'd0;
+        source_remainder <= 3'd0;
+        source_sram <= next_rotation;
+      end else if (luma_read_grant) begin
+        source_index <= source_index + 9'd1;
+        source_sram <= (source_sram == 3'd4) ? 3'd0 : source_sram + 3'd1;
+        if (source_remainder == 3'd4) begin
+          source_quotient <= source_quotient + 6'd1;
+          source_remainder <= 3'd0;
+        end else begin
+          source_remainder <= source_remainder + 3'd1;
         end
-
-        if (luma_read_grant) begin
-          luma_index <= luma_index + 9'd1;
-          luma_sram <= (luma_sram == 3'd4) ? 3'd0 : luma_sram + 3'd1;
-          if (luma_remainder == 3'd4) begin
-            luma_quotient <= luma_quotient + 6'd1;
-            luma_remainder <= 3'd0;
-          end else begin
-            luma_remainder <= luma_remainder + 3'd1;
-          end
+        if (source_index == last_word) begin
+          source_active <= 1'b0;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    return_slot[0] <= luma_issue_slot;
-    return_sram[0] <= luma_read_sram;
-    return_slot[1] <= return_slot[0];
-    return_sram[1] <= return_sram[0];
-    return_slot[2] <= return_slot[1];
-    return_sram[2] <= return_sram[1];
+    return_slot[0] <= ring_slot;
+    return_sram[0] <= source_sram;
+    for (int i = 1; i < 3; i++) begin
+      return_slot[i] <= return_slot[i-1];
+      return_sram[i] <= return_sram[i-1];
+    end
   end
 
-  strip_group_buffer #(
-    .ROWS(1)
-  ) u_luma_buffer (
+  always_comb begin
+    case (return_sram[2])
+      3'd0: return_word = read_data[63:0];
+      3'd1: return_word = read_data[127:64];
+      3'd2: return_word = read_data[191:128];
+      3'd3: return_word = read_data[255:192];
+      default: return_word = read_data[319:256];
+    endcase
+  end
+
+  // The landing word is usable at once, which gives the luma reads one more cycle behind the window and the writes.
+  strip_ring #(
+    .ROWS(1),
+    .BYPASS(1'b1)
+  ) u_luma_ring (
     .clk(clk),
     .rst_n(rst_n),
-    .clear(1'b0),
-    .issue_ready(luma_issue_ready),
-    .issue_slot(luma_issue_slot),
+    .issue_ready(ring_ready),
+    .issue_slot(ring_slot),
     .issue(luma_read_grant),
     .load(return_valid[2]),
     .load_slot(return_slot[2]),
-    .load_data(read_data[64*return_sram[2] +: 64]),
+    .load_data(return_word),
     .pair(pair),
     .pair_ready(luma_pair_ready),
     .pair_data(luma_pair),
@@ -366,22 +349,43 @@ module strip_input (
   // Binned luma
   assign luma_sum = {2'b0, px_data[11:0]} + {2'b0, px_data[23:12]} + {2'b0, luma_pair[11:0]} + {2'b0, luma_pair[23:12]};
 
-  // The beat is registered before the luma queue to keep the sums off its inputs.
   always_ff @(posedge clk) begin
     if (luma_take) begin
-      luma_bytes[8*pair +: 8] <= luma_sum[13:6];
-      luma_beat_last <= px_eof;
+      for (int b = 0; b < 7; b++) begin
+        if (pair == 3'(b)) begin
+          luma_bytes[8*b +: 8] <= luma_sum[13:6];
+        end
+      end
+      if (pair == 3'd7) begin
+        luma_write_data <= {luma_sum[13:6], luma_bytes};
+      end
     end
   end
+
+  // Luma queue: entry e lies in SRAM e mod 5 at address 960 + floor(e/5).
+  assign luma_write_address = {4'b1111, queue_quotient};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      luma_beat_valid <= 1'b0;
+      luma_write_valid <= 1'b0;
+      luma_write_sram <= 3'd0;
+      queue_quotient <= 6'd0;
     end else begin
-      luma_beat_valid <= luma_take & (pair == 3'd7);
+      if (luma_take && pair == 3'd7) begin
+        luma_write_valid <= 1'b1;
+      end else if (luma_write_grant) begin
+        luma_write_valid <= 1'b0;
+      end
+
+      if (luma_write_grant) begin
+        if (luma_write_sram == 3'd4) begin
+          luma_write_sram <= 3'd0;
+          queue_quotient <= queue_quotient + 6'd1;
+        end else begin
+          luma_write_sram <= luma_write_sram + 3'd1;
+        end
+      end
     end
   end
-
-  assign luma_beat_data = luma_bytes;
 
 endmodule

@@ -1,14 +1,15 @@
 // On-block stream of on frames. It walks the same blocks as the luma blocks,
 // never ahead of them, and sends each block's raw pixels row by row, two a
-// beat, from a one-group buffer that is refilled word by word. A band's slots
-// are released with its last beat.
+// beat, through a ring of one group. A band's slots are released with its last
+// beat.
 module strip_on_blocks (
   input  logic          clk,
   input  logic          rst_n,
 
   // Frame hand-off
   input  logic          push,
-  input  logic [3:0]    push_first_slot,
+  input  logic [4:0]    push_first_line,
+  input  logic [2:0]    push_first_rotation,
   input  logic [10:0]   push_width,
   input  logic [10:0]   push_height,
   output logic          next_full,
@@ -34,46 +35,48 @@ module strip_on_blocks (
   output logic          ob_eof
 );
 
-  // Frame settings
-  logic        active;
-  logic [5:0]  last_block;
-  logic [10:0] height;
+  // Next frame
   logic        next_valid;
-  logic [3:0]  next_first_slot;
+  logic [4:0]  next_line;
+  logic [2:0]  next_rotation;
   logic [10:0] next_width;
   logic [10:0] next_height;
   logic        start;
-  logic [7:0]  permits;
+  logic [6:0]  permits;
 
   // Read pointer
   logic        read_active;
-  logic [10:0] read_band_line;
-  logic [3:0]  read_band_slot;
+  logic [5:0]  last_block;
+  logic [10:0] read_rows_left;
+  logic [4:0]  read_band_line;
   logic [2:0]  read_band_rotation;
   logic [5:0]  read_block;
-  logic [5:0]  read_block_quotient;
-  logic [2:0]  read_block_remainder;
   logic [2:0]  read_row;
   logic [2:0]  read_word;
-  logic [5:0]  read_quotient;
-  logic [2:0]  read_remainder;
-  logic        read_short;
   logic        read_last_row;
   logic        read_block_start;
-  logic [3:0]  read_slot;
-  logic [2:0]  read_rotation;
+  logic [5:0]  block_quotient;
+  logic [2:0]  block_remainder;
+  logic [2:0]  block_sram;
+  logic [2:0]  row_sram;
+  logic [5:0]  word_quotient;
+  logic [2:0]  word_remainder;
+  logic [2:0]  word_sram;
 
-  // Read-ahead buffer
-  logic        issue_ready;
-  logic [1:0]  issue_slot;
+  // Ring
+  logic        ring_ready;
+  logic [1:0]  ring_slot;
   logic [2:0]  return_valid;
   logic [1:0]  return_slot [3];
   logic [2:0]  return_sram [3];
-  logic [23:0] buffer_pair;
+  logic [63:0] return_word;
+  logic [23:0] ring_pair;
+  logic        pair_ready;
 
   // Emission
-  logic [10:0] band_line;
-  logic [3:0]  band_slot;
+  logic        active;
+  logic [10:0] rows_left;
+  logic [4:0]  band_line;
   logic [5:0]  block;
   logic [2:0]  row;
   logic        half;
@@ -84,8 +87,6 @@ module strip_on_blocks (
   logic        block_end;
   logic        band_end;
   logic        frame_first;
-  logic        words_ready;
-  logic        skid_ready;
   logic        emit;
 
   // Frame hand-off
@@ -104,110 +105,117 @@ module strip_on_blocks (
 
   always_ff @(posedge clk) begin
     if (push) begin
-      next_first_slot <= push_first_slot;
+      next_line <= push_first_line;
+      next_rotation <= push_first_rotation;
       next_width <= push_width;
       next_height <= push_height;
     end
 
     if (start) begin
       last_block <= next_width[10:5] - 6'd1;
-      height <= next_height;
     end
   end
 
   // Reads: the first word of a block waits for the luma blocks to have sent that block.
-  assign read_short = (height - read_band_line == 11'd4);
-  assign read_last_row = read_short ? (read_row == 3'd3) : (read_row == 3'd7);
+  assign read_last_row = (read_rows_left == 11'd4) ? (read_row == 3'd3) : (read_row == 3'd7);
   assign read_block_start = (read_row == 3'd0) & (read_word == 3'd0);
-  assign read_slot = read_band_slot + {1'b0, read_row};
-  assign read_rotation = add_mod5(read_band_rotation, read_row);
-  assign read_valid = active & read_active & issue_ready & (!read_block_start | (permits != 8'd0));
-
-  strip_locate u_locate (
-    .slot(read_slot),
-    .rotation(read_rotation),
-    .word_quotient(read_quotient),
-    .word_remainder(read_remainder),
-    .sram(read_sram),
-    .address(read_address)
-  );
+  assign read_valid = read_active & ring_ready & (!read_block_start | (permits != 7'd0));
+  assign read_sram = word_sram;
+  assign read_address = {word_quotient, read_band_line[3:0] + {1'b0, read_row}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      permits <= 8'd0;
+      permits <= 7'd0;
     end else begin
-      permits <= permits + {7'd0, block_permit} - {7'd0, read_grant & read_block_start};
+      permits <= permits + {6'd0, block_permit} - {6'd0, read_grant & read_block_start};
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_active <= 1'b0;
-      read_band_line <= 11'd0;
-      read_band_slot <= 4'd0;
+      read_rows_left <= 11'd0;
+      read_band_line <= 5'd0;
       read_band_rotation <= 3'd0;
       read_block <= 6'd0;
-      read_block_quotient <= 6'd0;
-      read_block_remainder <= 3'd0;
       read_row <= 3'd0;
       read_word <= 3'd0;
-      read_quotient <= 6'd0;
-      read_remainder <= 3'd0;
+      block_quotient <= 6'd0;
+      block_remainder <= 3'd0;
+      block_sram <= 3'd0;
+      row_sram <= 3'd0;
+      word_quotient <= 6'd0;
+      word_remainder <= 3'd0;
+      word_sram <= 3'd0;
       return_valid <= 3'd0;
     end else begin
       return_valid <= {return_valid[1:0], read_grant};
 
       if (start) begin
         read_active <= 1'b1;
-        read_band_line <= 11'd0;
-        read_band_slot <= next_first_slot;
-        read_band_rotation <= 3'd0;
+        read_rows_left <= next_height;
+        read_band_line <= next_line;
+        read_band_rotation <= next_rotation;
         read_block <= 6'd0;
-        read_block_quotient <= 6'd0;
-        read_block_remainder <= 3'd0;
         read_row <= 3'd0;
         read_word <= 3'd0;
-        read_quotient <= 6'd0;
-        read_remainder <= 3'd0;
+        block_quotient <= 6'd0;
+        block_remainder <= 3'd0;
+        block_sram <= next_rotation;
+        row_sram <= next_rotation;
+        word_quotient <= 6'd0;
+        word_remainder <= 3'd0;
+        word_sram <= next_rotation;
       end else if (read_grant) begin
-        // Six words a block row, then the same words of the next row.
+        // Six words a block row, then the same words of the next line, one SRAM on.
         read_word <= read_word + 3'd1;
-        if (read_remainder == 3'd4) begin
-          read_quotient <= read_quotient + 6'd1;
-          read_remainder <= 3'd0;
+        word_sram <= add_mod5(word_sram, 3'd1);
+        if (word_remainder == 3'd4) begin
+          word_quotient <= word_quotient + 6'd1;
+          word_remainder <= 3'd0;
         end else begin
-          read_remainder <= read_remainder + 3'd1;
+          word_remainder <= word_remainder + 3'd1;
         end
 
         if (read_word == 3'd5) begin
           read_word <= 3'd0;
           read_row <= read_row + 3'd1;
-          read_quotient <= read_block_quotient;
-          read_remainder <= read_block_remainder;
+          row_sram <= add_mod5(row_sram, 3'd1);
+          word_sram <= add_mod5(row_sram, 3'd1);
+          word_quotient <= block_quotient;
+          word_remainder <= block_remainder;
+
           if (read_last_row) begin
             read_row <= 3'd0;
             read_block <= read_block + 6'd1;
-            if (read_block_remainder >= 3'd4) begin
-              read_block_quotient <= read_block_quotient + 6'd2;
-              read_block_remainder <= read_block_remainder - 3'd4;
-              read_quotient <= read_block_quotient + 6'd2;
-              read_remainder <= read_block_remainder - 3'd4;
+            block_sram <= add_mod5(block_sram, 3'd1);
+            row_sram <= add_mod5(block_sram, 3'd1);
+            word_sram <= add_mod5(block_sram, 3'd1);
+            if (block_remainder == 3'd4) begin
+              block_quotient <= block_quotient + 6'd2;
+              block_remainder <= 3'd0;
+              word_quotient <= block_quotient + 6'd2;
+              word_remainder <= 3'd0;
             end else begin
-              read_block_quotient <= read_block_quotient + 6'd1;
-              read_block_remainder <= read_block_remainder + 3'd1;
-              read_quotient <= read_block_quotient + 6'd1;
-              read_remainder <= read_block_remainder + 3'd1;
+              block_quotient <= block_quotient + 6'd1;
+              block_remainder <= block_remainder + 3'd1;
+              word_quotient <= block_quotient + 6'd1;
+              word_remainder <= block_remainder + 3'd1;
             end
+
             if (read_block == last_block) begin
               read_block <= 6'd0;
-              read_block_quotient <= 6'd0;
-              read_block_remainder <= 3'd0;
-              read_quotient <= 6'd0;
-              read_remainder <= 3'd0;
-              read_band_line <= read_band_line + 11'd8;
-              read_band_slot <= read_band_slot + 4'd8;
+              read_rows_left <= read_rows_left - 11'd8;
+              read_band_line <= read_band_line + 5'd8;
               read_band_rotation <= add_mod5(read_band_rotation, 3'd3);
-              if (height - read_band_line <= 11'd8) begin
+              block_quotient <= 6'd0;
+              block_remainder <= 3'd0;
+              block_sram <= add_mod5(read_band_rotation, 3'd3);
+              row_sram <= add_mod5(read_band_rotation, 3'd3);
+              word_quotient <= 6'd0;
+              word_remainder <= 3'd0;
+              word_sram <= add_mod5(read_band_rotation, 3'd3);
+              if (read_rows_left <= 11'd8) begin
                 read_active <= 1'b0;
               end
             end
@@ -219,59 +227,75 @@ module strip_on_blocks (
 
   // Returned words
   always_ff @(posedge clk) begin
-    return_slot[0] <= issue_slot;
-    return_sram[0] <= read_sram;
+    return_slot[0] <= ring_slot;
+    return_sram[0] <= word_sram;
     for (int i = 1; i < 3; i++) begin
       return_slot[i] <= return_slot[i-1];
       return_sram[i] <= return_sram[i-1];
     end
   end
 
-  strip_group_buffer #(
-    .ROWS(1)
-  ) u_buffer (
+  always_comb begin
+    case (return_sram[2])
+      3'd0: return_word = read_data[63:0];
+      3'd1: return_word = read_data[127:64];
+      3'd2: return_word = read_data[191:128];
+      3'd3: return_word = read_data[255:192];
+      default: return_word = read_data[319:256];
+    endcase
+  end
+
+  strip_ring #(
+    .ROWS(1),
+    .BYPASS(1'b0)
+  ) u_ring (
     .clk(clk),
     .rst_n(rst_n),
-    .clear(start),
-    .issue_ready(issue_ready),
-    .issue_slot(issue_slot),
+    .issue_ready(ring_ready),
+    .issue_slot(ring_slot),
     .issue(read_grant),
     .load(return_valid[2]),
     .load_slot(return_slot[2]),
-    .load_data(read_data[64*return_sram[2] +: 64]),
+    .load_data(return_word),
     .pair(pair),
-    .pair_ready(words_ready),
-    .pair_data(buffer_pair),
+    .pair_ready(pair_ready),
+    .pair_data(ring_pair),
     .consume(emit)
   );
 
   // Emission
-
-  assign short_band = (height - band_line == 11'd4);
-  assign last_band = (height - band_line <= 11'd8);
+  assign short_band = (rows_left == 11'd4);
+  assign last_band = (rows_left <= 11'd8);
   assign last_row = short_band ? (row == 3'd3) : (row == 3'd7);
   assign block_end = last_row & half & (pair == 3'd7);
   assign band_end = block_end & (block == last_block);
-  assign emit = active & words_ready & skid_ready;
+  assign emit = active & pair_ready & (!ob_valid | ob_ready);
 
-  skid_buffer #(
-    .WIDTH(28)
-  ) u_skid (
-    .clk(clk),
-    .rst_n(rst_n),
-    .in_data({band_end & last_band, frame_first, block_end, (row == 3'd0) & !half & (pair == 3'd0), buffer_pair}),
-    .in_valid(emit),
-    .in_ready(skid_ready),
-    .out_data({ob_eof, ob_sof, ob_last, ob_first, ob_data}),
-    .out_valid(ob_valid),
-    .out_ready(ob_ready)
-  );
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ob_valid <= 1'b0;
+    end else if (emit) begin
+      ob_valid <= 1'b1;
+    end else if (ob_ready) begin
+      ob_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit) begin
+      ob_data <= ring_pair;
+      ob_first <= (row == 3'd0) & !half & (pair == 3'd0);
+      ob_last <= block_end;
+      ob_sof <= frame_first;
+      ob_eof <= band_end & last_band;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
-      band_line <= 11'd0;
-      band_slot <= 4'd0;
+      rows_left <= 11'd0;
+      band_line <= 5'd0;
       block <= 6'd0;
       row <= 3'd0;
       half <= 1'b0;
@@ -279,8 +303,8 @@ module strip_on_blocks (
       frame_first <= 1'b0;
     end else if (start) begin
       active <= 1'b1;
-      band_line <= 11'd0;
-      band_slot <= next_first_slot;
+      rows_left <= next_height;
+      band_line <= next_line;
       block <= 6'd0;
       row <= 3'd0;
       half <= 1'b0;
@@ -300,8 +324,8 @@ module strip_on_blocks (
         block <= block + 6'd1;
         if (block == last_block) begin
           block <= 6'd0;
-          band_line <= band_line + 11'd8;
-          band_slot <= band_slot + 4'd8;
+          rows_left <= rows_left - 11'd8;
+          band_line <= band_line + 5'd8;
           if (last_band) begin
             active <= 1'b0;
           end
@@ -315,18 +339,14 @@ module strip_on_blocks (
     release_mask = 16'd0;
     for (int r = 0; r < 8; r++) begin
       if (band_end && (r < 4 || !short_band)) begin
-        release_mask[band_slot + 4'(r)] = 1'b1;
+        release_mask[4'(band_line + 5'(r))] = 1'b1;
       end
     end
   end
 
-  // Both operands may reach 7, so the sum may need two steps of 5.
   function automatic logic [2:0] add_mod5(input logic [2:0] a, input logic [2:0] b);
     logic [3:0] sum;
     sum = {1'b0, a} + {1'b0, b};
-    if (sum >= 4'd10) begin
-      return 3'(sum - 4'd10);
-    end
     return (sum >= 4'd5) ? 3'(sum - 4'd5) : sum[2:0];
   endfunction
 

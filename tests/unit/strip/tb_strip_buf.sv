@@ -554,6 +554,16 @@ module tb_strip_buf;
     input_done = 1'b1;
   end
 
+  // A stream that stops for good ends the run as a failure rather than a hang.
+  initial begin
+    longint watchdog;
+    if (!$value$plusargs("watchdog=%d", watchdog)) watchdog = 4_000_000;
+    wait (cycle >= watchdog);
+    $display("ERROR cycle %0d: no progress, input %0s, window %0d, writes %0d, luma %0d, on %0d frames left", cycle, input_done ? "done" : "open", cw_frames.size(), wr_frames.size(), lb_frames.size(), ob_frames.size());
+    $display("FAIL: watchdog");
+    $finish;
+  end
+
   // End of test
   initial begin
     longint limit;

@@ -121,10 +121,6 @@ module strip_buf (
   logic [9:0]   write_address;
   logic [63:0]  write_data;
   logic         write_grant;
-  logic         luma_read_valid;
-  logic [2:0]   luma_read_sram;
-  logic [9:0]   luma_read_address;
-  logic         luma_read_grant;
   logic         luma_write_valid;
   logic [2:0]   luma_write_sram;
   logic [9:0]   luma_write_address;
@@ -148,19 +144,17 @@ module strip_buf (
 
   // Grants
   logic [4:0]   write_mask;
-  logic [4:0]   luma_read_mask;
   logic [4:0]   luma_write_mask;
   logic [4:0]   stream_mask;
   logic [4:0]   on_read_mask;
   logic [4:0]   block_mask_a;
   logic [4:0]   block_mask_b;
-  logic [4:0]   taken_window;
-  logic [4:0]   taken_write;
-  logic [4:0]   taken_luma_read;
-  logic [4:0]   taken_luma_write;
-  logic [4:0]   taken_stream;
-  logic [4:0]   taken_on;
-  logic [4:0]   taken_block;
+  logic [4:0]   asked_window;
+  logic [4:0]   asked_write;
+  logic [4:0]   asked_luma_write;
+  logic [4:0]   asked_stream;
+  logic [4:0]   asked_on;
+  logic [4:0]   taken;
 
   // Stage links
   logic         window_ready;
@@ -181,37 +175,37 @@ module strip_buf (
     read_data <= sram_rdata;
   end
 
-  // Arbitration in a fixed order. The window never waits, the line write waits
-  // at most one cycle for it, and the luma source at most two, which its ring
-  // covers. A read granted in cycle c is in read_data in cycle c + 3.
+  // Arbitration in a fixed order. Every request comes from flops, and a request
+  // waits for any request before it on the same SRAM, granted or not, so each
+  // grant is one level of logic. The window never waits and the line write waits
+  // at most one cycle for it. A read granted in cycle c is in read_data in cycle c + 3.
   assign write_mask = 5'd1 << write_sram;
-  assign luma_read_mask = 5'd1 << luma_read_sram;
   assign luma_write_mask = 5'd1 << luma_write_sram;
   assign stream_mask = 5'd1 << stream_sram;
   assign on_read_mask = 5'd1 << on_read_sram;
   assign block_mask_a = 5'd1 << block_read_sram_a;
   assign block_mask_b = 5'd1 << block_read_sram_b;
 
-  assign taken_window = window_valid ? window_mask : 5'd0;
+  assign asked_window = window_valid ? window_mask : 5'd0;
+  assign asked_write = asked_window | (write_valid ? write_mask : 5'd0);
+  assign asked_luma_write = asked_write | (luma_write_valid ? luma_write_mask : 5'd0);
+  assign asked_stream = asked_luma_write | (stream_valid ? stream_mask : 5'd0);
+  assign asked_on = asked_stream | (on_read_valid ? on_read_mask : 5'd0);
 
-  assign write_grant = write_valid & ((write_mask & taken_window) == 5'd0);
-  assign taken_write = taken_window | (write_grant ? write_mask : 5'd0);
-
-  assign luma_read_grant = luma_read_valid & ((luma_read_mask & taken_write) == 5'd0);
-  assign taken_luma_read = taken_write | (luma_read_grant ? luma_read_mask : 5'd0);
+  assign write_grant = write_valid & ((write_mask & asked_window) == 5'd0);
 
   // Both writes share the write data register.
-  assign luma_write_grant = luma_write_valid & !write_grant & ((luma_write_mask & taken_luma_read) == 5'd0);
-  assign taken_luma_write = taken_luma_read | (luma_write_grant ? luma_write_mask : 5'd0);
+  assign luma_write_grant = luma_write_valid & !write_valid & ((luma_write_mask & asked_write) == 5'd0);
+  assign stream_grant = stream_valid & ((stream_mask & asked_luma_write) == 5'd0);
+  assign on_read_grant = on_read_valid & ((on_read_mask & asked_stream) == 5'd0);
+  assign block_read_grant = block_read_valid & (((block_mask_a | block_mask_b) & asked_on) == 5'd0);
 
-  assign stream_grant = stream_valid & ((stream_mask & taken_luma_write) == 5'd0);
-  assign taken_stream = taken_luma_write | (stream_grant ? stream_mask : 5'd0);
-
-  assign on_read_grant = on_read_valid & ((on_read_mask & taken_stream) == 5'd0);
-  assign taken_on = taken_stream | (on_read_grant ? on_read_mask : 5'd0);
-
-  assign block_read_grant = block_read_valid & (((block_mask_a | block_mask_b) & taken_on) == 5'd0);
-  assign taken_block = taken_on | (block_read_grant ? (block_mask_a | block_mask_b) : 5'd0);
+  assign taken = asked_window
+               | (write_grant ? write_mask : 5'd0)
+               | (luma_write_grant ? luma_write_mask : 5'd0)
+               | (stream_grant ? stream_mask : 5'd0)
+               | (on_read_grant ? on_read_mask : 5'd0)
+               | (block_read_grant ? (block_mask_a | block_mask_b) : 5'd0);
 
   // SRAM inputs
   always_ff @(posedge clk or negedge rst_n) begin
@@ -219,7 +213,7 @@ module strip_buf (
       sram_enable <= 5'd0;
       sram_write <= 5'd0;
     end else begin
-      sram_enable <= taken_block;
+      sram_enable <= taken;
       sram_write <= (write_grant ? write_mask : 5'd0) | (luma_write_grant ? luma_write_mask : 5'd0);
     end
   end
@@ -230,8 +224,6 @@ module strip_buf (
         sram_address[10*s +: 10] <= window_address[10*s +: 10];
       end else if (write_grant && write_mask[s]) begin
         sram_address[10*s +: 10] <= write_address;
-      end else if (luma_read_grant && luma_read_mask[s]) begin
-        sram_address[10*s +: 10] <= luma_read_address;
       end else if (luma_write_grant && luma_write_mask[s]) begin
         sram_address[10*s +: 10] <= luma_write_address;
       end else if (stream_grant && stream_mask[s]) begin
@@ -288,7 +280,6 @@ module strip_buf (
     .px_eof(px_eof),
     .px_on(px_on),
     .px_error(px_error),
-    .fd_width(fd_width),
     .off_frame_start(off_frame_start),
     .slot_busy(slot_busy),
     .allocate_valid(allocate_valid),
@@ -310,18 +301,7 @@ module strip_buf (
     .write_sram(write_sram),
     .write_address(write_address),
     .write_data(write_data),
-    .write_grant(write_grant),
-    .luma_read_valid(luma_read_valid),
-    .luma_read_sram(luma_read_sram),
-    .luma_read_address(luma_read_address),
-    .luma_read_grant(luma_read_grant),
-    .read_data(read_data),
-    .luma_write_valid(luma_write_valid),
-    .luma_write_sram(luma_write_sram),
-    .luma_write_address(luma_write_address),
-    .luma_write_data(luma_write_data),
-    .luma_write_grant(luma_write_grant),
-    .luma_full(luma_full)
+    .write_grant(write_grant)
   );
 
   strip_window u_window (
@@ -339,8 +319,13 @@ module strip_buf (
     .read_valid(window_valid),
     .read_mask(window_mask),
     .read_address(window_address),
-    .read_grant(window_valid),
     .read_data(read_data),
+    .luma_write_valid(luma_write_valid),
+    .luma_write_sram(luma_write_sram),
+    .luma_write_address(luma_write_address),
+    .luma_write_data(luma_write_data),
+    .luma_write_grant(luma_write_grant),
+    .luma_full(luma_full),
     .window_ready(window_ready),
     .pair_take(window_take),
     .pair_data(px_data),

@@ -69,6 +69,7 @@ module strip_luma_blocks (
   logic        last_beat;
   logic [4:0]  band_distance;
   logic        band_written;
+  logic        band_ready;
   logic        take;
 
   // Word pointer: block_* is the block's first word, word_* the next read.
@@ -145,11 +146,22 @@ module strip_luma_blocks (
 
   // Reads: beat j reads group 2k + (j mod 2) of band lines 2(j/2) and 2(j/2) + 1.
   assign line_a = band_line[3:0] + {1'b0, beat[2:1], 1'b0};
-  assign read_valid = active & band_written & !lb_valid & (read_word != 2'd3);
+  assign read_valid = active & band_ready & !lb_valid & (read_word != 2'd3);
   assign read_sram_a = word_sram;
   assign read_sram_b = (word_sram == 3'd4) ? 3'd0 : word_sram + 3'd1;
   assign read_address_a = {word_quotient, line_a};
   assign read_address_b = {word_quotient, line_a + 4'd1};
+
+  // Band readiness is registered to keep it off the grant chain; it is cleared whenever the band moves.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      band_ready <= 1'b0;
+    end else if (start || (take && last_beat && lb_bx == last_block)) begin
+      band_ready <= 1'b0;
+    end else if (band_written) begin
+      band_ready <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -62,6 +62,8 @@ module strip_on_blocks (
   logic [5:0]  word_quotient;
   logic [2:0]  word_remainder;
   logic [2:0]  word_sram;
+  logic        read_issue;
+  logic [1:0]  read_slot;
 
   // Ring
   logic        ring_ready;
@@ -119,15 +121,28 @@ module strip_on_blocks (
   // Reads: the first word of a block waits for the luma blocks to have sent that block.
   assign read_last_row = (read_rows_left == 11'd4) ? (read_row == 3'd3) : (read_row == 3'd7);
   assign read_block_start = (read_row == 3'd0) & (read_word == 3'd0);
-  assign read_valid = read_active & ring_ready & (!read_block_start | (permits != 7'd0));
-  assign read_sram = word_sram;
-  assign read_address = {word_quotient, read_band_line[3:0] + {1'b0, read_row}};
+  assign read_issue = read_active & ring_ready & !read_valid & (!read_block_start | (permits != 7'd0));
 
+  // The request waits in flops until it is granted, so no ready signal of the stream reaches the arbiter.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_valid <= 1'b0;
       permits <= 7'd0;
     end else begin
-      permits <= permits + {6'd0, block_permit} - {6'd0, read_grant & read_block_start};
+      if (read_issue) begin
+        read_valid <= 1'b1;
+      end else if (read_grant) begin
+        read_valid <= 1'b0;
+      end
+      permits <= permits + {6'd0, block_permit} - {6'd0, read_issue & read_block_start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      read_sram <= word_sram;
+      read_address <= {word_quotient, read_band_line[3:0] + {1'b0, read_row}};
+      read_slot <= ring_slot;
     end
   end
 
@@ -166,7 +181,7 @@ module strip_on_blocks (
         word_quotient <= 6'd0;
         word_remainder <= 3'd0;
         word_sram <= next_rotation;
-      end else if (read_grant) begin
+      end else if (read_issue) begin
         // Six words a block row, then the same words of the next line, one SRAM on.
         read_word <= read_word + 3'd1;
         word_sram <= add_mod5(word_sram, 3'd1);
@@ -227,8 +242,8 @@ module strip_on_blocks (
 
   // Returned words
   always_ff @(posedge clk) begin
-    return_slot[0] <= ring_slot;
-    return_sram[0] <= word_sram;
+    return_slot[0] <= read_slot;
+    return_sram[0] <= read_sram;
     for (int i = 1; i < 3; i++) begin
       return_slot[i] <= return_slot[i-1];
       return_sram[i] <= return_sram[i-1];
@@ -246,14 +261,13 @@ module strip_on_blocks (
   end
 
   strip_ring #(
-    .ROWS(1),
-    .BYPASS(1'b0)
+    .ROWS(1)
   ) u_ring (
     .clk(clk),
     .rst_n(rst_n),
     .issue_ready(ring_ready),
     .issue_slot(ring_slot),
-    .issue(read_grant),
+    .issue(read_issue),
     .load(return_valid[2]),
     .load_slot(return_slot[2]),
     .load_data(return_word),

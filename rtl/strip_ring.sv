@@ -1,11 +1,9 @@
-// Read ring of one 16-pixel group for one or more lines: slot k holds word k of
-// the group. Pairs 2 and 5 straddle two words, so the 16 or 8 bits that they
-// need of the earlier word are kept aside, and each slot is refilled as soon
-// as pair 1, 4 or 7 has gone. A read then has six pairs of lead for word 0 and
-// five for words 1 and 2, against four cycles from request to ring.
+// Read ring of one 16-pixel group for one or more lines. The group's three
+// words are kept side by side, so pair p is simply bits 24p to 24p + 23. A
+// word's place is handed out again in the cycle in which the last pair that
+// needs it goes, which gives a read five or six pairs of lead.
 module strip_ring #(
-  parameter int ROWS = 1,
-  parameter bit BYPASS = 1'b0
+  parameter int ROWS = 1
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -25,74 +23,42 @@ module strip_ring #(
   input  logic               consume
 );
 
-  logic [63:0] words [ROWS][3];
-  logic [15:0] carry [ROWS];
-  logic [2:0]  word_valid;
-  logic [2:0]  word_pending;
-  logic [1:0]  slot;
-  logic        landing;
-  logic        frees;
+  logic [191:0] groups [ROWS];
+  logic [2:0]   word_valid;
+  logic [2:0]   word_pending;
+  logic [2:0]   needed;
+  logic [2:0]   freed;
 
+  // Words of each pair, and the word that its last pair frees
   always_comb begin
     case (pair)
-      3'd0, 3'd1: slot = 2'd0;
-      3'd2, 3'd3, 3'd4: slot = 2'd1;
-      default: slot = 2'd2;
+      3'd0, 3'd1: needed = 3'b001;
+      3'd2: needed = 3'b011;
+      3'd3, 3'd4: needed = 3'b010;
+      3'd5: needed = 3'b110;
+      default: needed = 3'b100;
+    endcase
+
+    case (pair)
+      3'd2: freed = consume ? 3'b001 : 3'b000;
+      3'd5: freed = consume ? 3'b010 : 3'b000;
+      3'd7: freed = consume ? 3'b100 : 3'b000;
+      default: freed = 3'b000;
     endcase
   end
 
-  assign landing = BYPASS & load & (load_slot == slot);
-  always_comb begin
-    case (slot)
-      2'd0: pair_ready = word_valid[0] | landing;
-      2'd1: pair_ready = word_valid[1] | landing;
-      default: pair_ready = word_valid[2] | landing;
-    endcase
-  end
+  assign pair_ready = ((needed & ~word_valid) == 3'd0);
+
   always_comb begin
     case (issue_slot)
-      2'd0: issue_ready = !word_valid[0] & !word_pending[0];
-      2'd1: issue_ready = !word_valid[1] & !word_pending[1];
-      default: issue_ready = !word_valid[2] & !word_pending[2];
+      2'd0: issue_ready = !word_pending[0] & (!word_valid[0] | freed[0]);
+      2'd1: issue_ready = !word_pending[1] & (!word_valid[1] | freed[1]);
+      default: issue_ready = !word_pending[2] & (!word_valid[2] | freed[2]);
     endcase
   end
-  assign frees = consume & ((pair == 3'd1) | (pair == 3'd4) | (pair == 3'd7));
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
-    logic [63:0] word;
-    logic [63:0] held;
-
-    always_comb begin
-      case (slot)
-        2'd0: held = words[r][0];
-        2'd1: held = words[r][1];
-        default: held = words[r][2];
-      endcase
-    end
-
-    assign word = landing ? load_data[64*r +: 64] : held;
-
-    always_comb begin
-      case (pair)
-        3'd0: pair_data[24*r +: 24] = word[23:0];
-        3'd1: pair_data[24*r +: 24] = word[47:24];
-        3'd2: pair_data[24*r +: 24] = {word[7:0], carry[r]};
-        3'd3: pair_data[24*r +: 24] = word[31:8];
-        3'd4: pair_data[24*r +: 24] = word[55:32];
-        3'd5: pair_data[24*r +: 24] = {word[15:0], carry[r][7:0]};
-        3'd6: pair_data[24*r +: 24] = word[39:16];
-        default: pair_data[24*r +: 24] = word[63:40];
-      endcase
-    end
-
-    // Carried bits
-    always_ff @(posedge clk) begin
-      if (consume && pair == 3'd1) begin
-        carry[r] <= word[63:48];
-      end else if (consume && pair == 3'd4) begin
-        carry[r][7:0] <= word[63:56];
-      end
-    end
+    assign pair_data[24*r +: 24] = groups[r][24*pair +: 24];
   end
 
   // Slot state
@@ -113,10 +79,10 @@ module strip_ring #(
           word_pending[k] <= 1'b0;
         end
 
-        if (frees && slot == 2'(k)) begin
-          word_valid[k] <= 1'b0;
-        end else if (load && load_slot == 2'(k)) begin
+        if (load && load_slot == 2'(k)) begin
           word_valid[k] <= 1'b1;
+        end else if (freed[k]) begin
+          word_valid[k] <= 1'b0;
         end
       end
     end
@@ -127,7 +93,7 @@ module strip_ring #(
     for (int r = 0; r < ROWS; r++) begin
       for (int k = 0; k < 3; k++) begin
         if (load && load_slot == 2'(k)) begin
-          words[r][k] <= load_data[64*r +: 64];
+          groups[r][64*k +: 64] <= load_data[64*r +: 64];
         end
       end
     end

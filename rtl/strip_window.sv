@@ -2,7 +2,8 @@
 // of all four lines in one cycle, into a ring of one group that is refilled as
 // the pairs go out; line y+2 comes from the input pair. Rows are mirrored at
 // the top and bottom, and the last two rows go out after the frame's input has
-// ended while the reads already move on to the next frame.
+// ended while the reads already move on to the next frame. Even rows also bin
+// their lines y and y+1 into luma, eight bytes to a beat of the luma queue.
 module strip_window (
   input  logic          clk,
   input  logic          rst_n,
@@ -20,12 +21,19 @@ module strip_window (
   input  logic [4:0]    lines_written,
   input  logic [8:0]    words_written,
 
-  // SRAM reads
+  // SRAM reads, which take precedence over every other access
   output logic          read_valid,
   output logic [4:0]    read_mask,
   output logic [49:0]   read_address,
-  input  logic          read_grant,
   input  logic [319:0]  read_data,
+
+  // Luma queue writes
+  output logic          luma_write_valid,
+  output logic [2:0]    luma_write_sram,
+  output logic [9:0]    luma_write_address,
+  output logic [63:0]   luma_write_data,
+  input  logic          luma_write_grant,
+  input  logic          luma_full,
 
   // Input coupling
   output logic          window_ready,
@@ -76,6 +84,10 @@ module strip_window (
   logic        lines_ready;
   logic        ring_ready;
   logic [1:0]  ring_slot;
+  logic        read_issue;
+  logic [2:0]  line_offset [5];
+  logic [1:0]  read_slot;
+  logic [2:0]  read_slot_base;
   logic [2:0]  return_valid;
   logic [1:0]  return_slot [3];
   logic [2:0]  return_base [3];
@@ -104,6 +116,13 @@ module strip_window (
   logic [23:0] line_pair [4];
   logic [23:0] window_pair [5];
   logic [119:0] beat_data;
+
+  // Binned luma
+  logic        luma_ok;
+  logic        luma_emit;
+  logic [13:0] luma_sum;
+  logic [55:0] luma_bytes;
+  logic [5:0]  queue_quotient;
 
   // Frame hand-off: the reads move on to the next frame while this one's last rows go out.
   assign next_full = next_valid;
@@ -138,14 +157,33 @@ module strip_window (
   assign check_line = read_line + (read_last_row ? 5'd2 : 5'd3);
   assign check_distance = lines_written - check_line;
   assign lines_ready = ((check_distance != 5'd0) & (check_distance <= 5'd16)) | ((check_distance == 5'd0) & (read_index < words_written));
-  assign read_valid = read_active & ring_ready & lines_ready;
+  assign read_issue = read_active & ring_ready & lines_ready;
 
+  // The request is registered, so the arbiter sees it from a flop; a ring slot
+  // is handed out in the cycle its last pair goes, which makes up the cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= read_issue;
+    end
+  end
+
+  // SRAM s holds line (s - read_base) mod 5 of the window; the fifth is idle.
   always_comb begin
     for (int s = 0; s < 5; s++) begin
-      logic [2:0] j;
-      j = (3'(s) >= read_base) ? 3'(s) - read_base : 3'(s) + 3'd5 - read_base;
-      read_mask[s] = (j != 3'd4);
-      read_address[10*s +: 10] = {read_quotient, 4'(read_line + 5'(j))};
+      line_offset[s] = (3'(s) >= read_base) ? 3'(s) - read_base : 3'(s) + 3'd5 - read_base;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      read_slot <= ring_slot;
+      read_slot_base <= read_base;
+      for (int s = 0; s < 5; s++) begin
+        read_mask[s] <= (line_offset[s] != 3'd4);
+        read_address[10*s +: 10] <= {read_quotient, 4'(read_line + 5'(line_offset[s]))};
+      end
     end
   end
 
@@ -166,7 +204,7 @@ module strip_window (
       read_rotation <= 3'd0;
       return_valid <= 3'd0;
     end else begin
-      return_valid <= {return_valid[1:0], read_grant};
+      return_valid <= {return_valid[1:0], read_valid};
 
       if (read_start) begin
         read_active <= 1'b1;
@@ -182,7 +220,7 @@ module strip_window (
         read_base <= add_mod5(next_rotation, 3'd3);
         read_line <= next_line - 5'd2;
         read_rotation <= add_mod5(next_rotation, 3'd3);
-      end else if (read_grant) begin
+      end else if (read_issue) begin
         read_word <= (read_word == 2'd2) ? 2'd0 : read_word + 2'd1;
         read_index <= read_index + 9'd1;
         read_base <= add_mod5(read_base, 3'd1);
@@ -217,8 +255,8 @@ module strip_window (
 
   // Returned words
   always_ff @(posedge clk) begin
-    return_slot[0] <= ring_slot;
-    return_base[0] <= read_base;
+    return_slot[0] <= read_slot;
+    return_base[0] <= read_slot_base;
     for (int i = 1; i < 3; i++) begin
       return_slot[i] <= return_slot[i-1];
       return_base[i] <= return_base[i-1];
@@ -238,14 +276,13 @@ module strip_window (
   end
 
   strip_ring #(
-    .ROWS(4),
-    .BYPASS(1'b0)
+    .ROWS(4)
   ) u_ring (
     .clk(clk),
     .rst_n(rst_n),
     .issue_ready(ring_ready),
     .issue_slot(ring_slot),
-    .issue(read_grant),
+    .issue(read_issue),
     .load(return_valid[2]),
     .load_slot(return_slot[2]),
     .load_data(return_words),
@@ -257,8 +294,10 @@ module strip_window (
 
   // Emission
   assign out_free = !cw_valid | cw_ready;
-  assign window_ready = active & !flush_row & pairs_ready & out_free;
-  assign emit = active & pairs_ready & out_free & (flush_row | pair_take);
+  assign luma_ok = row[0] | (pair != 3'd7) | (!luma_write_valid & !luma_full);
+  assign window_ready = active & !flush_row & pairs_ready & out_free & luma_ok;
+  assign emit = active & pairs_ready & out_free & luma_ok & (flush_row | pair_take);
+  assign luma_emit = emit & !row[0];
   assign row_done = emit & (pair == 3'd7) & (group == last_group);
 
   for (genvar j = 0; j < 4; j++) begin : g_pair
@@ -297,6 +336,48 @@ module strip_window (
       cw_eof <= last_row & (group == last_group) & (pair == 3'd7);
       cw_coef <= coef;
       cw_height <= height;
+    end
+  end
+
+  // Binned luma: row 2r holds lines 2r and 2r + 1 as its lines 2 and 3.
+  assign luma_sum = {2'b0, line_pair[2][11:0]} + {2'b0, line_pair[2][23:12]} + {2'b0, line_pair[3][11:0]} + {2'b0, line_pair[3][23:12]};
+
+  always_ff @(posedge clk) begin
+    if (luma_emit) begin
+      for (int b = 0; b < 7; b++) begin
+        if (pair == 3'(b)) begin
+          luma_bytes[8*b +: 8] <= luma_sum[13:6];
+        end
+      end
+      if (pair == 3'd7) begin
+        luma_write_data <= {luma_sum[13:6], luma_bytes};
+      end
+    end
+  end
+
+  // Luma queue: entry e lies in SRAM e mod 5 at address 960 + floor(e/5).
+  assign luma_write_address = {4'b1111, queue_quotient};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      luma_write_valid <= 1'b0;
+      luma_write_sram <= 3'd0;
+      queue_quotient <= 6'd0;
+    end else begin
+      if (luma_emit && pair == 3'd7) begin
+        luma_write_valid <= 1'b1;
+      end else if (luma_write_grant) begin
+        luma_write_valid <= 1'b0;
+      end
+
+      if (luma_write_grant) begin
+        if (luma_write_sram == 3'd4) begin
+          luma_write_sram <= 3'd0;
+          queue_quotient <= queue_quotient + 6'd1;
+        end else begin
+          luma_write_sram <= luma_write_sram + 3'd1;
+        end
+      end
     end
   end
 

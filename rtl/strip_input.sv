@@ -53,6 +53,7 @@ module strip_input (
   logic [10:0] line;
   logic        line_open;
   logic [4:0]  line_id;
+  logic [2:0]  line_rotation;
   logic [4:0]  next_line;
   logic [2:0]  next_rotation;
   logic [2:0]  pair;
@@ -72,6 +73,8 @@ module strip_input (
   logic [55:0] stage;
   logic [63:0] word_data;
   logic        word_done;
+  logic        line_begun;
+  logic        word_moved;
   logic [5:0]  word_quotient;
   logic [2:0]  word_remainder;
   logic [2:0]  word_sram;
@@ -108,6 +111,7 @@ module strip_input (
       line <= 11'd0;
       line_open <= 1'b0;
       line_id <= 5'd0;
+      line_rotation <= 3'd0;
       next_line <= 5'd0;
       next_rotation <= 3'd0;
       pair <= 3'd0;
@@ -126,6 +130,7 @@ module strip_input (
         if (line_start) begin
           line_open <= 1'b1;
           line_id <= next_line;
+          line_rotation <= next_rotation;
           next_line <= next_line + 5'd1;
           next_rotation <= (next_rotation == 3'd4) ? 3'd0 : next_rotation + 3'd1;
         end
@@ -165,18 +170,25 @@ module strip_input (
   assign word_done = take & word_ends;
 
   // Word i of a line lies in SRAM (i + rotation) mod 5 at address 16 * floor(i/5) + slot.
+  // The word position moves one cycle after its word, to keep the counters off the
+  // acceptance; words are at least two pairs apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      line_begun <= 1'b0;
+      word_moved <= 1'b0;
       word_quotient <= 6'd0;
       word_remainder <= 3'd0;
       word_sram <= 3'd0;
       write_valid <= 1'b0;
     end else begin
-      if (take && line_start) begin
+      line_begun <= take & line_start;
+      word_moved <= word_done;
+
+      if (line_begun) begin
         word_quotient <= 6'd0;
         word_remainder <= 3'd0;
-        word_sram <= next_rotation;
-      end else if (word_done) begin
+        word_sram <= line_rotation;
+      end else if (word_moved) begin
         word_sram <= (word_sram == 3'd4) ? 3'd0 : word_sram + 3'd1;
         if (word_remainder == 3'd4) begin
           word_quotient <= word_quotient + 6'd1;
@@ -194,8 +206,10 @@ module strip_input (
     end
   end
 
+  // The write register loads whenever it is free at a word's last pair, taken or
+  // not, which keeps the acceptance off its 78 enables; write_valid tells.
   always_ff @(posedge clk) begin
-    if (word_done) begin
+    if (word_ends && (!write_valid || write_grant)) begin
       write_data <= word_data;
       write_sram <= word_sram;
       write_address <= {word_quotient, line_id[3:0]};

@@ -86,14 +86,16 @@ module strip_luma_blocks (
   // Binning
   logic [2:0]  return_valid;
   logic [1:0]  return_word [3];
-  logic [2:0]  return_sram [3];
+  logic [2:0]  return_sram [2];
+  logic [4:0]  return_mask_a;
+  logic [4:0]  return_mask_b;
   logic [63:0] word_a;
   logic [63:0] word_b;
   logic [15:0] carry_a;
   logic [15:0] carry_b;
-  logic [23:0] bin_a [3];
-  logic [23:0] bin_b [3];
-  logic [7:0]  binned [3];
+  logic [191:0] group_a;
+  logic [191:0] group_b;
+  logic [63:0] binned;
 
   // Frame hand-off
   assign next_full = next_valid;
@@ -278,66 +280,43 @@ module strip_luma_blocks (
   always_ff @(posedge clk) begin
     return_word[0] <= read_word;
     return_sram[0] <= word_sram;
-    for (int i = 1; i < 3; i++) begin
-      return_word[i] <= return_word[i-1];
-      return_sram[i] <= return_sram[i-1];
-    end
+    return_word[1] <= return_word[0];
+    return_sram[1] <= return_sram[0];
+    return_word[2] <= return_word[1];
+    return_mask_a <= 5'd1 << return_sram[1];
+    return_mask_b <= 5'd1 << add_mod5(return_sram[1], 3'd1);
   end
 
-  assign word_a = select_word(read_data, return_sram[2]);
-  assign word_b = select_word(read_data, add_mod5(return_sram[2], 3'd1));
+  // The SRAM of each line is decoded a cycle ahead, so the select is a plain and-or.
+  assign word_a = select_word(read_data, return_mask_a);
+  assign word_b = select_word(read_data, return_mask_b);
 
-  // 2x2 binning: each landing word gives the bytes of the pairs that end in it.
-  always_comb begin
-    case (return_word[2])
-      2'd0: begin
-        bin_a[0] = word_a[23:0];
-        bin_b[0] = word_b[23:0];
-        bin_a[1] = word_a[47:24];
-        bin_b[1] = word_b[47:24];
-        bin_a[2] = 24'd0;
-        bin_b[2] = 24'd0;
-      end
-      2'd1: begin
-        bin_a[0] = {word_a[7:0], carry_a};
-        bin_b[0] = {word_b[7:0], carry_b};
-        bin_a[1] = word_a[31:8];
-        bin_b[1] = word_b[31:8];
-        bin_a[2] = word_a[55:32];
-        bin_b[2] = word_b[55:32];
-      end
-      default: begin
-        bin_a[0] = {word_a[15:0], carry_a[7:0]};
-        bin_b[0] = {word_b[15:0], carry_b[7:0]};
-        bin_a[1] = word_a[39:16];
-        bin_b[1] = word_b[39:16];
-        bin_a[2] = word_a[63:40];
-        bin_b[2] = word_b[63:40];
-      end
-    endcase
-  end
+  // 2x2 binning: each landing word completes two or three pairs of both lines,
+  // and the 16 or 8 bits that pairs 2 and 5 need of the word before are carried.
+  assign group_a = {word_a[63:40], word_a[39:16], {word_a[15:0], carry_a[7:0]}, word_a[55:32], word_a[31:8], {word_a[7:0], carry_a}, word_a[47:24], word_a[23:0]};
+  assign group_b = {word_b[63:40], word_b[39:16], {word_b[15:0], carry_b[7:0]}, word_b[55:32], word_b[31:8], {word_b[7:0], carry_b}, word_b[47:24], word_b[23:0]};
 
-  for (genvar c = 0; c < 3; c++) begin : g_bin
+  for (genvar c = 0; c < 8; c++) begin : g_bin
     logic [13:0] sum;
-    assign sum = {2'd0, bin_a[c][11:0]} + {2'd0, bin_a[c][23:12]} + {2'd0, bin_b[c][11:0]} + {2'd0, bin_b[c][23:12]};
-    assign binned[c] = sum[13:6];
+    assign sum = {2'd0, group_a[24*c +: 12]} + {2'd0, group_a[24*c + 12 +: 12]} + {2'd0, group_b[24*c +: 12]} + {2'd0, group_b[24*c + 12 +: 12]};
+    assign binned[8*c +: 8] = sum[13:6];
   end
 
   always_ff @(posedge clk) begin
     if (return_valid[2]) begin
       case (return_word[2])
         2'd0: begin
-          lb_data[15:0] <= {binned[1], binned[0]};
+          lb_data[15:0] <= binned[15:0];
           carry_a <= word_a[63:48];
           carry_b <= word_b[63:48];
         end
         2'd1: begin
-          lb_data[39:16] <= {binned[2], binned[1], binned[0]};
+          lb_data[39:16] <= binned[39:16];
           carry_a[7:0] <= word_a[63:56];
           carry_b[7:0] <= word_b[63:56];
         end
         default: begin
-          lb_data[63:40] <= {binned[2], binned[1], binned[0]};
+          lb_data[63:40] <= binned[63:40];
         end
       endcase
     end
@@ -349,14 +328,13 @@ module strip_luma_blocks (
     return (sum >= 4'd5) ? 3'(sum - 4'd5) : sum[2:0];
   endfunction
 
-  function automatic logic [63:0] select_word(input logic [319:0] data, input logic [2:0] sram);
-    case (sram)
-      3'd0: return data[63:0];
-      3'd1: return data[127:64];
-      3'd2: return data[191:128];
-      3'd3: return data[255:192];
-      default: return data[319:256];
-    endcase
+  function automatic logic [63:0] select_word(input logic [319:0] data, input logic [4:0] mask);
+    logic [63:0] word;
+    word = 64'd0;
+    for (int i = 0; i < 5; i++) begin
+      word = word | (data[64*i +: 64] & {64{mask[i]}});
+    end
+    return word;
   endfunction
 
 endmodule

@@ -283,27 +283,14 @@ module strip_on_blocks (
   assign last_row = short_band ? (row == 3'd3) : (row == 3'd7);
   assign block_end = last_row & half & (pair == 3'd7);
   assign band_end = block_end & (block == last_block);
-  assign emit = active & pair_ready & (!ob_valid | ob_ready);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ob_valid <= 1'b0;
-    end else if (emit) begin
-      ob_valid <= 1'b1;
-    end else if (ob_ready) begin
-      ob_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      ob_data <= ring_pair;
-      ob_first <= (row == 3'd0) & !half & (pair == 3'd0);
-      ob_last <= block_end;
-      ob_sof <= frame_first;
-      ob_eof <= band_end & last_band;
-    end
-  end
+  // The beat comes straight from the ring, which holds it until it is taken.
+  assign ob_valid = active & pair_ready;
+  assign ob_data = ring_pair;
+  assign ob_first = (row == 3'd0) & !half & (pair == 3'd0);
+  assign ob_last = block_end;
+  assign ob_sof = frame_first;
+  assign ob_eof = band_end & last_band;
+  assign emit = ob_valid & ob_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

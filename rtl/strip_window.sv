@@ -110,16 +110,20 @@ module strip_window (
   logic        next_to_last_row;
   logic        last_row;
   logic        pairs_ready;
-  logic        out_free;
+  logic        held_valid;
+  logic [23:0] held_pair;
   logic        emit;
   logic        row_done;
   logic [23:0] line_pair [4];
   logic [23:0] window_pair [5];
-  logic [119:0] beat_data;
 
   // Binned luma
   logic        luma_ok;
   logic        luma_emit;
+  logic        luma_step;
+  logic [12:0] luma_upper;
+  logic [12:0] luma_lower;
+  logic [2:0]  luma_pair;
   logic [13:0] luma_sum;
   logic [55:0] luma_bytes;
   logic [5:0]  queue_quotient;
@@ -293,10 +297,13 @@ module strip_window (
   );
 
   // Emission
-  assign out_free = !cw_valid | cw_ready;
+  // The beat is formed from the ring and the held input pair, which stay as they
+  // are until the beat is taken. The held pair is a one-pair buffer of its own,
+  // so the next frame's first pair can wait there while the last rows go out.
   assign luma_ok = row[0] | (pair != 3'd7) | (!luma_write_valid & !luma_full);
-  assign window_ready = active & !flush_row & pairs_ready & out_free & luma_ok;
-  assign emit = active & pairs_ready & out_free & luma_ok & (flush_row | pair_take);
+  assign cw_valid = active & pairs_ready & luma_ok & (flush_row | held_valid);
+  assign emit = cw_valid & cw_ready;
+  assign window_ready = !held_valid | (emit & !flush_row);
   assign luma_emit = emit & !row[0];
   assign row_done = emit & (pair == 3'd7) & (group == last_group);
 
@@ -305,51 +312,71 @@ module strip_window (
   end
 
   // Mirrored rows: row -2 reads line 2, row -1 line 1, row H line H-2, row H+1 line H-3.
-  assign window_pair[0] = top_row ? pair_data : (second_row ? line_pair[2] : line_pair[0]);
+  assign window_pair[0] = top_row ? held_pair : (second_row ? line_pair[2] : line_pair[0]);
   assign window_pair[1] = top_row ? line_pair[3] : line_pair[1];
   assign window_pair[2] = line_pair[2];
   assign window_pair[3] = last_row ? line_pair[1] : line_pair[3];
-  assign window_pair[4] = next_to_last_row ? line_pair[2] : (last_row ? line_pair[0] : pair_data);
+  assign window_pair[4] = next_to_last_row ? line_pair[2] : (last_row ? line_pair[0] : held_pair);
 
   always_comb begin
     for (int r = 0; r < 5; r++) begin
-      beat_data[12*r +: 12] = window_pair[r][11:0];
-      beat_data[60 + 12*r +: 12] = window_pair[r][23:12];
+      cw_data[12*r +: 12] = window_pair[r][11:0];
+      cw_data[60 + 12*r +: 12] = window_pair[r][23:12];
     end
   end
 
+  assign cw_sof = top_row & (group == 7'd0) & (pair == 3'd0);
+  assign cw_eol = (group == last_group) & (pair == 3'd7);
+  assign cw_eof = last_row & cw_eol;
+  assign cw_coef = coef;
+  assign cw_height = height;
+
+  // Held input pair
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cw_valid <= 1'b0;
-    end else if (emit) begin
-      cw_valid <= 1'b1;
-    end else if (cw_ready) begin
-      cw_valid <= 1'b0;
+      held_valid <= 1'b0;
+    end else if (pair_take) begin
+      held_valid <= 1'b1;
+    end else if (emit && !flush_row) begin
+      held_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (emit) begin
-      cw_data <= beat_data;
-      cw_sof <= top_row & (group == 7'd0) & (pair == 3'd0);
-      cw_eol <= (group == last_group) & (pair == 3'd7);
-      cw_eof <= last_row & (group == last_group) & (pair == 3'd7);
-      cw_coef <= coef;
-      cw_height <= height;
+    if (pair_take) begin
+      held_pair <= pair_data;
     end
   end
 
-  // Binned luma: row 2r holds lines 2r and 2r + 1 as its lines 2 and 3.
-  assign luma_sum = {2'b0, line_pair[2][11:0]} + {2'b0, line_pair[2][23:12]} + {2'b0, line_pair[3][11:0]} + {2'b0, line_pair[3][23:12]};
+  // Binned luma: row 2r holds lines 2r and 2r + 1 as its lines 2 and 3. The sums
+  // of each line's two pixels are registered before the last add, because the
+  // pair select before them already takes half the cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      luma_step <= 1'b0;
+    end else begin
+      luma_step <= luma_emit;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (luma_emit) begin
+      luma_upper <= {1'b0, line_pair[2][11:0]} + {1'b0, line_pair[2][23:12]};
+      luma_lower <= {1'b0, line_pair[3][11:0]} + {1'b0, line_pair[3][23:12]};
+      luma_pair <= pair;
+    end
+  end
+
+  assign luma_sum = {1'b0, luma_upper} + {1'b0, luma_lower};
+
+  always_ff @(posedge clk) begin
+    if (luma_step) begin
       for (int b = 0; b < 7; b++) begin
-        if (pair == 3'(b)) begin
+        if (luma_pair == 3'(b)) begin
           luma_bytes[8*b +: 8] <= luma_sum[13:6];
         end
       end
-      if (pair == 3'd7) begin
+      if (luma_pair == 3'd7) begin
         luma_write_data <= {luma_sum[13:6], luma_bytes};
       end
     end
@@ -364,7 +391,7 @@ module strip_window (
       luma_write_sram <= 3'd0;
       queue_quotient <= 6'd0;
     end else begin
-      if (luma_emit && pair == 3'd7) begin
+      if (luma_step && luma_pair == 3'd7) begin
         luma_write_valid <= 1'b1;
       end else if (luma_write_grant) begin
         luma_write_valid <= 1'b0;

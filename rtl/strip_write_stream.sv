@@ -69,6 +69,8 @@ module strip_write_stream (
   logic [9:0]  last_luma_row;
   logic [10:0] last_line;
   logic        first_beat;
+  logic [28:0] raw_base;
+  logic [28:0] luma_base;
 
   // Raw reads
   logic [10:0] raw_count;
@@ -123,8 +125,8 @@ module strip_write_stream (
   logic        rest_last;
   logic        rest_eof;
   logic [47:0] pixels;
-  logic        out_free;
-  logic        load_beat;
+  logic        rest_beat;
+  logic        beat_take;
   logic        beat_luma;
   logic [28:0] raw_address;
   logic [28:0] luma_address;
@@ -132,7 +134,7 @@ module strip_write_stream (
   // Frame hand-off
   assign next_full = next_valid;
   assign start = !active & next_valid;
-  assign frame_done = wr_valid & wr_ready & wr_eof;
+  assign frame_done = beat_take & wr_eof;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,8 +170,8 @@ module strip_write_stream (
     end
 
     if (start) begin
-      wr_ref_raw_base <= {next_raw_base, 3'd0};
-      wr_ref_luma_base <= {next_luma_base, 3'd0};
+      raw_base <= next_raw_base;
+      luma_base <= next_luma_base;
       wr_ref_width <= next_width;
       wr_ref_height <= next_height;
       wr_ref_error <= error_valid ? error_value : next_error;
@@ -181,6 +183,9 @@ module strip_write_stream (
       wr_ref_error <= error_value;
     end
   end
+
+  assign wr_ref_raw_base = {raw_base, 3'd0};
+  assign wr_ref_luma_base = {luma_base, 3'd0};
 
   // Run choice: a luma run once four beats are queued, else a raw run of a written line.
   assign raw_distance = lines_written - raw_line;
@@ -358,10 +363,17 @@ module strip_write_stream (
     endcase
   end
 
-  // Repacking: three raw words give four beats of 48 pixel bits, leaving 16, 32, 48 and 0 bits.
-  assign out_free = !wr_valid | wr_ready;
-  assign load_beat = out_free & ((rest_parts == 2'd3) | (queue_count != 2'd0));
-  assign queue_pop = load_beat & (rest_parts != 2'd3);
+  // Repacking: three raw words give four beats of 48 pixel bits, leaving 16, 32,
+  // 48 and 0 bits. The beat is formed from the queue head and the rest, which
+  // stay as they are until it is taken.
+  assign rest_beat = (rest_parts == 2'd3);
+  assign beat_luma = !rest_beat & head_flags[2];
+  assign wr_valid = rest_beat | (queue_count != 2'd0);
+  assign wr_last = rest_beat ? rest_last : head_flags[2] & head_flags[1];
+  assign wr_eof = rest_beat ? rest_eof : head_flags[2] & head_flags[0];
+  assign wr_sof = first_beat;
+  assign beat_take = wr_valid & wr_ready;
+  assign queue_pop = beat_take & !rest_beat;
 
   always_comb begin
     case (rest_parts)
@@ -370,56 +382,39 @@ module strip_write_stream (
       2'd2: pixels = {head_data[15:0], rest[31:0]};
       default: pixels = rest;
     endcase
+
+    if (beat_luma) begin
+      wr_data = head_data;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        wr_data[16*i +: 16] = {4'd0, pixels[12*i +: 12]};
+      end
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rest_parts <= 2'd0;
-      wr_valid <= 1'b0;
       first_beat <= 1'b0;
     end else begin
       if (start) begin
         first_beat <= 1'b1;
+      end else if (beat_take) begin
+        first_beat <= 1'b0;
       end
 
-      if (load_beat) begin
-        wr_valid <= 1'b1;
-        first_beat <= 1'b0;
-        if (rest_parts == 2'd3 || !head_flags[2]) begin
-          rest_parts <= rest_parts + 2'd1;
-        end
-      end else if (wr_ready) begin
-        wr_valid <= 1'b0;
+      if (beat_take && !beat_luma) begin
+        rest_parts <= rest_parts + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load_beat) begin
-      wr_sof <= first_beat;
-      if (rest_parts == 2'd3) begin
-        beat_luma <= 1'b0;
-        wr_last <= rest_last;
-        wr_eof <= rest_eof;
-      end else begin
-        beat_luma <= head_flags[2];
-        wr_last <= head_flags[2] & head_flags[1];
-        wr_eof <= head_flags[2] & head_flags[0];
-      end
-
-      if (rest_parts != 2'd3 && head_flags[2]) begin
-        wr_data <= head_data;
-      end else begin
-        for (int i = 0; i < 4; i++) begin
-          wr_data[16*i +: 16] <= {4'd0, pixels[12*i +: 12]};
-        end
-      end
-
+    if (queue_pop) begin
       case (rest_parts)
         2'd0: rest <= {32'd0, head_data[63:48]};
         2'd1: rest <= {16'd0, head_data[63:32]};
-        2'd2: rest <= head_data[63:16];
-        default: rest <= 48'd0;
+        default: rest <= head_data[63:16];
       endcase
 
       if (rest_parts == 2'd2) begin
@@ -436,7 +431,7 @@ module strip_write_stream (
     if (start) begin
       raw_address <= next_raw_base;
       luma_address <= next_luma_base;
-    end else if (wr_valid && wr_ready) begin
+    end else if (beat_take) begin
       if (beat_luma) begin
         luma_address <= luma_address + 29'd1;
       end else begin

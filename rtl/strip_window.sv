@@ -88,6 +88,8 @@ module strip_window (
   logic [2:0]  line_offset [5];
   logic [1:0]  read_slot;
   logic [2:0]  read_slot_base;
+  logic [5:0]  read_slot_quotient;
+  logic [4:0]  read_slot_line;
   logic [2:0]  return_valid;
   logic [1:0]  return_slot [3];
   logic [2:0]  return_base [3];
@@ -173,21 +175,21 @@ module strip_window (
     end
   end
 
-  // SRAM s holds line (s - read_base) mod 5 of the window; the fifth is idle.
-  always_comb begin
-    for (int s = 0; s < 5; s++) begin
-      line_offset[s] = (3'(s) >= read_base) ? 3'(s) - read_base : 3'(s) + 3'd5 - read_base;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (read_issue) begin
       read_slot <= ring_slot;
       read_slot_base <= read_base;
-      for (int s = 0; s < 5; s++) begin
-        read_mask[s] <= (line_offset[s] != 3'd4);
-        read_address[10*s +: 10] <= {read_quotient, 4'(read_line + 5'(line_offset[s]))};
-      end
+      read_slot_quotient <= read_quotient;
+      read_slot_line <= read_line;
+    end
+  end
+
+  // SRAM s holds line (s - base) mod 5 of the window; the fifth is idle.
+  always_comb begin
+    for (int s = 0; s < 5; s++) begin
+      line_offset[s] = (3'(s) >= read_slot_base) ? 3'(s) - read_slot_base : 3'(s) + 3'd5 - read_slot_base;
+      read_mask[s] = (line_offset[s] != 3'd4);
+      read_address[10*s +: 10] = {read_slot_quotient, 4'(read_slot_line + 5'(line_offset[s]))};
     end
   end
 

@@ -64,10 +64,6 @@ module strip_write_stream (
 
   // Frame
   logic        active;
-  logic [5:0]  last_run;
-  logic [6:0]  last_column;
-  logic [9:0]  last_luma_row;
-  logic [10:0] last_line;
   logic        first_beat;
   logic [28:0] raw_base;
   logic [28:0] luma_base;
@@ -93,6 +89,7 @@ module strip_write_stream (
   logic [6:0]  luma_column;
   logic [9:0]  luma_row;
   logic        luma_done;
+  logic        luma_column_end;
   logic        luma_frame_end;
   logic        luma_take;
 
@@ -175,10 +172,6 @@ module strip_write_stream (
       wr_ref_width <= next_width;
       wr_ref_height <= next_height;
       wr_ref_error <= error_valid ? error_value : next_error;
-      last_run <= next_width[10:5] - 6'd1;
-      last_column <= next_width[10:4] - 7'd1;
-      last_luma_row <= next_height[10:1] - 10'd1;
-      last_line <= next_height - 11'd1;
     end else if (error_valid && !next_valid) begin
       wr_ref_error <= error_value;
     end
@@ -193,9 +186,10 @@ module strip_write_stream (
   assign raw_ready = (raw_distance != 5'd0) & (raw_distance <= 5'd16);
   assign luma_take = read_grant & run_luma;
   assign run_end = run_luma ? (run_word == 3'd3) : (run_word == 3'd5);
-  assign raw_line_end = (raw_run == last_run);
-  assign raw_frame_end = raw_line_end & (raw_count == last_line);
-  assign luma_frame_end = (luma_column == last_column) & (luma_row == last_luma_row);
+  assign raw_line_end = (raw_run + 6'd1 == wr_ref_width[10:5]);
+  assign raw_frame_end = raw_line_end & (raw_count + 11'd1 == wr_ref_height);
+  assign luma_column_end = (luma_column + 7'd1 == wr_ref_width[10:4]);
+  assign luma_frame_end = luma_column_end & (luma_row + 10'd1 == wr_ref_height[10:1]);
 
   assign read_valid = run_active & (reserved != 2'd3);
   assign read_sram = run_luma ? queue_sram : raw_sram;
@@ -262,7 +256,7 @@ module strip_write_stream (
           end else begin
             queue_sram <= queue_sram + 3'd1;
           end
-          if (luma_column == last_column) begin
+          if (luma_column_end) begin
             luma_column <= 7'd0;
             luma_row <= luma_row + 10'd1;
           end else begin

@@ -93,9 +93,10 @@ module strip_luma_blocks (
   logic [63:0] word_b;
   logic [15:0] carry_a;
   logic [15:0] carry_b;
-  logic [191:0] group_a;
-  logic [191:0] group_b;
-  logic [63:0] binned;
+  logic [2:0]  return_first;
+  logic [23:0] bin_a [3];
+  logic [23:0] bin_b [3];
+  logic [7:0]  binned [3];
 
   // Frame hand-off
   assign next_full = next_valid;
@@ -117,7 +118,7 @@ module strip_luma_blocks (
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (!next_valid) begin
       next_line <= push_first_line;
       next_rotation <= push_first_rotation;
       next_width <= push_width;
@@ -283,6 +284,7 @@ module strip_luma_blocks (
     return_word[1] <= return_word[0];
     return_sram[1] <= return_sram[0];
     return_word[2] <= return_word[1];
+    return_first <= 3'd1 << return_word[1];
     return_mask_a <= 5'd1 << return_sram[1];
     return_mask_b <= 5'd1 << add_mod5(return_sram[1], 3'd1);
   end
@@ -293,30 +295,37 @@ module strip_luma_blocks (
 
   // 2x2 binning: each landing word completes two or three pairs of both lines,
   // and the 16 or 8 bits that pairs 2 and 5 need of the word before are carried.
-  assign group_a = {word_a[63:40], word_a[39:16], {word_a[15:0], carry_a[7:0]}, word_a[55:32], word_a[31:8], {word_a[7:0], carry_a}, word_a[47:24], word_a[23:0]};
-  assign group_b = {word_b[63:40], word_b[39:16], {word_b[15:0], carry_b[7:0]}, word_b[55:32], word_b[31:8], {word_b[7:0], carry_b}, word_b[47:24], word_b[23:0]};
+  // Three adders serve the three words, chosen by a one-hot word register.
+  always_comb begin
+    bin_a[0] = ({24{return_first[0]}} & word_a[23:0]) | ({24{return_first[1]}} & {word_a[7:0], carry_a}) | ({24{return_first[2]}} & {word_a[15:0], carry_a[7:0]});
+    bin_b[0] = ({24{return_first[0]}} & word_b[23:0]) | ({24{return_first[1]}} & {word_b[7:0], carry_b}) | ({24{return_first[2]}} & {word_b[15:0], carry_b[7:0]});
+    bin_a[1] = ({24{return_first[0]}} & word_a[47:24]) | ({24{return_first[1]}} & word_a[31:8]) | ({24{return_first[2]}} & word_a[39:16]);
+    bin_b[1] = ({24{return_first[0]}} & word_b[47:24]) | ({24{return_first[1]}} & word_b[31:8]) | ({24{return_first[2]}} & word_b[39:16]);
+    bin_a[2] = ({24{return_first[1]}} & word_a[55:32]) | ({24{return_first[2]}} & word_a[63:40]);
+    bin_b[2] = ({24{return_first[1]}} & word_b[55:32]) | ({24{return_first[2]}} & word_b[63:40]);
+  end
 
-  for (genvar c = 0; c < 8; c++) begin : g_bin
+  for (genvar c = 0; c < 3; c++) begin : g_bin
     logic [13:0] sum;
-    assign sum = {2'd0, group_a[24*c +: 12]} + {2'd0, group_a[24*c + 12 +: 12]} + {2'd0, group_b[24*c +: 12]} + {2'd0, group_b[24*c + 12 +: 12]};
-    assign binned[8*c +: 8] = sum[13:6];
+    assign sum = {2'd0, bin_a[c][11:0]} + {2'd0, bin_a[c][23:12]} + {2'd0, bin_b[c][11:0]} + {2'd0, bin_b[c][23:12]};
+    assign binned[c] = sum[13:6];
   end
 
   always_ff @(posedge clk) begin
     if (return_valid[2]) begin
       case (return_word[2])
         2'd0: begin
-          lb_data[15:0] <= binned[15:0];
+          lb_data[15:0] <= {binned[1], binned[0]};
           carry_a <= word_a[63:48];
           carry_b <= word_b[63:48];
         end
         2'd1: begin
-          lb_data[39:16] <= binned[39:16];
+          lb_data[39:16] <= {binned[2], binned[1], binned[0]};
           carry_a[7:0] <= word_a[63:56];
           carry_b[7:0] <= word_b[63:56];
         end
         default: begin
-          lb_data[63:40] <= binned[63:40];
+          lb_data[63:40] <= {binned[2], binned[1], binned[0]};
         end
       endcase
     end

@@ -123,8 +123,8 @@ module strip_window (
   logic        luma_ok;
   logic        luma_emit;
   logic        luma_step;
-  logic [12:0] luma_upper;
-  logic [12:0] luma_lower;
+  logic [23:0] luma_upper;
+  logic [23:0] luma_lower;
   logic [2:0]  luma_pair;
   logic [13:0] luma_sum;
   logic [55:0] luma_bytes;
@@ -150,7 +150,7 @@ module strip_window (
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (!next_valid) begin
       next_line <= push_first_line;
       next_rotation <= push_first_rotation;
       next_last_group <= push_width[10:4] - 7'd1;
@@ -181,6 +181,9 @@ module strip_window (
       read_slot_base <= read_base;
       read_slot_quotient <= read_quotient;
       read_slot_line <= read_line;
+      for (int s = 0; s < 5; s++) begin
+        read_mask[s] <= (3'(s) != add_mod5(read_base, 3'd4));
+      end
     end
   end
 
@@ -188,7 +191,6 @@ module strip_window (
   always_comb begin
     for (int s = 0; s < 5; s++) begin
       line_offset[s] = (3'(s) >= read_slot_base) ? 3'(s) - read_slot_base : 3'(s) + 3'd5 - read_slot_base;
-      read_mask[s] = (line_offset[s] != 3'd4);
       read_address[10*s +: 10] = {read_slot_quotient, 4'(read_slot_line + 5'(line_offset[s]))};
     end
   end
@@ -350,9 +352,9 @@ module strip_window (
     end
   end
 
-  // Binned luma: row 2r holds lines 2r and 2r + 1 as its lines 2 and 3. The sums
-  // of each line's two pixels are registered before the last add, because the
-  // pair select before them already takes half the cycle.
+  // Binned luma: row 2r holds lines 2r and 2r + 1 as its lines 2 and 3. Their
+  // pairs are registered before the sum, because the pair select before them
+  // already takes half the cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       luma_step <= 1'b0;
@@ -363,13 +365,13 @@ module strip_window (
 
   always_ff @(posedge clk) begin
     if (luma_emit) begin
-      luma_upper <= {1'b0, line_pair[2][11:0]} + {1'b0, line_pair[2][23:12]};
-      luma_lower <= {1'b0, line_pair[3][11:0]} + {1'b0, line_pair[3][23:12]};
+      luma_upper <= line_pair[2];
+      luma_lower <= line_pair[3];
       luma_pair <= pair;
     end
   end
 
-  assign luma_sum = {1'b0, luma_upper} + {1'b0, luma_lower};
+  assign luma_sum = {2'b0, luma_upper[11:0]} + {2'b0, luma_upper[23:12]} + {2'b0, luma_lower[11:0]} + {2'b0, luma_lower[23:12]};
 
   always_ff @(posedge clk) begin
     if (luma_step) begin

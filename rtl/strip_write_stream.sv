@@ -154,7 +154,7 @@ module strip_write_stream (
 
   // The frame error comes with the frame's last pair, after its settings were handed over.
   always_ff @(posedge clk) begin
-    if (push) begin
+    if (!next_valid) begin
       next_raw_base <= push_raw_base[31:3];
       next_luma_base <= push_luma_base[31:3];
       next_width <= push_width;
@@ -162,7 +162,7 @@ module strip_write_stream (
       next_line <= push_first_line;
       next_rotation <= push_first_rotation;
       next_error <= 1'b0;
-    end else if (error_valid && next_valid) begin
+    end else if (error_valid) begin
       next_error <= error_value;
     end
 

@@ -3,26 +3,32 @@ Strip buffer
 
 The strip buffer holds sixteen raw line slots in five 1024x64 single-port
 SRAMs (``u_strip_buf.u_sram[0]`` to ``[4]``). On off frames it feeds the
-window columns to the color path and writes the raw frame and its binned luma
-to memory. On on frames it stores the arriving band and the band that waits
-for its vectors, and sends each block twice, binned for the search and raw for
-the differencing.
+window columns to the color path, bins the luma and writes the raw frame and
+its binned luma to memory. On on frames it stores the arriving band and the
+band that waits for its vectors, and sends each block twice, binned for the
+search and raw for the differencing.
+
+Every reader keeps a ring of one 16-pixel group for each line it reads, and
+refills a word of the ring as soon as the last pair that needs it has gone.
+The reads therefore follow the pairs at a fixed lead, and no reader buffers
+more than the three words of one group.
 
 Line slots and word packing
 ---------------------------
 
-A slot holds one line of up to 1600 pixels. Sixteen pixels (eight pairs) are
-packed into three 64-bit words, with pair ``p`` of the group in bits
+Lines are numbered in the order in which they arrive, across frames of both
+types, and line ``n`` takes slot ``n mod 16``. Sixteen pixels (eight pairs)
+are packed into three 64-bit words, with pair ``p`` of the group in bits
 ``24p`` to ``24p + 23`` and the even pixel in the low 12 bits, so a line of
 ``W`` pixels is ``3W/16`` words (300 at 1600 wide).
 
-Word ``i`` of a line with rotation ``r`` lies in SRAM ``(i + r) mod 5`` at
-address ``60s + floor(i/5)``, where ``s`` is the slot. Each slot uses 60
-addresses in every SRAM, 960 of the 1024. The rotation of a line is its line
-number in the frame modulo 5, not its slot, so any five consecutive lines of a
-frame fall into five different SRAMs for every word index. The window reads
-one word of four lines in one cycle, and the two lines of a luma block in one
-cycle, whichever slots the lines were given.
+Word ``i`` of line ``n`` lies in SRAM ``(i + n) mod 5`` at address
+``16 floor(i/5) + (n mod 16)``. A slot uses 60 addresses in every SRAM, 0 to
+959 in all. Any five consecutive lines fall into five different SRAMs for
+every word index, also across a change of frame, so the window reads one word
+of four lines in one cycle and the luma blocks one word of two lines. Addresses
+960 to 1023 hold the luma queue, 320 beats of eight luma bytes, entry ``e`` in
+SRAM ``e mod 5`` at address ``960 + floor(e/5)``.
 
 Slot life cycle
 ---------------
@@ -43,12 +49,12 @@ block           every on-frame line            after the last on-block beat of t
                                                line's band
 =============== ============================== =====================================
 
-A slot also keeps a written flag, set when the line's last word has been
-written, and the top bit of a five-bit ring position. Readers name a line by
-its ring position, so a reader that runs ahead can tell the line it wants from
-the older line that still holds the slot. A word may be read once its line
-holds the slot and the word itself has been written, which lets the window
-and the luma source read a line while it is still arriving.
+Words are written in order, so the input keeps just the number of lines
+written, modulo 32, and the number of words written of the line after them. A
+reader may read word ``i`` of line ``n`` once ``n`` is 1 to 16 lines behind
+that count, or is the line being written and more than ``i`` of its words are
+written. The window reads a frame's line 1 for row 0 while it is still
+arriving in this way.
 
 An off frame holds at most seven slots: line ``L`` is allocated only once line
 ``L - 7`` of the same frame has been freed. An on frame holds at most two
@@ -69,82 +75,87 @@ off to off            the draining lines of both frames                   14
 Normal operation on off frames
 ------------------------------
 
-While line ``y + 2`` arrives, each pair goes out at once with the four rows
-above it as one window-column beat for output row ``y``. The four rows come
-from a read-ahead buffer of four lines, a ring of four words for each line,
-which is refilled one word of all four lines at a time as the pairs leave.
-A word is read as soon as the word four places before it has been used, which
-leaves at least three cycles of slack at one pair a cycle. Rows outside the
-frame are mirrored as the specification requires (Window and frame edges):
-rows ``-2`` and ``-1`` read lines 2 and 1, rows ``H`` and ``H + 1`` read
-lines ``H - 2`` and ``H - 3``. At the top, line 2 comes from the input pair
-itself. After the frame's last pair the window reads go on alone and send
-rows ``H - 2`` and ``H - 1`` with no further input. The window reads move on
-to the next frame while the last rows are still going out, so that the next
-frame's row 0 is ready when its line 2 arrives.
+While line ``y + 2`` arrives, each pair goes out with the four rows above it
+as one window-column beat for output row ``y``. The four rows come from the
+window ring, one group of lines ``y - 2`` to ``y + 1``. The ring frees word 0
+of the group when pair 2 goes, word 1 with pair 5 and word 2 with pair 7, and
+in that cycle the window decides the read of the same word of the next group,
+which reaches the ring four cycles later, one pair before it is needed at one
+pair a cycle. The input pair waits in a one-pair buffer of its own, and the
+beat is formed from the ring and that buffer, which stay unchanged until the
+color path takes it.
 
-While line ``2r + 1`` arrives, line ``2r`` is read back through a one-line
-ring of its own, and each pair with the same pair of line ``2r`` gives the
-luma byte ``L(x/2, r)`` (Binned luma). Eight bytes make one write beat. This
-read is separate from the window, so the luma of a frame's line 1 does not
-wait for the previous frame's last window rows.
+Rows outside the frame are mirrored as the specification requires (Window
+and frame edges): rows ``-2`` and ``-1`` read lines 2 and 1, rows ``H`` and
+``H + 1`` read lines ``H - 2`` and ``H - 3``. At the top, line 2 comes from
+the input pair itself. After the frame's last pair the window sends rows
+``H - 2`` and ``H - 1`` with no further input, and its reads move on to the
+next frame's row 0 in the same stream of groups. The next frame's first pair
+of line 2 can wait in the one-pair buffer while the last rows go out, so at
+constant geometry the next frame never waits for them.
 
-Each line is read back once it is written, repacked into beats of four 16-bit
-containers and written at ``RAW_BASE + 2(yW + x)`` (Raw frame in memory).
-Both memory buffers are contiguous, so every beat address is the previous one
-of its kind plus 8. The write stream sends runs of eight raw beats or four
-luma beats, each closed by ``wr_last``. A luma run starts only when its four
-beats are queued, so a run never waits on the input. ``wr_sof`` marks the
-frame's first beat and ``wr_eof`` its last, whichever of the two kinds that
-is, with the frame's settings and error flag on ``wr_ref_*``.
+Even rows also give the binned luma. Row ``2r`` holds line ``2r`` as its
+centre and line ``2r + 1`` below it, so each of its beats gives ``L(x/2, r)``
+(Binned luma). Eight bytes make one beat of the luma queue.
+
+The write stream reads each line back once it is written, repacks it into
+beats of four 16-bit containers and writes them at ``RAW_BASE + 2(yW + x)``
+(Raw frame in memory). It runs six raw words as one run of eight beats, or four
+luma-queue entries as one run of four beats, each run closed by ``wr_last``.
+A luma run goes first whenever four entries are queued, and a raw run starts
+once its line is written, so a run never waits on the input. Both memory
+buffers are contiguous, so each beat address is the previous one of its kind
+plus 8. ``wr_sof`` marks the frame's first beat and ``wr_eof`` its last,
+whichever of the two kinds that is, with the frame's settings and error flag
+on ``wr_ref_*``.
 
 Normal operation on on frames
 -----------------------------
 
 Once the last line of a band is written, the luma-block reader walks its
-blocks in order. Each beat reads one 16-pixel group of two raw lines, three
-words from two SRAMs at a time, and bins it into eight luma bytes in the
-order of the unit contract. A short band (``H`` not a multiple of 8) gives
-four beats a block and ``lb_short``.
+blocks in order. Each beat reads one 16-pixel group of two raw lines, one word
+of both lines a cycle, and bins each word as it lands into the bytes of the
+pairs that end in it. A short band (``H`` not a multiple of 8) gives four
+beats a block and ``lb_short``.
 
 The on-block reader walks the same blocks and sends each block row by row,
-two pixels a beat, through a one-line read-ahead ring. It starts a block only
+two pixels a beat, straight from a ring of one group. It starts a block only
 after the luma-block reader has sent that block, so it always lags the luma
 blocks, and it releases the band's slots with the band's last beat.
 
 Arbitration
 -----------
 
-Every SRAM input comes from a flop, and every read data bit is captured by a
-flop straight from the macro. A read granted in cycle ``c`` is in the capture
-flops in cycle ``c + 3``. The arbiter grants the SRAMs in a fixed order.
+Every SRAM input comes from a flop, every request comes from flops, and
+every read data bit is captured by a flop straight from the macro. A read
+granted in cycle ``c`` is in the capture flops in cycle ``c + 3``. A request
+waits for every earlier request in the order below that asks for the same
+SRAM, granted or not, so each grant is one level of logic.
 
 ========= ============================= ===================================
-priority  requester                     each request
+order     requester                     each request
 ========= ============================= ===================================
 1         window                        one word of four lines, four SRAMs
-2         line write                    one word, from a two-entry queue
-3         luma source                   one word of line ``2r``
-4         raw write-back                one word, into a four-word queue
+2         line write                    one word from the write register
+3         luma queue write              one beat of eight luma bytes
+4         write stream                  one raw word or luma-queue entry
 5         on blocks                     one word
 6         luma blocks                   one word of two lines, two SRAMs
 ========= ============================= ===================================
 
-The window never waits, and the others fit in what is left. At one pair a
-cycle, eight pairs need the following accesses out of the 40 that five SRAMs
-give in eight cycles.
+The window never waits, and the line write waits at most one cycle for it,
+before the next word of the line is complete. At one pair a cycle, eight
+pairs need the following accesses out of the 40 that five SRAMs give in eight
+cycles.
 
-========================= ==================================== ========
-frame                     accesses for eight pairs             of 40
-========================= ==================================== ========
-off, even line            12 window, 3 write, 3 raw            18
-off, odd line             12 window, 3 write, 3 luma, 3 raw    21
-on                        3 write, 3 luma blocks, 3 on blocks  9
-========================= ==================================== ========
-
-The window's fifth SRAM is free in each of its cycles, and the five other
-cycles are free in every SRAM, so the single-word requesters meet at most one
-cycle of delay from each other.
+========================= ===================================== ========
+frame                     accesses for eight pairs              of 40
+========================= ===================================== ========
+off, odd line             12 window, 3 write, 3 raw, 0.5 luma   18.5
+off, even line            12 window, 3 write, 3 raw, 1 luma     19.5
+                          queue write, 0.5 luma
+on                        3 write, 6 luma blocks, 6 on blocks   15
+========================= ===================================== ========
 
 Decisions on the contracts
 --------------------------
@@ -154,6 +165,11 @@ last block, as ``lb_bx`` and ``lb_band`` are, because the contract says they
 mark blocks. ``ob_sof`` and ``ob_eof`` mark the frame's first and last beat,
 because the contract names them beside ``ob_first`` and ``ob_last``.
 
+The window-column, on-block and memory-write beats are formed by logic from
+the rings and the write queue rather than held in output registers. They stay
+unchanged until taken, as the contract asks, but they reach the next unit
+through a few levels of logic.
+
 ``off_frame_start`` is registered, so it pulses in the cycle after the
 ``px_sof`` beat of an off frame is taken. The frame settings ``fd_*`` are
 copied in the cycle that takes the ``px_sof`` beat.
@@ -162,6 +178,28 @@ When a narrow off frame follows a wide one, its line 2 waits until the wide
 frame's last two window rows are out, because the window stream carries them
 first. At constant geometry the input never waits for them.
 
+Size and timing
+---------------
+
+Synthesis of the strip buffer alone at the slow corner (1.08 V, 125 C), with
+a 9.708 ns clock, 0.3 ns of setup uncertainty and registers kept by name,
+gives 17,162 cells, 3,106 of them registers. The worst slack is 1.04 ns by
+ideal clocks before repair and 0.52 ns by the estimate of the layout. With
+each part kept as a module the parts count as below.
+
+======================== ======= ==========
+part                     cells   registers
+======================== ======= ==========
+window and its ring      6,836   1,216
+write stream             3,303   592
+luma blocks              2,555   251
+on blocks and their ring 2,048   360
+SRAM ports and slots     1,468   492
+input                    927     195
+SRAM wrappers            165     0
+strip buffer             17,302  3,106
+======================== ======= ==========
+
 Unit test
 ---------
 
@@ -169,8 +207,9 @@ The unit testbench drives frames into the strip buffer and checks every
 window column against a mirrored window computed in the test, every memory
 write (address, data, runs, frame flags and settings), and every luma-block
 and on-block beat. It also holds each sink to the stream rule that an
-offered beat does not change until taken. The cases below were run with the
-SRAM models of the kit.
+offered beat does not change until taken, and a run that stops making
+progress fails instead of hanging. The cases below were run with the SRAM
+models of the kit.
 
 ======================= ============================================ ================ ========
 case                    frames and timing                            input stalls     result
@@ -180,15 +219,17 @@ sensor timing           seven 1600 x 12 frames, all type changes,    0          
                         sinks always ready
 full rate, off frames   three 1600 x 12 off frames, no blanking,     0                pass
                         sinks always ready
-mixed geometry          9 frames of 64, 96 and 1600 wide, 8 and 12   1,602            pass
+mixed geometry          9 frames of 64, 96 and 1600 wide, 8 and 12   1,595            pass
                         lines, sensor timing
-back-pressure           mixed frames at full rate, sinks ready 40    25,931           pass
+back-pressure           mixed frames at full rate, sinks ready 40    25,976           pass
                         to 70 percent of cycles
-write stalls            mixed frames, write sink ready 5 percent     174,796          pass
+write stalls            mixed frames, write sink ready 5 percent     177,112          pass
                         of cycles
 faulty checker input    a window pixel and a write beat altered in   0                fails,
                         the test's own expectation                                    as it must
 ======================= ============================================ ================ ========
 
-On frames were not run at full rate without blanking for the no-stall check,
-and no reset is applied in mid-traffic.
+On frames at full rate without blanking are not a no-stall case. The
+sensor program run that way took 355 input stalls, because the on blocks of a
+band need a beat in every cycle of the next band. No reset is applied in
+mid-traffic.

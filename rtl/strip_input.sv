@@ -52,7 +52,7 @@ module strip_input (
   logic        frame_on;
   logic [10:0] line;
   logic        line_open;
-  logic [4:0]  line_id;
+  logic [3:0]  line_slot;
   logic [2:0]  line_rotation;
   logic [4:0]  next_line;
   logic [2:0]  next_rotation;
@@ -110,7 +110,7 @@ module strip_input (
       frame_on <= 1'b0;
       line <= 11'd0;
       line_open <= 1'b0;
-      line_id <= 5'd0;
+      line_slot <= 4'd0;
       line_rotation <= 3'd0;
       next_line <= 5'd0;
       next_rotation <= 3'd0;
@@ -129,7 +129,7 @@ module strip_input (
 
         if (line_start) begin
           line_open <= 1'b1;
-          line_id <= next_line;
+          line_slot <= next_line[3:0];
           line_rotation <= next_rotation;
           next_line <= next_line + 5'd1;
           next_rotation <= (next_rotation == 3'd4) ? 3'd0 : next_rotation + 3'd1;
@@ -212,7 +212,7 @@ module strip_input (
     if (word_ends && (!write_valid || write_grant)) begin
       write_data <= word_data;
       write_sram <= word_sram;
-      write_address <= {word_quotient, line_id[3:0]};
+      write_address <= {word_quotient, line_slot};
       write_last <= px_eol;
     end
   end

@@ -209,7 +209,8 @@ write (address, data, runs, frame flags and settings), and every luma-block
 and on-block beat. It also holds each sink to the stream rule that an
 offered beat does not change until taken, and a run that stops making
 progress fails instead of hanging. The cases below were run with the SRAM
-models of the kit.
+models of the kit. The random start fails, as it should, when the reset of
+the window's held-pair flag is taken out, while the other cases still pass.
 
 ======================= ============================================ ================ ========
 case                    frames and timing                            input stalls     result
@@ -225,6 +226,8 @@ back-pressure           mixed frames at full rate, sinks ready 40    25,976     
                         to 70 percent of cycles
 write stalls            mixed frames, write sink ready 5 percent     177,112          pass
                         of cycles
+random start            back-pressure run with every register        26,348           pass
+                        without reset starting from a random value
 faulty checker input    a window pixel and a write beat altered in   0                fails,
                         the test's own expectation                                    as it must
 ======================= ============================================ ================ ========

@@ -14,7 +14,7 @@ for f in "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_be
 done
 
 mkdir -p "$build"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
   +define+FUNCTIONAL --top-module tb_strip_buf -Mdir "$build/obj" \
   "$repo/rtl/skid_buffer.sv" "$repo/rtl/sram_sp_1024x64.sv" "$repo"/rtl/strip_*.sv \
   "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
@@ -57,6 +57,8 @@ run_case mixed_sensor PASS +blank=500
 run_case backpressure PASS +cw_ready=60 +wr_ready=50 +lb_ready=40 +ob_ready=70 +seed=7
 # Long write stalls with random input gaps.
 run_case write_stalls PASS +gap=1 +wr_ready=5 +cw_ready=80 +ob_ready=30 +seed=3
+# Registers without reset start from random values, with back-pressure on every sink.
+run_case random_start PASS +verilator+rand+reset+2 +verilator+seed+5 +cw_ready=60 +wr_ready=50 +lb_ready=40 +ob_ready=70 +seed=11
 # The checker must catch a wrong window pixel and a wrong write.
 run_case checker_window_fault FAIL +corrupt=1 +frames=off
 

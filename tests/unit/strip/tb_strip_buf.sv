@@ -468,7 +468,8 @@ module tb_strip_buf;
     end
   end
 
-  // Stream rules: a beat, once offered, is held until taken
+  // Stream rules: a beat, once offered, is held until taken. Beats seen before
+  // the reset has acted are not beats.
   logic [119:0] cw_held;
   logic [63:0]  wr_held;
   logic [31:0]  wr_addr_held;
@@ -492,14 +493,14 @@ module tb_strip_buf;
     if (ob_waiting && (!ob_valid || ob_data !== ob_held)) begin
       fail("on-block beat dropped or changed before it was taken");
     end
-    cw_waiting <= cw_valid && !cw_ready;
+    cw_waiting <= rst_n && cw_valid && !cw_ready;
     cw_held <= cw_data;
-    wr_waiting <= wr_valid && !wr_ready;
+    wr_waiting <= rst_n && wr_valid && !wr_ready;
     wr_held <= wr_data;
     wr_addr_held <= wr_addr;
-    lb_waiting <= lb_valid && !lb_ready;
+    lb_waiting <= rst_n && lb_valid && !lb_ready;
     lb_held <= lb_data;
-    ob_waiting <= ob_valid && !ob_ready;
+    ob_waiting <= rst_n && ob_valid && !ob_ready;
     ob_held <= ob_data;
   end
 

@@ -93,7 +93,7 @@ module strip_luma_blocks (
   logic [63:0] word_b;
   logic [15:0] carry_a;
   logic [15:0] carry_b;
-  logic [2:0]  return_first;
+  logic [2:0]  word_select;
   logic [23:0] bin_a [3];
   logic [23:0] bin_b [3];
   logic [7:0]  binned [3];
@@ -284,7 +284,7 @@ module strip_luma_blocks (
     return_word[1] <= return_word[0];
     return_sram[1] <= return_sram[0];
     return_word[2] <= return_word[1];
-    return_first <= 3'd1 << return_word[1];
+    word_select <= 3'd1 << return_word[1];
     return_mask_a <= 5'd1 << return_sram[1];
     return_mask_b <= 5'd1 << add_mod5(return_sram[1], 3'd1);
   end
@@ -297,12 +297,12 @@ module strip_luma_blocks (
   // and the 16 or 8 bits that pairs 2 and 5 need of the word before are carried.
   // Three adders serve the three words, chosen by a one-hot word register.
   always_comb begin
-    bin_a[0] = ({24{return_first[0]}} & word_a[23:0]) | ({24{return_first[1]}} & {word_a[7:0], carry_a}) | ({24{return_first[2]}} & {word_a[15:0], carry_a[7:0]});
-    bin_b[0] = ({24{return_first[0]}} & word_b[23:0]) | ({24{return_first[1]}} & {word_b[7:0], carry_b}) | ({24{return_first[2]}} & {word_b[15:0], carry_b[7:0]});
-    bin_a[1] = ({24{return_first[0]}} & word_a[47:24]) | ({24{return_first[1]}} & word_a[31:8]) | ({24{return_first[2]}} & word_a[39:16]);
-    bin_b[1] = ({24{return_first[0]}} & word_b[47:24]) | ({24{return_first[1]}} & word_b[31:8]) | ({24{return_first[2]}} & word_b[39:16]);
-    bin_a[2] = ({24{return_first[1]}} & word_a[55:32]) | ({24{return_first[2]}} & word_a[63:40]);
-    bin_b[2] = ({24{return_first[1]}} & word_b[55:32]) | ({24{return_first[2]}} & word_b[63:40]);
+    bin_a[0] = ({24{word_select[0]}} & word_a[23:0]) | ({24{word_select[1]}} & {word_a[7:0], carry_a}) | ({24{word_select[2]}} & {word_a[15:0], carry_a[7:0]});
+    bin_b[0] = ({24{word_select[0]}} & word_b[23:0]) | ({24{word_select[1]}} & {word_b[7:0], carry_b}) | ({24{word_select[2]}} & {word_b[15:0], carry_b[7:0]});
+    bin_a[1] = ({24{word_select[0]}} & word_a[47:24]) | ({24{word_select[1]}} & word_a[31:8]) | ({24{word_select[2]}} & word_a[39:16]);
+    bin_b[1] = ({24{word_select[0]}} & word_b[47:24]) | ({24{word_select[1]}} & word_b[31:8]) | ({24{word_select[2]}} & word_b[39:16]);
+    bin_a[2] = ({24{word_select[1]}} & word_a[55:32]) | ({24{word_select[2]}} & word_a[63:40]);
+    bin_b[2] = ({24{word_select[1]}} & word_b[55:32]) | ({24{word_select[2]}} & word_b[63:40]);
   end
 
   for (genvar c = 0; c < 3; c++) begin : g_bin

@@ -16,7 +16,7 @@ done
 mkdir -p "$build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
   +define+FUNCTIONAL --top-module tb_strip_buf -Mdir "$build/obj" \
-  "$repo/rtl/skid_buffer.sv" "$repo/rtl/sram_sp_1024x64.sv" "$repo"/rtl/strip_*.sv \
+  "$repo/rtl/sram_sp_1024x64.sv" "$repo"/rtl/strip_*.sv \
   "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$repo/tests/unit/strip/tb_strip_buf.sv" > "$build/build.log" 2>&1 || {
   tail -40 "$build/build.log"

@@ -175,15 +175,14 @@ module strip_window (
     end
   end
 
+  // The request is granted in the cycle after the decision, the only cycle in which it is read.
   always_ff @(posedge clk) begin
-    if (read_issue) begin
-      read_slot <= ring_slot;
-      read_slot_base <= read_base;
-      read_slot_quotient <= read_quotient;
-      read_slot_line <= read_line;
-      for (int s = 0; s < 5; s++) begin
-        read_mask[s] <= (3'(s) != add_mod5(read_base, 3'd4));
-      end
+    read_slot <= ring_slot;
+    read_slot_base <= read_base;
+    read_slot_quotient <= read_quotient;
+    read_slot_line <= read_line;
+    for (int s = 0; s < 5; s++) begin
+      read_mask[s] <= (3'(s) != add_mod5(read_base, 3'd4));
     end
   end
 
@@ -364,11 +363,9 @@ module strip_window (
   end
 
   always_ff @(posedge clk) begin
-    if (luma_emit) begin
-      luma_upper <= line_pair[2];
-      luma_lower <= line_pair[3];
-      luma_pair <= pair;
-    end
+    luma_upper <= line_pair[2];
+    luma_lower <= line_pair[3];
+    luma_pair <= pair;
   end
 
   assign luma_sum = {2'b0, luma_upper[11:0]} + {2'b0, luma_upper[23:12]} + {2'b0, luma_lower[11:0]} + {2'b0, luma_lower[23:12]};

@@ -43,6 +43,7 @@ module strip_on_blocks (
   logic [10:0] next_height;
   logic        start;
   logic [6:0]  permits;
+  logic        permit_used;
 
   // Read pointer
   logic        read_active;
@@ -124,9 +125,12 @@ module strip_on_blocks (
   assign read_issue = read_active & ring_ready & !read_valid & (!read_block_start | (permits != 7'd0));
 
   // The request waits in flops until it is granted, so no ready signal of the stream reaches the arbiter.
+  // A block start uses its permit one cycle late, which is safe because the
+  // request then still waits and no further request can be made.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
+      permit_used <= 1'b0;
       permits <= 7'd0;
     end else begin
       if (read_issue) begin
@@ -134,7 +138,8 @@ module strip_on_blocks (
       end else if (read_grant) begin
         read_valid <= 1'b0;
       end
-      permits <= permits + {6'd0, block_permit} - {6'd0, read_issue & read_block_start};
+      permit_used <= read_issue & read_block_start;
+      permits <= permits + {6'd0, block_permit} - {6'd0, permit_used};
     end
   end
 

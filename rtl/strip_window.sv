@@ -105,6 +105,7 @@ module strip_window (
   logic [10:0] row;
   logic [10:0] next_row;
   logic [6:0]  group;
+  logic        last_of_row;
   logic [2:0]  pair;
   logic        flush_row;
   logic        top_row;
@@ -308,7 +309,7 @@ module strip_window (
   assign emit = cw_valid & cw_ready;
   assign window_ready = !held_valid | (emit & !flush_row);
   assign luma_emit = emit & !row[0];
-  assign row_done = emit & (pair == 3'd7) & (group == last_group);
+  assign row_done = emit & (pair == 3'd7) & last_of_row;
 
   for (genvar j = 0; j < 4; j++) begin : g_pair
     assign line_pair[j] = ring_pairs[24*j +: 24];
@@ -329,7 +330,7 @@ module strip_window (
   end
 
   assign cw_sof = top_row & (group == 7'd0) & (pair == 3'd0);
-  assign cw_eol = (group == last_group) & (pair == 3'd7);
+  assign cw_eol = last_of_row & (pair == 3'd7);
   assign cw_eof = last_row & cw_eol;
   assign cw_coef = coef;
   assign cw_height = height;
@@ -421,6 +422,7 @@ module strip_window (
       line <= 5'd0;
       row <= 11'd0;
       group <= 7'd0;
+      last_of_row <= 1'b0;
       pair <= 3'd0;
       flush_row <= 1'b0;
       top_row <= 1'b0;
@@ -435,6 +437,7 @@ module strip_window (
       line <= next_line - 5'd2;
       row <= 11'd0;
       group <= 7'd0;
+      last_of_row <= 1'b0;
       pair <= 3'd0;
       flush_row <= 1'b0;
       top_row <= 1'b1;
@@ -443,8 +446,10 @@ module strip_window (
       last_row <= 1'b0;
     end else if (emit) begin
       pair <= pair + 3'd1;
+      // A row has at least four groups, so the last group of a row is never its first.
       if (pair == 3'd7) begin
-        group <= (group == last_group) ? 7'd0 : group + 7'd1;
+        group <= last_of_row ? 7'd0 : group + 7'd1;
+        last_of_row <= !last_of_row & (group + 7'd1 == last_group);
       end
 
       if (row_done) begin

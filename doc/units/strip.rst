@@ -183,22 +183,28 @@ Size and timing
 
 Synthesis of the strip buffer alone at the slow corner (1.08 V, 125 C), with
 a 9.708 ns clock, 0.3 ns of setup uncertainty and registers kept by name,
-gives 17,162 cells, 3,106 of them registers. The worst slack is 1.04 ns by
-ideal clocks before repair and 0.52 ns by the estimate of the layout. With
+gives 16,970 cells, 3,108 of them registers. The worst slack is 0.43 ns by
+ideal clocks before repair and 0.35 ns by the estimate of the layout. With
 each part kept as a module the parts count as below.
 
 ======================== ======= ==========
 part                     cells   registers
 ======================== ======= ==========
-window and its ring      6,836   1,216
-write stream             3,303   592
-luma blocks              2,555   251
-on blocks and their ring 2,048   360
-SRAM ports and slots     1,468   492
-input                    927     195
+window and its ring      6,679   1,217
+write stream             3,318   592
+luma blocks              2,535   251
+on blocks and their ring 2,044   361
+SRAM ports and slots     1,465   492
+input                    930     195
 SRAM wrappers            165     0
-strip buffer             17,302  3,106
+strip buffer             17,136  3,108
 ======================== ======= ==========
+
+Most of the size is in registers that hold data until it is used, each of
+which also needs its hold path: the window ring of 768 bits, the on-block
+ring of 192, the capture of 320 bits of read data, the write queue and the
+luma beat. The window ring sets the floor, since four lines need three words
+each to cover the four cycles from request to ring.
 
 Unit test
 ---------

@@ -170,8 +170,8 @@ module strip_input (
   assign word_done = take & word_ends;
 
   // Word i of a line lies in SRAM (i + rotation) mod 5 at address 16 * floor(i/5) + slot.
-  // The word position moves one cycle after its word, to keep the counters off the
-  // acceptance; words are at least two pairs apart.
+  // The word position moves one cycle after its word, which keeps the counters off
+  // the acceptance. Words are at least two pairs apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_begun <= 1'b0;
@@ -207,7 +207,8 @@ module strip_input (
   end
 
   // The write register loads whenever it is free at a word's last pair, taken or
-  // not, which keeps the acceptance off its 78 enables; write_valid tells.
+  // not, which keeps the acceptance off its 78 enables. Only write_valid waits for
+  // the pair to be taken.
   always_ff @(posedge clk) begin
     if (word_ends && (!write_valid || write_grant)) begin
       write_data <= word_data;

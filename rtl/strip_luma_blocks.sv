@@ -155,7 +155,7 @@ module strip_luma_blocks (
   assign read_address_a = {word_quotient, line_a};
   assign read_address_b = {word_quotient, line_a + 4'd1};
 
-  // Band readiness is registered to keep it off the grant chain; it is cleared whenever the band moves.
+  // Band readiness is registered to keep it off the grant chain, and cleared whenever the band moves.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       band_ready <= 1'b0;

@@ -124,9 +124,9 @@ module strip_on_blocks (
   assign read_block_start = (read_row == 3'd0) & (read_word == 3'd0);
   assign read_issue = read_active & ring_ready & !read_valid & (!read_block_start | (permits != 7'd0));
 
-  // The request waits in flops until it is granted, so no ready signal of the stream reaches the arbiter.
-  // A block start uses its permit one cycle late, which is safe because the
-  // request then still waits and no further request can be made.
+  // The request waits in flops until it is granted, so no ready signal of the
+  // stream reaches the arbiter. A block start uses its permit one cycle late,
+  // which is safe because no further request can be made while one waits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;

@@ -1,6 +1,6 @@
 // Window columns of off frames. Output row y reads lines y-2 to y+1, one word
 // of all four lines in one cycle, into a ring of one group that is refilled as
-// the pairs go out; line y+2 comes from the input pair. Rows are mirrored at
+// the pairs go out, and line y+2 comes from the input pair. Rows are mirrored at
 // the top and bottom, and the last two rows go out after the frame's input has
 // ended while the reads already move on to the next frame. Even rows also bin
 // their lines y and y+1 into luma, eight bytes to a beat of the luma queue.
@@ -166,8 +166,8 @@ module strip_window (
   assign lines_ready = ((check_distance != 5'd0) & (check_distance <= 5'd16)) | ((check_distance == 5'd0) & (read_index < words_written));
   assign read_issue = read_active & ring_ready & lines_ready;
 
-  // The request is registered, so the arbiter sees it from a flop; a ring slot
-  // is handed out in the cycle its last pair goes, which makes up the cycle.
+  // The request is registered so that the arbiter sees it from a flop. The ring
+  // hands out a slot in the cycle in which its last pair goes, which makes up for it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid <= 1'b0;
@@ -187,7 +187,7 @@ module strip_window (
     end
   end
 
-  // SRAM s holds line (s - base) mod 5 of the window; the fifth is idle.
+  // SRAM s holds line (s - base) mod 5 of the window, and the fifth is idle.
   always_comb begin
     for (int s = 0; s < 5; s++) begin
       line_offset[s] = (3'(s) >= read_slot_base) ? 3'(s) - read_slot_base : 3'(s) + 3'd5 - read_slot_base;

@@ -97,10 +97,7 @@ module strip_input (
   assign allocate_valid = take & line_start;
   assign allocate_slot = next_line[3:0];
   assign allocate_off = !beat_on;
-  assign push_off = take & px_sof & !px_on;
-  assign push_on = take & px_sof & px_on;
-  assign first_line = next_line;
-  assign first_rotation = next_rotation;
+  assign off_frame_start = push_off;
   assign frame_error_valid = take & px_eof & !beat_on;
   assign frame_error = px_error;
   assign window_take = take & !beat_on & (beat_line >= 11'd2);
@@ -115,9 +112,19 @@ module strip_input (
       next_line <= 5'd0;
       next_rotation <= 3'd0;
       pair <= 3'd0;
-      off_frame_start <= 1'b0;
+      push_off <= 1'b0;
+      push_on <= 1'b0;
+      first_line <= 5'd0;
+      first_rotation <= 3'd0;
     end else begin
-      off_frame_start <= push_off;
+      // A frame is handed over in the cycle after its px_sof beat is taken, the
+      // first cycle in which the pixel input shows that frame's settings on fd_*.
+      push_off <= take & px_sof & !px_on;
+      push_on <= take & px_sof & px_on;
+      if (take && px_sof) begin
+        first_line <= next_line;
+        first_rotation <= next_rotation;
+      end
 
       if (take) begin
         pair <= pair + 3'd1;

@@ -265,8 +265,10 @@ module strip_on_blocks (
     endcase
   end
 
+  // The on-block reads come last in the arbitration, so their ring keeps a cycle to spare.
   strip_ring #(
-    .ROWS(1)
+    .ROWS(1),
+    .EARLY(1'b1)
   ) u_ring (
     .clk(clk),
     .rst_n(rst_n),

@@ -1,9 +1,12 @@
 // Read ring of one 16-pixel group for one or more lines. The group's three
 // words are kept side by side, so pair p is simply bits 24p to 24p + 23. A
 // word's place is handed out again in the cycle in which the last pair that
-// needs it goes, which gives a read five or six pairs of lead.
+// needs it goes, which gives a read five or six pairs of lead. With EARLY, the
+// bits of words 0 and 1 that pairs 2 and 5 need are kept aside, so those words
+// go one pair sooner and every read has a cycle to spare.
 module strip_ring #(
-  parameter int ROWS = 1
+  parameter int ROWS = 1,
+  parameter bit EARLY = 1'b0
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -33,18 +36,22 @@ module strip_ring #(
   always_comb begin
     case (pair)
       3'd0, 3'd1: needed = 3'b001;
-      3'd2: needed = 3'b011;
+      3'd2: needed = EARLY ? 3'b010 : 3'b011;
       3'd3, 3'd4: needed = 3'b010;
-      3'd5: needed = 3'b110;
+      3'd5: needed = EARLY ? 3'b100 : 3'b110;
       default: needed = 3'b100;
     endcase
 
-    case (pair)
-      3'd2: freed = consume ? 3'b001 : 3'b000;
-      3'd5: freed = consume ? 3'b010 : 3'b000;
-      3'd7: freed = consume ? 3'b100 : 3'b000;
-      default: freed = 3'b000;
-    endcase
+    freed = 3'b000;
+    if (consume && pair == (EARLY ? 3'd1 : 3'd2)) begin
+      freed = 3'b001;
+    end
+    if (consume && pair == (EARLY ? 3'd4 : 3'd5)) begin
+      freed = 3'b010;
+    end
+    if (consume && pair == 3'd7) begin
+      freed = 3'b100;
+    end
   end
 
   assign pair_ready = ((needed & ~word_valid) == 3'd0);
@@ -58,7 +65,27 @@ module strip_ring #(
   end
 
   for (genvar r = 0; r < ROWS; r++) begin : g_row
-    assign pair_data[24*r +: 24] = groups[r][24*pair +: 24];
+    if (EARLY) begin : g_early
+      logic [15:0] kept;
+
+      always_ff @(posedge clk) begin
+        if (consume && pair == 3'd1) begin
+          kept <= groups[r][63:48];
+        end else if (consume && pair == 3'd4) begin
+          kept[7:0] <= groups[r][127:120];
+        end
+      end
+
+      always_comb begin
+        case (pair)
+          3'd2: pair_data[24*r +: 24] = {groups[r][71:64], kept};
+          3'd5: pair_data[24*r +: 24] = {groups[r][143:128], kept[7:0]};
+          default: pair_data[24*r +: 24] = groups[r][24*pair +: 24];
+        endcase
+      end
+    end else begin : g_plain
+      assign pair_data[24*r +: 24] = groups[r][24*pair +: 24];
+    end
   end
 
   // Slot state

@@ -174,13 +174,6 @@ module tb_strip_buf;
         px_eof <= (y == f.height - 1 && p == f.width / 2 - 1);
         px_on <= f.on;
         px_error <= f.error && (y == f.height - 1 && p == f.width / 2 - 1);
-        if (y == 0 && p == 0) begin
-          fd_width <= 11'(f.width);
-          fd_height <= 11'(f.height);
-          fd_raw_base <= f.raw_base;
-          fd_luma_base <= f.luma_base;
-          fd_coef <= 24'(f.coef);
-        end
         #1;
         while (!px_ready) begin
           stalls++;
@@ -189,6 +182,14 @@ module tb_strip_buf;
         end
         @(negedge clk);
         px_valid <= 1'b0;
+        // As the pixel input does, the settings change once the frame's first beat is taken.
+        if (y == 0 && p == 0) begin
+          fd_width <= 11'(f.width);
+          fd_height <= 11'(f.height);
+          fd_raw_base <= f.raw_base;
+          fd_luma_base <= f.luma_base;
+          fd_coef <= 24'(f.coef);
+        end
         for (int g = 0; g < input_gap; g++) begin
           @(negedge clk);
         end

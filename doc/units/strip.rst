@@ -119,9 +119,12 @@ pairs that end in it. A short band (``H`` not a multiple of 8) gives four
 beats a block and ``lb_short``.
 
 The on-block reader walks the same blocks and sends each block row by row,
-two pixels a beat, straight from a ring of one group. It starts a block only
-after the luma-block reader has sent that block, so it always lags the luma
-blocks, and it releases the band's slots with the band's last beat.
+two pixels a beat, straight from a ring of one group. Its reads come last in
+the arbitration, so its ring keeps aside the bits of words 0 and 1 that pairs
+2 and 5 need and frees those words one pair sooner, which leaves each read a
+cycle to spare. The reader starts a block only after the luma-block reader has
+sent that block, so it always lags the luma blocks, and it releases the band's
+slots with the band's last beat.
 
 Arbitration
 -----------
@@ -172,7 +175,12 @@ through a few levels of logic.
 
 ``off_frame_start`` is registered, so it pulses in the cycle after the
 ``px_sof`` beat of an off frame is taken. The frame settings ``fd_*`` are
-copied in the cycle that takes the ``px_sof`` beat.
+copied in that same cycle, one cycle after the ``px_sof`` beat. The unit
+contract says that a consumer copies them on that beat, but the pixel input
+loads ``fd_*`` when the beat is taken, so they show the frame's settings only
+from the next cycle on, and they hold them until the next frame's ``px_sof``
+beat is taken. Copying one cycle later is right for both readings. The unit
+test changes ``fd_*`` as the pixel input does.
 
 When a narrow off frame follows a wide one, its line 2 waits until the wide
 frame's last two window rows are out, because the window stream carries them
@@ -182,29 +190,30 @@ Size and timing
 ---------------
 
 Synthesis of the strip buffer alone at the slow corner (1.08 V, 125 C), with
-a 9.708 ns clock, 0.3 ns of setup uncertainty and registers kept by name,
-gives 16,970 cells, 3,108 of them registers. The worst slack is 0.43 ns by
-ideal clocks before repair and 0.35 ns by the estimate of the layout. With
-each part kept as a module the parts count as below.
+a 9.708 ns clock, 0.3 ns of setup uncertainty, 1 ns at the ports and registers
+kept by name, gives 17,081 cells, 3,133 of them registers. The worst slack is
+0.10 ns by ideal clocks before repair and 0.11 ns by the estimate of the
+layout. With each part kept as a module the parts count as below.
 
 ======================== ======= ==========
 part                     cells   registers
 ======================== ======= ==========
-window and its ring      6,679   1,217
-write stream             3,318   592
-luma blocks              2,535   251
-on blocks and their ring 2,044   361
-SRAM ports and slots     1,465   492
-input                    930     195
+window and its ring      6,664   1,217
+write stream             3,323   592
+luma blocks              2,543   251
+on blocks and their ring 2,112   377
+SRAM ports and slots     1,462   492
+input                    945     204
 SRAM wrappers            165     0
-strip buffer             17,136  3,108
+strip buffer             17,214  3,133
 ======================== ======= ==========
 
 Most of the size is in registers that hold data until it is used, each of
 which also needs its hold path: the window ring of 768 bits, the on-block
 ring of 192, the capture of 320 bits of read data, the write queue and the
-luma beat. The window ring sets the floor, since four lines need three words
-each to cover the four cycles from request to ring.
+luma beat. The window ring sets the floor, since each of four lines needs
+three words to cover the five cycles from the decision to read a word to the
+word in the ring.
 
 Unit test
 ---------
@@ -226,19 +235,19 @@ sensor timing           seven 1600 x 12 frames, all type changes,    0          
                         sinks always ready
 full rate, off frames   three 1600 x 12 off frames, no blanking,     0                pass
                         sinks always ready
-mixed geometry          9 frames of 64, 96 and 1600 wide, 8 and 12   1,595            pass
+mixed geometry          9 frames of 64, 96 and 1600 wide, 8 and 12   1,587            pass
                         lines, sensor timing
-back-pressure           mixed frames at full rate, sinks ready 40    25,976           pass
+back-pressure           mixed frames at full rate, sinks ready 40    25,940           pass
                         to 70 percent of cycles
 write stalls            mixed frames, write sink ready 5 percent     177,112          pass
                         of cycles
-random start            back-pressure run with every register        26,348           pass
+random start            back-pressure run with every register        26,320           pass
                         without reset starting from a random value
 faulty checker input    a window pixel and a write beat altered in   0                fails,
                         the test's own expectation                                    as it must
 ======================= ============================================ ================ ========
 
 On frames at full rate without blanking are not a no-stall case. The
-sensor program run that way took 355 input stalls, because the on blocks of a
+sensor program run that way took 315 input stalls, because the on blocks of a
 band need a beat in every cycle of the next band. No reset is applied in
 mid-traffic.

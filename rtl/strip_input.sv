@@ -142,9 +142,10 @@ module strip_input (
           next_rotation <= (next_rotation == 3'd4) ? 3'd0 : next_rotation + 3'd1;
         end
 
+        // A line of at least 32 pairs never starts and ends on one beat.
         if (px_eol) begin
           line_open <= 1'b0;
-          line <= beat_line + 11'd1;
+          line <= line + 11'd1;
         end
       end
     end

@@ -111,6 +111,7 @@ module strip_write_stream (
   logic [2:0]  queue_flags [3];
   logic [1:0]  queue_write;
   logic [1:0]  queue_read;
+  logic [2:0]  queue_head;
   logic [1:0]  queue_count;
   logic [63:0] head_data;
   logic [2:0]  head_flags;
@@ -326,6 +327,7 @@ module strip_write_stream (
     if (!rst_n) begin
       queue_write <= 2'd0;
       queue_read <= 2'd0;
+      queue_head <= 3'd1;
       queue_count <= 2'd0;
       reserved <= 2'd0;
     end else begin
@@ -334,6 +336,7 @@ module strip_write_stream (
       end
       if (queue_pop) begin
         queue_read <= (queue_read == 2'd2) ? 2'd0 : queue_read + 2'd1;
+        queue_head <= {queue_head[1:0], queue_head[2]};
       end
       queue_count <= queue_count + {1'b0, return_valid[2]} - {1'b0, queue_pop};
       reserved <= reserved + {1'b0, read_grant} - {1'b0, queue_pop};
@@ -349,12 +352,12 @@ module strip_write_stream (
     end
   end
 
+  // The head is chosen by a one-hot copy of the read pointer, because the beat leaves through logic.
   always_comb begin
-    case (queue_read)
-      2'd0: {head_flags, head_data} = {queue_flags[0], queue_data[0]};
-      2'd1: {head_flags, head_data} = {queue_flags[1], queue_data[1]};
-      default: {head_flags, head_data} = {queue_flags[2], queue_data[2]};
-    endcase
+    {head_flags, head_data} = 67'd0;
+    for (int e = 0; e < 3; e++) begin
+      {head_flags, head_data} = {head_flags, head_data} | ({queue_flags[e], queue_data[e]} & {67{queue_head[e]}});
+    end
   end
 
   // Repacking: three raw words give four beats of 48 pixel bits, leaving 16, 32,

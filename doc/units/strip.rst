@@ -191,21 +191,21 @@ Size and timing
 
 Synthesis of the strip buffer alone at the slow corner (1.08 V, 125 C), with
 a 9.708 ns clock, 0.3 ns of setup uncertainty, 1 ns at the ports and registers
-kept by name, gives 17,081 cells, 3,133 of them registers. The worst slack is
-0.10 ns by ideal clocks before repair and 0.11 ns by the estimate of the
+kept by name, gives 16,967 cells, 3,134 of them registers. The worst slack is
+0.27 ns by ideal clocks before repair and 0.49 ns by the estimate of the
 layout. With each part kept as a module the parts count as below.
 
 ======================== ======= ==========
 part                     cells   registers
 ======================== ======= ==========
-window and its ring      6,664   1,217
-write stream             3,323   592
-luma blocks              2,543   251
-on blocks and their ring 2,112   377
-SRAM ports and slots     1,462   492
-input                    945     204
+window and its ring      6,684   1,217
+write stream             3,295   593
+luma blocks              2,547   251
+on blocks and their ring 2,131   377
+SRAM ports and slots     1,484   492
+input                    948     204
 SRAM wrappers            165     0
-strip buffer             17,214  3,133
+strip buffer             17,254  3,134
 ======================== ======= ==========
 
 Most of the size is in registers that hold data until it is used, each of

@@ -21,16 +21,12 @@
     "rtl/skid_buffer.sv",
     "rtl/sram_2p_512x32.sv",
     "rtl/sram_sp_1024x64.sv",
-    "rtl/strip_arbiter.sv",
     "rtl/strip_buf.sv",
-    "rtl/strip_group_buffer.sv",
     "rtl/strip_input.sv",
-    "rtl/strip_locate.sv",
     "rtl/strip_luma_blocks.sv",
     "rtl/strip_on_blocks.sv",
-    "rtl/strip_raw.sv",
+    "rtl/strip_ring.sv",
     "rtl/strip_window.sv",
-    "rtl/strip_word_ready.sv",
     "rtl/strip_write_stream.sv",
     "rtl/sync_2ff.sv",
     "rtl/oropesa_isp.sv"

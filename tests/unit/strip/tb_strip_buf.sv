@@ -174,13 +174,6 @@ module tb_strip_buf;
         px_eof <= (y == f.height - 1 && p == f.width / 2 - 1);
         px_on <= f.on;
         px_error <= f.error && (y == f.height - 1 && p == f.width / 2 - 1);
-        if (y == 0 && p == 0) begin
-          fd_width <= 11'(f.width);
-          fd_height <= 11'(f.height);
-          fd_raw_base <= f.raw_base;
-          fd_luma_base <= f.luma_base;
-          fd_coef <= 24'(f.coef);
-        end
         #1;
         while (!px_ready) begin
           stalls++;
@@ -189,6 +182,14 @@ module tb_strip_buf;
         end
         @(negedge clk);
         px_valid <= 1'b0;
+        // As the pixel input does, the settings change once the frame's first beat is taken.
+        if (y == 0 && p == 0) begin
+          fd_width <= 11'(f.width);
+          fd_height <= 11'(f.height);
+          fd_raw_base <= f.raw_base;
+          fd_luma_base <= f.luma_base;
+          fd_coef <= 24'(f.coef);
+        end
         for (int g = 0; g < input_gap; g++) begin
           @(negedge clk);
         end
@@ -468,7 +469,8 @@ module tb_strip_buf;
     end
   end
 
-  // Stream rules: a beat, once offered, is held until taken
+  // Stream rules: a beat, once offered, is held until taken. Beats seen before
+  // the reset has acted are not beats.
   logic [119:0] cw_held;
   logic [63:0]  wr_held;
   logic [31:0]  wr_addr_held;
@@ -492,14 +494,14 @@ module tb_strip_buf;
     if (ob_waiting && (!ob_valid || ob_data !== ob_held)) begin
       fail("on-block beat dropped or changed before it was taken");
     end
-    cw_waiting <= cw_valid && !cw_ready;
+    cw_waiting <= rst_n && cw_valid && !cw_ready;
     cw_held <= cw_data;
-    wr_waiting <= wr_valid && !wr_ready;
+    wr_waiting <= rst_n && wr_valid && !wr_ready;
     wr_held <= wr_data;
     wr_addr_held <= wr_addr;
-    lb_waiting <= lb_valid && !lb_ready;
+    lb_waiting <= rst_n && lb_valid && !lb_ready;
     lb_held <= lb_data;
-    ob_waiting <= ob_valid && !ob_ready;
+    ob_waiting <= rst_n && ob_valid && !ob_ready;
     ob_held <= ob_data;
   end
 
@@ -552,6 +554,16 @@ module tb_strip_buf;
       send_frame(program_frames[i]);
     end
     input_done = 1'b1;
+  end
+
+  // A stream that stops for good ends the run as a failure rather than a hang.
+  initial begin
+    longint watchdog;
+    if (!$value$plusargs("watchdog=%d", watchdog)) watchdog = 4_000_000;
+    wait (cycle >= watchdog);
+    $display("ERROR cycle %0d: no progress, input %0s, window %0d, writes %0d, luma %0d, on %0d frames left", cycle, input_done ? "done" : "open", cw_frames.size(), wr_frames.size(), lb_frames.size(), ob_frames.size());
+    $display("FAIL: watchdog");
+    $finish;
   end
 
   // End of test

@@ -29,9 +29,9 @@ SYNTH_UNITS := pix_in strip_buf color_path motion_search ref_rows ir_diff axi_mg
 
 # Layout flow
 FLOORPLAN_SCRIPTS := flow/scan_swap.tcl flow/macros.tcl flow/macro_place.tcl flow/capture_regions.tcl flow/pdn.tcl flow/pdn_check.tcl flow/write_views.tcl
-PLACE_SCRIPTS := flow/scan_enable_tree.tcl flow/first_place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/pins.tcl flow/macros.tcl flow/write_views.tcl
-CTS_SCRIPTS := flow/post_cts.tcl flow/macro_clock.tcl flow/write_views.tcl flow/stage_timing.tcl
-ROUTE_SCRIPTS := flow/pre_global_route.tcl flow/port_net_names.tcl flow/macro_antennas.tcl flow/write_views.tcl flow/stage_timing.tcl
+PLACE_SCRIPTS := flow/scan_enable_tree.tcl flow/place_repair.tcl flow/first_place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/pins.tcl flow/macros.tcl flow/write_views.tcl
+CTS_SCRIPTS := flow/post_cts.tcl flow/macro_clock.tcl flow/port_buffers.tcl flow/write_views.tcl flow/stage_timing.tcl
+ROUTE_SCRIPTS := flow/pre_global_route.tcl flow/port_net_names.tcl flow/port_ties.tcl flow/macro_antennas.tcl flow/write_views.tcl flow/stage_timing.tcl
 ORFS_RESULTS := $(B)/orfs/results/ihp-sg13g2/oropesa_isp/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
         WORK_HOME=$(abspath $(B))/orfs FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \

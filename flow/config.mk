@@ -58,6 +58,7 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
 
 # Clock tree

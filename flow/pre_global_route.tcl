@@ -1,4 +1,4 @@
-# Before global routing: layer capacity, net names and antenna diodes at the macros
+# Before global routing: layer capacity, net names, port tie cells and antenna diodes at the macros
 
 # Metal2 holds most pin access and the SRAM pins, so the global router leaves it the most room for detailed routing.
 # These are set here and not at the floorplan, where the placer would read them too and spread the cells.
@@ -7,4 +7,5 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 source [file join [file dirname [info script]] port_net_names.tcl]
+source [file join [file dirname [info script]] port_ties.tcl]
 source [file join [file dirname [info script]] macro_antennas.tcl]

@@ -53,20 +53,46 @@ foreach clock {clk ft_clk cfg_clk} {
   }
 }
 
-# Hold into the macro data and address pins
-set macro_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach pattern {A_DIN* A_ADDR* B_ADDR*} {
-      foreach pin [get_pins -quiet "[$inst getName]/$pattern"] {
-        if {[get_property $pin net] ne ""} {
-          lappend macro_pins $pin
-        }
+# Hold into the macro data and address pins, by macro, with the delay cells and hold buffers that drive them
+proc padding_cells {pins} {
+  set count 0
+  foreach pin $pins {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && ([string match sg13g2_dly* [[$inst getMaster] getName]] || [string match hold* [$inst getName]])} {
+        incr count
       }
     }
   }
+  return $count
 }
+
+set macro_pins {}
 puts ""
+puts [format "%-40s %5s %8s %8s %8s" macro pins "slow" "fast" padding]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  foreach pattern {A_DIN* A_ADDR* B_ADDR*} {
+    foreach pin [get_pins -quiet "[$inst getName]/$pattern"] {
+      if {[llength [get_nets -quiet -of_objects $pin]] > 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  set macro_pins [concat $macro_pins $pins]
+  set worst {}
+  foreach corner {slow fast} {
+    lappend worst [lindex [slack_summary -to $pins -corner $corner -path_delay min] 0]
+  }
+  puts [format "%-40s %5d %8s %8s %8d" [string map {\\ ""} [$inst getName]] [llength $pins] {*}$worst [padding_cells $pins]]
+}
 puts "macro input hold, [llength $macro_pins] pins"
 foreach corner {slow fast} {
   puts [format "%-5s %s" $corner [slack_summary -to $macro_pins -corner $corner -path_delay min]]

@@ -18,25 +18,26 @@ margin of 10.08 um east and west and 11.34 um north and south for the pins.
 quantity                       value
 ============================== ==================
 macro area (7 + 2 macros)      2.149 mm2
-standard cells at floorplan    1.477 mm2
-core                           3117.12 x 2226.42 um (6.940 mm2)
-rows                           589 rows of 6494 sites
+standard cells at floorplan    1.183 mm2
+core                           2995.20 x 2139.48 um (6.408 mm2)
+rows                           566 rows of 6240 sites
 aspect                         1.400
-starting utilization           52.2%
-die                            3137.28 x 2249.10 um
+starting utilization           52.0%
+die                            3015.36 x 2165.94 um
 ============================== ==================
 
-The plan assumed about 0.6 mm2 of standard cells, which gave a 2.72 x 1.94 mm core. The first full synthesis had
-83,100 cells and 1.46 mm2 at the floorplan, 68% of that core, so the core was sized to 52% of that netlist. The
-netlist in the table (79,500 cells) is a later one at the same outline. The outline must be derived again from the
-netlist at RTL freeze, and the sizes in the flow settings and in this table change with it.
+The plan assumed about 0.6 mm2 of standard cells, which gave a 2.72 x 1.94 mm core. The current netlist has
+61,315 cells after synthesis, and 1.183 mm2 of standard cells at the floorplan once the 5,615 synthesis buffers are
+removed and the 12,313 flops are swapped to their scan twins. With the macros that is 3.332 mm2, so 52% asks for a
+core of 6.408 mm2. At 1.4:1 that is 2995.2 um wide (6240 sites) and 2139.5 um high (566 rows), and the die adds the
+pin margins. ``scripts/check_outline.py`` measures the floorplan against these targets in ``make signoff``.
 
 Macro rows
 ----------
 
 The 1024x64 macros are 784.48 x 336.46 um and the 512x32 macros 685.49 x 219.77 um. Their signal pins are all on
 the bottom edge in Metal2, so orientation N faces the pins south and FS faces them north. The two logic bands
-between the rows are of equal height, 608.5 um each. East of the rows a column of about 500 um joins the two bands.
+between the rows are of equal height, 565.0 um each. East of the rows a column of about 400 um joins the two bands.
 
 ====== ===================================== ====================== ========== ==============
 row    west                                  gap                    east       orientation
@@ -101,6 +102,36 @@ and 0.33 ns at the fast one, so a flop next to the pin misses hold by 0.55 ns an
 clock tree should reach the macro clock pins about 0.7 ns ahead of their flops, which removes most of that hold
 repair and adds the same to the read slack.
 
+Clock trees
+-----------
+
+Each clock has its own tree, built after placement. A leaf buffer drives at most eight sinks, since the library's
+fanout limit of 8 holds on clock nets too, and the skew of each tree is bounded to 0.15 ns. The branches behind the
+clock gates are balanced against the free ones. Both feedthrough slices hang on the one ``ft_clk`` tree, so the
+north and south slices see the same arrival. No clock has ten registers or fewer, so every clock gets a tree.
+
+============ ======= ======== ======= ============== ==========
+clock        sinks   buffers  levels  latency (ns)   skew (ps)
+============ ======= ======== ======= ============== ==========
+``clk``      13,885  2,383    10-11   1.91-2.03      123
+``ft_clk``   640     97       5       0.77           6
+``cfg_clk``  86      18       5       0.73           5
+============ ======= ======== ======= ============== ==========
+
+The figures are the tree builder's, at the slow corner on placement parasitics. A buffer distance for the root is
+left out: on this core it forced a repeater every 150 um and gave ``clk`` 33 levels and 0.9 ns of skew.
+
+The tree gives every SRAM clock pin a leaf buffer of its own. After the tree is built, we move that buffer's input
+up the tree to the ancestor net whose arrival lies nearest 0.7 ns ahead of the mean arrival at the registers that
+feed and capture the macro (``flow/macro_clock.tcl``). The moves are made in up to three rounds on fresh
+parasitics, because the new input wire changes the buffer's delay, and the moved buffers are kept from later repair.
+The eleven macro clock pins end 0.61 to 0.67 ns ahead of their registers.
+
+The functional constraints are then read again with the tree built, so that the port delays count from the mean
+arrival at the port registers. Setup and hold are repaired with the slow and fast corners loaded and a hold margin
+of 0.1 ns. With the macros clocked early, hold into the 618 ``A_DIN``, ``A_ADDR`` and ``B_ADDR`` pins is met after
+routing at both corners with 38 hold cells at those pins.
+
 Power grid
 ----------
 
@@ -117,6 +148,13 @@ Metal1 and Metal5 both run east-west, so the rails cannot reach Metal5 and are j
 periphery (``VDD!``) and the rest the array (``VDDARRAY!``). Metal5 is the only signal layer over the macros, which
 is why the straps there are as few as the pins need. TopMetal2 is left to the chip. Each supply net passes the
 grid's connectivity check after the grid step.
+
+Each rail's static drop is judged with the block fed at the points where the chip's own grid would reach it. We
+take the chip's TopMetal2 straps to run east-west, VDD and VSS in turn, with each net's straps 100 um apart, and
+feed the block wherever a strap of a net crosses a TopMetal1 strap of the same net. That gives 943 feed points on
+VDD and 924 on VSS, which ``flow/feed_points.py`` writes into the sign-off configuration from the floorplan's
+straps (``make feed-points``). The limit of 3% a rail holds for the chip as a whole, and the drops of the levels
+add, so the block takes half of it, 1.5%, and leaves the rest to the chip's grid.
 
 Scan
 ----

@@ -34,8 +34,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $
 
 # Floorplan
 # The core holds three rows of macros and two logic bands; plan.rst derives the sizes.
-export DIE_AREA = 0 0 3137.28 2249.10
-export CORE_AREA = 10.08 11.34 3127.20 2237.76
+export DIE_AREA = 0 0 3015.36 2165.94
+export CORE_AREA = 10.08 11.34 3005.28 2154.60
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

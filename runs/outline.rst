@@ -19,3 +19,30 @@ edges, and each logic band grew from 465 to 608.5 um. About 500 um east of the r
 
 The outline follows the netlist until RTL freeze. The cell count is far above the plan's 32,000 placed cells and
 the ceiling of 64,000, so the size of the RTL, not the outline, is the open point.
+
+Outline from the current netlist
+================================
+
+The strip buffer was rewritten to a third of its size, and the netlist shrank from 83,129 to 61,315 cells after
+synthesis (12,313 flops). On the old outline the floorplan then measured 48.1%:
+
+.. code-block:: text
+
+   [INFO RSZ-0026] Removed 5615 buffers.
+   [INFO FLW-0912] Swapped 12313 flops to their scan twins.
+   core 3117.12 x 2222.64 um, 6.928 mm2, aspect 1.402
+   standard cells 1.183 mm2, macros 2.149 mm2
+   starting utilization 48.1%
+
+We sized the core to 52% of this netlist at 1.4:1, 3.332 mm2 / 0.52 = 6.408 mm2, snapped to the site grid, and ran
+the floorplan again (``scripts/check_outline.py``):
+
+.. code-block:: text
+
+   core 2995.20 x 2139.48 um, 6.408 mm2, aspect 1.400
+   standard cells 1.183 mm2, macros 2.149 mm2
+   starting utilization 52.0%
+   outline and starting utilization within their targets
+
+Each logic band is now 565.0 um high and the east column about 400 um wide. The macro rows, channel and pin gaps
+keep their places from the core's west, north and south edges.

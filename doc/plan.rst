@@ -151,8 +151,8 @@ grid's connectivity check after the grid step.
 
 Each rail's static drop is judged with the block fed at the points where the chip's own grid would reach it. We
 take the chip's TopMetal2 straps to run east-west, VDD and VSS in turn, with each net's straps 100 um apart, and
-feed the block wherever a strap of a net crosses a TopMetal1 strap of the same net. That gives 943 feed points on
-VDD and 924 on VSS, which ``flow/feed_points.py`` writes into the sign-off configuration from the floorplan's
+feed the block wherever a strap of a net crosses a TopMetal1 strap of the same net. That gives 880 feed points on
+VDD and 840 on VSS, which ``flow/feed_points.py`` writes into the sign-off configuration from the floorplan's
 straps (``make feed-points``). The limit of 3% a rail holds for the chip as a whole, and the drops of the levels
 add, so the block takes half of it, 1.5%, and leaves the rest to the chip's grid.
 

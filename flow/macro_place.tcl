@@ -32,15 +32,19 @@ set channel_left [expr {$core_left + 784.0}]
 set channel_right [expr {$core_left + 1024.0}]
 set south_gap_right [expr {$core_left + 1240.0}]
 
+# Side by side, two 1024x64 macros put their Metal1 to Metal4 obstructions closer than the spacing rules allow, so
+# they stand a few microns apart.
+set pair_gap 4.8
+
 # North row, pins down
 place_at $strip $core_left $north_row R0
 place_at [unit_macro u_strip_buf 1] $channel_right $north_row R0
-place_at [unit_macro u_strip_buf 2] [expr {$channel_right + $wide}] $north_row R0
+place_at [unit_macro u_strip_buf 2] [expr {$channel_right + $wide + $pair_gap}] $north_row R0
 
 # Middle row, reference rows facing south and strip buffers facing north
 place_at [unit_macro u_ref_rows 0] $core_left $middle_row R0
 place_at [unit_macro u_strip_buf 3] $channel_right $middle_row MX
-place_at [unit_macro u_strip_buf 4] [expr {$channel_right + $wide}] $middle_row MX
+place_at [unit_macro u_strip_buf 4] [expr {$channel_right + $wide + $pair_gap}] $middle_row MX
 
 # South row, pins up
 place_at [unit_macro u_ref_rows 1] $core_left $south_row MX

@@ -92,8 +92,11 @@ reset_core     small      ``rst_n`` alone, once with a write burst cut and     R
                           once with a read burst cut. A register write made    R13
                           in reset lands once after release. A frame offered
                           from reset into the first cycle after release is
-                          dropped, because ``CTRL.ENABLE`` is 0. A clean pass
-                          of the whole case follows.
+                          dropped, because ``CTRL.ENABLE`` is 0. A third
+                          reset arrives while a register write is on its
+                          way to the register file, and the write must land
+                          once after release with every bit it carries. A
+                          clean pass of the whole case follows.
 reset_cfg      workload   ``cfg_rst_n`` alone while idle, one and three        R3, R14
                           cycles into a request and while the acknowledge is
                           high, each followed by a request in the first cycle
@@ -123,8 +126,9 @@ errors         generated  A short line, a long line, a short frame, a long     R
                           wide after a clean 64-wide frame, and after a write
                           answered with SLVERR) give their raw pixels. A
                           frame offered while ``CTRL.ENABLE`` is 0 is dropped
-                          and not counted. Register clipping and unlisted
-                          addresses are read back.
+                          and not counted. Register clipping, unlisted
+                          addresses and the base registers written with all
+                          ones and alternating bits are read back.
 ============== ========== ==================================================== ========
 
 Each run has a watchdog of three times the frames' sensor time plus 60,000

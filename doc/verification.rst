@@ -40,6 +40,14 @@ Sensor timing sends ``W/2`` pairs a line and then leaves ``pix_valid`` low for
 500 blanking) and the same share at other widths. Two line periods pass
 between frames. Full rate sends every pair back to back, frames included.
 
+Where the source sends a short line or a short frame, the block pads it with
+zero pairs and holds ``pix_ready`` low meanwhile. The bench checks that
+``pix_ready`` falls within 16 cycles of the beat that starts the padding (the
+last pair of a short line, or the start of frame after a short frame) and then
+stays low for at least one cycle for each missing pair, because the block
+inserts at most one pair a cycle. At sensor timing the short line ends in its
+blanking, so only this check sees whether ``pix_ready`` fell.
+
 The memory model accepts INCR bursts of 8-byte beats with random latency and,
 where a run asks for it, random ``READY`` and ``VALID`` gaps on every channel.
 It keeps several bursts outstanding, answers each ID in order and returns read
@@ -120,15 +128,17 @@ bias           bias       Static scene on the base revision (``ir.hex``).      R
                           With ``+eco`` it compares with ``ir_eco.hex``.
 errors         generated  A short line, a long line, a short frame, a long     R4
                           frame and pairs before the first start of frame at
-                          64 x 8, checked by their ``STATUS`` bits and by
-                          exactly ``H`` lines for each off frame. On frames
-                          without a reference (after the short frame, at 96
-                          wide after a clean 64-wide frame, and after a write
-                          answered with SLVERR) give their raw pixels. A
-                          frame offered while ``CTRL.ENABLE`` is 0 is dropped
-                          and not counted. Register clipping, unlisted
-                          addresses and the base registers written with all
-                          ones and alternating bits are read back.
+                          64 x 8, checked by their ``STATUS`` bits, by
+                          ``pix_ready`` while the short line and the short
+                          frame are padded, and by exactly ``H`` lines for
+                          each off frame. On frames without a reference (after
+                          the short frame, at 96 wide after a clean 64-wide
+                          frame, and after a write answered with SLVERR) give
+                          their raw pixels. A frame offered while
+                          ``CTRL.ENABLE`` is 0 is dropped and not counted.
+                          Register clipping, unlisted addresses and the base
+                          registers written with all ones and alternating bits
+                          are read back.
 ============== ========== ==================================================== ========
 
 Each run has a watchdog of three times the frames' sensor time plus 60,000

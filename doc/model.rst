@@ -98,8 +98,9 @@ edges        1600 x 12   off, on  short last band, left half moving by (-7, -2) 
 panning      1600 x 16   off, on  blocks copied from the off frame at vectors whose
                                   neighbours step by +9 and -10, the ends of the search
                                   range, found exactly in both revisions
-noref        64 x 8      on, off, the first on frame has no reference and passes its
-                         on       raw pixels
+noref        64 x 132    on, off, the first on frame has no reference and passes its
+                         on       raw pixels; the height has bit 7 set, and two fetches
+                                  of the second on frame end on the last line
 bias         1600 x 16   off, on  static low-contrast scene with noise, where 13 blocks
                                   round to another vector in the late change
 small        64 x 8      off, on, two pairs with extreme coefficients (kr 7, kg 128,
@@ -112,7 +113,7 @@ case        RGB beats IR beats  luma words IR beats that differ in the late chan
 workload    12,800    12,800    800        1,528
 edges       9,600     9,600     600        247
 panning     12,800    12,800    800        0
-noref       256       512       16         121
+noref       4,224     8,448     264        477
 bias        12,800    12,800    800        1,437
 small       512       512       16         0
 =========== ========= ========= ========== ======================================

@@ -58,7 +58,9 @@ partial write strobes. It also fails a write ID other than 0, a read ID other th
 ``WLAST`` on any beat but the last, a
 payload that changes or a ``VALID`` that falls before its handshake, a read of
 a word that was never written, a read that overlaps a write not yet answered
-and a write to a word that an outstanding read still covers. The model is
+and a write to a word that an outstanding read still covers. The bench fails a
+case whose raw and luma buffers overlap, since the model could not tell
+them apart. The model is
 reset with ``rst_n``, as the interconnect port is with ARESETn, and it keeps
 its contents through that reset.
 
@@ -120,10 +122,13 @@ edges          edges      1600 x 12 at full rate. Every RGB line and IR pixel  R
 panning        panning    Vectors stepping by +9 and -10 at sensor timing,     R7
                           bit-exact, with the cycles a block and a band
                           printed.
-noref          noref      An on frame first after reset gives its raw pixels   R4, R15
-                          and ``STATUS.NO_REF`` without reads. Bases changed
-                          in the middle of the next off frame must not move
-                          it, and the memory model knows only the old buffers.
+noref          noref      64 x 132 at sensor timing. An on frame first after   R4, R15
+                          reset gives its raw pixels and ``STATUS.NO_REF``
+                          without reads. Bases changed in the middle of the
+                          next off frame must not move it, and the memory
+                          model knows only the old buffers. The last on frame
+                          is 132 lines high, a height with bit 7 set, and two
+                          of its fetches end on the last line.
 bias           bias       Static scene on the base revision (``ir.hex``).      R5, R10
                           With ``+eco`` it compares with ``ir_eco.hex``.
 errors         generated  A short line, a long line, a short frame, a long     R4

@@ -268,8 +268,8 @@ def check_panning(case, base_results, late_results):
 
 
 def build_noref():
-    case = Case("noref", 64, 8, 0x40302A, 0x00001000, 0x00002000,
-                "on frame before any off frame, then off and on, seed 14")
+    case = Case("noref", 64, 132, 0x40302A, 0x00001000, 0x00008000,
+                "on frame before any off frame, then off and on, 132 lines, seed 14")
     rng = np.random.default_rng(14)
     planes = make_scene(rng, case.height, case.width)
     emitter = emitter_field(rng, case.height, case.width, 500)
@@ -284,7 +284,10 @@ def check_noref(case, base_results, late_results):
     raw = model.pack_pairs(model.difference(case.frames[0][1], None, first.vectors)[0])
     assert first.no_reference and not second.no_reference
     assert np.array_equal(first.ir, raw), "first on frame is not its raw pixels"
-    print("  first on frame has no reference")
+    block_heights = np.where(np.arange(second.vectors.shape[0]) * model.TILE_HEIGHT + model.TILE_HEIGHT > case.height, 4, 8)
+    bottom = int(np.count_nonzero(second.origins[..., 1] == case.height - block_heights[:, None]))
+    print(f"  first on frame has no reference; {bottom} fetches of the second end on the last line")
+    assert bottom >= 1, "no fetch of the second on frame reaches the last line"
 
 
 def build_bias(seed):

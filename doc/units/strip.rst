@@ -247,6 +247,19 @@ faulty checker input    a window pixel and a write beat altered in   0          
                         the test's own expectation                                    as it must
 ======================= ============================================ ================ ========
 
+Two rules that no port shows are checked on internal signals in every case.
+A macro is enabled only in the cycle after one of its requests was granted,
+and the window's read word index always equals three times its group plus
+its word. Neither can change a port. An extra enable only makes the macro read
+again, and no reader takes its data, because each reader loads the words of
+its own grants three cycles after the grant. The word index is compared with
+the write position only while the reads wait on the line being written, and
+that happens only within the first group of a row, since the read ring runs
+one group ahead of the output. We checked both in copies of the RTL: with the
+enable of macro 4 held high, or with bit 6 of the word index held low, every
+case still passes on the ports alone, and the internal checks fail all six
+cases that should pass.
+
 On frames at full rate without blanking are not a no-stall case. The
 sensor program run that way took 315 input stalls, because the on blocks of a
 band need a beat in every cycle of the next band. No reset is applied in

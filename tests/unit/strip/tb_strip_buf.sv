@@ -505,6 +505,25 @@ module tb_strip_buf;
     ob_held <= ob_data;
   end
 
+  // Internal rules that no port shows. A macro is enabled only in the cycle
+  // after a grant of that macro, because an extra enable reads on its own and
+  // only wastes power. The window's word index must equal its group and word
+  // counts, because it is compared with the write position only while the
+  // reads wait on the line being written.
+  logic [4:0] taken_before = '0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      if ((u_strip_buf.sram_enable & ~taken_before) != 5'd0) begin
+        fail($sformatf("SRAM enable %b without a grant (grants %b)", u_strip_buf.sram_enable, taken_before));
+      end
+      if (u_strip_buf.u_window.read_index != 9'(3 * u_strip_buf.u_window.read_group + u_strip_buf.u_window.read_word)) begin
+        fail($sformatf("window read index %0d at group %0d word %0d", u_strip_buf.u_window.read_index, u_strip_buf.u_window.read_group, u_strip_buf.u_window.read_word));
+      end
+    end
+    taken_before <= rst_n ? u_strip_buf.taken : 5'd0;
+  end
+
   // Main sequence
   initial begin
     string frames_setting;

@@ -160,6 +160,63 @@ runs (R6). The workload run fails if ``pix_ready`` drops at sensor timing. At
 full rate two engines cannot keep up with the input, so there the run only
 reports the cycles a block. The script is not one of the sign-off runs.
 
+Mutation check
+--------------
+
+The mutation step of the sign-off runs all eleven runs against one mutant at a
+time. On commit bcf1e1a it caught 28 of the 30 mutants drawn over all modules
+and 19 of the 20 drawn in control logic, and proved three others equivalent.
+Three earlier survivors are caught by the runs described above: the 132-line
+frame of ``noref`` (bit 7 of the frame height in the differencing unit), the
+padding check of ``errors`` (``pix_ready`` kept high while the pixel input
+pads) and the register write cut by a core reset in ``reset_core`` (a bit of
+the held write data lost after one ``cfg_clk`` cycle). The register file
+takes the held data 39 to 47 ns after the request starts (seen in the
+``errors`` run), close to one ``cfg_clk`` period, and before that last case the few writes with that bit set
+happened to be taken before the next ``cfg_clk`` edge.
+
+The three mutants below survive. We found no input sequence that lets any of
+them change a port, so they stay listed as survivors.
+
+====== ============================= ================================================
+number place                         change
+====== ============================= ================================================
+24     ``rtl/sram_sp_1024x64.sv:12`` enable of strip-buffer macro 4 held high
+30     ``rtl/strip_window.sv:217``   bit 6 of the window's read word index held low
+104    ``rtl/ir_diff.sv:257``        ``rs_ready`` of the differencing unit held high
+====== ============================= ================================================
+
+With its enable held high, macro 4 reads the word at its last address in every
+cycle without a request. Write enable stays low in those cycles, because it is
+set only by a granted write, so the contents never change, only the macro's
+output. Every reader of the strip buffer loads the words of its own grants
+three cycles after the grant and ignores the read data at all other times, so
+the extra reads reach no port. They only cost power.
+
+The window's word index is used only when the reads wait on the line being
+written, where it is compared with that line's write position. The reads run
+at most one group (three words) ahead of the output, and the output of row
+``y`` needs the input pairs of line ``y + 2``, so the line being checked is
+complete before the reads get past its first group. The last two rows of a
+frame need no input, but their reads start only after those of the row
+before, when the last line is already in its final group. A probe in a scratch build
+of the testbench saw the index at 3 or less in those cycles in all eleven runs,
+and bit 6 needs 64.
+
+``rs_ready`` is reset to 0 and set to 1 in every cycle after the release. It
+matters only together with ``rs_valid``, which comes from the read-data queue
+of the AXI manager. The same core reset empties that queue, and the queue
+takes its first beat only after ``axi_rready``, which is also reset to 0, has
+risen. So ``rs_valid`` is low in every cycle in which the mutant differs.
+
+The top-level testbench cannot check these signals, because the sign-off does
+not allow it to reach inside the design. The strip buffer unit test checks the
+first two instead (see the strip buffer page): a macro is enabled only in the
+cycle after one of its grants, and the word index equals three times the group
+plus the word. Both checks were seen to fail in copies of the RTL carrying
+these mutants, where every case still passed on the ports. No unit test
+instantiates the differencing unit, so survivor 104 has no such check.
+
 Decisions on open points
 ------------------------
 

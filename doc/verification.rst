@@ -40,6 +40,14 @@ Sensor timing sends ``W/2`` pairs a line and then leaves ``pix_valid`` low for
 500 blanking) and the same share at other widths. Two line periods pass
 between frames. Full rate sends every pair back to back, frames included.
 
+Where the source sends a short line or a short frame, the block pads it with
+zero pairs and holds ``pix_ready`` low meanwhile. The bench checks that
+``pix_ready`` falls within 16 cycles of the beat that starts the padding (the
+last pair of a short line, or the start of frame after a short frame) and then
+stays low for at least one cycle for each missing pair, because the block
+inserts at most one pair a cycle. At sensor timing the short line ends in its
+blanking, so only this check sees whether ``pix_ready`` fell.
+
 The memory model accepts INCR bursts of 8-byte beats with random latency and,
 where a run asks for it, random ``READY`` and ``VALID`` gaps on every channel.
 It keeps several bursts outstanding, answers each ID in order and returns read
@@ -50,7 +58,9 @@ partial write strobes. It also fails a write ID other than 0, a read ID other th
 ``WLAST`` on any beat but the last, a
 payload that changes or a ``VALID`` that falls before its handshake, a read of
 a word that was never written, a read that overlaps a write not yet answered
-and a write to a word that an outstanding read still covers. The model is
+and a write to a word that an outstanding read still covers. The bench fails a
+case whose raw and luma buffers overlap, since the model could not tell
+them apart. The model is
 reset with ``rst_n``, as the interconnect port is with ARESETn, and it keeps
 its contents through that reset.
 
@@ -92,8 +102,11 @@ reset_core     small      ``rst_n`` alone, once with a write burst cut and     R
                           once with a read burst cut. A register write made    R13
                           in reset lands once after release. A frame offered
                           from reset into the first cycle after release is
-                          dropped, because ``CTRL.ENABLE`` is 0. A clean pass
-                          of the whole case follows.
+                          dropped, because ``CTRL.ENABLE`` is 0. A third
+                          reset arrives while a register write is on its
+                          way to the register file, and the write must land
+                          once after release with every bit it carries. A
+                          clean pass of the whole case follows.
 reset_cfg      workload   ``cfg_rst_n`` alone while idle, one and three        R3, R14
                           cycles into a request and while the acknowledge is
                           high, each followed by a request in the first cycle
@@ -109,22 +122,28 @@ edges          edges      1600 x 12 at full rate. Every RGB line and IR pixel  R
 panning        panning    Vectors stepping by +9 and -10 at sensor timing,     R7
                           bit-exact, with the cycles a block and a band
                           printed.
-noref          noref      An on frame first after reset gives its raw pixels   R4, R15
-                          and ``STATUS.NO_REF`` without reads. Bases changed
-                          in the middle of the next off frame must not move
-                          it, and the memory model knows only the old buffers.
+noref          noref      64 x 132 at sensor timing. An on frame first after   R4, R15
+                          reset gives its raw pixels and ``STATUS.NO_REF``
+                          without reads. Bases changed in the middle of the
+                          next off frame must not move it, and the memory
+                          model knows only the old buffers. The last on frame
+                          is 132 lines high, a height with bit 7 set, and two
+                          of its fetches end on the last line.
 bias           bias       Static scene on the base revision (``ir.hex``).      R5, R10
                           With ``+eco`` it compares with ``ir_eco.hex``.
 errors         generated  A short line, a long line, a short frame, a long     R4
                           frame and pairs before the first start of frame at
-                          64 x 8, checked by their ``STATUS`` bits and by
-                          exactly ``H`` lines for each off frame. On frames
-                          without a reference (after the short frame, at 96
-                          wide after a clean 64-wide frame, and after a write
-                          answered with SLVERR) give their raw pixels. A
-                          frame offered while ``CTRL.ENABLE`` is 0 is dropped
-                          and not counted. Register clipping and unlisted
-                          addresses are read back.
+                          64 x 8, checked by their ``STATUS`` bits, by
+                          ``pix_ready`` while the short line and the short
+                          frame are padded, and by exactly ``H`` lines for
+                          each off frame. On frames without a reference (after
+                          the short frame, at 96 wide after a clean 64-wide
+                          frame, and after a write answered with SLVERR) give
+                          their raw pixels. A frame offered while
+                          ``CTRL.ENABLE`` is 0 is dropped and not counted.
+                          Register clipping, unlisted addresses and the base
+                          registers written with all ones and alternating bits
+                          are read back.
 ============== ========== ==================================================== ========
 
 Each run has a watchdog of three times the frames' sensor time plus 60,000
@@ -140,6 +159,63 @@ whose ``NUM_ENGINES`` default is set to 2, and runs the workload and fullrate
 runs (R6). The workload run fails if ``pix_ready`` drops at sensor timing. At
 full rate two engines cannot keep up with the input, so there the run only
 reports the cycles a block. The script is not one of the sign-off runs.
+
+Mutation check
+--------------
+
+The mutation step of the sign-off runs all eleven runs against one mutant at a
+time. On commit bcf1e1a it caught 28 of the 30 mutants drawn over all modules
+and 19 of the 20 drawn in control logic, and proved three others equivalent.
+Three earlier survivors are caught by the runs described above: the 132-line
+frame of ``noref`` (bit 7 of the frame height in the differencing unit), the
+padding check of ``errors`` (``pix_ready`` kept high while the pixel input
+pads) and the register write cut by a core reset in ``reset_core`` (a bit of
+the held write data lost after one ``cfg_clk`` cycle). The register file
+takes the held data 39 to 47 ns after the request starts (seen in the
+``errors`` run), close to one ``cfg_clk`` period, and before that last case the few writes with that bit set
+happened to be taken before the next ``cfg_clk`` edge.
+
+The three mutants below survive. We found no input sequence that lets any of
+them change a port, so they stay listed as survivors.
+
+====== ============================= ================================================
+number place                         change
+====== ============================= ================================================
+24     ``rtl/sram_sp_1024x64.sv:12`` enable of strip-buffer macro 4 held high
+30     ``rtl/strip_window.sv:217``   bit 6 of the window's read word index held low
+104    ``rtl/ir_diff.sv:257``        ``rs_ready`` of the differencing unit held high
+====== ============================= ================================================
+
+With its enable held high, macro 4 reads the word at its last address in every
+cycle without a request. Write enable stays low in those cycles, because it is
+set only by a granted write, so the contents never change, only the macro's
+output. Every reader of the strip buffer loads the words of its own grants
+three cycles after the grant and ignores the read data at all other times, so
+the extra reads reach no port. They only cost power.
+
+The window's word index is used only when the reads wait on the line being
+written, where it is compared with that line's write position. The reads run
+at most one group (three words) ahead of the output, and the output of row
+``y`` needs the input pairs of line ``y + 2``, so the line being checked is
+complete before the reads get past its first group. The last two rows of a
+frame need no input, but their reads start only after those of the row
+before, when the last line is already in its final group. A probe in a scratch build
+of the testbench saw the index at 3 or less in those cycles in all eleven runs,
+and bit 6 needs 64.
+
+``rs_ready`` is reset to 0 and set to 1 in every cycle after the release. It
+matters only together with ``rs_valid``, which comes from the read-data queue
+of the AXI manager. The same core reset empties that queue, and the queue
+takes its first beat only after ``axi_rready``, which is also reset to 0, has
+risen. So ``rs_valid`` is low in every cycle in which the mutant differs.
+
+The top-level testbench cannot check these signals, because the sign-off does
+not allow it to reach inside the design. The strip buffer unit test checks the
+first two instead (see the strip buffer page): a macro is enabled only in the
+cycle after one of its grants, and the word index equals three times the group
+plus the word. Both checks were seen to fail in copies of the RTL carrying
+these mutants, where every case still passed on the ports. No unit test
+instantiates the differencing unit, so survivor 104 has no such check.
 
 Decisions on open points
 ------------------------

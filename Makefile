@@ -3,6 +3,9 @@
 BUILD_DIR ?= build/oropesa_isp
 THREADS ?= 4
 
+# The layout repeats exactly only at one thread count, so it keeps its own whatever THREADS says
+LAYOUT_THREADS := 8
+
 include tools/tools.mk
 
 B := $(BUILD_DIR)
@@ -34,7 +37,7 @@ CTS_SCRIPTS := flow/post_cts.tcl flow/macro_clock.tcl flow/port_buffers.tcl flow
 ROUTE_SCRIPTS := flow/pre_global_route.tcl flow/port_net_names.tcl flow/port_ties.tcl flow/macro_antennas.tcl flow/write_views.tcl flow/stage_timing.tcl
 ORFS_RESULTS := $(B)/orfs/results/ihp-sg13g2/oropesa_isp/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-        WORK_HOME=$(abspath $(B))/orfs FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
+        WORK_HOME=$(abspath $(B))/orfs FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(LAYOUT_THREADS) \
         SYNTH_NETLIST_FILES=$(abspath $(B))/synth/synth.v $(ORFS_ARGS)
 
 .PHONY: all synth floorplan place cts grt route final gds picture layout-picture timing check-floorplan \
@@ -198,10 +201,11 @@ eqcheck-bad: $(B)/placed.def
 # through every scan chain, a four-state reset of the final netlist, and the outline. The sign-off configuration reads
 # its files from build/oropesa_isp, so this target runs with the default build folder.
 SIGNOFF_OUT ?= build/signoff/oropesa_isp
+SIGNOFF_ARGS ?=
 
 signoff: $(B)/final.gds
 	@status=0; \
-	signoff run signoff/oropesa_isp.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run signoff/oropesa_isp.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	bash scripts/scan_shift.sh $(B)/final.v $(B)/scan_shift || status=1; \
 	bash scripts/four_state.sh $(B)/final.v $(B)/four_state || status=1; \
 	python3 scripts/check_outline.py $(B)/floorplan.def $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) || status=1; \

@@ -32,8 +32,8 @@ set channel_left [expr {$core_left + 784.0}]
 set channel_right [expr {$core_left + 1024.0}]
 set south_gap_right [expr {$core_left + 1240.0}]
 
-# Side by side, two 1024x64 macros put their Metal1 to Metal4 obstructions closer than the spacing rules allow, so
-# they stand a few microns apart.
+# Side by side, two 1024x64 macros put their Metal1 to Metal4 obstructions closer than the spacing rules allow, and two
+# 512x32 macros their n-wells and buried n-layers of different nets, so each pair stands a few microns apart.
 set pair_gap 4.8
 
 # North row, pins down
@@ -49,7 +49,7 @@ place_at [unit_macro u_strip_buf 4] [expr {$channel_right + $wide + $pair_gap}] 
 # South row, pins up
 place_at [unit_macro u_ref_rows 1] $core_left $south_row MX
 place_at $fetch $south_gap_right $south_row MX
-place_at [unit_macro u_ir_diff 1] [expr {$south_gap_right + $fetch_wide}] $south_row MX
+place_at [unit_macro u_ir_diff 1] [expr {$south_gap_right + $fetch_wide + $pair_gap}] $south_row MX
 
 # Keep-outs
 # A hard blockage 10 um round each macro keeps cells off its edges, and the pin edge gets the same, so the read

@@ -2,10 +2,11 @@
 #
 # Synthesis drives the fixed AXI fields from the same tie cells as the tied macro pins, and a port is no pin that the
 # tie grouping at placement can move, so one tie cell drives twenty ports at the south edge and eight macro pins far
-# away. We give the ports tie cells of their own beside their pins, eight ports to a cell.
+# away. We give every port a tie cell of its own beside its pin, since outputs that share a net are shorted together
+# at the chip.
 
 set block [ord::get_db_block]
-set port_loads 8
+set port_loads 1
 set made 0
 
 foreach tie [$block getInsts] {

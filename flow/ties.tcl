@@ -1,8 +1,8 @@
 # Tie cells
 #
 # Synthesis leaves one tie cell for each constant, and the tied macro inputs (byte masks, BIST, delay select) are
-# about two thousand pins. We give each group of up to eight neighbouring loads its own tie cell, which meets the
-# fanout limit of 8 without a buffer tree and without one tie cell per pin.
+# about two thousand pins. We give each group of up to eight neighbouring loads its own tie cell beside them, which
+# meets the fanout limit of 8 without a buffer tree and without one tie cell per pin.
 
 set block [ord::get_db_block]
 set tie_loads 8
@@ -42,12 +42,31 @@ foreach inst [$block getInsts] {
   }
   set loads [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 
+  # Groups of up to eight loads, closed early where the next load lies far from the group's first, since the
+  # serpentine order also joins the end of one row to the far end of the next
+  set reach [ord::microns_to_dbu 40.0]
+  set groups {}
+  set group {}
+  foreach load $loads {
+    if {[llength $group] > 0} {
+      lassign [pin_location [lindex $group 0]] x0 y0
+      lassign [pin_location $load] x y
+      if {[llength $group] == $tie_loads || abs($x - $x0) + abs($y - $y0) > $reach} {
+        lappend groups $group
+        set group {}
+      }
+    }
+    lappend group $load
+  }
+  lappend groups $group
+
   # The first group stays on the original cell
   set pin [[$output getMTerm] getName]
-  for {set first $tie_loads} {$first < [llength $loads]} {incr first $tie_loads} {
-    set group [lrange $loads $first [expr {$first + $tie_loads - 1}]]
-    set tie [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_group$first"]
-    set tied [odb::dbNet_create $block "[$net getName]_group$first"]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    incr index
+    set tie [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_group$index"]
+    set tied [odb::dbNet_create $block "[$net getName]_group$index"]
     [$tie findITerm $pin] connect $tied
     foreach load $group {
       $load disconnect
@@ -60,6 +79,8 @@ foreach inst [$block getInsts] {
     $tied setDoNotTouch 1
     incr made
   }
+  lassign [pin_location [lindex $groups 0 0]] x y
+  $inst setLocation $x $y
 
   # Repair would otherwise split the groups again, down to one tie cell for each pin
   $inst setDoNotTouch 1

@@ -41,7 +41,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
         SYNTH_NETLIST_FILES=$(abspath $(B))/synth/synth.v $(ORFS_ARGS)
 
 .PHONY: all synth floorplan place cts grt route final gds picture layout-picture timing check-floorplan \
-        check-floorplan-bad eqcheck early clean signoff feed-points
+        check-floorplan-bad equivalence early clean signoff feed-points
 all: gds picture layout-picture
 
 # Content stamps
@@ -184,18 +184,18 @@ check-floorplan-bad:
 	@echo "check_floorplan rejects tests/cases/rotated_macro.def, as it should"
 
 # Equivalence of the placed, scan-stitched netlist with the RTL
-eqcheck: $(B)/placed.def
-	$(call run_equivalence,$(B)/placed.v,$(B)/eqcheck)
+equivalence: $(B)/placed.def
+	$(call run_equivalence,$(B)/placed.v,$(B)/equivalence)
 
 # The check must find the difference in a netlist whose cfg_ack output buffer is an inverter
-.PHONY: eqcheck-bad
-eqcheck-bad: $(B)/placed.def
+.PHONY: equivalence-bad
+equivalence-bad: $(B)/placed.def
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  text, count = re.subn(r"sg13g2_buf_(\d+) (\S+) \(\.A\(([^)]*)\),\s*\.X\(cfg_ack\)\);", \
 	    r"sg13g2_inv_\1 \2 (.A(\3), .Y(cfg_ack));", text); \
 	  sys.exit("no buffer drives cfg_ack") if count != 1 else open(sys.argv[2], "w").write(text)' \
 	  $(B)/placed.v $(B)/inverted_ack.v
-	$(call run_equivalence,$(B)/inverted_ack.v,$(B)/eqcheck_bad,1)
+	$(call run_equivalence,$(B)/inverted_ack.v,$(B)/equivalence_bad,1)
 
 # Sign-off of the final layout, then the project's own checks of what the sign-off command leaves out: a shift
 # through every scan chain, a four-state reset of the final netlist, and the outline. The sign-off configuration reads

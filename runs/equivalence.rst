@@ -47,7 +47,7 @@ placed, one NAND in the AXI unit made a NOR  free         no answer          291
 ============================================ ============ ================== ============
 
 The first run had a budget of 400 s, and the others 300 s or more. The last two are the negative runs. The
-inverted ``cfg_ack`` is found with a trace, and ``make eqcheck-bad`` repeats that run and passes only on that
+inverted ``cfg_ack`` is found with a trace, and ``make equivalence-bad`` repeats that run and passes only on that
 result. The NAND made a NOR ends with no answer, not with a trace, so the check fails there too, but only at the
-end of its budget. ``make eqcheck`` from a new build folder took 65 s for synthesis, floorplan, placement and
+end of its budget. ``make equivalence`` from a new build folder took 65 s for synthesis, floorplan, placement and
 the check together.

@@ -50,7 +50,7 @@ constrained check fails without one, and the limits have no functional budget fo
 ``scan_in*`` and ``scan_out*`` in the functional mode of the sign-off configuration settles it.
 
 The equivalence check of the placed, scan-stitched netlist against this RTL copy ran its whole budget of 1,800 s
-and gave no answer, so ``make eqcheck`` fails:
+and gave no answer, so ``make equivalence`` fails:
 
 .. code-block:: text
 

@@ -42,7 +42,7 @@ done
 step engines bash tests/engines/run.sh
 step sources signoff run signoff/oropesa_isp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_sources
 step place make place
-step eqcheck make eqcheck
+step equivalence make equivalence
 step early make early
 step floorplan make check-floorplan
 step floorplan_bad make check-floorplan-bad

@@ -13,7 +13,6 @@ rm -rf "$work"
 mkdir -p "$work"
 cat > "$work/files.f" <<FILES
 +define+FUNCTIONAL
--nospecify
 $cells/sg13g2_udp.v
 $cells/sg13g2_stdcell.v
 $srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -24,11 +23,11 @@ $netlist
 $here/four_state_tb.sv
 FILES
 
-poppy sim -f "$work/files.f" --top four_state_tb --seed 1 --threads 4 > "$work/reset.log" 2>&1 || true
+"$here/../tools/simulate.sh" "$work/files.f" four_state_tb "$work/reset.log" || true
 grep -v "^\s*$" "$work/reset.log" | tail -14
 grep -q "^no handshake output unknown after reset" "$work/reset.log" || { echo "four-state reset failed"; exit 1; }
 
-poppy sim -f "$work/files.f" --top four_state_tb --seed 1 --threads 4 +skip_reset > "$work/no_reset.log" 2>&1 || true
+"$here/../tools/simulate.sh" "$work/files.f" four_state_tb "$work/no_reset.log" +skip_reset || true
 if grep -q "^no handshake output unknown after reset" "$work/no_reset.log"; then
   echo "four-state reset passed a run in which no reset was applied"
   exit 1

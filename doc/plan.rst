@@ -66,7 +66,10 @@ interface                                      edge   place
 ``axi_*``, ``ft_out_*``                        south  gap between RR1 and TB0
 ============================================== ====== ======================================
 
-Signal pins are on Metal2 (north and south) and Metal3 (east and west), 12 um clear of the macro edges.
+Signal pins are on Metal2 (north and south) and Metal3 (east and west), 12 um clear of the macro edges. Each input
+port has a buffer of its own. After the clock tree, every buffer that alone loads or drives a port (750 of them) is
+moved beside its pin, so that the long wire to the logic is one that repair may buffer. Every constant output (the fixed AXI fields) has
+a tie cell of its own beside its pin, because outputs that share a net are shorted together at the chip.
 
 Clocks and port budgets
 -----------------------
@@ -113,24 +116,25 @@ north and south slices see the same arrival. No clock has ten registers or fewer
 ============ ======= ======== ======= ============== ==========
 clock        sinks   buffers  levels  latency (ns)   skew (ps)
 ============ ======= ======== ======= ============== ==========
-``clk``      13,885  2,383    10-11   1.91-2.03      123
-``ft_clk``   640     97       5       0.77           6
-``cfg_clk``  86      18       5       0.73           5
+``clk``      11,598  2,074    12-14   2.30-2.43      127
+``ft_clk``   640     98       5       1.01-1.04      30
+``cfg_clk``  86      19       5       0.71           3
 ============ ======= ======== ======= ============== ==========
 
-The figures are the tree builder's, at the slow corner on placement parasitics. A buffer distance for the root is
-left out: on this core it forced a repeater every 150 um and gave ``clk`` 33 levels and 0.9 ns of skew.
+The figures are the tree builder's, at the slow corner on placement parasitics, for the layout of the first full
+pass (``runs/first-pass.rst``). A buffer distance for the root is left out: on an earlier core it forced a repeater
+every 150 um and gave ``clk`` 33 levels and 0.9 ns of skew.
 
 The tree gives every SRAM clock pin a leaf buffer of its own. After the tree is built, we move that buffer's input
 up the tree to the ancestor net whose arrival lies nearest 0.7 ns ahead of the mean arrival at the registers that
 feed and capture the macro (``flow/macro_clock.tcl``). The moves are made in up to three rounds on fresh
 parasitics, because the new input wire changes the buffer's delay, and the moved buffers are kept from later repair.
-The eleven macro clock pins end 0.61 to 0.67 ns ahead of their registers.
+The eleven macro clock pins end 0.60 to 0.76 ns ahead of their registers.
 
 The functional constraints are then read again with the tree built, so that the port delays count from the mean
 arrival at the port registers. Setup and hold are repaired with the slow and fast corners loaded and a hold margin
 of 0.1 ns. With the macros clocked early, hold into the 618 ``A_DIN``, ``A_ADDR`` and ``B_ADDR`` pins is met after
-routing at both corners with 38 hold cells at those pins.
+routing at both corners with 48 hold cells at those pins, out of 1,113 hold and delay cells in the block.
 
 Power grid
 ----------

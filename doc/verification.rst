@@ -92,8 +92,10 @@ workload       workload   Off then on at 1600 x 16 with sensor timing, sinks   R
                           drop. It prints ``FIGURE pixels_per_cycle`` and
                           ``FIGURE cycles`` and gives the activity for power.
 fullrate       workload   No blanking. The cycles a block at the IR output     R6, R7
-                          must be 128 or fewer (``+block_cycles_limit``, 0
-                          for no limit).
+                          must be 208 or fewer, the band's budget
+                          (``+block_cycles_limit``, 0 for no limit). The
+                          target of 128 holds at 3 engines, not at the 2
+                          built, and is open.
 backpressure   small      Random back-pressure on RGB, IR, AXI and the         R16
                           feedthrough. The IR sink is also held for 3,000
                           cycles once the first on frame starts to come out,

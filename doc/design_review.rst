@@ -93,8 +93,8 @@ model, and unit tests are under ``tests/unit/``.
      - medium
      - Macro clock pins clocked about 0.7 ns ahead of their flops; hold
        repaired with both corners loaded.
-     - clock-tree run record (hold on every ``A_DIN`` and ``A_ADDR`` at both
-       corners)
+     - first-pass run record (hold on every ``A_DIN``, ``A_ADDR`` and
+       ``B_ADDR`` at both corners: 48 hold cells at the macro pins)
    * - R10
      - Late change in series with the compare: a 14-bit subtract before the
        compare costs about 2.5 ns against a 1.5 ns reserve.
@@ -108,15 +108,18 @@ model, and unit tests are under ``tests/unit/``.
        engines, not 32,000.
      - medium
      - Overhead itemized; ties shared; ``NUM_ENGINES`` set from the first
-       synthesis and placement counts.
-     - run record of the first placement
+       synthesis and placement counts; the planned size corrected to the
+       measured one.
+     - first-pass run record (cell usage after the floorplan, placement,
+       tree and routing); engine-count run record
    * - R12
      - Metal5 straps cannot feed the Metal1 rails, because both layers are
        horizontal.
      - medium
      - Metal1 rails joined by via stacks to TopMetal1 straps; Metal5 straps
        only over the macros.
-     - ``check_power_grid`` on each net after the grid step
+     - ``check_power_grid`` on each net after the grid step; sign-off
+       ``grid`` and ``ir`` (first-pass run record)
    * - R13
      - ``rst_n`` alone while a register request is in flight: the clk side
        reloads its detector from the new toggle, makes no access and the

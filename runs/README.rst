@@ -1,10 +1,11 @@
 Runs
 ====
 
-Each row is one run of synthesis, floorplan and placement of the full RTL. Timing is at the placement stage with
-ideal clocks and placement parasitics: setup at the slow corner and hold at the fast corner, before the clock tree
-and before any hold repair. No run has been routed yet, so the overflow column gives the global placer's final
-overflow, and there is no DRC count.
+Each row is one run of the layout flow on the full RTL. Placement rows give setup at the slow corner and hold at
+the fast corner with ideal clocks and placement parasitics, before the clock tree and before any hold repair, and
+the global placer's final overflow. Routed rows give the flow's timing of the final layout on extracted parasitics,
+after hold repair, the global router's edges over their adjusted capacity, and the DRC violations that the sign-off
+run found.
 
 =================== ========= =============== ================= ================= ======== ===== ==================
 run                 stage     WNS clk, ft_clk TNS clk, ft_clk   hold clk (TNS)    overflow DRC   area (cells, core)
@@ -15,6 +16,11 @@ density-050         placement -2.99, -0.62    -86.50, -5.19     -0.25 (-18.68)  
 timing-driven       placement +0.76, +1.39    0, 0              -0.24 (-6.45)     0.099    none  3.72 of 6.94 mm2
 kit-sram-views      placement +1.14, +1.32    0, 0              -0.19 (-4.23)     0.096    none  3.66 of 6.94 mm2
 rtl-snapshot        placement +1.15, +0.73    0, 0              -0.25 (-6.95)     0.095    none  3.74 of 6.94 mm2
+outline-52          floorplan not timed       not timed         not timed         none     none  3.33 of 6.41 mm2
+place-no-repair     placement -0.70, +1.41    -7.82, 0          -0.24 (-9.21)     not read none  not read
+place-repair        placement +1.37, +1.80    0, 0              -0.24 (-8.83)     not read none  not read
+first-signoff       routed    +0.91, +1.33    0, 0              +0.03 (0)         not read 10    not read
+second-signoff      routed    +1.30, +1.47    0, 0              +0.07 (0)         4 edges  0     3.50 of 6.41 mm2
 =================== ========= =============== ================= ================= ======== ===== ==================
 
 The cell area includes the macros (2.15 mm2). ``cfg_clk`` meets setup by 15 ns or more and hold in every run.
@@ -26,4 +32,8 @@ record                                    runs
 ``placement-mode.rst``                    density-060, density-050, timing-driven
 ``kit-sram-views.rst``                    kit-sram-views
 ``rtl-snapshot.rst``                      rtl-snapshot
+``clock-tree.rst``                        clock trees of the earlier netlist, not in the table
+``engines.rst``                           engine count, synthesis only
+``outline.rst``                           outline-52
+``first-pass.rst``                        place-no-repair, place-repair, first-signoff, second-signoff
 ========================================= ================================================================

@@ -6,13 +6,13 @@ workload still accepts 2.0 pixels a cycle. We synthesized the RTL of commit d1bb
 top's default parameter changed (``make synth`` in a scratch copy), and took the cycles a block from the search
 unit test at full rate (``doc/units/search.rst``).
 
-============== ================= ================ ================ ====================
-NUM_ENGINES    cells (synthesis) ``u_motion_search`` cycles a block  workload
-============== ================= ================ ================ ====================
-2              61,315            19,070           181 (184)        2.0 pixels a cycle
-3              66,507            24,022           129 (132)        not run
-4              71,496            28,972           101 (104)        not run
-============== ================= ================ ================ ====================
+============== ================== ====================== ================ ====================
+NUM_ENGINES    cells (synthesis)  ``u_motion_search``    cycles a block   workload
+============== ================== ====================== ================ ====================
+2              61,315             19,070                 181 (184)        2.0 pixels a cycle
+3              66,507             24,022                 129 (132)        not run
+4              71,496             28,972                 101 (104)        not run
+============== ================== ====================== ================ ====================
 
 The cycles a block are the mean and, in parentheses, the longest. At sensor timing a band of 1600 pixels leaves 208
 cycles for each block, so two engines keep up, and the bench's ``workload`` run gives ``FIGURE pixels_per_cycle 2``

@@ -9,6 +9,10 @@ LAYOUT_THREADS := 8
 include tools/tools.mk
 
 B := $(BUILD_DIR)
+# Install places of the kit and the flow, where the environment does not give them
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 

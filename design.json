@@ -88,7 +88,7 @@
       "+test=reset_ft",
       "+test=edges",
       "+test=panning",
-      "+test=noref",
+      "+test=noref +drain_hold=1000",
       "+test=bias",
       "+test=errors"
     ]

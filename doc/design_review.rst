@@ -146,7 +146,9 @@ model, and unit tests are under ``tests/unit/``.
      - high
      - Each unit keeps the settings of the frame it works on; the reference
        bases travel with the off frame's last write.
-     - bench ``noref`` (base change inside an off frame)
+     - bench ``noref`` with ``+drain_hold=1000`` (bases changed inside an
+       off frame whose last writes and responses are held until the next
+       on frame has started)
    * - R16
      - The IR sink stalls for a frame during an on frame's last band and
        the next off frame overwrites reference lines not yet fetched.

@@ -58,7 +58,9 @@ partial write strobes. It also fails a write ID other than 0, a read ID other th
 ``WLAST`` on any beat but the last, a
 payload that changes or a ``VALID`` that falls before its handshake, a read of
 a word that was never written, a read that overlaps a write not yet answered
-and a write to a word that an outstanding read still covers. The bench fails a
+and a write to a word that an outstanding read still covers. On a pulse from
+the bench it can hold ``AWREADY``, ``WREADY`` and new write responses low for
+a set number of cycles, and a response already offered stays up until taken. The bench fails a
 case whose raw and luma buffers overlap, since the model could not tell
 them apart. The model is
 reset with ``rst_n``, as the interconnect port is with ARESETn, and it keeps
@@ -126,11 +128,20 @@ panning        panning    Vectors stepping by +9 and -10 at sensor timing,     R
                           printed.
 noref          noref      64 x 132 at sensor timing. An on frame first after   R4, R15
                           reset gives its raw pixels and ``STATUS.NO_REF``
-                          without reads. Bases changed in the middle of the
-                          next off frame must not move it, and the memory
-                          model knows only the old buffers. The last on frame
-                          is 132 lines high, a height with bit 7 set, and two
-                          of its fetches end on the last line.
+                          without reads. In the middle of the next off frame
+                          the bases move from the case's buffers (A) to
+                          buffers 0x100000 higher (B), and the on frame
+                          follows at once. With ``+drain_hold=1000`` the
+                          memory holds the write channel and write responses
+                          for 1,000 cycles from 4 lines before the off
+                          frame's end. At least one write burst and one
+                          response must come after the on frame's first
+                          pair, or the run fails. Every access must stay in
+                          A, which is all the memory model knows, and the on
+                          frame's first read must follow the last write
+                          response. The last on frame is 132 lines high, a
+                          height with bit 7 set, and two of its fetches end
+                          on the last line.
 bias           bias       Static scene on the base revision (``ir.hex``).      R5, R10
                           With ``+eco`` it compares with ``ir_eco.hex``.
 errors         generated  A short line, a long line, a short frame, a long     R4
@@ -147,6 +158,14 @@ errors         generated  A short line, a long line, a short frame, a long     R
                           registers written with all ones and alternating bits
                           are read back.
 ============== ========== ==================================================== ========
+
+The hold in ``noref`` matters because an off frame that drains in vertical
+blanking hands over its reference before the next frame has copied any
+settings, so a design that took the reference bases from the next frame's copy
+would still pass. A scratch copy of the RTL whose write stream passed on the
+next frame's bases with the off frame's last write failed the run with
+``+drain_hold=1000`` at the on frame's first read (0x00108000, row 0 of the
+luma in B), and passed without the hold.
 
 Each run has a watchdog of three times the frames' sensor time plus 60,000
 cycles. The bench accepts ``+seed=N`` for its random choices, ``+cases=DIR``

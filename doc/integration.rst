@@ -59,3 +59,12 @@ from its TopMetal2 straps where they cross. The static IR-drop limit of 3% a
 rail is shared between the levels, since their drops add, and the block's own
 share is set in its sign-off configuration as feed points at the crossings
 with the chip's straps.
+
+Fill
+----
+
+The block's GDS has fill cells in its rows but no metal or Activ fill. Without
+it the block is below the kit's minimum densities on every layer (Metal1 26%,
+Metal2 to Metal5 6 to 20% against 35%, Activ 32% against 35%), so the block
+is not ready for tape-out until fill is added, in the block or by the chip's
+fill step over it.

@@ -103,8 +103,7 @@ checks failed                          structure, electrical, none
                                        drc, record
 ====================================== ====================== ==========================================
 
-The sign-off's DRC reads the SRAM macros as black boxes and does not check metal density, so density is not
-judged anywhere yet. The record check had no row to compare with on the first run, and the second run wrote the
+The sign-off's DRC reads the SRAM macros as black boxes and leaves the density rules out (see Density below). The record check had no row to compare with on the first run, and the second run wrote the
 row in ``runs/signoff.csv``. After it, the project's own checks of ``make signoff`` passed: every one of the eight
 scan chains shifts (and fails, as it should, when taken one flop longer), no handshake output is unknown after the
 four-state reset (and some are without the reset), and the outline measures 52.0% at 1.400:1.
@@ -182,11 +181,29 @@ Each supply net passes the grid's connectivity check after the grid step, and th
    [INFO PSM-0040] All shapes on net VDD are connected.
    [INFO PSM-0040] All shapes on net VSS are connected.
 
+Density
+-------
+
+The sign-off's DRC leaves the density rules out by default, and the configuration does not turn them on. We ran
+the kit's density rules alone on the final GDS (``run_drc.py --density_only``, 21 minutes on three threads). The
+GDS has no metal or Activ fill, and every density rule fails:
+
+.. code-block:: text
+
+   Activ      Density % = 32.43%  [Min = 35.00%,  Max = 55.00%]
+   Metal1     Density % = 26.22%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 16.46%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % =  6.23%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % =  5.78%  [Min = 25.00%,  Max = 70.00%]
+   Violated rules are : {'M5Fil.h', 'AFil.g', 'M2.j', 'M4.j', 'M3Fil.h', 'M2Fil.h', 'M4Fil.h', 'TM1.c', 'M5.j', 'M1Fil.h', 'TM2.c', 'M1.j', 'M3.j'}
+
+Fill is open. The integration notes say so.
+
 Not checked
 -----------
 
-Metal density, the SRAM macros' insides (black boxes in DRC and LVS), and a stricter antenna check of the GDS on the
-nets that cross a macro's edge, where the macro views carry no antenna figures. The flow puts an antenna diode beside
-every macro input and every gate that a macro drives (``flow/macro_antennas.tcl``), and that was not checked on the
-GDS by any deck beyond the sign-off's. The workload's power has no glitch power, since its activity comes from a
-zero-delay run.
+The SRAM macros' insides (black boxes in DRC and LVS), and a stricter antenna check of the GDS on the nets that cross
+a macro's edge, where the macro views carry no antenna figures. The flow puts an antenna diode beside every macro
+input and every gate that a macro drives (``flow/macro_antennas.tcl``), and that was not checked on the GDS by any
+deck beyond the sign-off's. The workload's power has no glitch power, since its activity comes from a zero-delay
+run.

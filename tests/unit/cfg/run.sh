@@ -5,6 +5,7 @@ set -u
 
 here="$(cd "$(dirname "$0")" && pwd)"
 rtl="$(cd "$here/../../../rtl" && pwd)"
+simulate="$(cd "$here/../../../tools" && pwd)/simulate_rtl.sh"
 build="${BUILD_DIR:-${TMPDIR:-/tmp}/oropesa-unit-cfg}"
 seeds="${SEEDS:-1 2 3 4}"
 failed=0
@@ -15,7 +16,9 @@ if ! command -v verilator > /dev/null; then
 fi
 mkdir -p "$build"
 
-# Build one bench: name, then its sources
+# Verilator build of one bench: name, then its sources
+# tb_skid_buffer and tb_ft_pipe count errors from several always_ff blocks, which the simulator refuses (a
+# variable written in always_ff may have no other writer), so these two stay on Verilator.
 build_bench() {
   local name="$1"
   shift
@@ -25,6 +28,20 @@ build_bench() {
     echo "FAIL $name does not build, see $build/$name.build.log"
     failed=1
     return 1
+  fi
+}
+
+# Simulator run of one bench: name, seed, then its sources
+simulate_bench() {
+  local name="$1"
+  local seed="$2"
+  shift 2
+  if "$simulate" --timescale=1ns/1ps "$name" "$build/$name.$seed.log" "$seed" "$@" \
+      && grep -q "^PASS $name" "$build/$name.$seed.log"; then
+    echo "PASS $name seed $seed"
+  else
+    echo "FAIL $name seed $seed, see $build/$name.$seed.log"
+    failed=1
   fi
 }
 
@@ -48,19 +65,15 @@ if build_bench tb_ft_pipe "$rtl/skid_buffer.sv" "$rtl/ft_pipe.sv" "$here/tb_ft_p
   run_bench tb_ft_pipe 1
 fi
 
-if build_bench tb_cfg_port "$rtl/oropesa_pkg.sv" "$here/sync_2ff_jitter.sv" "$rtl/reset_sync.sv" \
-    "$rtl/cfg_port.sv" "$rtl/cfg_regs.sv" "$here/tb_cfg_port.sv"; then
-  for seed in $seeds; do
-    run_bench tb_cfg_port "$seed"
-  done
-fi
+for seed in $seeds; do
+  simulate_bench tb_cfg_port "$seed" "$rtl/oropesa_pkg.sv" "$here/sync_2ff_jitter.sv" "$rtl/reset_sync.sv" \
+    "$rtl/cfg_port.sv" "$rtl/cfg_regs.sv" "$here/tb_cfg_port.sv"
+done
 
 if [ -f "$here/tb_pix_in.sv" ]; then
-  if build_bench tb_pix_in "$rtl/skid_buffer.sv" "$rtl/pix_in.sv" "$here/tb_pix_in.sv"; then
-    for seed in $seeds; do
-      run_bench tb_pix_in "$seed"
-    done
-  fi
+  for seed in $seeds; do
+    simulate_bench tb_pix_in "$seed" "$rtl/skid_buffer.sv" "$rtl/pix_in.sv" "$here/tb_pix_in.sv"
+  done
 else
   echo "FAIL tb_pix_in.sv missing"
   failed=1

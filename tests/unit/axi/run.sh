@@ -16,9 +16,8 @@ for file in "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_
 done
 
 mkdir -p "$build"
-verilator --binary --timing -j 4 --output-split-cfuncs 0 -Wno-fatal -Wno-lint -Wno-style \
-  +define+FUNCTIONAL \
-  --top-module tb_axi -Mdir "$build" -o tb_axi \
+status=0
+"$root/tools/simulate_rtl.sh" tb_axi "$build/tb_axi.log" "$seed" +define+FUNCTIONAL \
   "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
   "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
   "$root/tb/models/sg13g2_slgcp_1.sv" \
@@ -31,6 +30,6 @@ verilator --binary --timing -j 4 --output-split-cfuncs 0 -Wno-fatal -Wno-lint -W
   "$root/rtl/ir_diff.sv" \
   "$here/axi_memory_model.sv" \
   "$here/axi_protocol_checker.sv" \
-  "$here/tb_axi.sv" > "$build/build.log" 2>&1 || { tail -40 "$build/build.log"; exit 1; }
-
-"$build/tb_axi" +verilator+seed+"$seed" "$@"
+  "$here/tb_axi.sv" "$@" || status=$?
+cat "$build/tb_axi.log"
+exit "$status"

@@ -31,6 +31,18 @@ build_bench() {
   fi
 }
 
+# Verilator lint of one bench, which keeps the build's gate on default warnings: name, then its sources
+lint_bench() {
+  local name="$1"
+  shift
+  if ! verilator --lint-only --timing --timescale 1ns/1ps -Wno-ZERODLY --top-module "$name" "$@" \
+      > "$build/$name.lint.log" 2>&1; then
+    echo "FAIL $name lint, see $build/$name.lint.log"
+    failed=1
+    return 1
+  fi
+}
+
 # Simulator run of one bench: name, seed, then its sources
 simulate_bench() {
   local name="$1"
@@ -65,15 +77,21 @@ if build_bench tb_ft_pipe "$rtl/skid_buffer.sv" "$rtl/ft_pipe.sv" "$here/tb_ft_p
   run_bench tb_ft_pipe 1
 fi
 
-for seed in $seeds; do
-  simulate_bench tb_cfg_port "$seed" "$rtl/oropesa_pkg.sv" "$here/sync_2ff_jitter.sv" "$rtl/reset_sync.sv" \
-    "$rtl/cfg_port.sv" "$rtl/cfg_regs.sv" "$here/tb_cfg_port.sv"
-done
+sources=("$rtl/oropesa_pkg.sv" "$here/sync_2ff_jitter.sv" "$rtl/reset_sync.sv" "$rtl/cfg_port.sv" "$rtl/cfg_regs.sv"
+  "$here/tb_cfg_port.sv")
+if lint_bench tb_cfg_port "${sources[@]}"; then
+  for seed in $seeds; do
+    simulate_bench tb_cfg_port "$seed" "${sources[@]}"
+  done
+fi
 
 if [ -f "$here/tb_pix_in.sv" ]; then
-  for seed in $seeds; do
-    simulate_bench tb_pix_in "$seed" "$rtl/skid_buffer.sv" "$rtl/pix_in.sv" "$here/tb_pix_in.sv"
-  done
+  sources=("$rtl/skid_buffer.sv" "$rtl/pix_in.sv" "$here/tb_pix_in.sv")
+  if lint_bench tb_pix_in "${sources[@]}"; then
+    for seed in $seeds; do
+      simulate_bench tb_pix_in "$seed" "${sources[@]}"
+    done
+  fi
 else
   echo "FAIL tb_pix_in.sv missing"
   failed=1

@@ -5,6 +5,7 @@ set -euo pipefail
 here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../../.." && pwd)"
 build="${BUILD_DIR:-$(mktemp -d)}"
+simulate="$root/tools/simulate_rtl.sh"
 mkdir -p "$build"
 
 units=("$root/rtl/clock_gate.sv" "$root/rtl/skid_buffer.sv" "$root/rtl/color_interpolate.sv"
@@ -12,16 +13,9 @@ units=("$root/rtl/clock_gate.sv" "$root/rtl/skid_buffer.sv" "$root/rtl/color_int
 cell_model="$root/tb/models/sg13g2_slgcp_1.sv"
 bench="$here/tb_color_path.sv"
 
-# RTL build
-verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module tb_color_path \
-  -Mdir "$build/rtl" -o tb_color_path \
-  "$cell_model" "${units[@]}" "$bench" > "$build/rtl.build.log" 2>&1 || { cat "$build/rtl.build.log"; exit 1; }
-
-# Netlist build
+# Netlist
 # The sign-off mutation check simulates the RTL as Yosys writes it back, so we
-# run the same cases on that reading. Yosys writes a variable part-select that
-# reaches outside its vector, which Verilator reads as zero, so SELRANGE stays
-# fatal here while the writer's width and flattening warnings are waived.
+# run the same cases on that reading.
 yosys -q -l "$build/netlist.yosys.log" -p "read_verilog -sv -lib $cell_model; \
   read_slang --top color_path -j 1 --single-unit --compat vcs --timescale 1ns/1ps --ignore-timing --ignore-assertions ${units[*]}; \
   setattr -unset keep_hierarchy -unset keep; setattr -mod -unset keep_hierarchy -unset keep; \
@@ -29,10 +23,20 @@ yosys -q -l "$build/netlist.yosys.log" -p "read_verilog -sv -lib $cell_model; \
   opt_expr -mux_undef -mux_bool; opt_clean; opt_reduce -fine; wreduce; \
   opt_expr -mux_undef -mux_bool; opt_clean; wreduce; opt_clean; pmuxtree; bwmuxmap; \
   write_verilog -noattr $build/color_path_netlist.v" > /dev/null 2>&1 || { cat "$build/netlist.yosys.log"; exit 1; }
-verilator --binary --timing -j 4 --timescale 1ns/1ps --top-module tb_color_path \
+
+rtl_sources=("$cell_model" "${units[@]}" "$bench")
+netlist_sources=("$cell_model" "$build/color_path_netlist.v" "$bench")
+
+# Lint of both readings
+# Verilator refuses either reading on a default warning, as its builds did before
+# the runs moved to the simulator. Yosys writes a variable part-select that
+# reaches outside its vector, so SELRANGE stays fatal on the netlist while the
+# writer's width and flattening warnings are waived.
+verilator --lint-only --timing --timescale 1ns/1ps --top-module tb_color_path \
+  "${rtl_sources[@]}" > "$build/rtl.lint.log" 2>&1 || { cat "$build/rtl.lint.log"; exit 1; }
+verilator --lint-only --timing --timescale 1ns/1ps --top-module tb_color_path \
   -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-UNOPTFLAT \
-  -Mdir "$build/netlist" -o tb_color_path \
-  "$cell_model" "$build/color_path_netlist.v" "$bench" > "$build/netlist.build.log" 2>&1 || { cat "$build/netlist.build.log"; exit 1; }
+  "${netlist_sources[@]}" > "$build/netlist.lint.log" 2>&1 || { cat "$build/netlist.lint.log"; exit 1; }
 
 passed=0
 failed=0
@@ -51,8 +55,13 @@ run_case() {
     --stimulus "$build/$name.stimulus.hex" --expected "$build/$name.expected.hex" "${generator_options[@]}" > "$build/$name.reference.log"
   local beats
   beats=$(wc -l < "$build/$name.stimulus.hex")
-  "$build/$reading/tb_color_path" +stimulus="$build/$name.stimulus.hex" +expected="$build/$name.expected.hex" \
-    +beats="$beats" +gap="$gap" +stall="$stall" +verilator+seed+"$seed" "${bench_options[@]}" > "$build/$name.$reading.log" 2>&1
+  local sources=("${rtl_sources[@]}")
+  if [ "$reading" = netlist ]; then
+    sources=("${netlist_sources[@]}")
+  fi
+  "$simulate" --timescale=1ns/1ps tb_color_path "$build/$name.$reading.log" "$seed" "${sources[@]}" \
+    +stimulus="$build/$name.stimulus.hex" +expected="$build/$name.expected.hex" \
+    +beats="$beats" +gap="$gap" +stall="$stall" "${bench_options[@]}"
 }
 
 check() {
@@ -84,19 +93,18 @@ check full_rate "64x8:random,1600x8:ramp,64x8:stripes,1600x8:random" 0 0 14
 check mid_reset "64x8:random,64x8:scene" 20 30 17 +reset_beat=300
 
 # Four-state run: no unknown reaches a taken beat or a handshake
-sources=("$cell_model" "${units[@]}" "$bench")
-if iverilog -g2012 -s tb_color_path -o "$build/four_state.vvp" "${sources[@]}" > "$build/four_state.build.log" 2>&1 \
-  && python3 "$here/make_beats.py" --seed 16 --frames "64x8:random,64x8:scene,96x12:edges" \
+if python3 "$here/make_beats.py" --seed 16 --frames "64x8:random,64x8:scene,96x12:edges" \
     --stimulus "$build/four_state.stimulus.hex" --expected "$build/four_state.expected.hex" > /dev/null \
-  && vvp -n "$build/four_state.vvp" +stimulus="$build/four_state.stimulus.hex" +expected="$build/four_state.expected.hex" \
-    +beats="$(wc -l < "$build/four_state.stimulus.hex")" +gap=20 +stall=30 > "$build/four_state.log" 2>&1 \
+  && "$simulate" --timescale=1ns/1ps tb_color_path "$build/four_state.log" 16 "${rtl_sources[@]}" \
+    +stimulus="$build/four_state.stimulus.hex" +expected="$build/four_state.expected.hex" \
+    +beats="$(wc -l < "$build/four_state.stimulus.hex")" +gap=20 +stall=30 \
   && grep -q "PASS tb_color_path" "$build/four_state.log"; then
   passed=$((passed + 1))
   echo "PASS four_state: $(grep 'input beats' "$build/four_state.log")"
 else
   failed=$((failed + 1))
   echo "FAIL four_state"
-  tail -n 15 "$build/four_state.build.log" "$build/four_state.log" 2>/dev/null || true
+  tail -n 15 "$build/four_state.log" 2>/dev/null || true
 fi
 
 # The bench must reject a corrupted expectation on either reading

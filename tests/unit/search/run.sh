@@ -29,27 +29,22 @@ sources=(
   "$here/tb_search.sv"
 )
 
-build_bench() {
+simulate() {
   local engines="$1"
-  local folder="$build/engines_$engines"
-  mkdir -p "$folder"
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-    +define+FUNCTIONAL --top-module tb_search -GNUM_ENGINES="$engines" \
-    --Mdir "$folder/obj" -o tb_search "${sources[@]}" > "$folder/build.log" 2>&1 || {
-      tail -n 30 "$folder/build.log" >&2
-      echo "build failed at NUM_ENGINES=$engines" >&2
-      return 1
-    }
+  local log="$2"
+  shift 2
+  "$root/tools/simulate_rtl.sh" tb_search "$log" "$seed" +define+FUNCTIONAL -GNUM_ENGINES="$engines" \
+    "${sources[@]}" +seed="$seed" "$@"
 }
 
 status=0
 for engines in 2 3 4; do
-  build_bench "$engines"
+  mkdir -p "$build/engines_$engines"
   log="$build/engines_$engines/run.log"
-  if "$build/engines_$engines/obj/tb_search" +seed="$seed" > "$log" 2>&1; then
+  if simulate "$engines" "$log"; then
     grep -E "^(cycles per block|checked|coverage|search)" "$log" || true
   else
-    grep -m 40 -E "^(ERROR|FAIL|cycles per block|checked|coverage|search)" "$log" || true
+    grep -m 40 -E "^(ERROR|FAIL|cycles per block|checked|coverage|search)" "$log" || tail -n 30 "$log"
     echo "unit test failed at NUM_ENGINES=$engines (log: $log)"
     status=1
   fi
@@ -57,7 +52,7 @@ done
 
 # The bench must notice a corrupted reference byte
 log="$build/engines_3/fault.log"
-if "$build/engines_3/obj/tb_search" +seed="$seed" +inject_fault > "$log" 2>&1; then
+if simulate 3 "$log" +inject_fault; then
   echo "the bench passed with a corrupted reference byte (log: $log)"
   status=1
 else

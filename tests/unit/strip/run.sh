@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Strip buffer unit test: builds the testbench in Verilator and runs each case.
+# Strip buffer unit test: runs each case of the testbench in the simulator.
 set -euo pipefail
 
 repo=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -14,15 +14,9 @@ for f in "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_be
 done
 
 mkdir -p "$build"
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
-  +define+FUNCTIONAL --top-module tb_strip_buf -Mdir "$build/obj" \
-  "$repo/rtl/sram_sp_1024x64.sv" "$repo"/rtl/strip_*.sv \
-  "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$repo/tests/unit/strip/tb_strip_buf.sv" > "$build/build.log" 2>&1 || {
-  tail -40 "$build/build.log"
-  echo "build failed"
-  exit 1
-}
+sources=(+define+FUNCTIONAL "$repo/rtl/sram_sp_1024x64.sv" "$repo"/rtl/strip_*.sv
+  "$sram/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$repo/tests/unit/strip/tb_strip_buf.sv")
 
 passed=0
 failed=0
@@ -31,8 +25,23 @@ run_case() {
   local name=$1
   local expect=$2
   shift 2
+  local options=()
+  while [[ $# -gt 0 && $1 == --* ]]; do
+    options+=("$1")
+    shift
+  done
+
+  # The bench seeds $urandom in its initial block alone, and the simulator gives each always block a generator
+  # of its own, drawn from the run's seed. The run takes the case's +seed, so the ready draws follow it.
+  local seed=1 argument
+  for argument in "$@"; do
+    case $argument in
+      +seed=*) seed=${argument#+seed=} ;;
+    esac
+  done
+
   local log="$build/$name.log"
-  "$build/obj/Vtb_strip_buf" "$@" > "$log" 2>&1 || true
+  "$repo/tools/simulate_rtl.sh" "${options[@]}" tb_strip_buf "$log" "$seed" "${sources[@]}" "$@" || true
   local result=FAIL
   if grep -q '^PASS$' "$log"; then
     result=PASS
@@ -43,7 +52,7 @@ run_case() {
   else
     failed=$((failed + 1))
     echo "FAIL  $name (expected $expect)"
-    grep -E 'ERROR|FAIL|cycles|%Error' "$log" | head -8
+    grep -iE 'error|fail|cycles' "$log" | head -8
   fi
 }
 
@@ -58,7 +67,7 @@ run_case backpressure PASS +cw_ready=60 +wr_ready=50 +lb_ready=40 +ob_ready=70 +
 # Long write stalls with random input gaps.
 run_case write_stalls PASS +gap=1 +wr_ready=5 +cw_ready=80 +ob_ready=30 +seed=3
 # Registers without reset start from random values, with back-pressure on every sink.
-run_case random_start PASS +verilator+rand+reset+2 +verilator+seed+5 +cw_ready=60 +wr_ready=50 +lb_ready=40 +ob_ready=70 +seed=11
+run_case random_start PASS --random-start=strip_buf:5 +cw_ready=60 +wr_ready=50 +lb_ready=40 +ob_ready=70 +seed=11
 # The checker must catch a wrong window pixel and a wrong write.
 run_case checker_window_fault FAIL +corrupt=1 +frames=off
 

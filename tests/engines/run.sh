@@ -25,16 +25,11 @@ if ! grep -q "parameter int NUM_ENGINES = $ENGINES" "$BUILD/rtl/oropesa_isp.sv";
   exit 1
 fi
 
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --build-jobs 4 \
-  +define+FUNCTIONAL --top-module oropesa_tb -Mdir "$BUILD/obj" -o sim \
-  "$KIT/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$KIT/RM_IHPSG13_1P_1024x64_c2_bm_bist.v" \
-  "$KIT/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" "$KIT/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
-  "$ROOT/tb/models/sg13g2_slgcp_1.sv" $SOURCES \
-  "$ROOT/tb/axi_memory.sv" "$ROOT/tb/ft_traffic.sv" "$ROOT/tb/oropesa_tb.sv" > "$BUILD/build.log" 2>&1 || {
-  tail -20 "$BUILD/build.log"
-  echo "ENGINES FAIL: bench does not build"
-  exit 1
-}
+BENCH_SOURCES="+define+FUNCTIONAL \
+  $KIT/RM_IHPSG13_1P_core_behavioral_bm_bist.v $KIT/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+  $KIT/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $KIT/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  $ROOT/tb/models/sg13g2_slgcp_1.sv $SOURCES \
+  $ROOT/tb/axi_memory.sv $ROOT/tb/ft_traffic.sv $ROOT/tb/oropesa_tb.sv"
 
 # The workload run fails when pix_ready drops at sensor timing. At full rate
 # the search may fall behind the input, so only the block period is reported.
@@ -43,7 +38,7 @@ cd "$ROOT"
 for run in "+test=workload" "+test=fullrate +block_cycles_limit=0"; do
   name=$(echo "$run" | sed 's/+test=\([a-z_]*\).*/\1/')
   # shellcheck disable=SC2086
-  "$BUILD/obj/sim" $run +period_ns=9.708 > "$BUILD/$name.log" 2>&1 || true
+  "$ROOT/tools/simulate_rtl.sh" oropesa_tb "$BUILD/$name.log" 1 $BENCH_SOURCES $run +period_ns=9.708 || true
   grep -E "^(FIGURE|IR output)" "$BUILD/$name.log" | sed "s/^/$name: /"
   if [ "$(grep -v '^- ' "$BUILD/$name.log" | grep -c 'BENCH PASS')" -ne 1 ] || grep -q "BENCH FAIL" "$BUILD/$name.log"; then
     grep -v '^- ' "$BUILD/$name.log" | tail -8

@@ -34,4 +34,4 @@ if ! command -v poppy > /dev/null; then
   exit 1
 fi
 
-poppy sim --top "$top" --seed "$seed" --threads 1 "${options[@]}" "$@" > "$log" 2>&1
+poppy sim --top "$top" --seed "$seed" --threads 1 --build-threads 4 "${options[@]}" "$@" > "$log" 2>&1

@@ -22,17 +22,16 @@ plusargs=$(awk '{ printf "+length%d=%d +invert%d=%d ", $1, $2, $1, $3 }' "$work/
 yosys -q -p "read_liberty -ignore_miss_func $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $work/cells.v"
 yosys -q -p "read_liberty -lib $sram_lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib $sram_lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib; write_verilog -noattr -blackboxes $work/macros.v"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN --top-module scan_shift_tb \
-  -Mdir "$work/obj" -o scan_shift "$work/cells.v" "$work/macros.v" "$project/tb/models/sg13g2_slgcp_1.sv" \
-  "$netlist" "$here/scan_shift_tb.sv" > "$work/build.log" 2>&1 || { tail -20 "$work/build.log"; exit 1; }
+sources=("$work/cells.v" "$work/macros.v" "$project/tb/models/sg13g2_slgcp_1.sv" "$netlist" "$here/scan_shift_tb.sv")
+simulate="$project/tools/simulate_rtl.sh"
 
 # Every chain must shift
-"$work/obj/scan_shift" $plusargs > "$work/shift.log" 2>&1 || true
+"$simulate" scan_shift_tb "$work/shift.log" 1 "${sources[@]}" $plusargs || true
 cat "$work/shift.log"
 grep -q "^all 8 chains shift" "$work/shift.log" || { echo "scan shift failed"; exit 1; }
 
 # With every length one too long, each chain must fail
-"$work/obj/scan_shift" $plusargs +skew=1 > "$work/skewed.log" 2>&1 || true
+"$simulate" scan_shift_tb "$work/skewed.log" 1 "${sources[@]}" $plusargs +skew=1 || true
 if grep -q "^all 8 chains shift" "$work/skewed.log" || ! grep -q "8 of 8 chains failed" "$work/skewed.log"; then
   cat "$work/skewed.log"
   echo "scan shift passed chains one flop longer than they are"

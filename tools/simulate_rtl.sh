@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# RTL simulation of a testbench: simulate_rtl.sh [--timescale=U/P] [--random-start=MODULE:SEED] TOP LOG SEED ITEM...
+# Simulation of a testbench: simulate_rtl.sh [--timescale=U/P] [--random-start=MODULE:SEED] TOP LOG SEED ITEM...
 # An item is a source, +define+NAME[=VALUE], -GNAME=VALUE or a plusarg. The exit status is the simulator's, so a
 # run that ends in $error, $fatal or a failed assertion fails.
 set -uo pipefail

@@ -117,7 +117,7 @@ reading of the RTL and not the RTL itself. Yosys turns a write through a
 part-select with a variable index into a select that can reach outside its
 vector, and Verilator reads such a select as zero where the standard gives
 the bits that lie inside. We therefore keep Verilator's SELRANGE warning fatal
-on the netlist build. The color path has no variable-index write. A copy with
+in its lint of the netlist, which runs before the simulator takes the cases. The color path has no variable-index write. A copy with
 one, writing the two RGB pixels of a beat at an index that swaps with
 ``correct_sof``, stopped the netlist build at SELRANGE, and with the warning
 waived it failed every netlist case while all RTL cases passed.

@@ -224,8 +224,12 @@ write (address, data, runs, frame flags and settings), and every luma-block
 and on-block beat. It also holds each sink to the stream rule that an
 offered beat does not change until taken, and a run that stops making
 progress fails instead of hanging. The cases below were run with the SRAM
-models of the kit. The random start fails, as it should, when the reset of
-the window's held-pair flag is taken out, while the other cases still pass.
+models of the kit, in the four-state simulator, so a register without reset
+starts unknown in every case but the random start. That case runs the strip
+buffer in two states from values drawn from seed 5. With the reset of the
+window's held-pair flag taken out, the five four-state cases fail at the
+watchdog. The random start passes that copy at seed 5 and fails it at seeds
+3, 6, 7 and 8.
 
 ======================= ============================================ ================ ========
 case                    frames and timing                            input stalls     result
@@ -237,11 +241,11 @@ full rate, off frames   three 1600 x 12 off frames, no blanking,     0          
                         sinks always ready
 mixed geometry          9 frames of 64, 96 and 1600 wide, 8 and 12   1,587            pass
                         lines, sensor timing
-back-pressure           mixed frames at full rate, sinks ready 40    25,940           pass
+back-pressure           mixed frames at full rate, sinks ready 40    26,211           pass
                         to 70 percent of cycles
-write stalls            mixed frames, write sink ready 5 percent     177,112          pass
+write stalls            mixed frames, write sink ready 5 percent     178,273          pass
                         of cycles
-random start            back-pressure run with every register        26,320           pass
+random start            back-pressure run with every register        26,224           pass
                         without reset starting from a random value
 faulty checker input    a window pixel and a write beat altered in   0                fails,
                         the test's own expectation                                    as it must

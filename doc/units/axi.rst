@@ -165,16 +165,16 @@ phase checks
 7     reset with reads outstanding, then a request right after the reset
 ===== ==================================================================
 
-Results of ``run.sh`` with seed 1, of the same build with other seeds, and of
-the same testbench in the four-state simulator:
+Results of ``run.sh`` in the simulator with seed 1 and other seeds, of the
+earlier Verilator build, and of broken copies:
 
 =========================================== ===========================
 run                                         result
 =========================================== ===========================
-seed 1                                      15,689 checks pass
-seeds 2 to 5                                16,516 to 20,264 checks pass
-four-state simulator, seed 1                19,896 checks pass
-``+corrupt_reference`` (expected IR of row  fails as expected, 142
+seed 1                                      19,876 checks pass
+seeds 2 to 5                                18,486 to 20,570 checks pass
+Verilator build, seed 1                     21,027 checks pass
+``+corrupt_reference`` (expected IR of row  fails as expected, 129
 3 in every third block from a wrong pixel)  mismatches
 write path without the 4 KB close           fails, "crosses 4 KB"
 first write not held for the previous       fails, "taken before every

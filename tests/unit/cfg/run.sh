@@ -16,21 +16,6 @@ if ! command -v verilator > /dev/null; then
 fi
 mkdir -p "$build"
 
-# Verilator build of one bench: name, then its sources
-# tb_skid_buffer and tb_ft_pipe count errors from several always_ff blocks, which the simulator refuses (a
-# variable written in always_ff may have no other writer), so these two stay on Verilator.
-build_bench() {
-  local name="$1"
-  shift
-  rm -rf "$build/$name"
-  if ! verilator --binary --timing --timescale 1ns/1ps -Wno-ZERODLY -j 4 \
-      --top-module "$name" -Mdir "$build/$name" "$@" > "$build/$name.build.log" 2>&1; then
-    echo "FAIL $name does not build, see $build/$name.build.log"
-    failed=1
-    return 1
-  fi
-}
-
 # Verilator lint of one bench, which keeps the build's gate on default warnings: name, then its sources
 lint_bench() {
   local name="$1"
@@ -57,24 +42,15 @@ simulate_bench() {
   fi
 }
 
-run_bench() {
-  local name="$1"
-  local seed="$2"
-  if "$build/$name/V$name" "+verilator+seed+$seed" > "$build/$name.$seed.log" 2>&1 \
-      && grep -q "^PASS $name" "$build/$name.$seed.log"; then
-    echo "PASS $name seed $seed"
-  else
-    echo "FAIL $name seed $seed, see $build/$name.$seed.log"
-    failed=1
-  fi
-}
 
-if build_bench tb_skid_buffer "$rtl/skid_buffer.sv" "$here/tb_skid_buffer.sv"; then
-  run_bench tb_skid_buffer 1
+sources=("$rtl/skid_buffer.sv" "$here/tb_skid_buffer.sv")
+if lint_bench tb_skid_buffer "${sources[@]}"; then
+  simulate_bench tb_skid_buffer 1 "${sources[@]}"
 fi
 
-if build_bench tb_ft_pipe "$rtl/skid_buffer.sv" "$rtl/ft_pipe.sv" "$here/tb_ft_pipe.sv"; then
-  run_bench tb_ft_pipe 1
+sources=("$rtl/skid_buffer.sv" "$rtl/ft_pipe.sv" "$here/tb_ft_pipe.sv")
+if lint_bench tb_ft_pipe "${sources[@]}"; then
+  simulate_bench tb_ft_pipe 1 "${sources[@]}"
 fi
 
 sources=("$rtl/oropesa_pkg.sv" "$here/sync_2ff_jitter.sv" "$rtl/reset_sync.sv" "$rtl/cfg_port.sv" "$rtl/cfg_regs.sv"

@@ -63,7 +63,7 @@ module tb_ft_pipe;
   end
 
   // Receiver
-  always_ff @(posedge ft_clk) begin
+  always @(posedge ft_clk) begin
     if (ft_out_valid && ft_out_ready) begin
       if ({ft_out_ctrl, ft_out_data} != beat_of(received)) begin
         $display("ERROR beat %0d corrupted", received);

@@ -55,7 +55,7 @@ module tb_skid_buffer;
   end
 
   // Receiver checks order
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (out_valid && out_ready) begin
       if (out_data != WIDTH'(received)) begin
         $display("ERROR beat %0d carries %0d", received, out_data);
@@ -66,7 +66,7 @@ module tb_skid_buffer;
   end
 
   // Reset holds ready low
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (!rst_n && (in_ready || out_valid)) begin
       $display("ERROR in_ready or out_valid high in reset");
       errors <= errors + 1;

@@ -213,11 +213,18 @@ GDS has no metal or Activ fill, and every density rule fails:
 
 Fill is open. The integration notes say so.
 
+Antennas at the macro edges
+---------------------------
+
+The macro views carry no antenna figures, so the sign-off's antenna check cannot see a net that crosses a macro's
+edge. The flow puts an antenna diode beside every macro input and every gate that a macro drives
+(``flow/macro_antennas.tcl``). We also ran a stricter copy of the kit's KLayout antenna rules on the final GDS, in
+which only a diode of more than 0.16 um2 on the net protects a gate (18 minutes on one thread). It evaluated all 31 rule
+categories and left no marker. That stricter run was not tried on a layout with a known antenna fault, so it has
+not been seen to fail.
+
 Not checked
 -----------
 
-The SRAM macros' insides (black boxes in DRC and LVS), and a stricter antenna check of the GDS on the nets that cross
-a macro's edge, where the macro views carry no antenna figures. The flow puts an antenna diode beside every macro
-input and every gate that a macro drives (``flow/macro_antennas.tcl``), and that was not checked on the GDS by any
-deck beyond the sign-off's. The workload's power has no glitch power, since its activity comes from a zero-delay
-run.
+The SRAM macros' insides (black boxes in DRC and LVS). The workload's power has no glitch power, since its activity
+comes from a zero-delay run.

@@ -38,6 +38,7 @@ SYNTH_UNITS := pix_in strip_buf color_path motion_search ref_rows ir_diff axi_mg
 FLOORPLAN_SCRIPTS := flow/scan_swap.tcl flow/macros.tcl flow/macro_place.tcl flow/capture_regions.tcl flow/pdn.tcl flow/pdn_check.tcl flow/write_views.tcl
 PLACE_SCRIPTS := flow/scan_enable_tree.tcl flow/place_repair.tcl flow/first_place.tcl flow/scan_stitch.tcl flow/ties.tcl flow/pins.tcl flow/macros.tcl flow/write_views.tcl
 CTS_SCRIPTS := flow/post_cts.tcl flow/macro_clock.tcl flow/port_buffers.tcl flow/write_views.tcl flow/stage_timing.tcl
+DETAIL_ROUTE_SCRIPTS := flow/decaps.tcl flow/write_views.tcl
 ROUTE_SCRIPTS := flow/pre_global_route.tcl flow/port_net_names.tcl flow/port_ties.tcl flow/macro_antennas.tcl flow/write_views.tcl flow/stage_timing.tcl
 ORFS_RESULTS := $(B)/orfs/results/ihp-sg13g2/oropesa_isp/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -73,6 +74,9 @@ $(B)/stamps/cts.hash: $(B)/placed.def .FORCE
 
 $(B)/stamps/grt.hash: $(B)/cts.def .FORCE
 	$(call content_stamp,$(B)/cts.def $(FUNC_SDC) flow/config.mk $(ROUTE_SCRIPTS))
+
+$(B)/stamps/route.hash: $(B)/grt.def .FORCE
+	$(call content_stamp,$(B)/grt.def flow/config.mk $(DETAIL_ROUTE_SCRIPTS))
 
 # Synthesis
 synth: $(B)/synth/synth.v
@@ -134,7 +138,7 @@ $(B)/grt.def: $(B)/stamps/grt.hash
 # Detailed routing, antenna repair and fill cells
 route: $(B)/routed.def
 
-$(B)/routed.def: $(B)/grt.def
+$(B)/routed.def: $(B)/stamps/route.hash
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call run_layout,flow/write_views.tcl,STAGE=$(ORFS_RESULTS)/5_route.odb VIEWS=$(B)/routed,$(B)/routed.log)

@@ -74,6 +74,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
-# Fill
-# Decap cells break the kit's Metal1 spacing rule M1.b, so the rows are filled with plain fill cells alone.
+# Decap and fill
+# Decap cells go in before detailed routing, which then keeps clear of their Metal1 (M1.b); the gaps left get plain
+# fill cells after routing.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/decaps.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -26,15 +26,16 @@ endef
 # while the findings list such reads the job takes an x of the reference as a don't-care.
 # Scan is held off and the scan outputs, which the RTL ties low, are left out of both sides. The checker refuses
 # paths through symbolic links and inputs in its own folder, so it runs in the real folder with the inputs below it.
-# $(1): netlist, $(2): work folder, $(3): the exit status that passes, 0 if not given
+# $(1): netlist, $(2): work folder, $(3): the exit status that passes, 0 if not given, $(4): RTL sources and
+# $(5): synthesis folder, the base's if not given
 define run_equivalence
 rm -rf $(2) && mkdir -p $(2)/in
 $(SYNTHESIS) ref --top oropesa_isp $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
-  --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(RTL_SNAPSHOT) > $(2)/ref.log 2>&1 || { tail $(2)/ref.log; exit 1; }
+  --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(or $(4),$(RTL_SNAPSHOT)) > $(2)/ref.log 2>&1 || { tail $(2)/ref.log; exit 1; }
 python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
   text = re.sub(r",\s*scan_out\)", ")", text, count=1); text = re.sub(r"\bscan_out,\s*", "", text, count=1); \
   text = text.replace("output [7:0] scan_out;", "wire [7:0] scan_out;"); open(sys.argv[2], "w").write(text)' $(1) $(2)/in/net.v
-cp -r $(B)/synth/stages $(2)/in/stages
+cp -r $(or $(5),$(B)/synth)/stages $(2)/in/stages
 sed -n 's/^warning .*\/\([^/]*:[0-9]*\): this read of \([^ ]*\) can pass the end.*/\1 \2/p' $(2)/in/findings.txt \
   > $(2)/reads_past_end.txt
 if [ -s $(2)/reads_past_end.txt ]; then echo "reads past the end of an array, x taken as a don't-care:"; \
@@ -67,3 +68,10 @@ endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# Synthesis of a small module of logic for an ECO, by command-line options alone
+# $(1): top module, $(2): sources, $(3): netlist, $(4): log file
+define run_cone_synthesis
+$(SYNTHESIS) --top $(1) $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --lef $(TECH_LEF) --threads 4 \
+  $(foreach cell,$(SYNTH_DONT_USE),--dont-use '$(cell)') --same-polarity -o $(3) $(2) > $(4) 2>&1 || { tail $(4); exit 1; }
+endef

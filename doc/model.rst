@@ -105,6 +105,10 @@ bias         1600 x 16   off, on  static low-contrast scene with noise, where 13
                                   round to another vector in the late change
 small        64 x 8      off, on, two pairs with extreme coefficients (kr 7, kg 128,
                          off, on  kb 255), for reset and back-pressure runs
+threshold    512 x 16    off, on, 16 blocks planted with SADs at and just below the
+                         off, on  late-change threshold, then a static scene with emitter
+                                  IR and noise where 10 of 32 blocks move on the base
+                                  revision and none in the late change
 ============ =========== ======== ========================================================
 
 =========== ========= ========= ========== ======================================
@@ -116,6 +120,7 @@ panning     12,800    12,800    800        0
 noref       4,224     8,448     264        477
 bias        12,800    12,800    800        1,437
 small       512       512       16         0
+threshold   8,192     8,192     256        937
 =========== ========= ========= ========== ======================================
 
 Decisions on open points

@@ -194,6 +194,47 @@ Example: left vector (+4, -1), SADs 800 at (+4, -1), 760 at (+5, -1) and
 ``t = 800 - 100 = 700``, and 760 is not below it, so the centre (+4, -1)
 stays.
 
+In the late change the comparison ``s < 7c/8`` is never made as such. With
+``c = 8q + r`` and ``0 <= r < 8`` the threshold is ``t = 7q + r``, and
+``8s < 7c`` holds for every ``s <= t - 1`` and for no ``s >= t``. So a
+candidate whose SAD equals ``t`` leaves the centre in place, and one at
+``t - 1`` wins. For ``c`` below 8, ``floor(c / 8)`` is 0 and ``t = c``, so
+both revisions pick the same winner. From ``c = 8`` on they differ
+whenever the best of the other SADs lies in ``t <= s < c``.
+
+Only the best of the other candidates matters, because every replacement
+lowers the register further. When several of them share that SAD, the
+earlier one in search order wins in both revisions. For a centre at (0, 0),
+(-2, 0) wins over (+2, 0) on the same row, and (+3, -1) over (-4, 0) on the
+row below.
+
+Note that in the late change the best register holds ``t`` and not ``c``
+when the centre wins, because the threshold is what the centre loads. That
+SAD is internal to the motion search. No port or register shows a SAD or a
+winning vector, which is seen only through the fetch origin and so in the IR
+output, and ``ID`` reads the same value in both revisions.
+
+The table gives examples for a centre at (0, 0), with ``s`` the smallest
+SAD among the other candidates. The last two columns give the SAD that the
+best register holds at the end.
+
+====== ====== ============================= =========== =========== ======== ========
+c      t      other candidates              base        late        register register
+                                            winner      winner      base     late
+====== ====== ============================= =========== =========== ======== ========
+5      5      ``s = 4``                     other       other       4        4
+7      7      ``s = 7``                     centre      centre      7        7
+8      7      ``s = 7``                     other       centre      7        7
+8      7      ``s = 6``                     other       other       6        6
+800    700    ``s = 760``                   other       centre      760      700
+800    700    ``s = 700``                   other       centre      700      700
+800    700    ``s = 699``                   other       other       699      699
+800    700    690 at (-2, 0) and (+2, 0)    (-2, 0)     (-2, 0)     690      690
+800    700    700 at (-2, 0) and (+2, 0)    (-2, 0)     centre      700      700
+1,000  875    ``s = 875``                   other       centre      875      875
+16,320 14,280 ``s = 14,280``                other       centre      14,280   14,280
+====== ====== ============================= =========== =========== ======== ========
+
 Differencing
 ~~~~~~~~~~~~
 

@@ -181,6 +181,63 @@ runs (R6). The workload run fails if ``pix_ready`` drops at sensor timing. At
 full rate two engines cannot keep up with the input, so there the run only
 reports the cycles a block. The script is not one of the sign-off runs.
 
+Late-change revision
+--------------------
+
+The late-change revision is built as a patched copy of the sources in
+``build/eco/src`` by ``make eco-src``, as *Late-change patch* describes, and
+``make eco-bench`` runs the lock, design and bench checks of the sign-off on
+it through ``signoff/oropesa_isp_eco.toml``. The patched bench compares
+every case with ``ir_eco.hex`` when ``+eco`` is given, not only the cases of
+``edges``, ``panning`` and ``bias``, and it has a twelfth run,
+``threshold``. Every run of the copy carries ``+eco`` except ``errors``,
+whose on frames have no reference.
+
+The ``threshold`` case has two pairs of frames at 512 x 16. In the first,
+every odd block is planted on stripes so that the centre at (0, 0) and the
+candidates (-2, 0) and (+2, 0) have set SADs, and every other candidate is
+far above them. Seven blocks have their best other SAD at ``t``, where the
+centre must win, and seven at ``t - 1``, where the other must win. Two of
+the latter have ``c`` below 8, and three blocks hold ties between (-2, 0) and
+(+2, 0). The second pair is a static scene with emitter IR and noise, on
+which the model moves 10 of the 32 blocks on the base revision and none in
+the late change. The ``bias`` case does not show this. There the model
+moves 45 of 100 blocks on the base revision and still 38 in the late change,
+and 13 blocks round to another vector than on the base revision.
+
+We ran ``make eco-bench`` at two threads. Every run passed.
+
+============ ========== ================ ==========================================
+run          case       cycles a block   other figures
+                        (mean, longest)
+============ ========== ================ ==========================================
+workload     workload   190.7, 743       2.0000 pixels a cycle, 52,829 cycles
+fullrate     workload   185.0, 217       38,665 cycles, mean limit 208
+reset_cfg    workload
+edges        edges      142.9, 210
+panning      panning    189.0, 880
+noref        noref
+bias         bias       181.7, 210
+threshold    threshold  183.7, 207       64 IR blocks in 2 on frames
+backpressure small                       ``small`` is the same in both revisions
+reset_core   small
+reset_ft     small
+errors       generated
+============ ========== ================ ==========================================
+
+The base bench, run on the base sources at the same time, gave 2.0000 pixels
+a cycle and 52,816 cycles for workload and 184.7 cycles a block for
+fullrate. The small differences follow from the other vectors, since the
+vector sets the window words that each row needs.
+
+Two copies with a wrong threshold were seen to fail. With the base
+revision's ``t = c`` the runs workload, fullrate, reset_cfg, edges, noref,
+bias and threshold failed, and threshold did so first at the three planted
+blocks of band 0 whose best other SAD equals ``t`` (``c`` of 8, 1,000 and
+800). With ``t = c - ceil(c / 8)`` workload, fullrate, reset_cfg, bias and
+threshold failed, and threshold did so at the blocks with ``c`` of 5 and 7,
+where ``t`` must equal ``c``, and at ``c = 333``, ``s = 291``.
+
 Mutation check
 --------------
 

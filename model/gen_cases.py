@@ -17,6 +17,29 @@ CANVAS_MARGIN = 128
 # Blocks of the bias case that must round to other vectors in the late change
 BIAS_BLOCKS = 8
 
+# Blocks of the static pair of the threshold case that must move on the base revision
+STATIC_BLOCKS = 8
+
+# Planted blocks of the threshold case: centre SAD and the SADs of the other candidates that come close
+PLANTED_BLOCKS = (
+    (8, {(2, 0): 7}),
+    (8, {(-2, 0): 6}),
+    (5, {(2, 0): 4}),
+    (800, {(-2, 0): 690, (2, 0): 690}),
+    (800, {(2, 0): 699}),
+    (1000, {(2, 0): 875}),
+    (1000, {(-2, 0): 874}),
+    (800, {(-2, 0): 700}),
+    (15, {(2, 0): 14}),
+    (16, {(-2, 0): 13}),
+    (7, {(-2, 0): 6}),
+    (400, {(2, 0): 350}),
+    (333, {(2, 0): 291}),
+    (800, {(-2, 0): 700, (2, 0): 700}),
+    (100, {(-2, 0): 80, (2, 0): 80}),
+    (9, {(-2, 0): 8}),
+)
+
 
 # Scene
 
@@ -326,6 +349,141 @@ def build_small():
     return case, []
 
 
+def build_threshold(seed):
+    case = Case("threshold", 512, 16, 0x321E28, 0x00010000, 0x00030000,
+                "planted blocks at the late-change threshold, then a static scene with emitter IR and noise, "
+                f"seed {seed} found by search")
+    off, on, planted = planted_frames(case.width, case.height)
+    case.add(False, off)
+    case.add(True, on)
+    case.intended = planted
+    rng = np.random.default_rng(seed)
+    planes = make_scene(rng, case.height, case.width, detail=0.0, edges=False, contrast=0.7)
+    emitter = emitter_field(rng, case.height, case.width, 150)
+    case.add(False, render(planes, case.coef, 0, 0, noise=40.0, rng=rng))
+    case.add(True, render(planes, case.coef, 0, 0, emitter=emitter, noise=40.0, rng=rng))
+    return case, [check_planted, check_static]
+
+
+def planted_frames(width, height):
+    """Off and on frames whose odd blocks hold the planted SADs and whose even blocks match at (0, 0).
+
+    Luma L is sent as 16 L on all four pixels of its square, so the binned luma is exactly L. A planted
+    block sits on stripes two binned columns wide that also fill the two columns on each side, so the
+    candidates (-2, 0) and (+2, 0) see the centre's pixels except in those outer columns, where the
+    planted SADs are added. Every other candidate reads unrelated pixels.
+    """
+    rng = np.random.default_rng(16)
+    rows, columns = height // 2, width // 2
+    reference = rng.integers(0, 256, (rows, columns))
+    slots = [(band, block) for band in range(rows // model.BLOCK_HEIGHT)
+             for block in range(1, columns // model.BLOCK_WIDTH, 2)]
+    assert len(slots) == len(PLANTED_BLOCKS)
+    middle = model.BLOCK_WIDTH - 4
+    planted = {}
+    for (band, block), (centre_sad, others) in zip(slots, PLANTED_BLOCKS):
+        top = model.BLOCK_HEIGHT * band
+        left = model.BLOCK_WIDTH * block
+        band_rows = slice(top, top + model.BLOCK_HEIGHT)
+        stripes = np.tile(rng.integers(20, 121, (model.BLOCK_HEIGHT, 2)), model.BLOCK_WIDTH // 2 + 2)
+        right = min(left + model.BLOCK_WIDTH + 2, columns)
+        reference[band_rows, left - 2:right] = stripes[:, :right - left + 2]
+        added = {}
+        for vector, sad in others.items():
+            outer = left - 2 if vector[0] < 0 else left + model.BLOCK_WIDTH
+            assert outer + 2 <= columns
+            inner = left if vector[0] < 0 else left + model.BLOCK_WIDTH - 2
+            steps = spread(centre_sad - sad, 2 * model.BLOCK_HEIGHT).reshape(model.BLOCK_HEIGHT, 2)
+            reference[band_rows, outer:outer + 2] += steps
+            added[inner] = steps
+        shared = centre_sad - sum(centre_sad - sad for sad in others.values())
+        assert shared >= 0
+        steps = spread(shared, model.BLOCK_HEIGHT * middle).reshape(model.BLOCK_HEIGHT, middle)
+        planted[(band, block)] = (centre_sad, others, added, steps)
+    on = reference.copy()
+    for (band, block), (_, _, added, shared) in planted.items():
+        top = model.BLOCK_HEIGHT * band
+        left = model.BLOCK_WIDTH * block
+        on[top:top + model.BLOCK_HEIGHT, left + 2:left + 2 + middle] += shared
+        for inner, steps in added.items():
+            on[top:top + model.BLOCK_HEIGHT, inner:inner + 2] += steps
+    assert reference.max() <= 255 and on.max() <= 255
+    return squares(reference), squares(on), planted
+
+
+def spread(total, count):
+    """count whole numbers that differ by at most one and add up to total."""
+    return total // count + (np.arange(count) < total % count)
+
+
+def squares(luma):
+    return np.repeat(np.repeat(16 * luma, 2, axis=0), 2, axis=1).astype(np.uint16)
+
+
+def block_sads(on_luma, ref_luma, band, block, left_vector):
+    """SAD of every candidate of one full block, by vector."""
+    rows, columns = ref_luma.shape
+    top = model.BLOCK_HEIGHT * band
+    left = model.BLOCK_WIDTH * block
+    pixels = on_luma[top:top + model.BLOCK_HEIGHT, left:left + model.BLOCK_WIDTH].astype(np.int64)
+    sads = {}
+    for u, v in model.candidates(left_vector):
+        y = model.phase_clamp(top + v + np.arange(model.BLOCK_HEIGHT), rows)
+        x = model.phase_clamp(left + u + np.arange(model.BLOCK_WIDTH), columns)
+        sads[(u, v)] = int(np.abs(pixels - ref_luma[np.ix_(y, x)].astype(np.int64)).sum())
+    return sads
+
+
+def planted_winner(centre_sad, others, late_change):
+    best = min(others.values())
+    winners = [vector for vector in model.candidates((0, 0)) if others.get(vector) == best]
+    return winners[0] if best < model.threshold(centre_sad, late_change) else (0, 0)
+
+
+def check_planted(case, base_results, late_results):
+    off_luma = model.binned_luma(case.frames[0][1]).astype(np.int64)
+    on_luma = model.binned_luma(case.frames[1][1]).astype(np.int64)
+    base = on_results(base_results)[0].vectors
+    late = on_results(late_results)[0].vectors
+    at_threshold = below_threshold = 0
+    for (band, block), (centre_sad, others, _, _) in case.intended.items():
+        sads = block_sads(on_luma, off_luma, band, block, (0, 0))
+        rest = [sad for vector, sad in sads.items() if vector != (0, 0) and vector not in others]
+        assert sads[(0, 0)] == centre_sad and all(sads[vector] == sad for vector, sad in others.items())
+        assert min(rest) > max(others.values()), f"block {block} of band {band} has another close candidate"
+        for vectors, late_change in ((base, False), (late, True)):
+            assert tuple(vectors[band, block]) == planted_winner(centre_sad, others, late_change)
+            assert tuple(vectors[band, block - 1]) == (0, 0)
+        threshold = model.threshold(centre_sad, True)
+        at_threshold += min(others.values()) == threshold
+        below_threshold += min(others.values()) == threshold - 1
+    differing = int(np.count_nonzero(np.any(base != late, axis=-1)))
+    print(f"  planted blocks: {len(case.intended)}, {at_threshold} at the threshold, {below_threshold} one below; "
+          f"{differing} vectors differ between revisions")
+    assert at_threshold >= 1 and below_threshold >= 1
+
+
+def static_moves(base_results, late_results):
+    base, late = (on_results(results)[-1].vectors for results in (base_results, late_results))
+    return int(np.count_nonzero(np.any(base != 0, axis=-1))), int(np.count_nonzero(np.any(late != 0, axis=-1)))
+
+
+def check_static(case, base_results, late_results):
+    moved, held = static_moves(base_results, late_results)
+    print(f"  static scene: {moved} blocks move on the base revision and {held} in the late change")
+    assert moved >= STATIC_BLOCKS and held == 0, "the static scene does not show the jitter that the late change removes"
+
+
+def find_threshold_seed():
+    """First seed from 100 on whose static scene moves enough blocks on the base revision and none in the late change."""
+    for seed in range(100, 200):
+        case, _ = build_threshold(seed)
+        moved, held = static_moves(case.run(False), case.run(True))
+        if moved >= STATIC_BLOCKS and held == 0:
+            return seed
+    raise RuntimeError("no threshold seed found")
+
+
 def find_bias_seed():
     """First seed from 100 on whose static scene gives enough differing blocks."""
     for seed in range(100, 200):
@@ -342,6 +500,7 @@ BUILDERS = {
     "noref": build_noref,
     "bias": lambda: build_bias(find_bias_seed()),
     "small": build_small,
+    "threshold": lambda: build_threshold(find_threshold_seed()),
 }
 
 

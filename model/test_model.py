@@ -50,6 +50,43 @@ def test_late_change_boundary(centre_sad):
     assert both_selections(at_limit, left, True) == ((-3, 0), (-3, 0))
 
 
+# Centre SAD, close candidates, and the winner on the base and on the late-change revision
+BOUNDARY_CASES = {
+    "small_centre_other_below": (5, {(6, 1): 4}, "first", "first"),
+    "small_centre_tie": (7, {(6, 1): 7}, "centre", "centre"),
+    "threshold_at_eight": (8, {(6, 1): 7}, "first", "centre"),
+    "below_threshold_at_eight": (8, {(6, 1): 6}, "first", "first"),
+    "at_threshold": (800, {(6, 1): 700}, "first", "centre"),
+    "one_below_threshold": (800, {(6, 1): 699}, "first", "first"),
+    "largest_sad": (16320, {(6, 1): 14280}, "first", "centre"),
+    "largest_sad_below": (16320, {(6, 1): 14279}, "first", "first"),
+    "tie_earlier_row": (800, {(6, 1): 650, (3, -1): 650}, "second", "second"),
+    "tie_same_row": (800, {(9, 0): 699, (-4, 0): 699}, "second", "second"),
+    "tie_at_threshold": (800, {(-4, 0): 700, (9, 0): 700}, "first", "centre"),
+    "worked_example": (1000, {(6, 1): 880, (3, -1): 875, (-2, -2): 920}, "second", "centre"),
+}
+
+
+@pytest.mark.parametrize("name", BOUNDARY_CASES)
+def test_late_change_rule(name):
+    centre_sad, others, base_winner, late_winner = BOUNDARY_CASES[name]
+    left = (2, 0)
+    table = sad_table(left, 16320, {left: centre_sad} | others)
+    vectors = dict(zip(("centre", "first", "second"), [left, *others]))
+    for late_change, winner in ((False, base_winner), (True, late_winner)):
+        walked, chosen = both_selections(table, left, late_change)
+        assert walked == chosen == vectors[winner], f"late_change={late_change}"
+
+
+def test_threshold_values():
+    assert [model.threshold(c, True) for c in range(8)] == list(range(8))
+    assert [model.threshold(c, True) for c in (8, 15, 16, 800, 1000, 16320)] == [7, 14, 14, 700, 875, 14280]
+    for c in range(0, 16321):
+        t = model.threshold(c, True)
+        assert model.threshold(c, False) == c
+        assert 8 * (t - 1) < 7 * c <= 8 * t
+
+
 def test_base_revision_keeps_centre_on_tie():
     left = (0, 1)
     tie = sad_table(left, 900, {(0, 1): 500, (-10, -2): 500})

@@ -41,6 +41,7 @@ for unit in tests/unit/*/run.sh; do
 done
 step engines bash tests/engines/run.sh
 step sources signoff run signoff/oropesa_isp.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_sources
+step eco_bench make eco-bench
 step place make place
 step equivalence make equivalence
 step early make early

@@ -198,12 +198,17 @@ equivalence: $(B)/placed.def
 # The check must find the difference in a netlist whose cfg_ack output buffer is an inverter
 .PHONY: equivalence-bad
 equivalence-bad: $(B)/placed.def
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  text, count = re.subn(r"sg13g2_buf_(\d+) (\S+) \(\.A\(([^)]*)\),\s*\.X\(cfg_ack\)\);", \
-	    r"sg13g2_inv_\1 \2 (.A(\3), .Y(cfg_ack));", text); \
-	  sys.exit("no buffer drives cfg_ack") if count != 1 else open(sys.argv[2], "w").write(text)' \
-	  $(B)/placed.v $(B)/inverted_ack.v
+	$(call invert_ack,$(B)/placed.v,$(B)/inverted_ack.v)
 	$(call run_equivalence,$(B)/inverted_ack.v,$(B)/equivalence_bad,1)
+
+# $(1): netlist, $(2): its copy with the inverter
+define invert_ack
+python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+  text, count = re.subn(r"sg13g2_buf_(\d+) (\S+) \(\.A\(([^)]*)\),\s*\.X\(cfg_ack\)\);", \
+    r"sg13g2_inv_\1 \2 (.A(\3), .Y(cfg_ack));", text); \
+  sys.exit("no buffer drives cfg_ack") if count != 1 else open(sys.argv[2], "w").write(text)' \
+  $(1) $(2)
+endef
 
 # Sign-off of the final layout, then the project's own checks of what the sign-off command leaves out: a shift
 # through every scan chain, a four-state reset of the final netlist, and the outline. The sign-off configuration reads
@@ -244,3 +249,88 @@ timing: $(B)/placed.def
 .PHONY: check
 check:
 	bash scripts/check.sh
+
+# Late-change revision
+include eco/eco.mk
+
+# The ECO starts from the base's final database, which stays frozen: the patched copy of the sources is synthesized
+# for the equivalence check and the sign-off, and only the threshold cone is synthesized apart and added to the
+# routed design.
+E := build/oropesa_isp_eco
+ECO_RESULTS := $(B)/orfs/results/ihp-sg13g2/oropesa_isp/eco
+ORFS_ECO := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+        WORK_HOME=$(abspath $(B))/orfs FLOW_VARIANT=eco OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(LAYOUT_THREADS) \
+        SYNTH_NETLIST_FILES=$(abspath $(E))/synth/synth.v $(ORFS_ARGS)
+ECO_RTL_SOURCES = $(addprefix $(ECO_SRC)/,$(RTL_SOURCES))
+ECO_RTL_SNAPSHOT := $(addprefix $(E)/synth/rtl/,$(notdir $(RTL_SOURCES)))
+ECO_CONE := flow/eco/threshold_cone.sv
+ECO_SCRIPTS := flow/eco/eco_cone.tcl flow/write_views.tcl
+
+.PHONY: eco-synth eco-route eco-final eco-gds eco-equivalence eco-equivalence-bad
+eco-synth: $(E)/synth/synth.v
+eco-route: $(E)/routed.def
+eco-final: $(E)/final.def
+eco-gds: $(E)/final.gds
+
+$(E)/stamps/synth.hash: eco-src .FORCE
+	$(call content_stamp,$(ECO_RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(TECH_LEF))
+
+$(E)/stamps/cone.hash: .FORCE
+	$(call content_stamp,$(ECO_CONE) flow/eco/cone_edits.py tools/tools.mk $(SYNTH_LIBS))
+
+$(E)/stamps/route.hash: $(B)/final.def $(E)/cone.txt .FORCE
+	$(call content_stamp,$(B)/final.def $(E)/cone.txt $(FUNC_SDC) flow/config.mk $(ECO_SCRIPTS))
+
+# The whole patched RTL, for the equivalence check and the sign-off's netlist checks
+$(E)/synth/synth.v: $(E)/stamps/synth.hash
+	rm -rf $(E)/synth
+	mkdir -p $(E)/synth/rtl
+	cp $(ECO_RTL_SOURCES) $(E)/synth/rtl/
+	$(call run_synthesis,$(E)/synth,$(E)/synth/synth.log) || { tail -20 $(E)/synth/synth.log; exit 1; }
+$(E)/synth/synth.v: RTL_SNAPSHOT = $(ECO_RTL_SNAPSHOT)
+
+# The threshold cone alone, as cells and pin nets
+$(E)/cone.txt: $(E)/stamps/cone.hash
+	$(call run_cone_synthesis,threshold_cone,$(ECO_CONE),$(E)/cone.v,$(E)/cone.log)
+	python3 flow/eco/cone_edits.py --prefix eco_threshold_ $(E)/cone.v $@
+
+# Cone added, placed and routed on the base's final database
+$(E)/routed.def: $(E)/stamps/route.hash
+	@mkdir -p $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_*
+	cp $(ORFS_RESULTS)/6_final.sdc $(ECO_RESULTS)/5_route.sdc
+	$(call run_layout,flow/eco/eco_cone.tcl,BASE_DB=$(ORFS_RESULTS)/6_final.odb ECO_DB=$(ECO_RESULTS)/5_route.odb \
+	  CONE_LIST=$(E)/cone.txt SDC=$(ORFS_RESULTS)/6_final.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5,$(E)/eco.log)
+	grep -E "^(cone|room):|violations|Placed .* filler" $(E)/eco.log
+	$(call run_layout,flow/write_views.tcl,STAGE=$(ECO_RESULTS)/5_route.odb VIEWS=$(E)/routed,$(E)/routed.log)
+
+# Final database of the revision, timed on extracted parasitics
+$(E)/final.def: $(E)/routed.def
+	rm -f $(ECO_RESULTS)/6_*
+	$(ORFS_ECO) do-finish
+	cp $(ECO_RESULTS)/6_final.def $(E)/final.def.new
+	cp $(ECO_RESULTS)/6_final.v $(E)/final.v
+	$(call STAGE_TIMING,$(ECO_RESULTS)/6_final.odb,extracted,$(E)/final_timing.log)
+	sed -n '1,/^Clock /p' $(E)/final_timing.log | grep -v "^read\|^\[INFO\|^generated\|^Clock"
+	mv $(E)/final.def.new $@
+
+$(E)/final.gds: $(E)/final.def
+	rm -f $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_1_merged.gds
+	$(ORFS_ECO) do-gds
+	cp $(ECO_RESULTS)/6_final.gds $@
+
+# The ECO's netlist against the patched RTL
+eco-equivalence: $(E)/final.def $(E)/synth/synth.v
+	$(call run_equivalence,$(E)/final.v,$(E)/equivalence,0,$(ECO_RTL_SNAPSHOT),$(E)/synth)
+
+# The same job must find the difference in the ECO's netlist with an inverted acknowledge. The base's netlist, which
+# lacks the change, differs from the patched RTL only deep in a search, where the checker finds no trace within its
+# budget and gives no answer (exit 2); that is recorded, not counted as a failing run.
+eco-equivalence-bad: $(E)/final.def $(E)/synth/synth.v
+	$(call invert_ack,$(E)/final.v,$(E)/inverted_ack.v)
+	$(call run_equivalence,$(E)/inverted_ack.v,$(E)/equivalence_bad,1,$(ECO_RTL_SNAPSHOT),$(E)/synth)
+
+# Hand-off views of both revisions
+include flow/views.mk
+$(eval $(call revision_views,eco,$(ECO_RESULTS)/6_final.odb,$(E)/final.v,$(E)/final.def,$(E)/final.gds))

@@ -226,7 +226,7 @@ signoff: $(B)/final.gds
 
 # Supply feed points of the IR-drop check, from the block's straps; run after a change of the power grid
 feed-points: $(B)/floorplan.def
-	python3 flow/feed_points.py $(B)/floorplan.def --config signoff/oropesa_isp.toml
+	python3 flow/feed_points.py $(B)/floorplan.def --config signoff/oropesa_isp.common.toml
 
 # Constraints and placement against the sign-off limits, before routing
 early: $(B)/placed.def

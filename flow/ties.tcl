@@ -1,11 +1,12 @@
 # Tie cells
 #
 # Synthesis leaves one tie cell for each constant, and the tied macro inputs (byte masks, BIST, delay select) are
-# about two thousand pins. We give each group of up to eight neighbouring loads its own tie cell beside them, which
-# meets the fanout limit of 8 without a buffer tree and without one tie cell per pin.
+# about two thousand pins. We give each group of up to six neighbouring loads its own tie cell beside them, which
+# keeps within the fanout limit of 8 without a buffer tree and without one tie cell per pin. Groups of eight left
+# the SRAM byte-mask pins 7 ps over their 0.38 ns slew limit at the fast corner once the rows held decap cells.
 
 set block [ord::get_db_block]
-set tie_loads 8
+set tie_loads 6
 set made 0
 
 proc pin_location {iterm} {
@@ -42,7 +43,7 @@ foreach inst [$block getInsts] {
   }
   set loads [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 
-  # Groups of up to eight loads, closed early where the next load lies far from the group's first, since the
+  # Groups of up to six loads, closed early where the next load lies far from the group's first, since the
   # serpentine order also joins the end of one row to the far end of the next
   set reach [ord::microns_to_dbu 40.0]
   set groups {}

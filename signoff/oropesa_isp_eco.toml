@@ -1,28 +1,27 @@
-include = "signoff/oropesa_isp.limits.toml"
+include = ["signoff/oropesa_isp.limits.toml", "signoff/oropesa_isp.common.toml"]
 design = "${eco_src}/design.json"
 
 # The late-change copy of the sources, which the late-change make fragment writes
 [vars]
 eco_src = "build/eco/src"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
+[files]
+synth = "build/oropesa_isp_eco/synth/synth.v"
+def = "build/oropesa_isp_eco/final.def"
+gds = "build/oropesa_isp_eco/final.gds"
 
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# The ECO starts from the base's final layout. Only the threshold cone is new: the macros, pins, power grid and
+# clock tree stay, and no base cell moves. Decap and fill cells that made room are not counted as removed.
+[frozen]
+start = "build/oropesa_isp/final.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["TopMetal1", "TopVia1"]
+reason = "after netlist freeze the macros, pins, power grid and clock tree are frozen, and the ECO adds and moves few cells"
 
-# The kit's own SRAM views. The flow platform's copy of the 1024x64 Liberty
-# gives A_DOUT a capacitance limit a thousand times too small.
-[[macro]]
-name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_1024x64_c2_bm_bist.gds"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+[[goal]]
+figure = "cells_added"
+max = 200
 
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds"
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib" }
+[[goal]]
+figure = "cells_moved"
+max = 500

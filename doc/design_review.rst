@@ -1,14 +1,15 @@
 Design review
 =============
 
-The plan was read against the requirements by engineers who had no part in
-it, each working concrete cases through it: ordinary operation, limits,
-errors and mode changes, and the budgets. A second reading of the plan added
-the cases R13 to R16. Every finding below was fixed in the plan or the
-specification before the RTL was written, and each names the test or run
-that covers it. Bench runs are the ``+test=`` runs of the top-level
-testbench (see *Verification*), model tests are those of the reference
-model, and unit tests are under ``tests/unit/``.
+The plan was checked against the requirements by working concrete cases
+through it: ordinary operation, limits, errors and mode changes. Its budgets
+(cycles a block, SRAM hold, the timing reserve of the late change and the
+cell count) were recomputed from the plan's own figures rather than taken
+from its text. A second pass over the plan added the cases R13 to R16. Every
+finding below was fixed in the plan or the specification before the RTL was
+written, and each names the test or run that covers it. Bench runs are the
+``+test=`` runs of the top-level testbench (see *Verification*), model tests
+are those of the reference model, and unit tests are under ``tests/unit/``.
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +102,11 @@ model, and unit tests are under ``tests/unit/``.
      - high
      - The centre reaches the update one cycle ahead of the others and
        loads the best register alone; the change sits on that load path.
-     - slow-corner timing through ``best_update``; model tests at
-       ``s = t - 1`` and ``s = t``
+     - slow-corner timing through ``best_update`` on the routed base with
+       the sign-off's parasitics (``flow/eco_site_report.tcl``): load path
+       +7.78 ns, compare path +3.90 ns, worst best register +3.68 ns; 189
+       cells round (1485.5, 559.4) um, 1,129 free sites in a 60 um square;
+       model tests at ``s = t - 1`` and ``s = t``
    * - R11
      - Placed-cell overhead underestimated: about 35,000 cells at 3
        engines, not 32,000.

@@ -32,6 +32,85 @@ removed and the 12,313 flops are swapped to their scan twins. With the macros th
 core of 6.408 mm2. At 1.4:1 that is 2995.2 um wide (6240 sites) and 2139.5 um high (566 rows), and the die adds the
 pin margins. ``scripts/check_outline.py`` measures the floorplan against these targets in ``make signoff``.
 
+Search rate
+-----------
+
+The block is built with two SAD engines. At sensor timing a line takes 1,300 cycles, so a band of 8 lines arrives
+in 10,400 cycles and each of its 50 blocks must be searched in 208 cycles. The 80 candidates take 4 engine cycles
+each, 320 in all, which two engines share in 160 cycles. The search unit test at full rate measures 181 cycles a
+block on average, so 21 cycles of every block go to work outside the candidate rows. The schedule of
+``motion_search`` gives them, for a left vector of (3, -1), where each window row takes three 16-byte reads and the
+first group needs window rows 0 to 4:
+
+=============================== ====== ==================================================================
+step                            cycles source in the schedule
+=============================== ====== ==================================================================
+vector hand-off                 3      the vector's own cycle, in which the left vector is taken and the
+                                       block register swaps halves, the plan cycle that loads the window
+                                       plan, and the registered read address, so the first window read
+                                       comes 3 cycles after the vector
+window fill before the first    13     rows 0 to 4 are 15 reads, one a cycle, and engine 0 starts 2 cycles
+SAD                                    before the last of them (``plan_start_delay`` of 15 less 2), since
+                                       engine 0 reaches the centre's last row 3 cycles after its first,
+                                       just as that row lands in the window
+candidate rows                  160    40 groups of 2 candidates, 4 rows each
+pipeline drain                  5      engine 1 runs a cycle behind engine 0, then the select register,
+                                       the byte pick, the quad sums and the row accumulation. The best
+                                       register loads in the next block's vector cycle.
+total                           181
+=============================== ====== ==================================================================
+
+The block register swap costs no cycle of its own, because the next block was loaded into the other half while
+the previous one was searched. The unit test prints these four parts for its full-rate frame, and they come out
+as 3, 13, 160 and 5 at 2 engines (13 and 5 at 3 and 4 engines as well). Its longest block, 184 cycles, is the
+first block of a band. That block starts from a left vector of (0, 0), whose centre rows need window rows 0 to 5,
+so the fill takes three reads more. The window needs four reads a row when its column offset is 14 or 15, which
+adds one cycle for every row that the first group needs, and a centre at ``ly = 1`` needs all seven rows. The
+slowest case, both together, takes 194 cycles and still fits in 208.
+
+The top-level testbench measures 184.7 cycles a block at the IR output in its ``fullrate`` run (211 longest). Its
+image moves the vectors from block to block, so the window reads vary. Both figures fit the 208-cycle budget, with
+27 cycles to spare in the unit test.
+
+Room for the late change
+------------------------
+
+The late change replaces the threshold on ``best_update``'s load path by ``c - floor(c/8)``, a 14-bit subtract of
+about 50 cells. On the routed base, timed with the sign-off's slow-corner parasitics and derates, the load path from
+engine 0's SAD registers into ``best_sad`` keeps 7.78 ns of setup slack (bit 3, an inverter pair and the two cells of
+the register's input multiplexer). The compare path into the same register keeps 3.90 ns, and the worst path into
+any best register 3.68 ns (``best_tag[6]``). Synthesis merged the threshold with engine 0's winner data, so both
+enter the register through the same multiplexer input. The change must give the threshold an input of its own,
+because a subtract in front of the shared input would reduce the winner's SAD as well.
+
+The best-candidate logic is the 21 best registers (14 of ``best_sad`` and 7 of ``best_tag``, whose centre flag
+synthesis dropped) and the 168 gates of their input cone, 2,867 um2 in all. It lies in the south logic band:
+
+=========================== ====== =================================== ==================
+cells                       count  bounding box (um)                   centroid (um)
+=========================== ====== =================================== ==================
+best-candidate logic        189    (1358.9, 378.0) to (1911.4, 612.4)  (1485.5, 559.4)
+``best_sad`` registers      14     (1358.9, 533.0) to (1477.4, 578.3)  (1419.2, 557.8)
+engine 0 SAD registers      14     (1391.5, 567.0) to (1476.5, 627.5)  (1432.1, 593.2)
+=========================== ====== =================================== ==================
+
+A few gates of the compare cone stretch the box far to the east and south. Round the centroid the rows are half
+full, with fill and decap cells counted as free sites:
+
+=============== ============= ============== ======= ==========
+square          row area um2  cell area um2  density free sites
+=============== ============= ============== ======= ==========
+60 um           3,600         1,550          43.1%   1,129
+120 um          14,400        7,986          55.5%   3,535
+=============== ============= ============== ======= ==========
+
+At the cone's mean gate area of 9.1 um2, 50 cells take about 460 um2, or 250 sites. The threshold cone that
+synthesis now gives for the change has 77 cells and 748 um2 (412 sites), and the 60 um square still holds it more
+than twice over. The figures come from ``flow/eco_site_report.tcl`` on the final DEF, with the sign-off's
+slow SPEF (``LEFS``, ``DEF``, ``SLOW_LIBS``, ``SPEF`` and ``SDC`` in the environment). Its worst setup slack, 0.984 ns,
+equals the sign-off's. The count does not check that the free sites are contiguous, nor how crowded the routing
+is there.
+
 Macro rows
 ----------
 

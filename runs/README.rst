@@ -36,4 +36,5 @@ record                                    runs
 ``engines.rst``                           engine count, synthesis only
 ``outline.rst``                           outline-52
 ``first-pass.rst``                        place-no-repair, place-repair, first-signoff, second-signoff
+``hold-margin.rst``                       hold at the SRAM inputs of second-signoff, not in the table
 ========================================= ================================================================

@@ -42,7 +42,7 @@ for engines in 2 3 4; do
   mkdir -p "$build/engines_$engines"
   log="$build/engines_$engines/run.log"
   if simulate "$engines" "$log"; then
-    grep -E "^(cycles per block|checked|coverage|search)" "$log" || true
+    grep -E "^(cycles per block|schedule|checked|coverage|search)" "$log" || true
   else
     grep -m 40 -E "^(ERROR|FAIL|cycles per block|checked|coverage|search)" "$log" || tail -n 30 "$log"
     echo "unit test failed at NUM_ENGINES=$engines (log: $log)"

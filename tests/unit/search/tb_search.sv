@@ -705,6 +705,41 @@ module tb_search;
     end
   end
 
+  // Window reads and engine 0's rows, for the schedule of a block
+  int read_cycle [$];
+  int lead_start_cycle [$];
+  int lead_end_cycle [$];
+  logic reading;
+  logic leading;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reading <= 1'b0;
+      leading <= 1'b0;
+    end else begin
+      reading <= u_motion_search.rr_rd_valid;
+      leading <= u_motion_search.lead_run;
+      if (u_motion_search.rr_rd_valid && !reading) begin
+        read_cycle.push_back(cycle);
+      end
+      if (u_motion_search.lead_run && !leading) begin
+        lead_start_cycle.push_back(cycle);
+      end
+      if (!u_motion_search.lead_run && leading) begin
+        lead_end_cycle.push_back(cycle);
+      end
+    end
+  end
+
+  function automatic int first_after(ref int cycles [$], input int after);
+    foreach (cycles[i]) begin
+      if (cycles[i] > after) begin
+        return cycles[i];
+      end
+    end
+    return after;
+  endfunction
+
   // Run
   initial begin
     int seed;
@@ -714,6 +749,10 @@ module tb_search;
     int total;
     int longest;
     int index;
+    int read;
+    int start;
+    int stop;
+    int phases [4];
 
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -781,11 +820,19 @@ module tb_search;
       total = 0;
       longest = 0;
       intervals = 0;
+      phases = '{0, 0, 0, 0};
       for (int b = 0; b < bands_of(f) * blocks_of(f); b++) begin
         if (index >= push_cycle.size()) begin
           break;
         end
         if (b > 0) begin
+          read = first_after(read_cycle, push_cycle[index - 1]);
+          start = first_after(lead_start_cycle, read);
+          stop = first_after(lead_end_cycle, start);
+          phases[0] += read - push_cycle[index - 1];
+          phases[1] += start - read;
+          phases[2] += stop - start;
+          phases[3] += push_cycle[index] - stop;
           total += push_cycle[index] - push_cycle[index - 1];
           longest = (push_cycle[index] - push_cycle[index - 1] > longest) ? push_cycle[index] - push_cycle[index - 1] : longest;
           intervals++;
@@ -796,6 +843,11 @@ module tb_search;
         $display("cycles per block: frame %0d (%0d x %0d, NUM_ENGINES=%0d, %0s): mean %0.1f, longest %0d over %0d blocks",
                  f, frame[f].width, frame[f].height, NUM_ENGINES, frame[f].full_speed ? "full rate" : "random stalls",
                  real'(total) / real'(intervals), longest, intervals + 1);
+        if (frame[f].full_speed) begin
+          $display("schedule: frame %0d, mean cycles from a vector to the first window read %0.1f, to engine 0's first row %0.1f, engine 0's rows %0.1f, from its last row to the next vector %0.1f",
+                   f, real'(phases[0]) / real'(intervals), real'(phases[1]) / real'(intervals),
+                   real'(phases[2]) / real'(intervals), real'(phases[3]) / real'(intervals));
+        end
       end
     end
 

@@ -9,6 +9,7 @@ LAYOUT_THREADS := 8
 include tools/tools.mk
 
 B := $(BUILD_DIR)
+E := build/oropesa_isp_eco
 # Install places of the kit and the flow, where the environment does not give them
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -19,6 +20,7 @@ SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 # Sources, the package first
 RTL_SOURCES := rtl/oropesa_pkg.sv $(filter-out rtl/oropesa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/func.sdc
+FLOW_SDC := constraints/flow.sdc
 SHIFT_SDC := constraints/shift.sdc
 
 # Libraries
@@ -45,7 +47,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
         WORK_HOME=$(abspath $(B))/orfs FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(LAYOUT_THREADS) \
         SYNTH_NETLIST_FILES=$(abspath $(B))/synth/synth.v $(ORFS_ARGS)
 
-.PHONY: all synth floorplan place cts grt route final gds picture layout-picture timing check-floorplan \
+.PHONY: all margins synth floorplan place cts grt route final gds picture layout-picture timing check-floorplan \
         check-floorplan-bad equivalence early clean signoff feed-points
 all: gds picture layout-picture
 
@@ -64,16 +66,16 @@ $(B)/stamps/synth.hash: .FORCE
 	$(call content_stamp,$(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(TECH_LEF))
 
 $(B)/stamps/floorplan.hash: $(B)/synth/synth.v .FORCE
-	$(call content_stamp,$(B)/synth/synth.v $(FUNC_SDC) flow/config.mk $(FLOORPLAN_SCRIPTS))
+	$(call content_stamp,$(B)/synth/synth.v $(FUNC_SDC) $(FLOW_SDC) flow/config.mk $(FLOORPLAN_SCRIPTS))
 
 $(B)/stamps/place.hash: $(B)/floorplan.def .FORCE
-	$(call content_stamp,$(B)/floorplan.def $(FUNC_SDC) flow/config.mk $(PLACE_SCRIPTS) flow/count_cells.py)
+	$(call content_stamp,$(B)/floorplan.def $(FUNC_SDC) $(FLOW_SDC) flow/config.mk $(PLACE_SCRIPTS) flow/count_cells.py)
 
 $(B)/stamps/cts.hash: $(B)/placed.def .FORCE
-	$(call content_stamp,$(B)/placed.def $(FUNC_SDC) flow/config.mk $(CTS_SCRIPTS))
+	$(call content_stamp,$(B)/placed.def $(FUNC_SDC) $(FLOW_SDC) flow/config.mk $(CTS_SCRIPTS))
 
 $(B)/stamps/grt.hash: $(B)/cts.def .FORCE
-	$(call content_stamp,$(B)/cts.def $(FUNC_SDC) flow/config.mk $(ROUTE_SCRIPTS))
+	$(call content_stamp,$(B)/cts.def $(FUNC_SDC) $(FLOW_SDC) flow/config.mk $(ROUTE_SCRIPTS))
 
 $(B)/stamps/route.hash: $(B)/grt.def .FORCE
 	$(call content_stamp,$(B)/grt.def flow/config.mk $(DETAIL_ROUTE_SCRIPTS))
@@ -99,7 +101,7 @@ $(B)/floorplan.def: $(B)/stamps/floorplan.hash
 	@mkdir -p $(ORFS_RESULTS)
 	rm -f $(ORFS_RESULTS)/1_* $(ORFS_RESULTS)/2_*
 	cp $(B)/synth/synth.v $(ORFS_RESULTS)/1_2_yosys.v
-	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(ORFS) do-1_synth
 	$(ORFS) do-floorplan
 	$(call run_layout,flow/write_views.tcl,STAGE=$(ORFS_RESULTS)/2_floorplan.odb VIEWS=$(B)/floorplan,$(B)/floorplan.log)
@@ -155,13 +157,21 @@ $(B)/final.def: $(B)/routed.def
 	sed -n '1,/^Clock /p' $(B)/final_timing.log | grep -v "^read\|^\[INFO\|^generated\|^Clock"
 	mv $(B)/final.def.new $@
 
-# Layout of the cells and macros merged into the routed design
+# Layout of the cells and macros merged into the routed design, then metal fill in the block's top cell, since the
+# chip's fill does not enter the block
+PYTHON_EXE ?= python3
+FILL = $(PYTHON_EXE) flow/fill.py $(1) $(basename $(2)).new.gds --threads $(THREADS) > $(3) 2>&1 || { tail $(3); exit 1; }; \
+  sed -n '/^layer/,/^$$/p' $(3); mv $(basename $(2)).new.gds $(2)
+
 gds: $(B)/final.gds
 
-$(B)/final.gds: $(B)/final.def
+$(B)/stamps/fill.hash: .FORCE
+	$(call content_stamp,flow/fill.py)
+
+$(B)/final.gds: $(B)/final.def $(B)/stamps/fill.hash
 	rm -f $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_1_merged.gds
 	$(ORFS) do-gds
-	cp $(ORFS_RESULTS)/6_final.gds $@
+	$(call FILL,$(ORFS_RESULTS)/6_final.gds,$@,$(B)/fill.log)
 
 # Picture of the placed design
 picture: $(B)/placed.png
@@ -210,19 +220,48 @@ python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
   $(1) $(2)
 endef
 
-# Sign-off of the final layout, then the project's own checks of what the sign-off command leaves out: a shift
-# through every scan chain, a four-state reset of the final netlist, and the outline. The sign-off configuration reads
-# its files from build/oropesa_isp, so this target runs with the default build folder.
+# Sign-off of both revisions' final layouts, each followed by the project's own checks of what the sign-off command
+# leaves out: a shift through every scan chain and a four-state reset of the final netlist, and the outline. The
+# late-change revision keeps the base's outline, which its frozen check compares. The sign-off configurations read
+# their files from build/, so this target runs with the default build folders.
 SIGNOFF_OUT ?= build/signoff/oropesa_isp
+SIGNOFF_ECO_OUT ?= build/signoff/oropesa_isp_eco
 SIGNOFF_ARGS ?=
 
-signoff: $(B)/final.gds
+.PHONY: signoff-base signoff-eco
+signoff:
+	@status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; exit $$status
+
+signoff-base: $(B)/final.gds
 	@status=0; \
 	signoff run signoff/oropesa_isp.toml -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	bash scripts/scan_shift.sh $(B)/final.v $(B)/scan_shift || status=1; \
 	bash scripts/four_state.sh $(B)/final.v $(B)/four_state || status=1; \
 	python3 scripts/check_outline.py $(B)/floorplan.def $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) || status=1; \
 	exit $$status
+
+signoff-eco: $(E)/final.gds $(E)/synth/synth.v eco-src
+	@status=0; \
+	signoff run signoff/oropesa_isp_eco.toml -D eco_src=$(ECO_SRC) -j $(THREADS) $(SIGNOFF_ARGS) --out $(SIGNOFF_ECO_OUT) \
+	  || status=1; \
+	bash scripts/scan_shift.sh $(E)/final.v $(E)/scan_shift || status=1; \
+	bash scripts/four_state.sh $(E)/final.v $(E)/four_state || status=1; \
+	python3 scripts/check_outline.py $(B)/floorplan.def $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) || status=1; \
+	exit $$status
+
+# Hold margins at the ports and SRAM inputs, and the slack and room of the late change's site, on the sign-off's
+# own parasitics of the last whole run
+margins: $(B)/final.def
+	LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" DEF=$(B)/final.def SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  SDC=$(FUNC_SDC) SIGNOFF_SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
+	  openroad -no_init -exit -threads $(THREADS) flow/hold_compare.tcl > $(B)/hold_margins.log 2>&1 \
+	  || { tail $(B)/hold_margins.log; exit 1; }
+	LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" DEF=$(B)/final.def SLOW_LIBS="$(SYNTH_LIBS)" SDC=$(FUNC_SDC) \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
+	  openroad -no_init -exit -threads $(THREADS) flow/eco_site_report.tcl > $(B)/eco_site.log 2>&1 \
+	  || { tail $(B)/eco_site.log; exit 1; }
+	grep -v "^\[\|^read\|^OpenROAD\|^Features\|^This program\|^Components" $(B)/hold_margins.log $(B)/eco_site.log
 
 # Supply feed points of the IR-drop check, from the block's straps; run after a change of the power grid
 feed-points: $(B)/floorplan.def
@@ -256,7 +295,6 @@ include eco/eco.mk
 # The ECO starts from the base's final database, which stays frozen: the patched copy of the sources is synthesized
 # for the equivalence check and the sign-off, and only the threshold cone is synthesized apart and added to the
 # routed design.
-E := build/oropesa_isp_eco
 ECO_RESULTS := $(B)/orfs/results/ihp-sg13g2/oropesa_isp/eco
 ORFS_ECO := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
         WORK_HOME=$(abspath $(B))/orfs FLOW_VARIANT=eco OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(LAYOUT_THREADS) \
@@ -315,10 +353,10 @@ $(E)/final.def: $(E)/routed.def
 	sed -n '1,/^Clock /p' $(E)/final_timing.log | grep -v "^read\|^\[INFO\|^generated\|^Clock"
 	mv $(E)/final.def.new $@
 
-$(E)/final.gds: $(E)/final.def
+$(E)/final.gds: $(E)/final.def $(B)/stamps/fill.hash
 	rm -f $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_1_merged.gds
 	$(ORFS_ECO) do-gds
-	cp $(ECO_RESULTS)/6_final.gds $@
+	$(call FILL,$(ECO_RESULTS)/6_final.gds,$@,$(E)/fill.log)
 
 # The ECO's netlist against the patched RTL
 eco-equivalence: $(E)/final.def $(E)/synth/synth.v

@@ -22,6 +22,62 @@ at 25 MHz. Port budgets count from the mean clock arrival at the block's port
 registers, so the top balances its own registers at these ports to that
 arrival.
 
+Hold margins
+------------
+
+Every port has a ``-min`` delay of 0 ns against the mean clock arrival at the
+block's port registers. The sign-off's fast corner (1.32 V, -40 C, minimum RC,
+5% derate early and late, 0.05 ns hold uncertainty) leaves the hold slack
+below on top of that. An input may therefore change up to this much before
+the mean arrival, and an output changes at least this much after it, before
+the top's own skew and hold time are counted.
+
+=================== ====================== ======================= ===============================
+interface           inputs (ns)            outputs (ns)            worst path
+=================== ====================== ======================= ===============================
+pixel input         +0.380                 +0.642                  ``pix_valid``
+RGB and IR          +0.209                 +0.217                  ``ir_ready``, ``ir_data[0]``
+AXI4                +0.155                 +0.261                  ``axi_rdata[37]``,
+                                                                   ``axi_awaddr[30]``
+feedthrough         +0.262                 +0.251                  ``ft_in_ctrl[25]``,
+                                                                   ``ft_out_ctrl[22]``
+register port       +0.375                 +0.366                  ``cfg_req``, ``cfg_rdata[23]``
+scan                +0.173                 +0.168                  ``scan_in[3]``, ``scan_out[0]``
+=================== ====================== ======================= ===============================
+
+The resets have no hold check, and the register-port crossing none between
+its clocks. Scan ports are timed in the functional mode too, with the pixel
+budget on their chain's clock.
+
+Inside the block the tightest hold is at the SRAM inputs, which the macro
+clocks reach about 0.7 ns early. These are the worst pins of each kind over
+all nine macros at the same corner:
+
+=============== ======= ========== =================================================
+pins            count   hold (ns)  worst pin
+=============== ======= ========== =================================================
+``A_DIN``       512     +0.064     ``u_strip_buf.u_sram[4]`` ``A_DIN[46]``
+``B_ADDR``      18      +0.083     ``u_ir_diff.u_sram[1]`` ``B_ADDR[1]``
+``A_ADDR``      88      +0.086     ``u_ir_diff.u_sram[1]`` ``A_ADDR[7]``
+``A_REN``       9       +0.261     ``u_strip_buf.u_sram[4]``
+``A_MEN``       9       +0.263     ``u_strip_buf.u_sram[4]``
+``A_WEN``       9       +0.317     ``u_strip_buf.u_sram[4]``
+``B_REN``       2       +0.435     ``u_ir_diff.u_sram[1]``
+``B_MEN``       2       +0.447     ``u_ir_diff.u_sram[1]``
+=============== ======= ========== =================================================
+
+The bit masks, delay and BIST pins are tied and have no timing check.
+
+The flow repairs hold with a margin of 0.1 ns, yet three kinds of SRAM pin end
+below it. The repair runs last after global routing, and on its estimated
+wires ``A_DIN[46]`` had +0.100 ns. The routed wires carry less capacitance
+than the estimate (0.061 pF against 0.082 pF on the last net into the pin), and
+the slack falls by 32 ps. The sign-off's own extraction, with via resistance
+and minimum RC, takes 5 ps more, so the sign-off sees +0.064 ns. The run record
+*Hold margin at the SRAM inputs* gives the path line by line. All
+figures on this page are from ``flow/hold_compare.tcl`` with the sign-off's
+fast-corner parasitics alone, which reproduces the sign-off's own report.
+
 Resets
 ------
 
@@ -63,8 +119,253 @@ with the chip's straps.
 Fill
 ----
 
-The block's GDS has fill cells in its rows but no metal or Activ fill. Without
-it the block is below the kit's minimum densities on every layer (Metal1 26%,
-Metal2 to Metal5 6 to 20% against 35%, Activ 32% against 35%), so the block
-is not ready for tape-out until fill is added, in the block or by the chip's
-fill step over it.
+The block is delivered filled, because the chip's fill does not enter its
+cell. ``flow/fill.py`` adds plain rectangles to the top cell of the streamed
+GDS on the kit's filler datatype (22) of Metal1 to Metal5 and TopMetal1.
+TopMetal2 belongs to the chip and gets no fill, so the kit's rule TM2.c
+(global TopMetal2 density at least 25%) fails at block level with 0.00% and is
+met by the chip's own TopMetal2. Activ and GatPoly need no fill, since the
+decap cells in the rows bring Activ to 38.0% (35% to 55%, every 800 um window
+between 36.8% and 40.6%) and GatPoly to 26.7% (at least 15%).
+
+On each layer the free area is cut by a grid fixed to the die origin, and every
+piece that is a whole rectangle at least as wide as the kit's least fill width
+is kept. Two finer grids then take what the first left beside the wires. The
+Metal1 grid follows the standard-cell rows with its gaps on the rails. The
+decap cells cover their rows with Metal1, so Metal1 fill lies only between the
+rails of the plain fill cells and in the macro halos.
+
+=========== ================ ================ ============== ===========
+layer       largest piece    grid pitch       later grids    space to
+                                                             drawn metal
+=========== ================ ================ ============== ===========
+Metal1      5.0 x 3.18 um    5.6 x 3.78 um    2.0 um wide    1.0 um
+Metal2-4    5.0 x 5.0 um     5.6 um           2.0, 1.2 um    0.6 um
+Metal5      5.0 x 5.0 um     5.42 um          2.0, 1.2 um    0.42 um
+TopMetal1   10 x 10 um       13 um            6 um           3.0 um
+=========== ================ ================ ============== ===========
+
+Pieces of different grids keep the same space as those of one grid, 0.6 um
+(0.42 um on Metal5 and 3 um on TopMetal1). The least width is 1 um (5 um on
+TopMetal1). Fill is also kept off the following:
+
+- every macro (each instance of an ``RM_IHPSG13_*`` cell) with a margin of
+  2 um, on Metal1 to Metal4 and TopMetal1
+- a band of 5 um along the die edge, on every layer
+- a zone of 10 um round each signal pin, on the pin's layer (Metal2 on the
+  north and south edges, Metal3 on the east and west edges)
+- the TopMetal1 supply pins, by 5 um
+- the kit's no-fill datatype (23) of each layer, which the block does not use
+
+Metal5 is the one layer filled over the SRAMs, whose layout ends at Metal4.
+There it takes a sparser grid of 3 um squares at 5.42 um, between the block's
+own Metal5 supply straps. Without it, the window from (1200, 1365.94) to
+(2000, 2165.94) um stayed at 23.0% against the kit's 25% (MFil.h). That
+window is 42% north-row macros, which carry only the supply straps, and the
+logic band below them is crowded with Metal5 routing. The full grid over the
+macros took Metal5 to 63.2% over the die, above its 60% limit.
+
+The chip's router keeps only its own wire spacing from the block's outline,
+0.21 um on Metal2 to Metal5 and 1.64 um on TopMetal1, while fill must stand
+0.42 um and 3 um from other metal. The 5 um band covers both with room, and
+the zones round the signal pins leave the chip free to reach each pin from any
+side.
+
+Figures
+~~~~~~~
+
+The density-only run of the kit's deck on the filled GDS of 2026-12-22 passes
+every rule but TM2.c, in 10 minutes at four threads. It gives the global
+figures after fill below. The deck reports a window only when it fails, so the
+figures before fill and those of the windows are from ``flow/fill.py``'s own
+report, which takes the same 800 um windows at a 400 um step with the last row
+and column on the die's upper and right edges. Its global figures agree with
+the deck's to 0.1%.
+
+=========== ============== ============== ================= ====================
+layer       global before  global after   worst window      rule, global and
+                                          after             window
+=========== ============== ============== ================= ====================
+Activ       38.0%          37.97%         36.8%, 40.6%      35 to 55%, 25 to 65%
+GatPoly     26.7%          26.67%         23.0%             at least 15%
+Metal1      40.2%          41.13%         40.0%, 43.2%      35 to 60%, 25 to 75%
+Metal2      16.5%          41.45%         29.9%, 58.9%      35 to 60%, 25 to 75%
+Metal3      19.2%          43.25%         31.6%, 59.0%      35 to 60%, 25 to 75%
+Metal4      20.3%          47.95%         33.2%, 61.5%      35 to 60%, 25 to 75%
+Metal5      6.2%           38.96%         25.2%, 61.9%      35 to 60%, 25 to 75%
+TopMetal1   5.8%           33.43%         29.4%, 43.2%      25 to 70%
+TopMetal2   0.0%           0.00%                            25 to 70%
+=========== ============== ============== ================= ====================
+
+A worst window is given as its lowest and highest figure. The lowest Metal5
+window, 25.2%, is the one above, and it is the margin that the block has least
+of. The fill takes about 3.5 minutes at four processes and 1 GB a process.
+
+Timing and coupling
+~~~~~~~~~~~~~~~~~~~
+
+Timing and static IR drop were computed without fill, on the routed database,
+which the fill never enters. Fill is floating and carries no current, so the
+IR figures hold. It does add capacitance to the wires beside it.
+``scripts/fill_coupling.py`` solves the field round a 0.2 um Metal2 wire in
+the stack of the kit's typical interconnect description (Metal2 from 2.40 to
+2.89 um above the substrate, oxide of permittivity 4.1), with a grounded 5 um
+fill piece on each side, on a 0.02 um grid. Floating fill adds somewhat less
+than grounded fill.
+
+======================= ============== ============= =============== ===============
+wire                    alone          fill at 0.42  fill at 0.6 um  fill at 1.0 um
+                                       um, two sides two sides       two sides
+======================= ============== ============= =============== ===============
+no metal above or below 0.066 fF/um    +0.095        +0.066          +0.037
+Metal1 and Metal3 full  0.142 fF/um    +0.038        +0.017          +0.003
+======================= ============== ============= =============== ===============
+
+Fill on one side adds about half of these. Metal3 and Metal4 sit in the same
+stack and give nearly the same figures. On Metal2 to Metal4, where fill stands
+0.6 um from drawn metal, it adds at most 0.066 fF/um to a lone wire, about 40%
+of the 0.169 fF/um that the flow's estimate takes for a Metal2 wire. A Metal5
+wire in the open, with fill at 0.42 um on both sides, can more than double its
+capacitance. These are upper bounds, for a wire with fill along its whole
+length, and most wires run between neighbours that already shield them. The
+fill is left out of timing because it exists only in the GDS, after the last
+timing run, and the extraction reads the database. A timing run with the fill
+extracted has not been made, so the slack that it takes is not known.
+
+Views
+-----
+
+Each revision of the block reaches the chip as one folder of views, which
+``make views`` builds under ``build/views/REVISION`` from the revision's final
+database, netlist, DEF and GDS. A later revision is one more line in the make
+fragment of the views. Every file is named after the block:
+
+=============================== ==================================================
+file                            content
+=============================== ==================================================
+``oropesa_isp.gds``             layout, for now the routed GDS without metal fill
+``oropesa_isp.def``             final DEF
+``oropesa_isp.lef``             abstract for the chip's floorplan and router
+``oropesa_isp.v``               signal netlist, for timing and simulation
+``oropesa_isp_pg.v``            netlist with supply connections, for LVS
+``oropesa_isp_slow.lib``        timing model at slow_1p08V_125C
+``oropesa_isp_typ.lib``         timing model at typ_1p20V_25C
+``oropesa_isp_fast.lib``        timing model at fast_1p32V_m40C
+``oropesa_isp_slow.spef``       parasitics at maximum capacitance
+``oropesa_isp_typ.spef``        parasitics at nominal capacitance
+``oropesa_isp_fast.spef``       parasitics at minimum capacitance
+``oropesa_isp_func.sdc``        constraints of the functional mode
+``oropesa_isp_shift.sdc``       constraints of scan shift
+=============================== ==================================================
+
+The abstract has the 798 signal pins at the die edge, 580 on Metal2 and 218
+on Metal3, and VDD and VSS as the vertical TopMetal1 straps. Metal1 to
+TopMetal1 are obstructed over the whole die, so the chip routes over the
+block on TopMetal2 only. The build checks that the abstract has as many pins
+as the DEF and that both supplies are on TopMetal1 alone.
+
+The chip needs both netlists. The signal netlist is the revision's final
+netlist with its 3,129 antenna diodes put back, because the SPEF names them.
+Over the flow's netlist, which leaves them out, OpenSTA gave 18,325 warnings
+while reading the SPEF and lost the diodes' input capacitance (about 1 fF
+each, most of them on the nets into and out of the SRAMs). The build checks
+that the signal netlist without the diodes equals the revision's netlist line
+for line. The netlist with supply pins holds every instance, fill cells
+included, for the chip's LVS. It is not meant for timing, since the kit's
+Liberty has no supply pins.
+
+Parasitics
+~~~~~~~~~~
+
+The platform has one set of extraction rules, a nominal one, which is also
+the kit's reference set. The kit has min, nom and max sets as well, but its
+own flow set-up leaves them unused, and the sign-off uses the reference set.
+We extract once from the final database with that set and the via resistance
+of the technology LEF (20 ohm a cut from Via1 to Via4). The flow's final SPEF
+has 2 ohm there, from the platform's RC settings, and its first 3,000 nets
+have less than a third of the resistance of ours, so it is not one of the
+views. As in the sign-off, the slow SPEF scales every capacitance by 1.12 and
+the fast one by 0.88, through the ``*C_UNIT`` line of the header, and the
+three corners have the same resistance. OpenSTA reads the scaled unit as
+intended (``rgb_valid`` has 1.16 fF of wire at slow and 1.04 fF at typical).
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in a session of its own, with only its corner's cell
+and SRAM libraries, its SPEF and the functional constraints. The SRAM views
+have no -40 C corner, so the fast model uses their fast_1p32V_m55C views.
+With several corners loaded in one session, the fast model would get the slow
+corner's clock-to-output and hide hold misses at the top. The constraints are
+read without ``set_driving_cell``, because the model would otherwise count
+the clock port's driver into every arc.
+
+The models contain the block's clock trees: every arc from a clock pin
+includes the insertion delay, and the clock pins carry it as clock-tree paths.
+The chip must time the block with propagated clocks. With ideal clocks OpenSTA
+takes the block's tree off each arc, so that the slow clock-to-output of
+``rgb_valid`` reads 0.66 ns instead of 3.35 ns. The port budgets count from the
+mean clock arrival at the block's registers, which the models assume to be:
+
+=========== ========= ========= =========
+clock       slow      typical   fast
+=========== ========= ========= =========
+``clk``     2.440 ns  1.583 ns  1.096 ns
+``ft_clk``  0.827 ns  0.536 ns  0.371 ns
+``cfg_clk`` 0.681 ns  0.452 ns  0.325 ns
+=========== ========= ========= =========
+
+The top balances its own registers at the block's ports to these latencies,
+measured from the block's clock pins.
+
+Each model is read back on its own in OpenSTA, with the block as the only
+instance of a small top, the three clocks propagated and 20 fF on every
+output. The arcs below are the clock-to-output of one output of each clock,
+and the setup and hold that one input of each clock needs at the block's pins:
+
+======= =================================== ====== ====== ====== ======
+corner  output / input                      late   early  setup  hold
+======= =================================== ====== ====== ====== ======
+slow    ``rgb_valid`` / ``pix_valid``       3.353  3.313  0.136  1.292
+slow    ``ft_out_valid`` / ``ft_in_valid``  2.871  2.808  1.579  0.043
+slow    ``cfg_ack`` / ``cfg_req``           2.077  1.964  2.324  -0.432
+typical ``rgb_valid`` / ``pix_valid``       2.162  2.135  0.020  0.870
+typical ``ft_out_valid`` / ``ft_in_valid``  1.738  1.693  0.941  0.046
+typical ``cfg_ack`` / ``cfg_req``           1.297  1.222  1.362  -0.209
+fast    ``rgb_valid`` / ``pix_valid``       1.484  1.470  -0.049 0.634
+fast    ``ft_out_valid`` / ``ft_in_valid``  1.110  1.086  0.581  0.040
+fast    ``cfg_ack`` / ``cfg_req``           0.863  0.825  0.819  -0.100
+======= =================================== ====== ====== ====== ======
+
+All figures are in ns. The build fails unless each clock-to-output falls from
+slow to typical to fast, and ``make views-check-bad`` passes only when the
+check rejects the slow model against the fast model's figures.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints of each mode are the block's own, written out plainly so that
+the chip can read them without the sign-off's helper. Each port budget names
+its reference register directly, the one whose clock arrival is nearest the
+mean at all three corners. The clocks are propagated, and the 20 fF port loads
+stay. The driving cells are left out, since the written form names the slow
+library, and at the chip real cells drive the ports. Both files read in
+OpenSTA over the signal netlist and the slow SPEF without a warning, and with
+``sg13g2_buf_4`` put back at the inputs the functional mode gives +0.95 ns of
+setup on ``clk``, against +0.98 ns in the sign-off and +1.30 ns in the
+flow's own timing.
+
+Not checked
+~~~~~~~~~~~
+
+- The models are of the functional mode only. ``scan_en`` and ``test_mode``
+  are held at 0 there, so the models have no arcs from them and no shift
+  paths. Scan at the chip needs models made from the shift constraints.
+- The model writer leaves out exceptions with ``-to``. In these constraints
+  they are the register port crossings between ``clk`` and ``cfg_clk``, which
+  stay inside the block.
+- The abstract has not been read into a chip floorplan or routed to, and
+  the netlist with supply pins has not been compared with the GDS.
+- The models have not been compared with flat timing of the block inside a
+  chip.
+- The GDS has no metal fill yet, as the section on fill says.

@@ -239,11 +239,29 @@ VDD and 840 on VSS, which ``flow/feed_points.py`` writes into the sign-off confi
 straps (``make feed-points``). The limit of 3% a rail holds for the chip as a whole, and the drops of the levels
 add, so the block takes half of it, 1.5%, and leaves the rest to the chip's grid.
 
+Decap and fill
+--------------
+
+Decap cells fill the free row sites before detailed routing, so that the router keeps clear of their Metal1 and the
+rows reach the kit's Activ and GatPoly densities without fill on those layers. The gaps of one to three sites that
+decaps leave take plain fill cells after routing. Metal fill on Metal1 to Metal5 and TopMetal1 is added to the
+streamed GDS alone, in the block's top cell, because the chip's fill does not enter the block. TopMetal2 gets none,
+so its density rule fails at block level and is met by the chip's TopMetal2. The integration notes give the rules,
+the keep-outs and the figures.
+
+Timing and static IR drop were judged on the routed database, which holds no metal fill, so neither saw it. Fill
+carries no current and does not change the drop. Its coupling, computed for a Metal2 wire with fill on both sides,
+is at most 0.066 fF/um where fill keeps its 0.6 um from drawn metal on Metal2 to Metal4, and up to about twice a
+lone Metal5 wire's own capacitance at 0.42 um. It is left out because the extraction reads only the database. The
+integration notes give the figures.
+
 Scan
 ----
 
 Every flop is swapped to its scan twin after the floorplan and before the grid. After a first global placement the
 flops are stitched by location into eight chains, six on ``clk`` in bands of equal count from the south, one on
 ``ft_clk`` and one on ``cfg_clk``, so no chain crosses clocks. No chain ends on a synchronizer's first stage.
-``scan_en`` gets its buffer tree in the repair step, and each group of up to eight tied pins gets its own tie cell.
+``scan_en`` gets its buffer tree in the repair step, and each group of up to six tied pins gets its own tie cell.
+A macro's tied pins are grouped apart from the cells' pins, because cells still move in the later placement and
+would pull a shared tie cell away from the macro.
 Placement is timing driven.

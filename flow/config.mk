@@ -10,7 +10,8 @@ export PLATFORM = ihp-sg13g2
 
 # Netlist and constraints
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/oropesa_isp/synth/synth.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+export SDC_FILE = $(CONSTRAINTS_DIR)/flow.sdc
 
 # Macros
 # Both SRAMs take the kit's own views. The platform's copy of the 1024x64 Liberty gives A_DOUT a capacitance limit
@@ -60,6 +61,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_enable_tree.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Repair keeps a share of each capacitance and slew limit in hand. Extracted loads ran up to 5% over the estimate,
+# and a weak gate on a 577 um wire to a clock-gate enable reached 2.85 ns of slew against the limit of 2.51.
+export CAP_MARGIN = 10
+export SLEW_MARGIN = 20
 
 # Clock tree
 # The library's fanout limit of 8 holds on clock nets too, so each leaf buffer drives at most eight sinks. Timing
@@ -67,7 +72,7 @@ export HOLD_SLACK_MARGIN = 0.1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 8 -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
-export FUNCTIONAL_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export FUNCTIONAL_SDC = $(CONSTRAINTS_DIR)/flow.sdc
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl

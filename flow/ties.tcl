@@ -29,37 +29,50 @@ foreach inst [$block getInsts] {
     continue
   }
 
-  # Loads in serpentine order over rows of 20 um, so that each group lies close together
-  set keyed {}
+  # Loads in serpentine order over rows of 20 um, so that each group lies close together. A macro's pins are
+  # grouped apart from the cells, because the cells still move in the later placement and would pull a shared
+  # tie cell away from the fixed macro pins.
+  set classes [dict create]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
+      set owner [$iterm getInst]
+      set class cells
+      if {[[$owner getMaster] isBlock]} {
+        set class [$owner getName]
+      }
       lassign [pin_location $iterm] x y
       set row [expr {$y / [ord::microns_to_dbu 20.0]}]
-      lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $iterm]
+      dict lappend classes $class [list $row [expr {$row % 2 ? -$x : $x}] $iterm]
     }
   }
-  if {[llength $keyed] <= $tie_loads} {
+  set count 0
+  dict for {class keyed} $classes {
+    incr count [llength $keyed]
+  }
+  if {$count <= $tie_loads} {
     continue
   }
-  set loads [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
 
   # Groups of up to six loads, closed early where the next load lies far from the group's first, since the
   # serpentine order also joins the end of one row to the far end of the next
   set reach [ord::microns_to_dbu 40.0]
   set groups {}
-  set group {}
-  foreach load $loads {
-    if {[llength $group] > 0} {
-      lassign [pin_location [lindex $group 0]] x0 y0
-      lassign [pin_location $load] x y
-      if {[llength $group] == $tie_loads || abs($x - $x0) + abs($y - $y0) > $reach} {
-        lappend groups $group
-        set group {}
+  dict for {class keyed} $classes {
+    set loads [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+    set group {}
+    foreach load $loads {
+      if {[llength $group] > 0} {
+        lassign [pin_location [lindex $group 0]] x0 y0
+        lassign [pin_location $load] x y
+        if {[llength $group] == $tie_loads || abs($x - $x0) + abs($y - $y0) > $reach} {
+          lappend groups $group
+          set group {}
+        }
       }
+      lappend group $load
     }
-    lappend group $load
+    lappend groups $group
   }
-  lappend groups $group
 
   # The first group stays on the original cell
   set pin [[$output getMTerm] getName]

@@ -22,6 +22,26 @@ at 25 MHz. Port budgets count from the mean clock arrival at the block's port
 registers, so the top balances its own registers at these ports to that
 arrival.
 
+Revisions
+---------
+
+The block comes in two revisions with the same name, pins, outline, power grid
+and clock tree: the base revision, and the late-change revision, in which the
+motion search keeps the centre candidate unless another candidate's SAD is
+lower by more than one eighth of the centre's (block specification,
+Selection). The late change was made as an ECO on the base's routed database,
+so its macros, pins, grid and clock tree are those of the base, and the two
+differ only in 77 cells beside the best-candidate register and the routing of
+the nets that they touch.
+
+The chip picks a revision by taking that revision's folder of views
+(``build/views/base`` or ``build/views/eco``); both cannot be instantiated in
+one chip, since they share the module name. The choice is made at the chip's
+netlist freeze and cannot be made by software: the ``ID`` register reads
+0x4F490100 in both revisions, and no register shows the threshold. The
+port timing and clock latencies below hold for both: the timing models of
+the two revisions give the same figures at the ports.
+
 Hold margins
 ------------
 
@@ -160,7 +180,7 @@ TopMetal1). Fill is also kept off the following:
 Metal5 is the one layer filled over the SRAMs, whose layout ends at Metal4.
 There it takes a sparser grid of 3 um squares at 5.42 um, between the block's
 own Metal5 supply straps. Without it, the window from (1200, 1365.94) to
-(2000, 2165.94) um stayed at 23.0% against the kit's 25% (MFil.h). That
+(2000, 2165.94) um stays at 23.6% against the kit's 25% (MFil.h). That
 window is 42% north-row macros, which carry only the supply straps, and the
 logic band below them is crowded with Metal5 routing. The full grid over the
 macros took Metal5 to 63.2% over the die, above its 60% limit.
@@ -238,12 +258,14 @@ Views
 Each revision of the block reaches the chip as one folder of views, which
 ``make views`` builds under ``build/views/REVISION`` from the revision's final
 database, netlist, DEF and GDS. A later revision is one more line in the make
-fragment of the views. Every file is named after the block:
+fragment of the views. Every file is named after the block. The figures in
+this section come from ``make views`` on the final layouts of commit dad60db,
+and both revisions give the same figures at the ports:
 
 =============================== ==================================================
 file                            content
 =============================== ==================================================
-``oropesa_isp.gds``             layout, for now the routed GDS without metal fill
+``oropesa_isp.gds``             layout with its metal fill
 ``oropesa_isp.def``             final DEF
 ``oropesa_isp.lef``             abstract for the chip's floorplan and router
 ``oropesa_isp.v``               signal netlist, for timing and simulation
@@ -265,7 +287,8 @@ block on TopMetal2 only. The build checks that the abstract has as many pins
 as the DEF and that both supplies are on TopMetal1 alone.
 
 The chip needs both netlists. The signal netlist is the revision's final
-netlist with its 3,129 antenna diodes put back, because the SPEF names them.
+netlist with its antenna diodes put back (3,111 in the base revision), because
+the SPEF names them.
 Over the flow's netlist, which leaves them out, OpenSTA gave 18,325 warnings
 while reading the SPEF and lost the diodes' input capacitance (about 1 fF
 each, most of them on the nets into and out of the SRAMs). The build checks
@@ -303,16 +326,17 @@ the clock port's driver into every arc.
 The models contain the block's clock trees: every arc from a clock pin
 includes the insertion delay, and the clock pins carry it as clock-tree paths.
 The chip must time the block with propagated clocks. With ideal clocks OpenSTA
-takes the block's tree off each arc, so that the slow clock-to-output of
-``rgb_valid`` reads 0.66 ns instead of 3.35 ns. The port budgets count from the
+takes the block's tree off each arc, so that every clock-to-output reads
+short by the insertion delay (on an earlier layout, 0.66 ns in place of 3.35 ns
+for ``rgb_valid`` at the slow corner). The port budgets count from the
 mean clock arrival at the block's registers, which the models assume to be:
 
 =========== ========= ========= =========
 clock       slow      typical   fast
 =========== ========= ========= =========
-``clk``     2.440 ns  1.583 ns  1.096 ns
-``ft_clk``  0.827 ns  0.536 ns  0.371 ns
-``cfg_clk`` 0.681 ns  0.452 ns  0.325 ns
+``clk``     1.803 ns  1.178 ns  0.823 ns
+``ft_clk``  0.687 ns  0.445 ns  0.312 ns
+``cfg_clk`` 0.490 ns  0.338 ns  0.250 ns
 =========== ========= ========= =========
 
 The top balances its own registers at the block's ports to these latencies,
@@ -326,15 +350,15 @@ and the setup and hold that one input of each clock needs at the block's pins:
 ======= =================================== ====== ====== ====== ======
 corner  output / input                      late   early  setup  hold
 ======= =================================== ====== ====== ====== ======
-slow    ``rgb_valid`` / ``pix_valid``       3.353  3.313  0.136  1.292
-slow    ``ft_out_valid`` / ``ft_in_valid``  2.871  2.808  1.579  0.043
-slow    ``cfg_ack`` / ``cfg_req``           2.077  1.964  2.324  -0.432
-typical ``rgb_valid`` / ``pix_valid``       2.162  2.135  0.020  0.870
-typical ``ft_out_valid`` / ``ft_in_valid``  1.738  1.693  0.941  0.046
-typical ``cfg_ack`` / ``cfg_req``           1.297  1.222  1.362  -0.209
-fast    ``rgb_valid`` / ``pix_valid``       1.484  1.470  -0.049 0.634
-fast    ``ft_out_valid`` / ``ft_in_valid``  1.110  1.086  0.581  0.040
-fast    ``cfg_ack`` / ``cfg_req``           0.863  0.825  0.819  -0.100
+slow    ``rgb_valid`` / ``pix_valid``       2.663  2.600  1.176  0.668
+slow    ``ft_out_valid`` / ``ft_in_valid``  2.273  2.132  1.372  -0.010
+slow    ``cfg_ack`` / ``cfg_req``           2.535  2.326  3.606  -0.898
+typical ``rgb_valid`` / ``pix_valid``       1.687  1.642  0.747  0.482
+typical ``ft_out_valid`` / ``ft_in_valid``  1.403  1.312  0.817  0.008
+typical ``cfg_ack`` / ``cfg_req``           1.529  1.380  2.105  -0.468
+fast    ``rgb_valid`` / ``pix_valid``       1.134  1.112  0.498  0.380
+fast    ``ft_out_valid`` / ``ft_in_valid``  0.918  0.874  0.500  0.027
+fast    ``cfg_ack`` / ``cfg_req``           0.958  0.888  1.270  -0.255
 ======= =================================== ====== ====== ====== ======
 
 All figures are in ns. The build fails unless each clock-to-output falls from
@@ -349,11 +373,7 @@ the chip can read them without the sign-off's helper. Each port budget names
 its reference register directly, the one whose clock arrival is nearest the
 mean at all three corners. The clocks are propagated, and the 20 fF port loads
 stay. The driving cells are left out, since the written form names the slow
-library, and at the chip real cells drive the ports. Both files read in
-OpenSTA over the signal netlist and the slow SPEF without a warning, and with
-``sg13g2_buf_4`` put back at the inputs the functional mode gives +0.95 ns of
-setup on ``clk``, against +0.98 ns in the sign-off and +1.30 ns in the
-flow's own timing.
+library, and at the chip real cells drive the ports.
 
 Not checked
 ~~~~~~~~~~~
@@ -368,4 +388,3 @@ Not checked
   the netlist with supply pins has not been compared with the GDS.
 - The models have not been compared with flat timing of the block inside a
   chip.
-- The GDS has no metal fill yet, as the section on fill says.

@@ -27,7 +27,8 @@ VIEW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(VIEW_CELLS_$(1)).lib \
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 VIEW_CAPACITANCE_slow := 1.12
 VIEW_CAPACITANCE_fast := 0.88
-VIEW_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
+# Fill and decap cells, which have no logic and stay out of the netlists
+VIEW_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk) sg13g2_decap_8 sg13g2_decap_4
 
 # Liberty read-back
 OPENSTA ?= sta

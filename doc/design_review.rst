@@ -103,9 +103,9 @@ are those of the reference model, and unit tests are under ``tests/unit/``.
      - The centre reaches the update one cycle ahead of the others and
        loads the best register alone; the change sits on that load path.
      - slow-corner timing through ``best_update`` on the routed base with
-       the sign-off's parasitics (``flow/eco_site_report.tcl``): load path
-       +7.78 ns, compare path +3.90 ns, worst best register +3.68 ns; 189
-       cells round (1485.5, 559.4) um, 1,129 free sites in a 60 um square;
+       the sign-off's parasitics (``make margins``, commit dad60db): load
+       path +7.76 ns, compare path +4.17 ns, worst best register +3.87 ns;
+       191 cells round (1310.6, 611.6) um, 848 free sites in a 60 um square;
        model tests at ``s = t - 1`` and ``s = t``
    * - R11
      - Placed-cell overhead underestimated: about 35,000 cells at 3

@@ -55,14 +55,14 @@ the top's own skew and hold time are counted.
 =================== ====================== ======================= ===============================
 interface           inputs (ns)            outputs (ns)            worst path
 =================== ====================== ======================= ===============================
-pixel input         +0.380                 +0.642                  ``pix_valid``
-RGB and IR          +0.209                 +0.217                  ``ir_ready``, ``ir_data[0]``
-AXI4                +0.155                 +0.261                  ``axi_rdata[37]``,
-                                                                   ``axi_awaddr[30]``
-feedthrough         +0.262                 +0.251                  ``ft_in_ctrl[25]``,
-                                                                   ``ft_out_ctrl[22]``
-register port       +0.375                 +0.366                  ``cfg_req``, ``cfg_rdata[23]``
-scan                +0.173                 +0.168                  ``scan_in[3]``, ``scan_out[0]``
+pixel input         +0.343                 +0.609                  ``pix_data[9]``, ``pix_ready``
+RGB and IR          +0.238                 +0.179                  ``rgb_ready``, ``rgb_data[25]``
+AXI4                +0.112                 +0.211                  ``axi_rdata[42]``,
+                                                                   ``axi_arid[3]``
+feedthrough         +0.212                 +0.259                  ``ft_in_ctrl[2]``,
+                                                                   ``ft_out_data[50]``
+register port       +0.374                 +0.384                  ``cfg_wdata[20]``, ``cfg_rdata[0]``
+scan                +0.089                 +0.243                  ``scan_in[2]``, ``scan_out[0]``
 =================== ====================== ======================= ===============================
 
 The resets have no hold check, and the register-port crossing none between
@@ -76,27 +76,26 @@ all nine macros at the same corner:
 =============== ======= ========== =================================================
 pins            count   hold (ns)  worst pin
 =============== ======= ========== =================================================
-``A_DIN``       512     +0.064     ``u_strip_buf.u_sram[4]`` ``A_DIN[46]``
-``B_ADDR``      18      +0.083     ``u_ir_diff.u_sram[1]`` ``B_ADDR[1]``
-``A_ADDR``      88      +0.086     ``u_ir_diff.u_sram[1]`` ``A_ADDR[7]``
-``A_REN``       9       +0.261     ``u_strip_buf.u_sram[4]``
-``A_MEN``       9       +0.263     ``u_strip_buf.u_sram[4]``
-``A_WEN``       9       +0.317     ``u_strip_buf.u_sram[4]``
-``B_REN``       2       +0.435     ``u_ir_diff.u_sram[1]``
-``B_MEN``       2       +0.447     ``u_ir_diff.u_sram[1]``
+``A_DIN``       512     +0.078     ``u_strip_buf.u_sram[2]`` ``A_DIN[8]``
+``A_ADDR``      88      +0.084     ``u_ir_diff.u_sram[0]`` ``A_ADDR[3]``
+``B_ADDR``      18      +0.162     ``u_ir_diff.u_sram[0]`` ``B_ADDR[4]``
+``A_MEN``       9       +0.208     ``u_strip_buf.u_sram[4]``
+``A_REN``       9       +0.215     ``u_strip_buf.u_sram[3]``
+``A_WEN``       9       +0.225     ``u_strip_buf.u_sram[3]``
 =============== ======= ========== =================================================
 
 The bit masks, delay and BIST pins are tied and have no timing check.
 
-The flow repairs hold with a margin of 0.1 ns, yet three kinds of SRAM pin end
-below it. The repair runs last after global routing, and on its estimated
-wires ``A_DIN[46]`` had +0.100 ns. The routed wires carry less capacitance
-than the estimate (0.061 pF against 0.082 pF on the last net into the pin), and
-the slack falls by 32 ps. The sign-off's own extraction, with via resistance
-and minimum RC, takes 5 ps more, so the sign-off sees +0.064 ns. The run record
-*Hold margin at the SRAM inputs* gives the path line by line. All
-figures on this page are from ``flow/hold_compare.tcl`` with the sign-off's
-fast-corner parasitics alone, which reproduces the sign-off's own report.
+The flow repairs hold with a margin of 0.1 ns, yet the SRAM data and address
+pins end below it. The repair runs last after global routing, and the routed
+wires carry less capacitance than its estimate, so the data arrives earlier.
+The sign-off's own extraction, with via resistance and minimum RC, takes a few
+picoseconds more. The run record *Hold margin at the SRAM inputs* gives the
+path line by line for an earlier layout, and *Closure with decap and fill*
+the hold repair after routing that was tried and left out. The figures on
+this page are from ``make margins`` (``flow/hold_compare.tcl``) on the base
+revision of commit dad60db, with the fast-corner parasitics of its whole
+sign-off run, and equal the sign-off's own hold slack (+0.078 ns).
 
 Resets
 ------

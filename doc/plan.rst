@@ -77,38 +77,37 @@ Room for the late change
 
 The late change replaces the threshold on ``best_update``'s load path by ``c - floor(c/8)``, a 14-bit subtract of
 about 50 cells. On the routed base, timed with the sign-off's slow-corner parasitics and derates, the load path from
-engine 0's SAD registers into ``best_sad`` keeps 7.78 ns of setup slack (bit 3, an inverter pair and the two cells of
-the register's input multiplexer). The compare path into the same register keeps 3.90 ns, and the worst path into
-any best register 3.68 ns (``best_tag[6]``). Synthesis merged the threshold with engine 0's winner data, so both
-enter the register through the same multiplexer input. The change must give the threshold an input of its own,
-because a subtract in front of the shared input would reduce the winner's SAD as well.
+engine 0's SAD registers into ``best_sad`` keeps 7.76 ns of setup slack (bit 3, an inverter, a repair buffer and the
+two cells of the register's input multiplexer). The compare path into the same register keeps 4.17 ns, and the worst
+path into any best register 3.87 ns (``best_tag[4]``). Synthesis merged the threshold with engine 0's winner data,
+so both enter the register through the same multiplexer input. The change must give the threshold an input of its
+own, because a subtract in front of the shared input would reduce the winner's SAD as well.
 
 The best-candidate logic is the 21 best registers (14 of ``best_sad`` and 7 of ``best_tag``, whose centre flag
-synthesis dropped) and the 168 gates of their input cone, 2,867 um2 in all. It lies in the south logic band:
+synthesis dropped) and the 170 gates of their input cone, 2,883 um2 in all. It lies in the south logic band:
 
 =========================== ====== =================================== ==================
 cells                       count  bounding box (um)                   centroid (um)
 =========================== ====== =================================== ==================
-best-candidate logic        189    (1358.9, 378.0) to (1911.4, 612.4)  (1485.5, 559.4)
-``best_sad`` registers      14     (1358.9, 533.0) to (1477.4, 578.3)  (1419.2, 557.8)
-engine 0 SAD registers      14     (1391.5, 567.0) to (1476.5, 627.5)  (1432.1, 593.2)
+best-candidate logic        191    (1174.1, 468.7) to (1920.5, 695.5)  (1310.6, 611.6)
+``best_sad`` registers      14     (1174.1, 570.8) to (1304.2, 638.8)  (1251.2, 612.1)
+engine 0 SAD registers      14     (1223.0, 623.7) to (1299.4, 695.5)  (1258.6, 658.0)
 =========================== ====== =================================== ==================
 
-A few gates of the compare cone stretch the box far to the east and south. Round the centroid the rows are half
+A few gates of the compare cone stretch the box far to the east. Round the centroid the rows are a little over half
 full, with fill and decap cells counted as free sites:
 
 =============== ============= ============== ======= ==========
 square          row area um2  cell area um2  density free sites
 =============== ============= ============== ======= ==========
-60 um           3,600         1,550          43.1%   1,129
-120 um          14,400        7,986          55.5%   3,535
+60 um           3,600         2,061          57.3%   848
+120 um          14,400        9,074          63.0%   2,935
 =============== ============= ============== ======= ==========
 
 At the cone's mean gate area of 9.1 um2, 50 cells take about 460 um2, or 250 sites. The threshold cone that
-synthesis now gives for the change has 77 cells and 748 um2 (412 sites), and the 60 um square still holds it more
-than twice over. The figures come from ``flow/eco_site_report.tcl`` on the final DEF, with the sign-off's
-slow SPEF (``LEFS``, ``DEF``, ``SLOW_LIBS``, ``SPEF`` and ``SDC`` in the environment). Its worst setup slack, 0.984 ns,
-equals the sign-off's. The count does not check that the free sites are contiguous, nor how crowded the routing
+synthesis now gives for the change has 77 cells and 748 um2 (412 sites), and the 60 um square holds it twice over.
+The figures come from ``make margins`` (``flow/eco_site_report.tcl``) on the final DEF of commit dad60db, with the
+slow SPEF of its whole sign-off run. Its worst setup slack, 1.155 ns, equals the sign-off's. The count does not check that the free sites are contiguous, nor how crowded the routing
 is there.
 
 Macro rows

@@ -201,13 +201,24 @@ def fill_tile(name, tile):
         pieces = [polygon.bbox() for polygon in (free & grid(cell, area, setting.get("rows", False))).each()
                   if polygon.is_box() and min(polygon.bbox().width(), polygon.bbox().height()) >= least]
         kept = db.Region(pieces)
+
+        # Two pieces of one grid cell, cut round the end of a wire, can face each other corner to corner closer than
+        # the gap. Both are dropped, so that every tile that sees the pair decides the same way.
+        close = kept.space_check(um(setting["gap"]))
+        if not close.is_empty():
+            kept -= kept.interacting(close.first_edges()) + kept.interacting(close.second_edges())
+
         placed += kept
         free -= kept.sized(um(setting["gap"]))
     if "macro_cell" in setting:
         over_macros -= placed.sized(um(setting["gap"]))
         pieces = [polygon.bbox() for polygon in (over_macros & grid(setting["macro_cell"], search, False)).each()
                   if polygon.is_box() and min(polygon.bbox().width(), polygon.bbox().height()) >= least]
-        placed += db.Region(pieces)
+        kept = db.Region(pieces)
+        close = kept.space_check(um(setting["gap"]))
+        if not close.is_empty():
+            kept -= kept.interacting(close.first_edges()) + kept.interacting(close.second_edges())
+        placed += kept
 
     boxes = []
     for polygon in placed.each():

@@ -116,8 +116,45 @@ foreach {bit iterm} $best_d {
   $iterm disconnect
   $iterm connect [dict get $port_net "next\[$bit\]"]
 }
+
+# Fanout
+# The centre's SAD bits already drive up to seven pins, and the cone adds up to four, past the library's limit of 8.
+# Where that happens, one buffer takes over the cone's pins on the net.
+set max_fanout 8
+set buffer_master [$db findMaster sg13g2_buf_1]
+set buffers 0
+dict for {port net} $port_net {
+  if {![string match centre_* $port]} {
+    continue
+  }
+  set sinks 0
+  set cone_pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+      if {[lsearch -exact $new_cells [$iterm getInst]] >= 0} {
+        lappend cone_pins $iterm
+      }
+    }
+  }
+  if {$sinks <= $max_fanout} {
+    continue
+  }
+  incr buffers
+  set buffer [odb::dbInst_create $block $buffer_master "eco_threshold_fanout_$buffers"]
+  set buffered [odb::dbNet_create $block "eco_threshold_fanout_net_$buffers"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  foreach iterm $cone_pins {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  lappend new_cells $buffer
+  dict set touched_nets [$buffered getName] $buffered
+}
+
 global_connect
-puts "cone: [llength $new_cells] cells added, [dict size $touched_nets] nets touched"
+puts "cone: [llength $new_cells] cells added ($buffers fanout buffers), [dict size $touched_nets] nets touched"
 
 # Places
 # Each new cell starts at the mean of the base pins on its nets, and cells that reach only other new cells at the

@@ -40,7 +40,7 @@ one chip, since they share the module name. The choice is made at the chip's
 netlist freeze and cannot be made by software: the ``ID`` register reads
 0x4F490100 in both revisions, and no register shows the threshold. The
 port timing and clock latencies below hold for both: the timing models of
-the two revisions give the same figures at the ports.
+the two revisions agree at the ports to 1 ps.
 
 Hold margins
 ------------
@@ -258,8 +258,9 @@ Each revision of the block reaches the chip as one folder of views, which
 ``make views`` builds under ``build/views/REVISION`` from the revision's final
 database, netlist, DEF and GDS. A later revision is one more line in the make
 fragment of the views. Every file is named after the block. The figures in
-this section come from ``make views`` on the final layouts of commit dad60db,
-and both revisions give the same figures at the ports:
+this section come from ``make views`` on the base's final layout of commit
+dad60db and the late change's of commit 6548454, and the two revisions'
+models agree at the ports to 1 ps:
 
 =============================== ==================================================
 file                            content

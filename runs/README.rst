@@ -21,6 +21,10 @@ place-no-repair     placement -0.70, +1.41    -7.82, 0          -0.24 (-9.21)   
 place-repair        placement +1.37, +1.80    0, 0              -0.24 (-8.83)     not read none  not read
 first-signoff       routed    +0.91, +1.33    0, 0              +0.03 (0)         not read 10    not read
 second-signoff      routed    +1.30, +1.47    0, 0              +0.07 (0)         4 edges  0     3.50 of 6.41 mm2
+macro-tie-groups    routed    +1.63, +1.75    0, 0              +0.02 (0)         not read not read not read
+reset-bypass        routed    +0.61, +1.51    0, 0              +0.09 (0)         not read not read not read
+closure             routed    +1.58, +1.72    0, 0              +0.08 (0)         16 edges 3     3.50 of 6.42 mm2
+late-change         routed    +1.58, +1.72    0, 0              +0.08 (0)         base's   1     3.50 of 6.42 mm2
 =================== ========= =============== ================= ================= ======== ===== ==================
 
 The cell area includes the macros (2.15 mm2). ``cfg_clk`` meets setup by 15 ns or more and hold in every run.
@@ -37,4 +41,6 @@ record                                    runs
 ``outline.rst``                           outline-52
 ``first-pass.rst``                        place-no-repair, place-repair, first-signoff, second-signoff
 ``hold-margin.rst``                       hold at the SRAM inputs of second-signoff, not in the table
+``closure.rst``                           macro-tie-groups, reset-bypass, closure
+``eco.rst``                               late-change
 ========================================= ================================================================

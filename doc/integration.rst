@@ -193,32 +193,33 @@ side.
 Figures
 ~~~~~~~
 
-The density-only run of the kit's deck on the filled GDS of 2026-12-22 passes
-every rule but TM2.c, in 10 minutes at four threads. It gives the global
+The kit's density deck, run by the sign-off's DRC check on the base's filled
+GDS of commit 2e33004, passes every rule but TM2.c and gives the global
 figures after fill below. The deck reports a window only when it fails, so the
 figures before fill and those of the windows are from ``flow/fill.py``'s own
 report, which takes the same 800 um windows at a 400 um step with the last row
 and column on the die's upper and right edges. Its global figures agree with
-the deck's to 0.1%.
+the deck's to 0.1%. The late change's GDS gives the same global figures to
+0.1%.
 
 =========== ============== ============== ================= ====================
 layer       global before  global after   worst window      rule, global and
                                           after             window
 =========== ============== ============== ================= ====================
-Activ       38.0%          37.97%         36.8%, 40.6%      35 to 55%, 25 to 65%
-GatPoly     26.7%          26.67%         23.0%             at least 15%
-Metal1      40.2%          41.13%         40.0%, 43.2%      35 to 60%, 25 to 75%
-Metal2      16.5%          41.45%         29.9%, 58.9%      35 to 60%, 25 to 75%
-Metal3      19.2%          43.25%         31.6%, 59.0%      35 to 60%, 25 to 75%
-Metal4      20.3%          47.95%         33.2%, 61.5%      35 to 60%, 25 to 75%
-Metal5      6.2%           38.96%         25.2%, 61.9%      35 to 60%, 25 to 75%
+Activ       38.0%          37.99%         36.8%, 40.5%      35 to 55%, 25 to 65%
+GatPoly     26.7%          26.68%         22.9%             at least 15%
+Metal1      40.2%          41.14%         40.0%, 42.8%      35 to 60%, 25 to 75%
+Metal2      16.5%          41.20%         28.8%, 57.6%      35 to 60%, 25 to 75%
+Metal3      19.1%          43.23%         31.4%, 57.2%      35 to 60%, 25 to 75%
+Metal4      20.6%          47.37%         33.1%, 60.9%      35 to 60%, 25 to 75%
+Metal5      6.8%           46.62%         35.5%, 62.9%      35 to 60%, 25 to 75%
 TopMetal1   5.8%           33.43%         29.4%, 43.2%      25 to 70%
 TopMetal2   0.0%           0.00%                            25 to 70%
 =========== ============== ============== ================= ====================
 
-A worst window is given as its lowest and highest figure. The lowest Metal5
-window, 25.2%, is the one above, and it is the margin that the block has least
-of. The fill takes about 3.5 minutes at four processes and 1 GB a process.
+A worst window is given as its lowest and highest figure. The lowest Metal2
+window, 28.8%, is the margin that the block has least of. The fill takes
+about 1.5 minutes at eight processes and 1 GB a process.
 
 Timing and coupling
 ~~~~~~~~~~~~~~~~~~~
@@ -388,3 +389,6 @@ Not checked
   the netlist with supply pins has not been compared with the GDS.
 - The models have not been compared with flat timing of the block inside a
   chip.
+- The late change's GDS has been through the kit's main and density rules
+  in its release run, but not through the extra rules, which a release run
+  leaves out at this size. The base's GDS passed them with the same fill.

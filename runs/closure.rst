@@ -138,8 +138,21 @@ check                               whole run, dad60db    after the fill fix
 =================================== ===================== =====================
 drc, main and extra rules           2 markers (M3Fil.b)   0
 drc, density rules                  TM2.c                 TM2.c (listed)
-every other check                   28 passed             not run again
+every other check                   28 passed             29 passed (release)
 =================================== ===================== =====================
+
+The release run on the new GDS (``make signoff-base`` with ``--release``, 31 minutes) leaves out the extra rules,
+which the DRC run above covered, and compares the figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1786 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: ...]
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL oropesa_isp (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
+
+A release allows no open item, so the listed TM2.c fails it. The scan shift simulation, the four-state reset run
+and the outline check passed again.
 
 The scan shift simulation shifted every one of the eight chains with no mismatch and failed, as it must, on chains
 one flop longer than they are. The four-state reset run left no handshake output unknown, and the outline check

@@ -389,6 +389,3 @@ Not checked
   the netlist with supply pins has not been compared with the GDS.
 - The models have not been compared with flat timing of the block inside a
   chip.
-- The late change's GDS has been through the kit's main and density rules
-  in its release run, but not through the extra rules, which a release run
-  leaves out at this size. The base's GDS passed them with the same fill.

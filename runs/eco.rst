@@ -91,12 +91,27 @@ checks, ``frozen`` and ``goals`` among them, and failed two:
    SIGNOFF FAIL oropesa_isp_eco (not signed off): 29 passed; failed: drc, record; not applicable: rebuilt, levels,
    faults
 
-TM2.c is the base's listed miss, which a release run counts as a failure. The ``record`` check fails because the
-revision's figures were never recorded: the one whole run with ``--record`` was stopped after its fanout failure.
+TM2.c is the base's listed miss, which a release run counts as a failure. The ``record`` check failed because the
+revision's figures had not been recorded yet: the first whole run with ``--record`` was stopped after its fanout
+failure.
 An earlier start of this release run was killed by the out-of-memory killer when the views were built beside it,
-and was run again alone. A release run of a block over 10,000 cells leaves out the kit's extra DRC rules, so those
-have not run on this layout. The scan shift simulation, the four-state reset run and the outline check that
-``make signoff-eco`` adds all passed.
+and was run again alone. A release run of a block over 10,000 cells leaves out the kit's extra DRC rules. The scan shift simulation, the
+four-state reset run and the outline check that ``make signoff-eco`` adds all passed.
+
+Whole run
+---------
+
+The whole run with ``--record`` on the same layout then ran every DRC rule, the extra ones too, and wrote the
+revision's figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 4 items passed, 3402 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: ...]
+   SIGNOFF OPEN oropesa_isp_eco (not signed off): 29 passed; open: drc; not applicable: rebuilt, levels, faults,
+   record
+
+The scan shift simulation, the four-state reset run and the outline check passed again.
 
 =============================== ================= =================
 figure                          base              late change

@@ -47,7 +47,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
         WORK_HOME=$(abspath $(B))/orfs FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(LAYOUT_THREADS) \
         SYNTH_NETLIST_FILES=$(abspath $(B))/synth/synth.v $(ORFS_ARGS)
 
-.PHONY: all margins synth floorplan place cts grt route final gds picture layout-picture timing check-floorplan \
+.PHONY: all margins density synth floorplan place cts grt route final gds picture layout-picture timing check-floorplan \
         check-floorplan-bad equivalence early clean signoff feed-points
 all: gds picture layout-picture
 
@@ -249,6 +249,22 @@ signoff-eco: $(E)/final.gds $(E)/synth/synth.v eco-src
 	bash scripts/four_state.sh $(E)/final.v $(E)/four_state || status=1; \
 	python3 scripts/check_outline.py $(B)/floorplan.def $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) || status=1; \
 	exit $$status
+
+# Density evidence of both revisions' filled GDS: the sign-off's DRC check with the kit's density deck added
+# (configurations *_density), and the deck's global figure of each layer. TopMetal2 is the chip's, so its rule
+# TM2.c stands listed under those configurations alone; the block's own sign-off leaves the density deck out.
+DENSITY_OUT ?= build/signoff/density
+.PHONY: density
+density: $(B)/final.gds $(E)/final.gds eco-src
+	@status=0; \
+	signoff run signoff/oropesa_isp_density.toml --only drc -j $(THREADS) --out $(DENSITY_OUT)/base || status=1; \
+	signoff run signoff/oropesa_isp_eco_density.toml -D eco_src=$(ECO_SRC) --only drc -j $(THREADS) \
+	  --out $(DENSITY_OUT)/eco || status=1; \
+	for r in base eco; do \
+	  n=$$(grep -c "Density % =" $(DENSITY_OUT)/$$r/drc/density.log) || n=0; \
+	  if [ "$$n" -lt 10 ]; then echo "density: $$r: the deck's log gives $$n layer figures of 10"; status=1; fi; \
+	  sed -n "s/^.*: \([A-Za-z0-9]* *Density % = .*\)$$/$$r  \1/p" $(DENSITY_OUT)/$$r/drc/density.log; \
+	done; exit $$status
 
 # Hold margins at the ports and SRAM inputs, and the slack and room of the late change's site, on the sign-off's
 # own parasitics of the last whole run

@@ -10,33 +10,33 @@ high, and a sender holds the beat until it is taken.
 Ports
 -----
 
-================================ ===== ======= ===== ===========================================
-port                             dir   width   clock function
-================================ ===== ======= ===== ===========================================
-``clk``, ``rst_n``               in    1, 1          main clock and its reset (also ARESETn)
-``cfg_clk``, ``cfg_rst_n``       in    1, 1          register-port clock and its reset
-``ft_clk``, ``ft_rst_n``         in    1, 1          feedthrough clock and its reset
-``pix_data``                     in    24      clk   two pixels, even column in bits 11:0
-``pix_valid``, ``pix_ready``     in/out 1, 1   clk   pixel handshake
-``pix_sof``, ``pix_eol``         in    1, 1    clk   first pair of a frame, last pair of a line
-``pix_emitter_on``               in    1       clk   frame type, sampled with ``pix_sof``
-``cfg_*``                        both  75      cfg   register port (below)
-``rgb_data``                     out   60      clk   two pixels of ``{R, G, B}``, 10 bits each
-``rgb_valid``, ``rgb_ready``     out/in 1, 1   clk   RGB handshake
-``rgb_sof``, ``rgb_eol``         out   1, 1    clk   first pair of a frame, last pair of a line
-``ir_data``                      out   24      clk   two IR pixels, even column in bits 11:0
-``ir_valid``, ``ir_ready``       out/in 1, 1   clk   IR handshake
-``ir_sof``, ``ir_eob``           out   1, 1    clk   first pair of a frame, last pair of a block
-``axi_aw*``, ``axi_w*``          out   51, 75  clk   AXI4 write address and data (``*ready`` in)
-``axi_b*``                       in    8       clk   AXI4 write response (``axi_bready`` out)
-``axi_ar*``                      out   51      clk   AXI4 read address (``axi_arready`` in)
-``axi_r*``                       in    73      clk   AXI4 read data (``axi_rready`` out)
-``ft_in_data``, ``ft_in_ctrl``   in    128, 30 ft    feedthrough input, north edge
-``ft_in_valid``, ``ft_in_ready`` in/out 1, 1   ft    feedthrough input handshake
-``ft_out_*``                     out   160     ft    the same at the south edge (``ft_out_ready`` in)
-``scan_en``, ``test_mode``       in    1, 1          scan shift enable, reset-synchronizer bypass
-``scan_in``, ``scan_out``        in/out 8, 8         eight scan chains
-================================ ===== ======= ===== ===========================================
+================================ ====== ======= ===== ===========================================
+port                             dir    width   clock function
+================================ ====== ======= ===== ===========================================
+``clk``, ``rst_n``               in     1, 1          main clock and its reset (also ARESETn)
+``cfg_clk``, ``cfg_rst_n``       in     1, 1          register-port clock and its reset
+``ft_clk``, ``ft_rst_n``         in     1, 1          feedthrough clock and its reset
+``pix_data``                     in     24      clk   two pixels, even column in bits 11:0
+``pix_valid``, ``pix_ready``     in/out 1, 1    clk   pixel handshake
+``pix_sof``, ``pix_eol``         in     1, 1    clk   first pair of a frame, last pair of a line
+``pix_emitter_on``               in     1       clk   frame type, sampled with ``pix_sof``
+``cfg_*``                        both   75      cfg   register port (below)
+``rgb_data``                     out    60      clk   two pixels of ``{R, G, B}``, 10 bits each
+``rgb_valid``, ``rgb_ready``     out/in 1, 1    clk   RGB handshake
+``rgb_sof``, ``rgb_eol``         out    1, 1    clk   first pair of a frame, last pair of a line
+``ir_data``                      out    24      clk   two IR pixels, even column in bits 11:0
+``ir_valid``, ``ir_ready``       out/in 1, 1    clk   IR handshake
+``ir_sof``, ``ir_eob``           out    1, 1    clk   first pair of a frame, last pair of a block
+``axi_aw*``, ``axi_w*``          out    51, 75  clk   AXI4 write address and data (``*ready`` in)
+``axi_b*``                       in     8       clk   AXI4 write response (``axi_bready`` out)
+``axi_ar*``                      out    51      clk   AXI4 read address (``axi_arready`` in)
+``axi_r*``                       in     73      clk   AXI4 read data (``axi_rready`` out)
+``ft_in_data``, ``ft_in_ctrl``   in     128, 30 ft    feedthrough input, north edge
+``ft_in_valid``, ``ft_in_ready`` in/out 1, 1    ft    feedthrough input handshake
+``ft_out_*``                     out    160     ft    the same at the south edge (``ft_out_ready`` in)
+``scan_en``, ``test_mode``       in     1, 1          scan shift enable, reset-synchronizer bypass
+``scan_in``, ``scan_out``        in/out 8, 8          eight scan chains
+================================ ====== ======= ===== ===========================================
 
 The AXI4 port has 4-bit IDs, 32-bit addresses and 64-bit data, and no cache,
 protection, lock or QoS signals. It issues INCR bursts of 8-byte beats, at
@@ -67,8 +67,15 @@ addr   name          access reset       content
 0x14   LUMA_BASE     RW     0           byte address of the binned luma; bits 2:0 read 0
 0x18   COEF          RW     0           bits 7:0 kr, 15:8 kg, 23:16 kb, in 1/256
 0x1C   FRAME_COUNT   RO     0           frames started since reset, wrapping
-0x20   ID            RO     0x4F490100  block identifier
+0x20   ID            RO     0x4F4901xx  block identifier; bits 7:0 give the revision
 ====== ============= ====== =========== ==================================================
+
+=========== ============ ===========================================================
+ID          revision     a candidate replaces the centre when its SAD is below
+=========== ============ ===========================================================
+0x4F490100  base         the centre's SAD
+0x4F490101  late change  the centre's SAD less one eighth of it, rounded down
+=========== ============ ===========================================================
 
 Writes to ``WIDTH`` and ``HEIGHT`` take bits 10:0 of the write data and
 ignore the rest, so a write of 2,047 to ``WIDTH`` gives 1,600 and a write of

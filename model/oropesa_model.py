@@ -173,6 +173,15 @@ def candidates(left_vector):
     return order
 
 
+# Value of the ID register in each revision (interface specification, Registers): the revision field, bits 7:0,
+# tells the late change's selection rule apart from the base's.
+BLOCK_ID = {False: 0x4F490100, True: 0x4F490101}
+
+
+def block_id(late_change):
+    return BLOCK_ID[late_change]
+
+
 def threshold(centre_sad, late_change):
     if late_change:
         return centre_sad - centre_sad // 8
@@ -337,6 +346,10 @@ class BlockModel:
     """Frame-by-frame model of the block with its reference state."""
     late_change: bool = False
     reference: Reference = None
+
+    @property
+    def block_id(self):
+        return block_id(self.late_change)
 
     def reset(self):
         self.reference = None

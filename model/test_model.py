@@ -87,6 +87,12 @@ def test_threshold_values():
         assert 8 * (t - 1) < 7 * c <= 8 * t
 
 
+def test_block_id_per_revision():
+    assert model.BlockModel(late_change=False).block_id == 0x4F490100
+    assert model.BlockModel(late_change=True).block_id == 0x4F490101
+    assert model.block_id(False) >> 8 == model.block_id(True) >> 8
+
+
 def test_base_revision_keeps_centre_on_tie():
     left = (0, 1)
     tie = sad_table(left, 900, {(0, 1): 500, (-10, -2): 500})

@@ -318,9 +318,10 @@ ORFS_ECO := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 ECO_RTL_SOURCES = $(addprefix $(ECO_SRC)/,$(RTL_SOURCES))
 ECO_RTL_SNAPSHOT := $(addprefix $(E)/synth/rtl/,$(notdir $(RTL_SOURCES)))
 ECO_CONE := flow/eco/threshold_cone.sv
+ECO_REVISION_CONE := flow/eco/revision_cone.sv
 ECO_SCRIPTS := flow/eco/eco_cone.tcl flow/write_views.tcl
 
-.PHONY: eco-synth eco-route eco-final eco-gds eco-equivalence eco-equivalence-bad
+.PHONY: eco-synth eco-route eco-final eco-gds eco-picture eco-equivalence eco-equivalence-bad
 eco-synth: $(E)/synth/synth.v
 eco-route: $(E)/routed.def
 eco-final: $(E)/final.def
@@ -330,7 +331,7 @@ $(E)/stamps/synth.hash: eco-src .FORCE
 	$(call content_stamp,$(ECO_RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(TECH_LEF))
 
 $(E)/stamps/cone.hash: .FORCE
-	$(call content_stamp,$(ECO_CONE) flow/eco/cone_edits.py tools/tools.mk $(SYNTH_LIBS))
+	$(call content_stamp,$(ECO_CONE) $(ECO_REVISION_CONE) flow/eco/cone_edits.py tools/tools.mk $(SYNTH_LIBS))
 
 $(E)/stamps/route.hash: $(B)/final.def $(E)/cone.txt .FORCE
 	$(call content_stamp,$(B)/final.def $(E)/cone.txt $(FUNC_SDC) flow/config.mk $(ECO_SCRIPTS))
@@ -343,10 +344,13 @@ $(E)/synth/synth.v: $(E)/stamps/synth.hash
 	$(call run_synthesis,$(E)/synth,$(E)/synth/synth.log) || { tail -20 $(E)/synth/synth.log; exit 1; }
 $(E)/synth/synth.v: RTL_SNAPSHOT = $(ECO_RTL_SNAPSHOT)
 
-# The threshold cone alone, as cells and pin nets
+# The threshold cone and the ID register's revision cone, each synthesized alone, as cells and pin nets
 $(E)/cone.txt: $(E)/stamps/cone.hash
 	$(call run_cone_synthesis,threshold_cone,$(ECO_CONE),$(E)/cone.v,$(E)/cone.log)
-	python3 flow/eco/cone_edits.py --prefix eco_threshold_ $(E)/cone.v $@
+	python3 flow/eco/cone_edits.py --prefix eco_threshold_ $(E)/cone.v $(E)/threshold_cone.txt
+	$(call run_cone_synthesis,revision_cone,$(ECO_REVISION_CONE),$(E)/revision_cone.v,$(E)/revision_cone.log)
+	python3 flow/eco/cone_edits.py --prefix eco_revision_ $(E)/revision_cone.v $(E)/revision_cone.txt
+	cat $(E)/threshold_cone.txt $(E)/revision_cone.txt > $@
 
 # Cone added, placed and routed on the base's final database
 $(E)/routed.def: $(E)/stamps/route.hash
@@ -374,16 +378,26 @@ $(E)/final.gds: $(E)/final.def $(B)/stamps/fill.hash
 	$(ORFS_ECO) do-gds
 	$(call FILL,$(ECO_RESULTS)/6_final.gds,$@,$(E)/fill.log)
 
+# Picture of the ECO's window, with its cells and new nets highlighted
+eco-picture: $(E)/eco.png
+
+$(E)/eco.png: $(E)/final.def
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(E)/final.def PICTURE_PNG=$(abspath $@) PICTURE_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	  openroad -gui -no_init -exit flow/eco_picture.tcl > $(E)/eco_picture.log 2>&1 || { tail $(E)/eco_picture.log; exit 1; }
+	grep "^window" $(E)/eco_picture.log
+	test -s $@
+
 # The ECO's netlist against the patched RTL
 eco-equivalence: $(E)/final.def $(E)/synth/synth.v
 	$(call run_equivalence,$(E)/final.v,$(E)/equivalence,0,$(ECO_RTL_SNAPSHOT),$(E)/synth)
 
-# The same job must find the difference in the ECO's netlist with an inverted acknowledge. The base's netlist, which
-# lacks the change, differs from the patched RTL only deep in a search, where the checker finds no trace within its
-# budget and gives no answer (exit 2); that is recorded, not counted as a failing run.
-eco-equivalence-bad: $(E)/final.def $(E)/synth/synth.v
+# The same job must find the difference in the ECO's netlist with an inverted acknowledge, and in the base's final
+# netlist, which reads the base's ID and keeps the base's threshold.
+eco-equivalence-bad: $(E)/final.def $(E)/synth/synth.v $(B)/final.def
 	$(call invert_ack,$(E)/final.v,$(E)/inverted_ack.v)
 	$(call run_equivalence,$(E)/inverted_ack.v,$(E)/equivalence_bad,1,$(ECO_RTL_SNAPSHOT),$(E)/synth)
+	$(call run_equivalence,$(B)/final.v,$(E)/equivalence_base,1,$(ECO_RTL_SNAPSHOT),$(E)/synth)
 
 # Hand-off views of both revisions
 include flow/views.mk

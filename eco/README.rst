@@ -15,17 +15,22 @@ file                       change
 ========================== ==========================================================
 ``rtl/best_update.sv``     the threshold on the load path of the best register becomes
                            ``sad[0] - (sad[0] >> 3)``, which is ``c - floor(c/8)``
+``rtl/oropesa_pkg.sv``     ``BLOCK_ID`` becomes 0x4F490101, so ``ID`` reads the late
+                           change's revision
 ``model/oropesa_model.py`` the late change is the default of ``BlockModel`` and
                            ``search``
 ``tb/oropesa_tb.sv``       ``+eco`` selects ``ir_eco.hex`` in every run that loads a
-                           case, and the run ``threshold`` is added
+                           case, the run ``threshold`` is added, and the expected
+                           ``ID`` is 0x4F490101
 ``design.json``            ``+eco`` on every run but ``errors``, and the run
                            ``+test=threshold +eco``
 ========================== ==========================================================
 
-Nothing else in the RTL changes. The centre loads the best register alone,
-one cycle ahead of the other candidates, so the subtract sits on that load
-path and not in series with the compares.
+The model gives each revision's ``ID`` from its ``late_change`` setting, so
+its default carries the new value too. Nothing else in the RTL changes. The
+centre loads the best register alone, one cycle ahead of the other
+candidates, so the subtract sits on that load path and not in series with
+the compares.
 
 Applying it
 -----------

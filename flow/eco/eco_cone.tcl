@@ -1,5 +1,6 @@
-# Late change on the base's routed database: the threshold cone beside the best-candidate register, placed in
-# free sites with every base cell held in place, then routed incrementally
+# Late change on the base's routed database: the threshold cone beside the best-candidate register and the ID
+# register's revision cone beside the register port, placed in free sites with every base cell held in place, then
+# routed incrementally
 
 define_corners slow fast
 foreach lib $::env(SLOW_LIBS) {
@@ -47,6 +48,39 @@ foreach {bit iterm} $best_d {
   dict set port_net "base_next\[$bit\]" [$iterm getNet]
 }
 
+# Second edit, the ID register's revision field: the held read data's bit 0 and the registers of the access strobe
+# and the held address. Names are matched as above.
+set held_addr [register_pin {^u_cfg_port\.held_addr\[(\d+)\]\$} Q]
+foreach {bit iterm} $held_addr {
+  if {$bit >= 2} {
+    dict set port_net "id_held_addr\[$bit\]" [$iterm getNet]
+  }
+}
+# A register that resets to 1 sits in a flop that resets to 0 and holds its inverse. Synthesis names such a
+# register's cell _PN1 or _PP1, and the polarity of each Q taken here is checked against that name.
+foreach {port pattern inverted} {
+  id_request {^u_cfg_regs\.req_delay\[(1)\]\$} 0
+  id_request_seen {^u_cfg_regs\.req_seen()\$} 0
+  id_core_released {^u_cfg_regs\.core_in_reset()\$} 1
+  id_port_in_reset {^u_cfg_regs\.u_cfg_reset_sync\.q()\$} 0
+} {
+  set found [register_pin $pattern Q]
+  if {[llength $found] != 2} {
+    error "[expr {[llength $found] / 2}] registers found for $port"
+  }
+  set inst [[lindex $found 1] getInst]
+  set resets_to_one [regexp {_P[NP]1} [$inst getName]]
+  if {$resets_to_one != $inverted || [$inst findITerm RESET_B] eq "NULL" || [$inst findITerm SET_B] ne "NULL"} {
+    error "$port: [$inst getName] ([[$inst getMaster] getName]) does not hold the polarity that the cone takes"
+  }
+  dict set port_net $port [[lindex $found 1] getNet]
+}
+set read_d [register_pin {^u_cfg_regs\.held_rdata\[(0)\]\$} D]
+if {[llength $read_d] != 2} {
+  error "[expr {[llength $read_d] / 2}] registers found for the held read data's bit 0"
+}
+dict set port_net id_base_data [[lindex $read_d 1] getNet]
+
 # Routing as the flow set it up, then an incremental session round the edits
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 0.65
@@ -77,6 +111,7 @@ close $file
 foreach {bit iterm} $best_d {
   dict set port_net "next\[$bit\]" [odb::dbNet_create $block "eco_threshold_next\[$bit\]"]
 }
+dict set port_net id_data [odb::dbNet_create $block eco_revision_data]
 foreach {port direction} $cone_ports {
   if {![dict exists $port_net $port]} {
     error "cone port $port has no register pin in the base"
@@ -117,14 +152,21 @@ foreach {bit iterm} $best_d {
   $iterm connect [dict get $port_net "next\[$bit\]"]
 }
 
+# The revision cone's output takes over the held read data's D pin
+set iterm [lindex $read_d 1]
+dict set touched_nets [[$iterm getNet] getName] [$iterm getNet]
+$iterm disconnect
+$iterm connect [dict get $port_net id_data]
+
 # Fanout
 # The centre's SAD bits already drive up to seven pins, and the cone adds up to four, past the library's limit of 8.
-# Where that happens, one buffer takes over the cone's pins on the net.
+# Where that happens on a net into either cone, one buffer takes over the cone's pins on the net.
 set max_fanout 8
 set buffer_master [$db findMaster sg13g2_buf_1]
 set buffers 0
+set group_buffers [dict create eco_threshold 0 eco_revision 0]
 dict for {port net} $port_net {
-  if {![string match centre_* $port]} {
+  if {[dict get $cone_ports $port] ne "input"} {
     continue
   }
   set sinks 0
@@ -141,8 +183,11 @@ dict for {port net} $port_net {
     continue
   }
   incr buffers
-  set buffer [odb::dbInst_create $block $buffer_master "eco_threshold_fanout_$buffers"]
-  set buffered [odb::dbNet_create $block "eco_threshold_fanout_net_$buffers"]
+  set group [expr {[string match id_* $port] ? "eco_revision" : "eco_threshold"}]
+  dict incr group_buffers $group
+  set number [dict get $group_buffers $group]
+  set buffer [odb::dbInst_create $block $buffer_master "${group}_fanout_$number"]
+  set buffered [odb::dbNet_create $block "${group}_fanout_net_$number"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $buffered
   foreach iterm $cone_pins {
@@ -199,46 +244,50 @@ for {set round 0} {$round < 4} {incr round} {
     }
   }
 }
-set xs {}
-set ys {}
-set new_area 0
-foreach inst $new_cells {
-  lassign $::placed([$inst getName]) x y
-  lappend xs $x
-  lappend ys $y
-  set master [$inst getMaster]
-  set new_area [expr {$new_area + [$master getWidth] * [$master getHeight]}]
-}
-
 # Room
-# Decap and fill cells go from a box round the new cells' starting places, grown until it frees twice their area.
+# Decap and fill cells go from a box round each cone's starting places, grown until it frees twice the cone's area.
 set dbu [$block getDbUnitsPerMicron]
-set margin [expr {10 * $dbu}]
-while 1 {
-  set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-                [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
-  set spacers {}
-  set free 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+foreach group {eco_threshold eco_revision} {
+  set xs {}
+  set ys {}
+  set new_area 0
+  foreach inst $new_cells {
+    if {![string match ${group}_* [$inst getName]]} {
       continue
     }
-    set bbox [$inst getBBox]
-    if {[$bbox xMin] >= [lindex $box 0] && [$bbox yMin] >= [lindex $box 1] &&
-        [$bbox xMax] <= [lindex $box 2] && [$bbox yMax] <= [lindex $box 3]} {
-      lappend spacers $inst
-      set free [expr {$free + [$bbox getDX] * [$bbox getDY]}]
+    lassign $::placed([$inst getName]) x y
+    lappend xs $x
+    lappend ys $y
+    set master [$inst getMaster]
+    set new_area [expr {$new_area + [$master getWidth] * [$master getHeight]}]
+  }
+  set margin [expr {10 * $dbu}]
+  while 1 {
+    set box [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+                  [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+    set spacers {}
+    set free 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        continue
+      }
+      set bbox [$inst getBBox]
+      if {[$bbox xMin] >= [lindex $box 0] && [$bbox yMin] >= [lindex $box 1] &&
+          [$bbox xMax] <= [lindex $box 2] && [$bbox yMax] <= [lindex $box 3]} {
+        lappend spacers $inst
+        set free [expr {$free + [$bbox getDX] * [$bbox getDY]}]
+      }
     }
+    if {$free >= 2 * $new_area} {
+      break
+    }
+    set margin [expr {$margin + 5 * $dbu}]
   }
-  if {$free >= 2 * $new_area} {
-    break
+  puts [format "room: %s: %d cells, box %.1f %.1f %.1f %.1f um, %d decap and fill cells removed" $group \
+    [llength $xs] {*}[lmap v $box {expr {double($v) / $dbu}}] [llength $spacers]]
+  foreach inst $spacers {
+    odb::dbInst_destroy $inst
   }
-  set margin [expr {$margin + 5 * $dbu}]
-}
-puts [format "room: box %.1f %.1f %.1f %.1f um, %d decap and fill cells removed" \
-  {*}[lmap v $box {expr {double($v) / $dbu}}] [llength $spacers]]
-foreach inst $spacers {
-  odb::dbInst_destroy $inst
 }
 
 # Only the new cells move: the base cells are locked for the legalization and set back after it

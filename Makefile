@@ -47,7 +47,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
         WORK_HOME=$(abspath $(B))/orfs FLOW_VARIANT=base OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(LAYOUT_THREADS) \
         SYNTH_NETLIST_FILES=$(abspath $(B))/synth/synth.v $(ORFS_ARGS)
 
-.PHONY: all margins density synth floorplan place cts grt route final gds picture layout-picture timing check-floorplan \
+.PHONY: all margins density fill-timing synth floorplan place cts grt route final gds picture layout-picture timing check-floorplan \
         check-floorplan-bad equivalence early clean signoff feed-points
 all: gds picture layout-picture
 
@@ -265,6 +265,18 @@ density: $(B)/final.gds $(E)/final.gds eco-src
 	  if [ "$$n" -lt 10 ]; then echo "density: $$r: the deck's log gives $$n layer figures of 10"; status=1; fi; \
 	  sed -n "s/^.*: \([A-Za-z0-9]* *Density % = .*\)$$/$$r  \1/p" $(DENSITY_OUT)/$$r/drc/density.log; \
 	done; exit $$status
+
+# Timing of both revisions with the GDS fill extracted as grounded metal, beside the same extraction without it
+FILL_TIMING_ENV = LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+  FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+.PHONY: fill-timing
+fill-timing: $(B)/final.gds $(E)/final.gds
+	@status=0; \
+	$(FILL_TIMING_ENV) bash scripts/fill_timing.sh $(B)/final.def $(B)/final.gds $(B)/fill_timing \
+	  $(wildcard $(SIGNOFF_OUT)/parasitics) || status=1; \
+	$(FILL_TIMING_ENV) bash scripts/fill_timing.sh $(E)/final.def $(E)/final.gds $(E)/fill_timing \
+	  $(wildcard $(SIGNOFF_ECO_OUT)/parasitics) || status=1; \
+	exit $$status
 
 # Hold margins at the ports and SRAM inputs, and the slack and room of the late change's site, on the sign-off's
 # own parasitics of the last whole run

@@ -30,17 +30,25 @@ and clock tree: the base revision, and the late-change revision, in which the
 motion search keeps the centre candidate unless another candidate's SAD is
 lower by more than one eighth of the centre's (block specification,
 Selection). The late change was made as an ECO on the base's routed database,
-so its macros, pins, grid and clock tree are those of the base, and the two
-differ only in 77 cells beside the best-candidate register and the routing of
-the nets that they touch.
+so its macros, pins, grid and clock tree are those of the base. The two differ
+only in 92 cells and the routing of the nets that they touch: 85 beside the
+best-candidate register (the 77 cells of the threshold and 8 buffers that keep
+the centre SAD's fanout within the library's 8) and 7 beside the register
+port, which set the revision field of ``ID``.
+
+=========== ============ ================================================
+``ID``      revision     the centre candidate is replaced by one whose SAD
+=========== ============ ================================================
+0x4F490100  base         is below the centre's
+0x4F490101  late change  is below the centre's less one eighth of it
+=========== ============ ================================================
 
 The chip picks a revision by taking that revision's folder of views
 (``build/views/base`` or ``build/views/eco``); both cannot be instantiated in
 one chip, since they share the module name. The choice is made at the chip's
-netlist freeze and cannot be made by software: the ``ID`` register reads
-0x4F490100 in both revisions, and no register shows the threshold. The
-port timing and clock latencies below hold for both: the timing models of
-the two revisions agree at the ports to 1 ps.
+netlist freeze, and software reads which one it got from ``ID``. The port
+timing and clock latencies below hold for both: the timing models of the two
+revisions agree at the ports to 1 ps.
 
 Hold margins
 ------------
@@ -141,11 +149,19 @@ Fill
 The block is delivered filled, because the chip's fill does not enter its
 cell. ``flow/fill.py`` adds plain rectangles to the top cell of the streamed
 GDS on the kit's filler datatype (22) of Metal1 to Metal5 and TopMetal1.
-TopMetal2 belongs to the chip and gets no fill, so the kit's rule TM2.c
-(global TopMetal2 density at least 25%) fails at block level with 0.00% and is
-met by the chip's own TopMetal2. Activ and GatPoly need no fill, since the
-decap cells in the rows bring Activ to 38.0% (35% to 55%, every 800 um window
-between 36.8% and 40.6%) and GatPoly to 26.7% (at least 15%).
+TopMetal2 belongs to the chip (block implementation specification, Floorplan
+and layers), so the block draws nothing there, fill included. The kit's rule
+TM2.c (global TopMetal2 density at least 25%) is a whole chip's rule: it reads
+0.00% on the block alone and is met by the chip's own TopMetal2. The block is
+therefore signed off as a block. Its sign-off runs the kit's main and extra
+DRC rules with no waiver and leaves the density deck out, as the sign-off does
+for a block by default. ``make density`` runs the sign-off's DRC check again
+on each revision's filled GDS with the kit's density deck added (the
+configurations ``oropesa_isp_density`` and ``oropesa_isp_eco_density``), where
+TM2.c is the one rule listed as open, and prints the deck's global figure for
+each layer. Activ and GatPoly need no fill, since the decap cells in the rows
+bring Activ to 38.0% (35% to 55%, every 800 um window between 36.8% and 40.6%)
+and GatPoly to 26.7% (at least 15%).
 
 On each layer the free area is cut by a grid fixed to the die origin, and every
 piece that is a whole rectangle at least as wide as the kit's least fill width
@@ -224,10 +240,10 @@ about 1.5 minutes at eight processes and 1 GB a process.
 Timing and coupling
 ~~~~~~~~~~~~~~~~~~~
 
-Timing and static IR drop were computed without fill, on the routed database,
-which the fill never enters. Fill is floating and carries no current, so the
-IR figures hold. It does add capacitance to the wires beside it.
-``scripts/fill_coupling.py`` solves the field round a 0.2 um Metal2 wire in
+The flow's timing and the static IR drop are computed without fill, on the
+routed database, which the fill never enters. Fill is floating and carries no
+current, so the IR figures hold. It does add capacitance to the wires beside
+it. ``scripts/fill_coupling.py`` solves the field round a 0.2 um Metal2 wire in
 the stack of the kit's typical interconnect description (Metal2 from 2.40 to
 2.89 um above the substrate, oxide of permittivity 4.1), with a grounded 5 um
 fill piece on each side, on a 0.02 um grid. Floating fill adds somewhat less
@@ -242,15 +258,41 @@ Metal1 and Metal3 full  0.142 fF/um    +0.038        +0.017          +0.003
 ======================= ============== ============= =============== ===============
 
 Fill on one side adds about half of these. Metal3 and Metal4 sit in the same
-stack and give nearly the same figures. On Metal2 to Metal4, where fill stands
-0.6 um from drawn metal, it adds at most 0.066 fF/um to a lone wire, about 40%
-of the 0.169 fF/um that the flow's estimate takes for a Metal2 wire. A Metal5
-wire in the open, with fill at 0.42 um on both sides, can more than double its
-capacitance. These are upper bounds, for a wire with fill along its whole
-length, and most wires run between neighbours that already shield them. The
-fill is left out of timing because it exists only in the GDS, after the last
-timing run, and the extraction reads the database. A timing run with the fill
-extracted has not been made, so the slack that it takes is not known.
+stack and give nearly the same figures.
+
+``make fill-timing`` measures the fill's effect on each revision. It adds
+every fill rectangle of the final GDS (811,720 on each revision) to the final
+layout as grounded wires, extracts it with the sign-off's rules and via
+resistances, and times both modes at both corners on that extraction and on
+the same extraction without fill. The capacitance of each corner is scaled
+as the sign-off's is (1.12 at the slow corner, 0.88 at the fast one). The
+extraction without fill equals the sign-off's own SPEF of the base, line for
+line, so the difference is the fill's alone. Grounded fill gives an upper
+bound. With it the wires' total capacitance rises by 13% (834 to 942 pF at
+nominal), and shields part of the coupling between signal nets.
+
+======== ====== ====== ============= ============= ============= =============
+corner   mode   check  base, no fill base, fill    late change,  late change,
+                                                   no fill       fill
+======== ====== ====== ============= ============= ============= =============
+slow     func   setup  +1.155        +0.671        +1.155        +0.671
+slow     func   hold   +0.217        +0.198        +0.217        +0.198
+slow     shift  setup  +2.486        +2.036        +2.482        +2.038
+slow     shift  hold   +0.217        +0.198        +0.217        +0.198
+fast     func   setup  +2.948        +2.912        +2.948        +2.912
+fast     func   hold   +0.078        +0.082        +0.078        +0.082
+fast     shift  setup  +6.827        +6.692        +6.826        +6.693
+fast     shift  hold   +0.078        +0.082        +0.078        +0.082
+======== ====== ====== ============= ============= ============= =============
+
+Slack in ns, worst over all three clocks, from ``make fill-timing`` on the
+layouts of commit 73c3310. Every check stays met with the fill. The fill
+costs 0.48 ns of setup at the slow corner, on the strip buffer's read data
+into the luma-block register (``u_strip_buf.read_data[39]`` to
+``u_strip_buf.u_luma_blocks.lb_data[31]``), which leaves +0.671 ns. Hold at
+the fast corner rises by 4 ps, and the worst hold path moves from an SRAM data
+input (``A_DIN[8]``) to a scan input in the strip buffer, at +0.082 ns. The
+margin that the fill leaves is therefore +0.671 ns of setup and +0.082 ns of hold.
 
 Views
 -----

@@ -7,25 +7,26 @@ the global placer's final overflow. Routed rows give the flow's timing of the fi
 after hold repair, the global router's edges over their adjusted capacity, and the DRC violations that the sign-off
 run found.
 
-=================== ========= =============== ================= ================= ======== ===== ==================
-run                 stage     WNS clk, ft_clk TNS clk, ft_clk   hold clk (TNS)    overflow DRC   area (cells, core)
-=================== ========= =============== ================= ================= ======== ===== ==================
-outline             floorplan not timed       not timed         not timed         none     none  3.61 of 5.27 mm2
-density-060         placement -0.65, -0.65    -8.07, -5.03      -0.28 (-16.12)    0.099    none  3.66 of 6.94 mm2
-density-050         placement -2.99, -0.62    -86.50, -5.19     -0.25 (-18.68)    0.099    none  3.75 of 6.94 mm2
-timing-driven       placement +0.76, +1.39    0, 0              -0.24 (-6.45)     0.099    none  3.72 of 6.94 mm2
-kit-sram-views      placement +1.14, +1.32    0, 0              -0.19 (-4.23)     0.096    none  3.66 of 6.94 mm2
-rtl-snapshot        placement +1.15, +0.73    0, 0              -0.25 (-6.95)     0.095    none  3.74 of 6.94 mm2
-outline-52          floorplan not timed       not timed         not timed         none     none  3.33 of 6.41 mm2
-place-no-repair     placement -0.70, +1.41    -7.82, 0          -0.24 (-9.21)     not read none  not read
-place-repair        placement +1.37, +1.80    0, 0              -0.24 (-8.83)     not read none  not read
-first-signoff       routed    +0.91, +1.33    0, 0              +0.03 (0)         not read 10    not read
-second-signoff      routed    +1.30, +1.47    0, 0              +0.07 (0)         4 edges  0     3.50 of 6.41 mm2
+=================== ========= =============== ================= ================= ======== ======== ==================
+run                 stage     WNS clk, ft_clk TNS clk, ft_clk   hold clk (TNS)    overflow DRC      area (cells, core)
+=================== ========= =============== ================= ================= ======== ======== ==================
+outline             floorplan not timed       not timed         not timed         none     none     3.61 of 5.27 mm2
+density-060         placement -0.65, -0.65    -8.07, -5.03      -0.28 (-16.12)    0.099    none     3.66 of 6.94 mm2
+density-050         placement -2.99, -0.62    -86.50, -5.19     -0.25 (-18.68)    0.099    none     3.75 of 6.94 mm2
+timing-driven       placement +0.76, +1.39    0, 0              -0.24 (-6.45)     0.099    none     3.72 of 6.94 mm2
+kit-sram-views      placement +1.14, +1.32    0, 0              -0.19 (-4.23)     0.096    none     3.66 of 6.94 mm2
+rtl-snapshot        placement +1.15, +0.73    0, 0              -0.25 (-6.95)     0.095    none     3.74 of 6.94 mm2
+outline-52          floorplan not timed       not timed         not timed         none     none     3.33 of 6.41 mm2
+place-no-repair     placement -0.70, +1.41    -7.82, 0          -0.24 (-9.21)     not read none     not read
+place-repair        placement +1.37, +1.80    0, 0              -0.24 (-8.83)     not read none     not read
+first-signoff       routed    +0.91, +1.33    0, 0              +0.03 (0)         not read 10       not read
+second-signoff      routed    +1.30, +1.47    0, 0              +0.07 (0)         4 edges  0        3.50 of 6.41 mm2
 macro-tie-groups    routed    +1.63, +1.75    0, 0              +0.02 (0)         not read not read not read
 reset-bypass        routed    +0.61, +1.51    0, 0              +0.09 (0)         not read not read not read
-closure             routed    +1.58, +1.72    0, 0              +0.08 (0)         16 edges 3     3.50 of 6.42 mm2
-late-change         routed    +1.58, +1.72    0, 0              +0.08 (0)         base's   1     3.50 of 6.42 mm2
-=================== ========= =============== ================= ================= ======== ===== ==================
+closure             routed    +1.58, +1.72    0, 0              +0.08 (0)         16 edges 3        3.50 of 6.42 mm2
+late-change         routed    +1.58, +1.72    0, 0              +0.08 (0)         base's   1        3.50 of 6.42 mm2
+release             routed    +1.58, +1.72    0, 0              +0.08 (0)         base's   0        3.50 of 6.42 mm2
+=================== ========= =============== ================= ================= ======== ======== ==================
 
 The cell area includes the macros (2.15 mm2). ``cfg_clk`` meets setup by 15 ns or more and hold in every run.
 
@@ -43,4 +44,5 @@ record                                    runs
 ``hold-margin.rst``                       hold at the SRAM inputs of second-signoff, not in the table
 ``closure.rst``                           macro-tie-groups, reset-bypass, closure
 ``eco.rst``                               late-change
+``release.rst``                           release: the late change with its revision field, both revisions' sign-off
 ========================================= ================================================================

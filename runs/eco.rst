@@ -7,6 +7,9 @@ about 30 s at eight threads, and the revision's final database, GDS and fill abo
 
 .. image:: eco.png
 
+The picture is of the released layout, which also holds the revision cone of ``ID`` (``release.rst``): the
+threshold cone and its buffers are green, the revision cone yellow.
+
 The cone
 --------
 

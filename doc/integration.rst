@@ -209,29 +209,32 @@ side.
 Figures
 ~~~~~~~
 
-The kit's density deck, run by the sign-off's DRC check on the base's filled
-GDS of commit 2e33004, passes every rule but TM2.c and gives the global
-figures after fill below. The deck reports a window only when it fails, so the
-figures before fill and those of the windows are from ``flow/fill.py``'s own
-report, which takes the same 800 um windows at a 400 um step with the last row
-and column on the die's upper and right edges. Its global figures agree with
-the deck's to 0.1%. The late change's GDS gives the same global figures to
-0.1%.
+``make density`` ran the kit's density deck through the sign-off's DRC check on
+each revision's filled GDS at commit 2f8a2de: the base's, with the fill of
+commit 2e33004, and the late change's of commit 73c3310. Both pass every
+density rule but TM2.c, which stands open under the density configurations
+alone, and the main DRC rules that run beside the deck leave no marker. The
+deck's global figures after fill are below. It reports a window only when it
+fails, so the figures before fill and those of the windows are from
+``flow/fill.py``'s own report, which takes the same 800 um windows at a 400 um
+step with the last row and column on the die's upper and right edges. Its
+global figures agree with the deck's to 0.1%, and its window figures are the
+same for both revisions.
 
-=========== ============== ============== ================= ====================
-layer       global before  global after   worst window      rule, global and
-                                          after             window
-=========== ============== ============== ================= ====================
-Activ       38.0%          37.99%         36.8%, 40.5%      35 to 55%, 25 to 65%
-GatPoly     26.7%          26.68%         22.9%             at least 15%
-Metal1      40.2%          41.14%         40.0%, 42.8%      35 to 60%, 25 to 75%
-Metal2      16.5%          41.20%         28.8%, 57.6%      35 to 60%, 25 to 75%
-Metal3      19.1%          43.23%         31.4%, 57.2%      35 to 60%, 25 to 75%
-Metal4      20.6%          47.37%         33.1%, 60.9%      35 to 60%, 25 to 75%
-Metal5      6.8%           46.62%         35.5%, 62.9%      35 to 60%, 25 to 75%
-TopMetal1   5.8%           33.43%         29.4%, 43.2%      25 to 70%
-TopMetal2   0.0%           0.00%                            25 to 70%
-=========== ============== ============== ================= ====================
+=========== ============= ============ ============ =============== ====================
+layer       global before base, after  late change, worst window    rule, global and
+                                       after        after           window
+=========== ============= ============ ============ =============== ====================
+Activ       38.0%         37.99%       37.99%       36.8%, 40.5%    35 to 55%, 25 to 65%
+GatPoly     26.7%         26.68%       26.68%       22.9%           at least 15%
+Metal1      40.2%         41.14%       41.14%       40.0%, 42.8%    35 to 60%, 25 to 75%
+Metal2      16.5%         41.20%       41.19%       28.8%, 57.6%    35 to 60%, 25 to 75%
+Metal3      19.1%         43.23%       43.23%       31.4%, 57.2%    35 to 60%, 25 to 75%
+Metal4      20.6%         47.37%       47.37%       33.1%, 60.9%    35 to 60%, 25 to 75%
+Metal5      6.8%          46.62%       46.62%       35.5%, 62.9%    35 to 60%, 25 to 75%
+TopMetal1   5.8%          33.43%       33.43%       29.4%, 43.2%    25 to 70%
+TopMetal2   0.0%          0.00%        0.00%                        25 to 70%, the chip's
+=========== ============= ============ ============ =============== ====================
 
 A worst window is given as its lowest and highest figure. The lowest Metal2
 window, 28.8%, is the margin that the block has least of. The fill takes
@@ -261,15 +264,16 @@ Fill on one side adds about half of these. Metal3 and Metal4 sit in the same
 stack and give nearly the same figures.
 
 ``make fill-timing`` measures the fill's effect on each revision. It adds
-every fill rectangle of the final GDS (811,720 on each revision) to the final
-layout as grounded wires, extracts it with the sign-off's rules and via
-resistances, and times both modes at both corners on that extraction and on
-the same extraction without fill. The capacitance of each corner is scaled
-as the sign-off's is (1.12 at the slow corner, 0.88 at the fast one). The
-extraction without fill equals the sign-off's own SPEF of the base, line for
-line, so the difference is the fill's alone. Grounded fill gives an upper
-bound. With it the wires' total capacitance rises by 13% (834 to 942 pF at
-nominal), and shields part of the coupling between signal nets.
+every fill rectangle of the final GDS (811,720 on the base and 811,519 on the
+late change) to the final layout as grounded wires, extracts it with the
+sign-off's rules and via resistances, and times both modes at both corners on
+that extraction and on the same extraction without fill. The capacitance of
+each corner is scaled as the sign-off's is (1.12 at the slow corner, 0.88 at
+the fast one). The extraction without fill equals the sign-off's own SPEF of
+each revision's whole run, line for line, so the difference is the fill's
+alone. Grounded fill gives an upper bound. With it the base's total wire
+capacitance rises by 13% (834 to 942 pF at nominal), and the fill shields part
+of the coupling between signal nets.
 
 ======== ====== ====== ============= ============= ============= =============
 corner   mode   check  base, no fill base, fill    late change,  late change,
@@ -285,14 +289,16 @@ fast     shift  setup  +6.827        +6.692        +6.826        +6.693
 fast     shift  hold   +0.078        +0.082        +0.078        +0.082
 ======== ====== ====== ============= ============= ============= =============
 
-Slack in ns, worst over all three clocks, from ``make fill-timing`` on the
-layouts of commit 73c3310. Every check stays met with the fill. The fill
-costs 0.48 ns of setup at the slow corner, on the strip buffer's read data
-into the luma-block register (``u_strip_buf.read_data[39]`` to
+Slack in ns, worst over all three clocks, from ``make fill-timing`` at commit
+f0e2d40, on the base's layout of commit dad60db and the late change's of
+commit 73c3310. Every check stays met with the fill. The fill costs 0.48 ns of
+setup at the slow corner, on the strip buffer's read data into the luma-block
+register (``u_strip_buf.read_data[39]`` to
 ``u_strip_buf.u_luma_blocks.lb_data[31]``), which leaves +0.671 ns. Hold at
 the fast corner rises by 4 ps, and the worst hold path moves from an SRAM data
 input (``A_DIN[8]``) to a scan input in the strip buffer, at +0.082 ns. The
-margin that the fill leaves is therefore +0.671 ns of setup and +0.082 ns of hold.
+margin that the fill leaves is therefore +0.671 ns of setup and +0.082 ns of
+hold.
 
 Views
 -----

@@ -47,8 +47,8 @@ The chip picks a revision by taking that revision's folder of views
 (``build/views/base`` or ``build/views/eco``); both cannot be instantiated in
 one chip, since they share the module name. The choice is made at the chip's
 netlist freeze, and software reads which one it got from ``ID``. The port
-timing and clock latencies below hold for both: the timing models of the two
-revisions agree at the ports to 1 ps.
+timing and clock latencies below hold for both. The two revisions' timing
+models agree at the ports to 31 ps, on two clock-to-output arcs (Views).
 
 Hold margins
 ------------
@@ -307,9 +307,8 @@ Each revision of the block reaches the chip as one folder of views, which
 ``make views`` builds under ``build/views/REVISION`` from the revision's final
 database, netlist, DEF and GDS. A later revision is one more line in the make
 fragment of the views. Every file is named after the block. The figures in
-this section come from ``make views`` on the base's final layout of commit
-dad60db and the late change's of commit 6548454, and the two revisions'
-models agree at the ports to 1 ps:
+this section come from ``make views`` at commit bacea41, on the base's final
+layout of commit dad60db and the late change's of commit 73c3310:
 
 =============================== ==================================================
 file                            content
@@ -328,6 +327,18 @@ file                            content
 ``oropesa_isp_func.sdc``        constraints of the functional mode
 ``oropesa_isp_shift.sdc``       constraints of scan shift
 =============================== ==================================================
+
+``make views-compare`` compares the two revisions' models table by table
+(``scripts/compare_views.py``). Of the 2,369 timing tables at each corner, the
+largest difference is 30.5 ps at the slow corner, 18.2 ps at typical and
+10.6 ps at fast, on the clock-to-output arcs of ``scan_out[5]`` and
+``axi_wdata[40]``, and every other table differs by 8 ps or less. Both
+outputs come from one register, ``u_axi_mgr.axi_wdata[40]``, the last of scan
+chain 5, through a buffer whose output net keeps its route in both revisions
+but has 9.3 fF less extracted capacitance in the late change. The difference
+therefore comes from wires round that net that the ECO's routing changed. At the slow corner
+one table, the fall transition of ``ft_out_data[88]``, has seven points in the
+late change's model and six in the base's.
 
 The abstract has the 798 signal pins at the die edge, 580 on Metal2 and 218
 on Metal3, and VDD and VSS as the vertical TopMetal1 straps. Metal1 to

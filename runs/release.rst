@@ -170,5 +170,13 @@ Not run
 -------
 
 ``make signoff`` has not been run in one piece from a clean checkout with an empty build folder. The runs above
-were started by each revision's own target in a build folder that already held both layouts. ``.ci/run`` passed
-in a clean clone of commit a75d29a with an empty home folder, in 5 minutes.
+were started by each revision's own target in a build folder that already held both layouts. Its layout half was
+run: ``make gds eco-gds`` in a clean clone of commit bacea41, with ``build`` linked to a new folder, took 10.6
+minutes at the flow's eight threads and rebuilt both revisions exactly. The final DEF files and netlists are
+byte for byte those that the sign-off runs read, and each GDS differs only in the dates of its 359 library and cell
+header records (16.8 million records compared). ``.ci/run`` passed in a clean clone of commit a75d29a with an
+empty home folder, in 5 minutes.
+
+``make views`` at commit bacea41 rebuilt both revisions' views from their final layouts. The late change's
+timing models differ from the base's by up to 30.5 ps, on two clock-to-output arcs behind one register (the
+integration notes, Views).

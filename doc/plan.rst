@@ -106,6 +106,8 @@ square          row area um2  cell area um2  density free sites
 
 At the cone's mean gate area of 9.1 um2, 50 cells take about 460 um2, or 250 sites. The threshold cone that
 synthesis now gives for the change has 77 cells and 748 um2 (412 sites), and the 60 um square holds it twice over.
+The final ECO adds 92 cells: those 77, 8 fanout buffers beside them, and a 7-cell cone beside the register port that
+sets the revision field of ``ID``.
 The figures come from ``make margins`` (``flow/eco_site_report.tcl``) on the final DEF of commit dad60db, with the
 slow SPEF of its whole sign-off run. Its worst setup slack, 1.155 ns, equals the sign-off's. The count does not check that the free sites are contiguous, nor how crowded the routing
 is there.

@@ -45,15 +45,15 @@ at most. Every other check that had run by then passed, ``frozen`` among them (8
 Figures
 -------
 
-================================ =============== ==========================================================
-figure                           late change     source
-================================ =============== ==========================================================
+================================ ================ ==========================================================
+figure                           late change      source
+================================ ================ ==========================================================
 cells added                      85 (at most 200) ``eco.log``; the sign-off's ``frozen`` check
 cells moved                      0 (at most 500)  base cells locked; the sign-off's ``frozen`` check
 cells, routed netlist            72,945           ``flow/count_cells.py``, base 72,860
 setup, clk, slow (flow)          +1.58 ns         ``final_timing.log``, same as the base
 hold, clk, fast (flow)           +0.08 ns         ``final_timing.log``, same as the base
-================================ =============== ==========================================================
+================================ ================ ==========================================================
 
 The cone's paths are far from critical: the centre's SAD register feeds a 14-bit subtract and one mux, where the
 base load path had more than 7 ns to spare (review finding R10).
@@ -61,21 +61,13 @@ base load path had more than 7 ns to spare (review finding R10).
 Equivalence
 -----------
 
-``make eco-equivalence`` proves the ECO's final netlist equal to the patched RTL:
+``make eco-equivalence`` proves the ECO's final netlist equal to the patched RTL: the checker gave its
+equivalent verdict (exit 0) with ``scan_en`` held at 0. ``make eco-equivalence-bad`` runs the same job on a copy
+of the ECO netlist with the register port's acknowledge inverted, and passes only because the checker rejects it
+(exit 1). The checker's own lines are kept in ``tools/README.rst``.
 
-.. code-block:: text
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
-   (not paired one to one), assuming inputs held at constants: scan_en=0; ...
-
-``make eco-equivalence-bad`` runs the same job on a copy of the ECO netlist with the register port's acknowledge
-inverted, and passes only because the checker rejects it:
-
-.. code-block:: text
-
-   Verdict: NOT-EQUIVALENT (exit 1)
-
-The check of the base's final netlist against the patched RTL, which must fail, was not run on this layout.
+The check of the base's final netlist against the patched RTL, which must fail, was not run on this layout; it was
+run on the released one (``release.rst``).
 
 Release run
 -----------

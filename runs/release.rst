@@ -30,14 +30,8 @@ In the base netlist bit 0 of the held read data is 0 whenever ``ID`` is read, so
 strobe is formed again from its four registers, since no net of the base is known to carry it. Synthesis maps the
 cone alone to 7 cells, and ``flow/eco/eco_cone.tcl`` finds its registers by query as it does for the threshold.
 
-The first version took the Q of ``core_in_reset`` as the register's value. ``make eco-equivalence`` rejected it:
-
-.. code-block:: text
-
-   [info] [eqcheck] Found difference for PO: cfg_rdata[0] (index 0)
-   [info] [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
-
-That register resets to 1, and synthesis keeps it in a flop that resets to 0 and holds its inverse. The cone
+The first version took the Q of ``core_in_reset`` as the register's value. ``make eco-equivalence`` rejected it,
+with a difference at the output ``cfg_rdata[0]`` (the checker's lines are in ``tools/README.rst``). That register resets to 1, and synthesis keeps it in a flop that resets to 0 and holds its inverse. The cone
 now takes that Q as ``id_core_released``, and the script checks each register's polarity from its cell name
 (``_PN1`` for a reset to 1) and its master (``RESET_B`` and no ``SET_B``) before it connects anything. The script
 also makes room for each cone apart, since one box round both would have spanned 200 um.

@@ -50,17 +50,9 @@ constrained check fails without one, and the limits have no functional budget fo
 ``scan_in*`` and ``scan_out*`` in the functional mode of the sign-off configuration settles it.
 
 The equivalence check of the placed, scan-stitched netlist against this RTL copy ran its whole budget of 1,800 s
-and gave no answer, so ``make equivalence`` fails:
-
-.. code-block:: text
-
-   diagnosis: registers without partner (no port rests on them): golden _13599_[0], golden _13599_[1],
-   golden _13669_[0], golden _13669_[1] and 135 more
-   diagnosis: no trace: no run was found that reaches a case in which the designs part; 8932 registers of the
-   golden stayed unknown
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1681 s
-
-No difference was found either. The reference holds 44 arrays of the RTL as memories (``words``, ``pairs``,
+and gave no answer (exit 2), so ``make equivalence`` fails. The checker found no run in which the two designs
+part, so it found no difference either. It left 8,932 of the reference's registers unknown and 139 registers
+without a partner, and stopped after 1,681 s of its search for a relation. The reference holds 44 arrays of the RTL as memories (``words``, ``pairs``,
 ``queue_data`` and others), and the registers without partner carry made-up names, so the next try names array
 bits alike in synthesis and reference, or checks the units one by one.
 

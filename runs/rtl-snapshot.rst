@@ -50,11 +50,11 @@ constrained check fails without one, and the limits have no functional budget fo
 ``scan_in*`` and ``scan_out*`` in the functional mode of the sign-off configuration settles it.
 
 The equivalence check of the placed, scan-stitched netlist against this RTL copy ran its whole budget of 1,800 s
-and gave no answer (exit 2), so ``make equivalence`` fails. The checker found no run in which the two designs
-part, so it found no difference either. It left 8,932 of the reference's registers unknown and 139 registers
-without a partner, and stopped after 1,681 s of its search for a relation. The reference holds 44 arrays of the RTL as memories (``words``, ``pairs``,
-``queue_data`` and others), and the registers without partner carry made-up names, so the next try names array
-bits alike in synthesis and reference, or checks the units one by one.
+and gave no answer (exit 2), so ``make equivalence`` fails. The checker found no run in which the two designs part,
+so it found no difference either. It left 8,932 of the reference's registers unknown and 139 registers without a
+partner, and stopped after 1,681 s of its search for a relation. The reference holds 44 arrays of the RTL as
+memories (``words``, ``pairs``, ``queue_data`` and others), and the registers without partner carry made-up names,
+so the next try names array bits alike in synthesis and reference, or checks the units one by one.
 
 The picture shows placement density in 40 um bins, from blue (low) to red, with the macros in their three rows,
 the soft blockage in the middle row's channel, and the pins (red north and south, green east and west).

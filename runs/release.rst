@@ -164,11 +164,23 @@ Not run
 -------
 
 ``make signoff`` has not been run in one piece from a clean checkout with an empty build folder. The runs above
-were started by each revision's own target in a build folder that already held both layouts. Its layout half was
-run: ``make gds eco-gds`` in a clean clone of commit bacea41, with ``build`` linked to a new folder, took 10.6
-minutes at the flow's eight threads and rebuilt both revisions exactly. The final DEF files and netlists are
-byte for byte those that the sign-off runs read, and each GDS differs only in the dates of its 359 library and cell
-header records (16.8 million records compared). ``.ci/run`` passed in a clean clone of commit a75d29a with an
+were started by each revision's own target in a build folder that already held both layouts. Its layout and base
+steps were run in a clean clone of commit bacea41, with ``build`` linked to a new, empty folder. ``make gds
+eco-gds`` took 10.6 minutes at the flow's eight threads and rebuilt both revisions exactly. The final DEF files and
+netlists are byte for byte those that the sign-off runs read, and each GDS differs only in the dates of its 359
+library and cell header records (16.8 million records compared). ``make signoff-base`` then ran in that clone for
+64 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3845 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS oropesa_isp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its 103 figures equal those of the base's whole run with ``--record`` but for the RTL simulation's wall time (2.81
+s against 2.85 s). ``lock`` had nothing to compare in the clone, which has no locked limits beside it, and the scan
+shift simulation, the four-state reset run and the outline check passed. ``make signoff-eco`` was not run in the
+clone for lack of time for a second hour-long run. ``.ci/run`` passed in a clean clone of commit a75d29a with an
 empty home folder, in 5 minutes.
 
 ``make views`` at commit bacea41 rebuilt both revisions' views from their final layouts. The late change's

@@ -292,8 +292,11 @@ not allow it to reach inside the design. The strip buffer unit test checks the
 first two instead (see the strip buffer page): a macro is enabled only in the
 cycle after one of its grants, and the word index equals three times the group
 plus the word. Both checks were seen to fail in copies of the RTL carrying
-these mutants, where every case still passed on the ports. No unit test
-instantiates the differencing unit, so survivor 104 has no such check.
+these mutants, where every case still passed on the ports. The unit test of
+the AXI manager and the differencing unit checks the third: in reset, no
+ready or valid is high on the streams between the two units. Its
+``run.sh`` also runs the testbench on a copy of the differencing unit whose
+``rs_ready`` is high in reset, which fails as it must.
 
 Decisions on open points
 ------------------------

@@ -136,7 +136,10 @@ random ready, random latency and beat-level read interleaving, and a protocol
 checker. The checker requires a stable payload while VALID waits for READY,
 WLAST on exactly the beat that AWLEN gives, no burst across 4 KB, the fixed
 size, burst type, ID and strobes, and no VALID or READY in reset, checked
-just after each clock edge. The testbench runs the following phases with a
+just after each clock edge. The testbench holds the streams between the
+units to the same rule in reset: the differencing unit's fetch requests,
+its ready for returned beats and on-block pairs, and the IR output, and
+the manager's returned beats to both clients. The testbench runs the following phases with a
 128 x 20 frame, whose row of 256 bytes makes bursts and fetches cross 4 KB
 boundaries, and a last band of 4 lines.
 
@@ -166,16 +169,20 @@ phase checks
 ===== ==================================================================
 
 Results of ``run.sh`` in the simulator with seed 1 and other seeds, of the
-earlier Verilator build, and of broken copies:
+earlier Verilator build, and of broken copies. The three broken copies of
+the manager in the last rows were run before the testbench checked the
+streams between the units in reset:
 
 =========================================== ===========================
 run                                         result
 =========================================== ===========================
-seed 1                                      19,876 checks pass
-seeds 2 to 5                                18,486 to 20,570 checks pass
-Verilator build, seed 1                     21,027 checks pass
-``+corrupt_reference`` (expected IR of row  fails as expected, 129
+seed 1                                      19,125 checks pass
+seeds 2 to 5                                16,793 to 19,887 checks pass
+Verilator build, seed 1 (earlier bench)     21,027 checks pass
+``+corrupt_reference`` (expected IR of row  fails as expected, 148
 3 in every third block from a wrong pixel)  mismatches
+differencing unit whose ``rs_ready`` is     fails, "in reset ... rs1_ready
+high in reset (``run.sh`` makes the copy)   1"
 write path without the 4 KB close           fails, "crosses 4 KB"
 first write not held for the previous       fails, "taken before every
 frame's responses                           earlier write response"
@@ -183,13 +190,13 @@ reference set by a frame that completes     fails, "reference invalid
 after a later one started                   while busy"
 =========================================== ===========================
 
-With seed 1 the first write of the off frame in phase 2 was held for 2,054
-cycles while ``fetch_open`` was high, and that of phase 3b for 465 cycles
-until the previous frame completed. In phase 2 the read load was 0.53 beats
-a cycle over 3,191 cycles, with 1,061 beats for client 0 and 640 for the
-fetches, and 0.53 to 0.65 over seeds 1 to 5. In phase 6 the fetches alone
-gave 0.33 beats a cycle, and after the first frame a block left every 135 to
-137 cycles. Eight slots then cover the 900-cycle latency within the 208
+With seed 1 the first write of the off frame in phase 2 was held for 3,475
+cycles while ``fetch_open`` was high, and that of phase 3b for 486 cycles
+until the previous frame completed. In phase 2 the read load was 0.60 beats
+a cycle over 4,627 cycles, with 2,155 beats for client 0 and 640 for the
+fetches, and 0.53 to 0.64 over seeds 1 to 5. In phase 6 the fetches alone
+gave 0.33 beats a cycle, and after the first frame a block left every 135.5
+to 136.0 cycles. Eight slots then cover the 900-cycle latency within the 208
 cycles a block that the band rate allows, but not at the full pixel rate of
 107 cycles a block (for this frame's mix of full and short blocks).
 

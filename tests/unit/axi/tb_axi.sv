@@ -347,6 +347,21 @@ module tb_axi;
     end
   endtask
 
+  // The streams between the units are idle in reset, checked just after both edges
+  int inner_reset_cycles = 0;
+
+  always @(posedge clk or negedge clk) begin
+    #1;
+    if (!rst_n) begin
+      inner_reset_cycles++;
+      if (rq1_valid || rs1_valid || rs1_ready || rs0_valid || ob_ready || ir_valid) begin
+        errors++;
+        $display("ERROR %0t: in reset rq1_valid %b rs1_valid %b rs1_ready %b rs0_valid %b ob_ready %b ir_valid %b",
+                 $time, rq1_valid, rs1_valid, rs1_ready, rs0_valid, ob_ready, ir_valid);
+      end
+    end
+  end
+
   function automatic bit chance(input int percent);
     return int'($urandom % 100) < percent;
   endfunction
@@ -890,7 +905,8 @@ module tb_axi;
     client0_reads(1);
     wait_client0_done();
     check(!ref_busy && !ref_valid, "reset clears the reference");
-    $display("phase 7: reset in mid-traffic, %0d cycles checked in reset", u_checker.reset_cycles);
+    $display("phase 7: reset in mid-traffic, %0d cycles checked in reset, %0d at the inner streams",
+             u_checker.reset_cycles, inner_reset_cycles);
 
     wait_cycles(20);
     $display("%0d passed, %0d failed", checks - errors, errors + u_memory.error_count + u_checker.error_count);

@@ -5,7 +5,7 @@ Each row is one run of the layout flow on the full RTL. Placement rows give setu
 the fast corner with ideal clocks and placement parasitics, before the clock tree and before any hold repair, and
 the global placer's final overflow. Routed rows give the flow's timing of the final layout on extracted parasitics,
 after hold repair, the global router's edges over their adjusted capacity, and the DRC violations that the sign-off
-run found.
+run found. A row that names an earlier run in a column rebuilt that run's layout unchanged.
 
 =================== ========= =============== ================= ================= ======== ======== ==================
 run                 stage     WNS clk, ft_clk TNS clk, ft_clk   hold clk (TNS)    overflow DRC      area (cells, core)
@@ -26,6 +26,7 @@ reset-bypass        routed    +0.61, +1.51    0, 0              +0.09 (0)       
 closure             routed    +1.58, +1.72    0, 0              +0.08 (0)         16 edges 3        3.50 of 6.42 mm2
 late-change         routed    +1.58, +1.72    0, 0              +0.08 (0)         base's   1        3.50 of 6.42 mm2
 release             routed    +1.58, +1.72    0, 0              +0.08 (0)         base's   0        3.50 of 6.42 mm2
+clean-checkout      routed    +1.58, +1.72    0, 0              +0.08 (0)         closure  0        3.50 of 6.42 mm2
 =================== ========= =============== ================= ================= ======== ======== ==================
 
 The cell area includes the macros (2.15 mm2). ``cfg_clk`` meets setup by 15 ns or more and hold in every run.
@@ -44,5 +45,6 @@ record                                    runs
 ``hold-margin.rst``                       hold at the SRAM inputs of second-signoff, not in the table
 ``closure.rst``                           macro-tie-groups, reset-bypass, closure
 ``eco.rst``                               late-change
-``release.rst``                           release: the late change with its revision field, both revisions' sign-off
+``release.rst``                           release: the late change with its revision field, both revisions' sign-off;
+                                          clean-checkout: ``make signoff`` in one piece, both layouts rebuilt byte for byte
 ========================================= ================================================================

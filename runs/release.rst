@@ -3,7 +3,7 @@ Release 1.0
 
 This record covers the last changes before release 1.0 and the sign-off runs of both revisions on their final
 layouts: the base's layout of commit dad60db with the fill of commit 2e33004, and the late change's layout of
-commit 73c3310.
+commit 73c3310. It ends with ``make signoff`` run in one piece from a clean checkout.
 
 .. image:: eco.png
 
@@ -160,28 +160,52 @@ same GDS files:
 Every other density rule passed on both, with the same global figures to 0.01% (Metal2 41.20% and 41.19%). The
 integration notes give each layer's figure.
 
-Not run
--------
+From a clean checkout
+---------------------
 
-``make signoff`` has not been run in one piece from a clean checkout with an empty build folder. The runs above
-were started by each revision's own target in a build folder that already held both layouts. Its layout and base
-steps were run in a clean clone of commit bacea41, with ``build`` linked to a new, empty folder. ``make gds
-eco-gds`` took 10.6 minutes at the flow's eight threads and rebuilt both revisions exactly. The final DEF files and
-netlists are byte for byte those that the sign-off runs read, and each GDS differs only in the dates of its 359
-library and cell header records (16.8 million records compared). ``make signoff-base`` then ran in that clone for
-64 minutes:
+``make signoff THREADS=8`` ran in one piece in a fresh clone of commit a8fcc9d, with ``build`` linked to a new,
+empty folder and an empty home folder, with only a few unit-test runs of under a second beside it. It synthesized
+both revisions, built the base's layout and the late change's ECO to their filled GDS, and ran the whole sign-off
+of each with the scan shift simulation, the four-state reset run and the outline check. It took 129 minutes and
+exited with 0:
 
 .. code-block:: text
 
-   PASS  drc          3 of 3 items passed, 3845 s
+   PASS  drc          3 of 3 items passed, 3876 s
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS oropesa_isp: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-Its 103 figures equal those of the base's whole run with ``--record`` but for the RTL simulation's wall time (2.81
-s against 2.85 s). ``lock`` had nothing to compare in the clone, which has no locked limits beside it, and the scan
-shift simulation, the four-state reset run and the outline check passed. ``make signoff-eco`` was not run in the
-clone for lack of time for a second hour-long run. ``.ci/run`` passed in a clean clone of commit a75d29a with an
-empty home folder, in 5 minutes.
+   PASS  frozen       8 of 8 items passed, 364 s
+   PASS  drc          3 of 3 items passed, 3420 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS oropesa_isp_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Both verdicts are those of the whole runs above, with the kit's extra DRC rules. ``record`` compared each run with
+the rows of ``runs/signoff.csv`` and passed all 19 items. Of the report's figures, 102 of 103 (base) and 107 of 108
+(late change) equal those of the whole runs with ``--record``; the one that differs in each is the RTL
+simulation's wall time:
+
+=========== ===================== ========================= ====================
+revision    figure                whole run with --record   clean checkout
+=========== ===================== ========================= ====================
+base        ``rtl_simulation_s``  2.849                     3.453
+late change ``rtl_simulation_s``  2.599                     3.041
+=========== ===================== ========================= ====================
+
+The final DEF files and netlists of both revisions are byte for byte those of the build folder that the whole and
+release runs read, and each GDS differs from the one signed off only in the dates of its 359 library and cell
+header records (16.8 million records compared in each). ``lock`` had nothing to compare, since the clone has no
+locked limits beside it; the whole and release runs in the working repository passed it. All 8 scan chains shifted,
+and the scan shift simulation failed, as it must, on chains one flop longer; no handshake output was unknown after
+reset, and the four-state run failed, as it must, without a reset; the outline check gave 52.0% at 1.400:1. The
+commits after a8fcc9d change only documents and a unit test, none of which ``make signoff`` runs.
+
+Before that run, the layout steps and the base's sign-off had also been run in a clean clone of commit bacea41:
+``make gds eco-gds`` took 10.6 minutes at eight threads, and each GDS differed from the signed-off one only in the
+dates of its 359 library and cell header records (16.8 million records compared); ``make signoff-base`` gave
+SIGNOFF PASS in 64 minutes with the same figures. After the one-piece run, ``.ci/run`` passed in a clean clone of
+commit b9cea48 with an empty home folder, in 4.4 minutes.
 
 ``make views`` at commit bacea41 rebuilt both revisions' views from their final layouts. The late change's
 timing models differ from the base's by up to 30.5 ps, on two clock-to-output arcs behind one register (the

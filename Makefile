@@ -62,100 +62,112 @@ endef
 
 .FORCE:
 
-$(B)/stamps/synth.hash: .FORCE
-	$(call content_stamp,$(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(TECH_LEF))
-
-$(B)/stamps/floorplan.hash: $(B)/synth/synth.v .FORCE
-	$(call content_stamp,$(B)/synth/synth.v $(FUNC_SDC) $(FLOW_SDC) flow/config.mk $(FLOORPLAN_SCRIPTS))
-
-$(B)/stamps/place.hash: $(B)/floorplan.def .FORCE
-	$(call content_stamp,$(B)/floorplan.def $(FUNC_SDC) $(FLOW_SDC) flow/config.mk $(PLACE_SCRIPTS) flow/count_cells.py)
-
-$(B)/stamps/cts.hash: $(B)/placed.def .FORCE
-	$(call content_stamp,$(B)/placed.def $(FUNC_SDC) $(FLOW_SDC) flow/config.mk $(CTS_SCRIPTS))
-
-$(B)/stamps/grt.hash: $(B)/cts.def .FORCE
-	$(call content_stamp,$(B)/cts.def $(FUNC_SDC) $(FLOW_SDC) flow/config.mk $(ROUTE_SCRIPTS))
-
-$(B)/stamps/route.hash: $(B)/grt.def .FORCE
-	$(call content_stamp,$(B)/grt.def flow/config.mk $(DETAIL_ROUTE_SCRIPTS))
-
-# Synthesis
-synth: $(B)/synth/synth.v
+# Synthesis of one copy of the sources
+# $(1): build folder, $(2): sources, $(3): what the sources need first
+define synthesis_flow
+$(1)/stamps/synth.hash: $(3) .FORCE
+	$$(call content_stamp,$(2) $$(FUNC_SDC) tools/synth.tcl tools/tools.mk $$(SYNTH_LIBS) $$(TECH_LEF))
 
 # Synthesis and the equivalence check both read this copy of the sources, so that they see the same RTL
-RTL_SNAPSHOT := $(addprefix $(B)/synth/rtl/,$(notdir $(RTL_SOURCES)))
+$(1)/synth/synth.v: RTL_SNAPSHOT = $(addprefix $(1)/synth/rtl/,$(notdir $(RTL_SOURCES)))
+$(1)/synth/synth.v: $(1)/stamps/synth.hash
+	rm -rf $(1)/synth
+	mkdir -p $(1)/synth/rtl
+	cp $(2) $(1)/synth/rtl/
+	$$(call run_synthesis,$(1)/synth,$(1)/synth/synth.log) || { tail -20 $(1)/synth/synth.log; exit 1; }
+	python3 flow/count_cells.py $(1)/synth/synth.v > $(1)/synth/cells_by_unit.txt
+	cat $(1)/synth/cells_by_unit.txt
+endef
 
-$(B)/synth/synth.v: $(B)/stamps/synth.hash
-	rm -rf $(B)/synth
-	mkdir -p $(B)/synth/rtl
-	cp $(RTL_SOURCES) $(B)/synth/rtl/
-	$(call run_synthesis,$(B)/synth,$(B)/synth/synth.log) || { tail -20 $(B)/synth/synth.log; exit 1; }
-	python3 flow/count_cells.py $(B)/synth/synth.v > $(B)/synth/cells_by_unit.txt
-	cat $(B)/synth/cells_by_unit.txt
+# Layout of one design from its netlist to the filled GDS, each stage saved as a database and a DEF
+# $(1): build folder, $(2): the flow's results folder, $(3): the flow's command, $(4): flow settings files
+define layout_flow
+$(1)/stamps/floorplan.hash: $(1)/synth/synth.v .FORCE
+	$$(call content_stamp,$(1)/synth/synth.v $$(FUNC_SDC) $$(FLOW_SDC) $(4) $$(FLOORPLAN_SCRIPTS))
+
+$(1)/stamps/place.hash: $(1)/floorplan.def .FORCE
+	$$(call content_stamp,$(1)/floorplan.def $$(FUNC_SDC) $$(FLOW_SDC) $(4) $$(PLACE_SCRIPTS) flow/count_cells.py)
+
+$(1)/stamps/cts.hash: $(1)/placed.def .FORCE
+	$$(call content_stamp,$(1)/placed.def $$(FUNC_SDC) $$(FLOW_SDC) $(4) $$(CTS_SCRIPTS))
+
+$(1)/stamps/grt.hash: $(1)/cts.def .FORCE
+	$$(call content_stamp,$(1)/cts.def $$(FUNC_SDC) $$(FLOW_SDC) $(4) $$(ROUTE_SCRIPTS))
+
+$(1)/stamps/route.hash: $(1)/grt.def .FORCE
+	$$(call content_stamp,$(1)/grt.def $(4) $$(DETAIL_ROUTE_SCRIPTS))
 
 # Floorplan: scan swap, macros, rows and the power grid
-floorplan: $(B)/floorplan.def
-
-$(B)/floorplan.def: $(B)/stamps/floorplan.hash
-	@mkdir -p $(ORFS_RESULTS)
-	rm -f $(ORFS_RESULTS)/1_* $(ORFS_RESULTS)/2_*
-	cp $(B)/synth/synth.v $(ORFS_RESULTS)/1_2_yosys.v
-	cp $(FLOW_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
-	$(ORFS) do-1_synth
-	$(ORFS) do-floorplan
-	$(call run_layout,flow/write_views.tcl,STAGE=$(ORFS_RESULTS)/2_floorplan.odb VIEWS=$(B)/floorplan,$(B)/floorplan.log)
+$(1)/floorplan.def: $(1)/stamps/floorplan.hash
+	@mkdir -p $(2)
+	rm -f $(2)/1_* $(2)/2_*
+	cp $(1)/synth/synth.v $(2)/1_2_yosys.v
+	cp $$(FLOW_SDC) $(2)/1_2_yosys.sdc
+	$(3) do-1_synth
+	$(3) do-floorplan
+	$$(call run_layout,flow/write_views.tcl,STAGE=$(2)/2_floorplan.odb VIEWS=$(1)/floorplan,$(1)/floorplan.log)
 
 # Placement: first global placement, scan stitch, pins, global and detailed placement
-place: $(B)/placed.def
-
-$(B)/placed.def: $(B)/stamps/place.hash
-	rm -f $(ORFS_RESULTS)/3_*
-	$(ORFS) do-place
-	$(call run_layout,flow/write_views.tcl,STAGE=$(ORFS_RESULTS)/3_place.odb VIEWS=$(B)/placed,$(B)/placed.log)
-	python3 flow/count_cells.py $(B)/placed.v > $(B)/placed_cells_by_unit.txt
-	cat $(B)/placed_cells_by_unit.txt
+$(1)/placed.def: $(1)/stamps/place.hash
+	rm -f $(2)/3_*
+	$(3) do-place
+	$$(call run_layout,flow/write_views.tcl,STAGE=$(2)/3_place.odb VIEWS=$(1)/placed,$(1)/placed.log)
+	python3 flow/count_cells.py $(1)/placed.v > $(1)/placed_cells_by_unit.txt
+	cat $(1)/placed_cells_by_unit.txt
 
 # Clock trees, then setup and hold repair against them
-cts: $(B)/cts.def
-
-$(B)/cts.def: $(B)/stamps/cts.hash
-	rm -f $(ORFS_RESULTS)/4_*
-	$(ORFS) do-cts
-	$(call run_layout,flow/write_views.tcl,STAGE=$(ORFS_RESULTS)/4_cts.odb VIEWS=$(B)/cts,$(B)/cts.log)
-	python3 flow/count_cells.py $(B)/cts.v > $(B)/cts_cells_by_unit.txt
-	$(call STAGE_TIMING,$(B)/cts.odb,placement,$(B)/cts_timing.log)
-	sed -n '1,/^Clock /p' $(B)/cts_timing.log | grep -v "^read\|^\[INFO\|^generated\|^Clock"
+$(1)/cts.def: $(1)/stamps/cts.hash
+	rm -f $(2)/4_*
+	$(3) do-cts
+	$$(call run_layout,flow/write_views.tcl,STAGE=$(2)/4_cts.odb VIEWS=$(1)/cts,$(1)/cts.log)
+	python3 flow/count_cells.py $(1)/cts.v > $(1)/cts_cells_by_unit.txt
+	$$(call STAGE_TIMING,$(1)/cts.odb,placement,$(1)/cts_timing.log)
+	sed -n '1,/^Clock /p' $(1)/cts_timing.log | grep -v "^read\|^\[INFO\|^generated\|^Clock"
 
 # Global routing, judged before detailed routing
-grt: $(B)/grt.def
-
-$(B)/grt.def: $(B)/stamps/grt.hash
-	rm -f $(ORFS_RESULTS)/5_* $(ORFS_RESULTS)/6_*
-	$(ORFS) do-5_1_grt
-	$(call run_layout,flow/write_views.tcl,STAGE=$(ORFS_RESULTS)/5_1_grt.odb VIEWS=$(B)/grt,$(B)/grt.log)
-	$(call STAGE_TIMING,$(B)/grt.odb,global_routing,$(B)/grt_timing.log)
-	sed -n '1,/^Clock /p' $(B)/grt_timing.log | grep -v "^read\|^\[INFO\|^generated\|^Clock"
+$(1)/grt.def: $(1)/stamps/grt.hash
+	rm -f $(2)/5_* $(2)/6_*
+	$(3) do-5_1_grt
+	$$(call run_layout,flow/write_views.tcl,STAGE=$(2)/5_1_grt.odb VIEWS=$(1)/grt,$(1)/grt.log)
+	$$(call STAGE_TIMING,$(1)/grt.odb,global_routing,$(1)/grt_timing.log)
+	sed -n '1,/^Clock /p' $(1)/grt_timing.log | grep -v "^read\|^\[INFO\|^generated\|^Clock"
 
 # Detailed routing, antenna repair and fill cells
-route: $(B)/routed.def
-
-$(B)/routed.def: $(B)/stamps/route.hash
-	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	$(call run_layout,flow/write_views.tcl,STAGE=$(ORFS_RESULTS)/5_route.odb VIEWS=$(B)/routed,$(B)/routed.log)
+$(1)/routed.def: $(1)/stamps/route.hash
+	rm -f $(2)/5_2_* $(2)/5_3_* $(2)/5_route.* $(2)/6_*
+	$(3) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call run_layout,flow/write_views.tcl,STAGE=$(2)/5_route.odb VIEWS=$(1)/routed,$(1)/routed.log)
 
 # Final database, DEF and netlist, timed on extracted parasitics
-final: $(B)/final.def
+$(1)/final.def: $(1)/routed.def
+	rm -f $(2)/6_*
+	$(3) do-finish
+	cp $(2)/6_final.def $(1)/final.def.new
+	cp $(2)/6_final.v $(1)/final.v
+	$$(call STAGE_TIMING,$(2)/6_final.odb,extracted,$(1)/final_timing.log)
+	sed -n '1,/^Clock /p' $(1)/final_timing.log | grep -v "^read\|^\[INFO\|^generated\|^Clock"
+	mv $(1)/final.def.new $$@
 
-$(B)/final.def: $(B)/routed.def
-	rm -f $(ORFS_RESULTS)/6_*
-	$(ORFS) do-finish
-	cp $(ORFS_RESULTS)/6_final.def $(B)/final.def.new
-	cp $(ORFS_RESULTS)/6_final.v $(B)/final.v
-	$(call STAGE_TIMING,$(ORFS_RESULTS)/6_final.odb,extracted,$(B)/final_timing.log)
-	sed -n '1,/^Clock /p' $(B)/final_timing.log | grep -v "^read\|^\[INFO\|^generated\|^Clock"
-	mv $(B)/final.def.new $@
+$(1)/final.gds: $(1)/final.def $(B)/stamps/fill.hash
+	rm -f $(2)/6_final.gds $(2)/6_1_merged.gds
+	$(3) do-gds
+	$$(call FILL,$(2)/6_final.gds,$$@,$(1)/fill.log)
+
+# Picture of the placed design
+$(1)/placed.png: $(1)/placed.def
+	rm -f $$@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/placed.def PICTURE_PNG=$$(abspath $$@) \
+	  PICTURE_LEFS="$$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS)" \
+	  openroad -no_init -exit flow/picture.tcl > $(1)/picture.log 2>&1 || { tail $(1)/picture.log; exit 1; }
+
+# Picture of the routed layout
+$(1)/final.png: $(1)/final.def
+	rm -f $$@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1)/final.def PICTURE_PNG=$$(abspath $$@) \
+	  PICTURE_LEFS="$$(TECH_LEF) $$(SC_LEF) $$(MACRO_LEFS)" \
+	  openroad -no_init -exit flow/layout_picture.tcl > $(1)/layout_picture.log 2>&1 \
+	  || { tail $(1)/layout_picture.log; exit 1; }
+endef
 
 # Layout of the cells and macros merged into the routed design, then metal fill in the block's top cell, since the
 # chip's fill does not enter the block
@@ -163,31 +175,24 @@ PYTHON_EXE ?= python3
 FILL = $(PYTHON_EXE) flow/fill.py $(1) $(basename $(2)).new.gds --threads $(THREADS) > $(3) 2>&1 || { tail $(3); exit 1; }; \
   sed -n '/^layer/,/^$$/p' $(3); mv $(basename $(2)).new.gds $(2)
 
-gds: $(B)/final.gds
-
 $(B)/stamps/fill.hash: .FORCE
 	$(call content_stamp,flow/fill.py)
 
-$(B)/final.gds: $(B)/final.def $(B)/stamps/fill.hash
-	rm -f $(ORFS_RESULTS)/6_final.gds $(ORFS_RESULTS)/6_1_merged.gds
-	$(ORFS) do-gds
-	$(call FILL,$(ORFS_RESULTS)/6_final.gds,$@,$(B)/fill.log)
+# Base revision
+RTL_SNAPSHOT := $(addprefix $(B)/synth/rtl/,$(notdir $(RTL_SOURCES)))
+$(eval $(call synthesis_flow,$(B),$(RTL_SOURCES),))
+$(eval $(call layout_flow,$(B),$(ORFS_RESULTS),$(ORFS),flow/config.mk))
 
-# Picture of the placed design
+synth: $(B)/synth/synth.v
+floorplan: $(B)/floorplan.def
+place: $(B)/placed.def
+cts: $(B)/cts.def
+grt: $(B)/grt.def
+route: $(B)/routed.def
+final: $(B)/final.def
+gds: $(B)/final.gds
 picture: $(B)/placed.png
-
-$(B)/placed.png: $(B)/placed.def
-	rm -f $@
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/placed.def PICTURE_PNG=$(abspath $@) PICTURE_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
-	  openroad -no_init -exit flow/picture.tcl > $(B)/picture.log 2>&1 || { tail $(B)/picture.log; exit 1; }
-
-# Picture of the routed layout
 layout-picture: $(B)/final.png
-
-$(B)/final.png: $(B)/final.def
-	rm -f $@
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/final.def PICTURE_PNG=$(abspath $@) PICTURE_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
-	  openroad -no_init -exit flow/layout_picture.tcl > $(B)/layout_picture.log 2>&1 || { tail $(B)/layout_picture.log; exit 1; }
 
 # Floorplan and scan targets
 check-floorplan: $(B)/placed.def
@@ -291,9 +296,10 @@ margins: $(B)/final.def
 	  || { tail $(B)/eco_site.log; exit 1; }
 	grep -v "^\[\|^read\|^OpenROAD\|^Features\|^This program\|^Components" $(B)/hold_margins.log $(B)/eco_site.log
 
-# Supply feed points of the IR-drop check, from the block's straps; run after a change of the power grid
-feed-points: $(B)/floorplan.def
-	python3 flow/feed_points.py $(B)/floorplan.def --config signoff/oropesa_isp.common.toml
+# Supply feed points of the IR-drop check, from each outline's straps; run after a change of the power grid
+feed-points: $(B)/floorplan.def $(C)/floorplan.def
+	python3 flow/feed_points.py $(B)/floorplan.def --config signoff/oropesa_isp.power.toml
+	python3 flow/feed_points.py $(C)/floorplan.def --config signoff/oropesa_isp_compact.power.toml
 
 # Constraints and placement against the sign-off limits, before routing
 early: $(B)/placed.def
@@ -339,9 +345,6 @@ eco-route: $(E)/routed.def
 eco-final: $(E)/final.def
 eco-gds: $(E)/final.gds
 
-$(E)/stamps/synth.hash: eco-src .FORCE
-	$(call content_stamp,$(ECO_RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(SYNTH_LIBS) $(TECH_LEF))
-
 $(E)/stamps/cone.hash: .FORCE
 	$(call content_stamp,$(ECO_CONE) $(ECO_REVISION_CONE) flow/eco/cone_edits.py tools/tools.mk $(SYNTH_LIBS))
 
@@ -349,12 +352,7 @@ $(E)/stamps/route.hash: $(B)/final.def $(E)/cone.txt .FORCE
 	$(call content_stamp,$(B)/final.def $(E)/cone.txt $(FUNC_SDC) flow/config.mk $(ECO_SCRIPTS))
 
 # The whole patched RTL, for the equivalence check and the sign-off's netlist checks
-$(E)/synth/synth.v: $(E)/stamps/synth.hash
-	rm -rf $(E)/synth
-	mkdir -p $(E)/synth/rtl
-	cp $(ECO_RTL_SOURCES) $(E)/synth/rtl/
-	$(call run_synthesis,$(E)/synth,$(E)/synth/synth.log) || { tail -20 $(E)/synth/synth.log; exit 1; }
-$(E)/synth/synth.v: RTL_SNAPSHOT = $(ECO_RTL_SNAPSHOT)
+$(eval $(call synthesis_flow,$(E),$(ECO_RTL_SOURCES),eco-src))
 
 # The threshold cone and the ID register's revision cone, each synthesized alone, as cells and pin nets
 $(E)/cone.txt: $(E)/stamps/cone.hash
@@ -414,3 +412,68 @@ eco-equivalence-bad: $(E)/final.def $(E)/synth/synth.v $(B)/final.def
 # Hand-off views of both revisions
 include flow/views.mk
 $(eval $(call revision_views,eco,$(ECO_RESULTS)/6_final.odb,$(E)/final.v,$(E)/final.def,$(E)/final.gds))
+
+# Compact derivative
+# The late change's function in a smaller outline: the patched sources are synthesized afresh with the base's
+# settings and laid out by the same flow, with the outline, macro columns and pin order of flow/compact.mk.
+C := build/oropesa_isp_compact
+COMPACT_RESULTS := $(C)/orfs/results/ihp-sg13g2/oropesa_isp/compact
+COMPACT_SETTINGS := flow/config.mk flow/compact.mk flow/compact_pin_order.txt
+ORFS_COMPACT := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/compact.mk) \
+        WORK_HOME=$(abspath $(C))/orfs FLOW_VARIANT=compact OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(LAYOUT_THREADS) \
+        SYNTH_NETLIST_FILES=$(abspath $(C))/synth/synth.v $(ORFS_ARGS)
+COMPACT_SNAPSHOT := $(addprefix $(C)/synth/rtl/,$(notdir $(RTL_SOURCES)))
+SIGNOFF_COMPACT_OUT ?= build/signoff/oropesa_isp_compact
+
+$(eval $(call synthesis_flow,$(C),$(ECO_RTL_SOURCES),eco-src))
+$(eval $(call layout_flow,$(C),$(COMPACT_RESULTS),$(ORFS_COMPACT),$(COMPACT_SETTINGS)))
+
+.PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-final compact-gds \
+        compact-picture compact-layout-picture compact-check-floorplan compact-early signoff-compact pin-order \
+        compact-place-equivalence compact-equivalence compact-equivalence-bad
+compact-synth: $(C)/synth/synth.v
+compact-floorplan: $(C)/floorplan.def
+compact-place: $(C)/placed.def
+compact-cts: $(C)/cts.def
+compact-grt: $(C)/grt.def
+compact-route: $(C)/routed.def
+compact-final: $(C)/final.def
+compact-gds: $(C)/final.gds
+compact-picture: $(C)/placed.png
+compact-layout-picture: $(C)/final.png
+
+# Release 1.0's pin order, which the derivative keeps on each edge
+pin-order: $(B)/final.def
+	python3 flow/pin_order.py $(B)/final.def flow/compact_pin_order.txt
+
+# Floorplan and scan targets at the derivative's outline, and the density of its bands
+compact-check-floorplan: $(C)/placed.def
+	python3 scripts/check_floorplan.py $(C)/placed.def flow/config.mk flow/compact.mk --utilization 0.65
+	python3 scripts/band_density.py $(C)/placed.def $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+
+compact-early: $(C)/placed.def
+	signoff run signoff/oropesa_isp_compact.toml -D eco_src=$(ECO_SRC) --early $(C)/placed.def \
+	  --out build/signoff/compact_early
+
+# The derivative's final netlist against the patched RTL; the same job must find the difference in the netlist with
+# an inverted acknowledge and against the base's RTL, whose threshold and ID differ
+compact-place-equivalence: $(C)/placed.def $(C)/synth/synth.v
+	$(call run_equivalence,$(C)/placed.v,$(C)/place_equivalence,0,$(COMPACT_SNAPSHOT),$(C)/synth)
+
+compact-equivalence: $(C)/final.def $(C)/synth/synth.v
+	$(call run_equivalence,$(C)/final.v,$(C)/equivalence,0,$(COMPACT_SNAPSHOT),$(C)/synth)
+
+compact-equivalence-bad: $(C)/final.def $(C)/synth/synth.v $(B)/synth/synth.v
+	$(call invert_ack,$(C)/final.v,$(C)/inverted_ack.v)
+	$(call run_equivalence,$(C)/inverted_ack.v,$(C)/equivalence_bad,1,$(COMPACT_SNAPSHOT),$(C)/synth)
+	$(call run_equivalence,$(C)/final.v,$(C)/equivalence_base_rtl,1,$(RTL_SNAPSHOT),$(B)/synth)
+
+signoff-compact: $(C)/final.gds $(C)/synth/synth.v eco-src
+	@status=0; \
+	signoff run signoff/oropesa_isp_compact.toml -D eco_src=$(ECO_SRC) -j $(THREADS) $(SIGNOFF_ARGS) \
+	  --out $(SIGNOFF_COMPACT_OUT) || status=1; \
+	bash scripts/scan_shift.sh $(C)/final.v $(C)/scan_shift || status=1; \
+	bash scripts/four_state.sh $(C)/final.v $(C)/four_state || status=1; \
+	python3 scripts/check_outline.py $(C)/floorplan.def $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --utilization 65 \
+	  --die-area 5224871 || status=1; \
+	exit $$status

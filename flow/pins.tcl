@@ -34,14 +34,44 @@ set south_band "[expr {$south_row_top + $clear}]-[expr {$middle_row_bottom - $cl
 set north_gap "[expr {$north_west_right + $clear}]-[expr {$north_gap_right - $clear}]"
 set south_gap "[expr {$south_west_right + $clear}]-[expr {$south_gap_right - $clear}]"
 
+# Pin order
+# A layout that must wire like another names a file of that layout's pins, edge by edge in ascending position
+# (PIN_ORDER). Each region's pins are then kept together in that order; without the file the placer orders them.
+set ::pin_rank {}
+if {[info exists ::env(PIN_ORDER)]} {
+  set order_file [open $::env(PIN_ORDER)]
+  foreach line [split [read $order_file] "\n"] {
+    if {[llength $line] == 2 && [string index $line 0] ne "#"} {
+      dict set ::pin_rank [lindex $line 1] [dict size $::pin_rank]
+    }
+  }
+  close $order_file
+}
+
+proc constrain {region names} {
+  if {[dict size $::pin_rank] == 0} {
+    set_io_pin_constraint -pin_names $names -region $region
+    return
+  }
+  foreach name $names {
+    if {![dict exists $::pin_rank $name]} {
+      utl::error FLW 945 "Pin $name has no place in $::env(PIN_ORDER)."
+    }
+  }
+  set ordered [lsort -command {apply {{a b} {
+    expr {[dict get $::pin_rank $a] - [dict get $::pin_rank $b]}
+  }}} $names]
+  set_io_pin_constraint -pin_names $ordered -region $region -group -order
+}
+
 # West
-set_io_pin_constraint -pin_names [ports pix_* clk rst_n] -region left:$north_band
-set_io_pin_constraint -pin_names [ports cfg_* scan_* test_mode] -region left:$south_band
+constrain left:$north_band [ports pix_* clk rst_n]
+constrain left:$south_band [ports cfg_* scan_* test_mode]
 
 # East
-set_io_pin_constraint -pin_names [ports rgb_*] -region right:$north_band
-set_io_pin_constraint -pin_names [ports ir_*] -region right:$south_band
+constrain right:$north_band [ports rgb_*]
+constrain right:$south_band [ports ir_*]
 
 # North and south gaps
-set_io_pin_constraint -pin_names [ports ft_in_* ft_clk ft_rst_n] -region top:$north_gap
-set_io_pin_constraint -pin_names [ports axi_* ft_out_*] -region bottom:$south_gap
+constrain top:$north_gap [ports ft_in_* ft_clk ft_rst_n]
+constrain bottom:$south_gap [ports axi_* ft_out_*]

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The project's test command: model, unit and block tests, the layout flow
-# through placement, equivalence, early sign-off and the floorplan targets.
+# through placement, equivalence, early sign-off and the floorplan targets, for
+# the block and for its compact derivative.
 # A step that fails is a listed miss only when signoff/pending has a row
 # under its key; a listed step that passes fails too, so the list stays true.
 set -uo pipefail
@@ -47,6 +48,10 @@ step equivalence make equivalence
 step early make early
 step floorplan make check-floorplan
 step floorplan_bad make check-floorplan-bad
+step compact_place make compact-place
+step compact_equivalence make compact-place-equivalence
+step compact_early make compact-early
+step compact_floorplan make compact-check-floorplan
 
 echo
 echo "check: $failed failed, $misses listed misses"

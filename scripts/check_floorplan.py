@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Holds a placed DEF and the flow settings to the floorplan and scan targets of the plan.
 
-Usage: check_floorplan.py PLACED.def flow/config.mk
-Exits 1 and names each miss when a target is not met.
+Usage: check_floorplan.py PLACED.def SETTINGS.mk [SETTINGS.mk ...] [--utilization SHARE]
+A later settings file overrides an earlier one, as in the flow. Exits 1 and names each miss when a target is not met.
 """
 
 import os
@@ -112,10 +112,18 @@ def read_def(path):
 
 
 def main():
-    if len(sys.argv) != 3:
+    global UTILIZATION
+    arguments = sys.argv[1:]
+    if "--utilization" in arguments:
+        index = arguments.index("--utilization")
+        UTILIZATION = float(arguments[index + 1])
+        del arguments[index:index + 2]
+    if len(arguments) < 2:
         sys.exit(__doc__)
-    def_path, settings_path = sys.argv[1:]
-    settings = read_settings(settings_path)
+    def_path = arguments[0]
+    settings = {}
+    for settings_path in arguments[1:]:
+        settings.update(read_settings(settings_path))
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef")
     sram = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")

@@ -15,6 +15,7 @@ parser.add_argument("--utilization", type=float, default=52.0, help="target star
 parser.add_argument("--utilization-tolerance", type=float, default=1.0, help="allowed difference, percentage points")
 parser.add_argument("--aspect", type=float, default=1.4, help="target width over height of the core")
 parser.add_argument("--aspect-tolerance", type=float, default=0.05, help="allowed difference of the aspect")
+parser.add_argument("--die-area", type=float, help="largest die area allowed, um2")
 arguments = parser.parse_args()
 
 # Cell sizes and classes
@@ -31,6 +32,8 @@ for lef in arguments.lefs:
 
 text = open(arguments.def_file).read()
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+die_area = (die[2] - die[0]) * (die[3] - die[1])
 
 # Core: the span of the rows
 rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
@@ -66,6 +69,7 @@ if missing:
 
 utilization = 100.0 * (cell_area + macro_area) / core_area
 aspect = width / height
+print(f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {die_area:.0f} um2")
 print(f"core {width:.2f} x {height:.2f} um, {core_area / 1e6:.3f} mm2, aspect {aspect:.3f}")
 print(f"standard cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2")
 print(f"starting utilization {utilization:.1f}%")
@@ -78,6 +82,8 @@ if abs(aspect - arguments.aspect) > arguments.aspect_tolerance:
     failed.append(f"aspect {aspect:.3f}, target {arguments.aspect:g} +-{arguments.aspect_tolerance:g}")
 if width <= height:
     failed.append("the core is not wider east-west than north-south")
+if arguments.die_area is not None and die_area > arguments.die_area:
+    failed.append(f"die area {die_area:.0f} um2, above {arguments.die_area:.0f}")
 for line in failed:
     print(f"FAIL {line}")
 if not failed:

@@ -1,4 +1,4 @@
-include = ["signoff/oropesa_isp.limits.toml", "signoff/oropesa_isp.common.toml"]
+include = ["signoff/oropesa_isp.limits.toml", "signoff/oropesa_isp.common.toml", "signoff/oropesa_isp.power.toml"]
 design = "design.json"
 
 [files]

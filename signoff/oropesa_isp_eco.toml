@@ -1,4 +1,4 @@
-include = ["signoff/oropesa_isp.limits.toml", "signoff/oropesa_isp.common.toml"]
+include = ["signoff/oropesa_isp.limits.toml", "signoff/oropesa_isp.common.toml", "signoff/oropesa_isp.power.toml"]
 design = "${eco_src}/design.json"
 
 # The late-change copy of the sources, which the late-change make fragment writes

@@ -1375,3 +1375,4 @@ sources.VSS = [
   ["TopMetal1", 2669.680, 1775.000],
   ["TopMetal1", 2669.680, 1875.000],
 ]
+

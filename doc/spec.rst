@@ -212,7 +212,8 @@ Note that in the late change the best register holds ``t`` and not ``c``
 when the centre wins, because the threshold is what the centre loads. That
 SAD is internal to the motion search. No port or register shows a SAD or a
 winning vector, which is seen only through the fetch origin and so in the IR
-output, and ``ID`` reads the same value in both revisions.
+output. ``ID`` tells the revisions apart (interface specification,
+Registers).
 
 The table gives examples for a centre at (0, 0), with ``s`` the smallest
 SAD among the other candidates. The last two columns give the SAD that the
@@ -322,6 +323,21 @@ line period of 1,300 cycles (800 active, 500 blanking), a band of 8 lines
 arrives in 10,400 cycles, and its 50 blocks must be searched and differenced
 within that time. The search takes ``320 / NUM_ENGINES`` cycles a block plus
 the window fill, about 124 cycles at 3 engines and 176 at 2.
+
+Compact derivative
+------------------
+
+The compact derivative, ``oropesa_isp_compact``, is the late change laid out
+in a smaller outline, for a chip with less room for the block. Its function
+is the late change's: the same sources with the late change applied, the
+same registers and behaviour, and ``ID`` reads 0x4F490101, so software needs
+no new value. Its ports, clocks, modes, port budgets, pin edges and layers
+are the block's, and every target of the block holds unchanged but the
+outline, which is a rectangle of at most 5,224,871 um2 of die (four fifths
+of release 1.0's 6,531,089 um2), about 1.4:1 and wide east-west. Each edge
+keeps release 1.0's order of pins, so that the chip wires the same
+interfaces in the same order. *Floorplan and clocking* derives its
+floorplan.
 
 Unit interfaces
 ---------------

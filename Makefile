@@ -236,7 +236,8 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff-base signoff-eco
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; exit $$status
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	$(MAKE) --no-print-directory signoff-compact || status=1; exit $$status
 
 signoff-base: $(B)/final.gds
 	@status=0; \
@@ -260,12 +261,14 @@ signoff-eco: $(E)/final.gds $(E)/synth/synth.v eco-src
 # TM2.c stands listed under those configurations alone; the block's own sign-off leaves the density deck out.
 DENSITY_OUT ?= build/signoff/density
 .PHONY: density
-density: $(B)/final.gds $(E)/final.gds eco-src
+density: $(B)/final.gds $(E)/final.gds $(C)/final.gds eco-src
 	@status=0; \
 	signoff run signoff/oropesa_isp_density.toml --only drc -j $(THREADS) --out $(DENSITY_OUT)/base || status=1; \
 	signoff run signoff/oropesa_isp_eco_density.toml -D eco_src=$(ECO_SRC) --only drc -j $(THREADS) \
 	  --out $(DENSITY_OUT)/eco || status=1; \
-	for r in base eco; do \
+	signoff run signoff/oropesa_isp_compact_density.toml -D eco_src=$(ECO_SRC) --only drc -j $(THREADS) \
+	  --out $(DENSITY_OUT)/compact || status=1; \
+	for r in base eco compact; do \
 	  n=$$(grep -c "Density % =" $(DENSITY_OUT)/$$r/drc/density.log) || n=0; \
 	  if [ "$$n" -lt 10 ]; then echo "density: $$r: the deck's log gives $$n layer figures of 10"; status=1; fi; \
 	  sed -n "s/^.*: \([A-Za-z0-9]* *Density % = .*\)$$/$$r  \1/p" $(DENSITY_OUT)/$$r/drc/density.log; \
@@ -275,12 +278,14 @@ density: $(B)/final.gds $(E)/final.gds eco-src
 FILL_TIMING_ENV = LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
   FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 .PHONY: fill-timing
-fill-timing: $(B)/final.gds $(E)/final.gds
+fill-timing: $(B)/final.gds $(E)/final.gds $(C)/final.gds
 	@status=0; \
 	$(FILL_TIMING_ENV) bash scripts/fill_timing.sh $(B)/final.def $(B)/final.gds $(B)/fill_timing \
 	  $(wildcard $(SIGNOFF_OUT)/parasitics) || status=1; \
 	$(FILL_TIMING_ENV) bash scripts/fill_timing.sh $(E)/final.def $(E)/final.gds $(E)/fill_timing \
 	  $(wildcard $(SIGNOFF_ECO_OUT)/parasitics) || status=1; \
+	$(FILL_TIMING_ENV) bash scripts/fill_timing.sh $(C)/final.def $(C)/final.gds $(C)/fill_timing \
+	  $(wildcard $(SIGNOFF_COMPACT_OUT)/parasitics) || status=1; \
 	exit $$status
 
 # Hold margins at the ports and SRAM inputs, and the slack and room of the late change's site, on the sign-off's
@@ -295,6 +300,14 @@ margins: $(B)/final.def
 	  openroad -no_init -exit -threads $(THREADS) flow/eco_site_report.tcl > $(B)/eco_site.log 2>&1 \
 	  || { tail $(B)/eco_site.log; exit 1; }
 	grep -v "^\[\|^read\|^OpenROAD\|^Features\|^This program\|^Components" $(B)/hold_margins.log $(B)/eco_site.log
+
+# The same hold margins of the compact derivative, on the parasitics of its last whole run
+compact-margins: $(C)/final.def
+	LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" DEF=$(C)/final.def SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  SDC=$(FUNC_SDC) SIGNOFF_SPEF=$(SIGNOFF_COMPACT_OUT)/parasitics/fast_1p32V_m40C.spef \
+	  openroad -no_init -exit -threads $(THREADS) flow/hold_compare.tcl > $(C)/hold_margins.log 2>&1 \
+	  || { tail $(C)/hold_margins.log; exit 1; }
+	grep -v "^\[\|^read\|^OpenROAD\|^Features\|^This program\|^Components" $(C)/hold_margins.log
 
 # Supply feed points of the IR-drop check, from each outline's straps; run after a change of the power grid
 feed-points: $(B)/floorplan.def $(C)/floorplan.def
@@ -430,7 +443,7 @@ $(eval $(call layout_flow,$(C),$(COMPACT_RESULTS),$(ORFS_COMPACT),$(COMPACT_SETT
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-final compact-gds \
         compact-picture compact-layout-picture compact-check-floorplan compact-early signoff-compact pin-order \
-        compact-place-equivalence compact-equivalence compact-equivalence-bad
+        compact-place-equivalence compact-equivalence compact-equivalence-bad compact-margins ir-budget
 compact-synth: $(C)/synth/synth.v
 compact-floorplan: $(C)/floorplan.def
 compact-place: $(C)/placed.def
@@ -477,3 +490,11 @@ signoff-compact: $(C)/final.gds $(C)/synth/synth.v eco-src
 	python3 scripts/check_outline.py $(C)/floorplan.def $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --utilization 65 \
 	  --die-area 5224871 || status=1; \
 	exit $$status
+
+# Static IR drop of the derivative's last whole run against the plan's own budget of 1.5% a rail, which is half of
+# the specification's limit that the sign-off checks
+ir-budget:
+	python3 scripts/ir_budget.py $(SIGNOFF_COMPACT_OUT)/ir --budget 1.5
+
+# Hand-off views of the derivative, whose timing models are compared with the late change's
+$(eval $(call revision_views,compact,$(COMPACT_RESULTS)/6_final.odb,$(C)/final.v,$(C)/final.def,$(C)/final.gds))

@@ -160,3 +160,55 @@ are those of the reference model, and unit tests are under ``tests/unit/``.
      - A new off frame's first write waits until every block fetch of the
        on frames before it has returned.
      - unit test ``tests/unit/axi`` (write hold while fetches are open)
+
+Compact derivative
+------------------
+
+The plan's section on the compact derivative was read again against the requirements, its budgets and release
+1.0's floorplan as built. Three findings changed the plan. The fourth was not taken, for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 7 32 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Rows taken as 950 um high. Seven 1024x64 macros cannot stand in two
+       rows of three, so every row holds one and the rows take 1,009 um,
+       which leaves bands of 450 um, not 480. The 1.35 mm2 of routed cells
+       would then fill the bands alone to 56%.
+     - high
+     - Bands of 449.76 um; the south row's gap and the strip above the
+       fetched-block SRAMs hold logic; a cell-area budget by unit and band
+       (*Floorplan and clocking*, Compact derivative).
+     - runs ``compact-one-channel`` and ``compact-two-channels``: overflow,
+       congestion, placed timing and density per band before detailed
+       routing
+   * - D2
+     - A die goal of 5,225,000 um2 is 129 um2 above four fifths of
+       6,531,089 um2.
+     - low
+     - Goal of 5,224,871 um2; the outline of 2704.32 x 1931.58 um
+       (5,223,610 um2) meets it.
+     - sign-off goal ``die_area_um2``; outline check at the derivative's
+       outline
+   * - D3
+     - The size setting read as a ceiling on placed cells, where the
+       sign-off holds synthesized cells to 1.5 times it, and release 1.0
+       placed 69,866.
+     - low
+     - Comment corrected in both limits files; the derivative's expected
+       counts after synthesis, placement and routing in the plan.
+     - cell counts of run ``compact-two-channels``
+   * - D4
+     - A static IR-drop limit of 3% where the plan gives the block 1.5% of
+       the chip's 3%.
+     - not taken
+     - The specification's limit for the block is 3% a rail and stays in
+       the limits. The plan's 1.5% is checked apart.
+     - sign-off ``ir`` on the derivative against 3%; ``make ir-budget``
+       against 1.5%

@@ -266,3 +266,139 @@ flops are stitched by location into eight chains, six on ``clk`` in bands of equ
 A macro's tied pins are grouped apart from the cells' pins, because cells still move in the later placement and
 would pull a shared tie cell away from the macro.
 Placement is timing driven.
+
+Compact derivative
+------------------
+
+The compact derivative, ``oropesa_isp_compact``, lays out the late change's netlist in at most four fifths of
+release 1.0's die, 5,224,871 um2. Release 1.0 left a column of about 400 um east of the macro rows nearly empty, and
+its bands were 565 um high for 1.35 mm2 of cells. The derivative drops the column, lowers the bands and sets the
+east macros of each row against the core's east edge. The synthesis settings, the scripts and every setting of the
+flow but those in ``flow/compact.mk`` are the block's, so the layout differs from release 1.0 only in its outline,
+its macro columns and its pin places.
+
+Outline
+~~~~~~~
+
+The die keeps release 1.0's pin margins, 20.16 um in width and 22.68 um in height. The largest core of about 1.4:1
+on the site grid that then fits the goal is 505 rows of 5,592 sites:
+
+=============================== ===================== =====================
+quantity                        release 1.0           compact
+=============================== ===================== =====================
+die                             3015.36 x 2165.94 um  2704.32 x 1931.58 um
+die area                        6,531,089 um2         5,223,610 um2
+core                            2995.20 x 2139.48 um  2684.16 x 1908.90 um
+rows                            566 of 6,240 sites    505 of 5,592 sites
+macros, share of the core       2.149 mm2, 34%        2.149 mm2, 42%
+standard cells at floorplan     1.183 mm2             1.183 mm2
+starting utilization            52.0%                 65.2%
+band height                     565.05 um             449.76 um
+=============================== ===================== =====================
+
+The starting utilization is measured on the span of the rows, as in the block's outline check
+(``scripts/check_outline.py``, which ``make signoff-compact`` runs with a target of 65% and the die goal).
+
+Macro rows and channels
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every row holds at least one 1024x64 macro, so the three rows take 1,009.38 um of the core's height and leave two
+bands of 449.76 um. The rows keep release 1.0's order and orientations. The west macros stand at the core's west
+edge, and the east macros about a micron inside its east edge, so that the gaps take all the width that the rows
+leave. In the middle row the two strip buffers stand apart, which opens a second channel. The x positions below
+count from the die's west edge.
+
+====== =================== ================================ ==================== =========================
+row    west                gap                              middle               east
+====== =================== ================================ ==================== =========================
+north  SB0, 10 to 795      795 to 1,119, ``ft_in_*`` pins   SB1, 1,119 to 1,904  SB2, 1,908 to 2,693
+middle RR0, 10 to 795      795 to 985, west channel         SB3, 985 to 1,769    east channel 1,769 to 1,908;
+                                                                                 SB4, 1,908 to 2,693
+south  RR1, 10 to 795      795 to 1,318, ``axi_*`` and      TB0, 1,318 to 2,003  TB1, 2,008 to 2,693
+                           ``ft_out_*`` pins
+====== =================== ================================ ==================== =========================
+
+Every net between the two bands crosses the middle row, and over the macros only Metal5 is free, which runs
+east-west. The crossings must therefore use Metal2 and Metal4, both north-south at a pitch of 0.48 um, in the
+middle row's gaps. The first placement had 549 nets with pins in both bands (release 1.0 had 577). About 350 of them
+lie west of x 1,400, among them the feedthrough between its two slices, the strip-buffer reads for the search and
+the raw and luma data for the AXI manager. About 200 lie east of it: the strip-buffer reads for the differencing
+unit and the colour path's coefficient and window buses. The router keeps 65% of Metal2 and 15% of Metal4 for the
+detailed router, which leaves these crossing tracks:
+
+===================== ======== ======================= ========================== =============
+channel               width    clear of the keep-outs  Metal2 and Metal4 tracks   left to the
+                                                                                  global router
+===================== ======== ======================= ========================== =============
+west, 795 to 985      190 um   170 um                  708                        425
+east, 1,769 to 1,908  139 um   119 um                  496                        298
+===================== ======== ======================= ========================== =============
+
+We first kept release 1.0's single channel and put both middle strip buffers against the east edge, which gave a
+channel of 324 um. Global routing then left 1,472 tracks over the adjusted capacity on 483 edges, 1,414 of them
+north-south. They sat in the 4.8 um between SB3 and SB4 and in the 11 um between SB4 and the die's edge, because the
+nets east of x 1,400 took those slits rather than a detour of up to 2 mm through the channel. With the second
+channel the same netlist left 20 tracks over on 19 edges, all east-west and all with free tracks, as release 1.0
+did (``runs/compact.rst``).
+
+Each gap has the soft blockage of release 1.0's channel, so that global placement leaves it to the buses while
+repair can still put buffers there. The north gap holds the first feedthrough slice, and the south gap, 523 um
+wide, holds the second slice and the AXI manager's read side. The strip of 117 um above TB0 and TB1 holds the
+differencing unit's fetch side.
+
+Bands
+~~~~~
+
+The bands alone would hold the cells at about 56%, so the south gap and the strip above TB0 and TB1 take logic
+too. The budget below gives each unit its area at placement and where it is placed. The figures are
+``scripts/band_density.py --by-unit`` on the placed design of the run that was signed off, in mm2, with each area's
+room less the macros and their keep-outs:
+
+=========================== ============== ============== ============ =====================
+unit                        north band     south band     north gap    south gap and over
+                                                                       TB0 and TB1
+=========================== ============== ============== ============ =====================
+``u_motion_search``         0.005          0.361                       0.043
+``u_strip_buf``             0.252          0.048          0.009
+``u_axi_mgr``               0.098          0.031                       0.039
+``u_color_path``            0.112          0.004
+``u_ft_pipe``               0.020          0.004          0.027        0.004
+``u_ir_diff``                              0.026                       0.027
+``u_pix_in``                0.010          0.015
+``u_ref_rows``, ``u_cfg_*`` 0.000          0.042                       0.001
+buffers and ties outside    0.050          0.042          0.004        0.012
+the units
+total                       0.547          0.574          0.040        0.125
+room                        1.159          1.175          0.102        0.317
+density                     47.2%          48.9%          39.0%        39.4%
+=========================== ============== ============== ============ =====================
+
+Cells grow by 5% from placement to routing (1.287 to 1.351 mm2), which puts the bands at 49% and 51%, under the
+placer's target density of 60%. ``make compact-check-floorplan`` prints the same table and fails where an area
+goes above 60%.
+
+Pins
+~~~~
+
+The pins keep release 1.0's edges and regions, which ``flow/pins.tcl`` derives from the placed macros. Each edge
+also keeps release 1.0's order, so that the chip wires the same interfaces in the same order. ``make pin-order``
+writes that order from release 1.0's final DEF into ``flow/compact_pin_order.txt``, and the flow places each
+region's pins as one group in that order. The south edge's 418 pins take 350 um at the placer's spacing, inside
+the gap's 499 um clear of its keep-outs.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is the block's, on the smaller core: TopMetal1 straps at 75.6 um, Metal5 straps over the macros only. The
+feed points of the chip's TopMetal2 straps at 100 um are 684 on VDD and 684 on VSS (``make feed-points``), 78% and
+81% of release 1.0's. The block's power is unchanged, so each feed point carries about a quarter more current over
+the same distances, and we expect about 0.3% on each rail against release 1.0's 0.23% and 0.27%. That is well
+inside the project's own budget of 1.5% a rail and the specification's 3%.
+
+Cell counts
+~~~~~~~~~~~
+
+Synthesis of the late change's sources gives 61,364 cells, as for release 1.0's late change. At release 1.0's
+overheads the plan expects about 70,000 after placement and 72,900 after routing. The flow's counts
+(``flow/count_cells.py``, without fill and tap cells) were 69,968 after placement, 72,110 after the clock tree and
+72,755 after routing.

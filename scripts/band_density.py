@@ -16,8 +16,10 @@ HALO_UM = 10.0
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("def_file", help="placed DEF")
 parser.add_argument("lefs", nargs="+", help="LEF files of the cells and macros")
-parser.add_argument("--max-density", type=float, default=0.70,
-                    help="fails where an area holds more than this share of its free room")
+parser.add_argument("--max-density", type=float, default=0.60,
+                    help="fails where an area holds more than this share of its free room; the default is the "
+                         "placer's target density, which an area can exceed only if it was given too little room")
+parser.add_argument("--by-unit", action="store_true", help="also prints each unit's cell area in each area")
 arguments = parser.parse_args()
 
 # Cell sizes
@@ -68,14 +70,20 @@ fetched_top = max(box[3] for box in fetched)
 areas = [
     ("north band", (core_left, middle_top, core_right, north_bottom)),
     ("south band", (core_left, south_top, core_right, middle_bottom)),
-    ("north row gap", (north[0][2], north_bottom, north[1][0], core_top)),
-    ("north row east", (north[2][2], north_bottom, core_right, core_top)),
-    ("middle row gap", (middle[0][2], middle_bottom, middle[1][0], middle_top)),
-    ("middle row east", (middle[2][2], middle_bottom, core_right, middle_top)),
-    ("south row gap", (south_west[2], core_bottom, fetched[0][0], south_top)),
-    ("over fetched blocks", (fetched[0][0], fetched_top, core_right, south_top)),
-    ("south row east", (fetched[1][2], core_bottom, core_right, fetched_top)),
 ]
+
+# Gaps within each macro row, from the core's west edge to its east edge
+row_spans = [("north row", north, north_bottom, core_top), ("middle row", middle, middle_bottom, middle_top),
+             ("south row", [south_west] + fetched, core_bottom, south_top)]
+# A gap between two macros lower than the row reaches only as high as the taller of them.
+for row, boxes, bottom, top in row_spans:
+    left, left_top = core_left, top
+    for box in sorted(boxes) + [(core_right, bottom, core_right, top)]:
+        if box[0] - left > 1.0:
+            gap_top = min(top, max(left_top, box[3]))
+            areas.append((f"{row}, x {left:.0f} to {box[0]:.0f}", (left, bottom, box[0], gap_top)))
+        left, left_top = max(left, box[2]), box[3]
+areas.append(("over fetched blocks", (fetched[0][0], fetched_top, core_right, south_top)))
 
 
 def overlap(first, second):
@@ -98,7 +106,7 @@ for unit, x, y, area in cells:
         unplaced += area
 
 failed = []
-print(f"{'area':22s} {'free mm2':>9s} {'cells mm2':>10s} {'density':>8s}  largest units (mm2)")
+print(f"{'area':26s} {'free mm2':>9s} {'cells mm2':>10s} {'density':>8s}  largest units (mm2)")
 for name, box in areas:
     room = (box[2] - box[0]) * (box[3] - box[1]) if box[2] > box[0] and box[3] > box[1] else 0.0
     free = room - sum(overlap(box, halo) for halo in kept_out)
@@ -108,12 +116,20 @@ for name, box in areas:
         continue
     density = by_area[name] / free
     largest = sorted(by_unit[name].items(), key=lambda item: -item[1])[:4]
-    print(f"{name:22s} {free / 1e6:9.3f} {by_area[name] / 1e6:10.3f} {density:8.1%}  "
+    print(f"{name:26s} {free / 1e6:9.3f} {by_area[name] / 1e6:10.3f} {density:8.1%}  "
           + ", ".join(f"{unit} {area / 1e6:.3f}" for unit, area in largest))
     if density > arguments.max_density:
         failed.append(f"{name} at {density:.1%}, above {arguments.max_density:.0%}")
 total = sum(area for _, _, _, area in cells)
-print(f"{'all cells':22s} {'':9s} {total / 1e6:10.3f}")
+if arguments.by_unit:
+    names = [name for name, _ in areas if by_area[name] > 0.0]
+    units_found = sorted({unit for unit, _, _, _ in cells}, key=lambda unit: -sum(by_unit[name][unit] for name in names))
+    print()
+    print(f"{'unit (um2)':22s} " + " ".join(f"{name:>14s}" for name in names))
+    for unit in units_found:
+        print(f"{unit:22s} " + " ".join(f"{by_unit[name][unit]:14.0f}" for name in names))
+    print()
+print(f"{'all cells':26s} {'':9s} {total / 1e6:10.3f}")
 if unplaced > 0.0:
     print(f"cells over the macro rows and keep-outs: {unplaced / 1e6:.3f} mm2")
 for line in failed:

@@ -1,0 +1,107 @@
+Compact derivative
+==================
+
+The compact derivative lays out the late change's netlist in a die of 2704.32 x 1931.58 um (5,223,610 um2), 80.0%
+of release 1.0's. Two floorplans were judged at placement and global routing. The first kept release 1.0's single
+channel and left the router 1,472 tracks over its adjusted capacity. The second split the middle row's channel in
+two, routed with no violation and went on to sign-off.
+
+.. image:: compact.png
+
+Floorplans at placement and global routing
+------------------------------------------
+
+Both runs synthesized the late change's sources afresh (61,364 cells) and ran the block's flow with the settings of
+``flow/compact.mk``. Placed timing is at the slow corner for setup and the fast corner for hold, with scan flops,
+clock gates, 5% OCV and the clock uncertainty, on placement parasitics and ideal clocks, before any hold repair
+(``flow/report_timing.tcl``). The router's figures are the tracks over its adjusted capacity after its last
+iteration, and the setup slack is the flow's own after global routing, with the clock tree and hold repair in.
+
+===================== =============== ============= ======== ====================== ========== =========== =====================
+run                   middle row      placed setup  placed   global router, tracks  setup at   density,    picture
+                                      clk, ft_clk   hold clk over (edges), of them  global     north and
+                                                    (TNS)    north-south            route      south band
+===================== =============== ============= ======== ====================== ========== =========== =====================
+compact-one-channel   one gap, 324 um +1.16, +1.73  -0.16    1,472 (483), 1,414     +0.29      47.7%,      ``compact-one-channel.png``
+                                                    (-4.61)                                    48.3%
+compact-two-channels  gaps of 190 and +1.25, +1.57  -0.20    20 (19), none          +1.07      47.2%,      ``compact-two-channels.png``
+                      139 um                        (-4.75)                                    48.9%
+===================== =============== ============= ======== ====================== ========== =========== =====================
+
+The global placer ended at an overflow of 0.096 in both runs, as in release 1.0 (0.095). ``cfg_clk`` met setup by
+15.8 ns or more and hold in both.
+
+.. image:: compact-one-channel.png
+
+In the first floorplan the middle row held RR0 at the west edge, a channel of 324 um, and SB3 and SB4 side by side
+against the east edge. Placement was sound: both bands near 48%, setup met by over a nanosecond. Global routing was
+not. The congestion report put 1,414 of the 1,472 tracks over on Metal2 and Metal4, all in the middle row, in two
+columns: the 4.8 um between SB3 and SB4 (x 1,904 to 1,908) and the strip of about 11 um between SB4 and the die's
+east edge. Tracks over in each 100 um square, north-south layers, in tens (``+`` under ten):
+
+::
+
+         x 900     1900      2600
+   1100 .+1+.......2......9.
+   1000 ..+........8......9.
+    900 .+.........8......9.
+    800 .11+.......8......9.
+    700 ..+1.......+......2.
+
+Every net between the bands must cross the middle row, and over the macros only the east-west Metal5 is free. The
+placement had 549 such nets. About 200 of them had their pins east of x 1,400, among them the colour path's
+coefficient and window buses and the strip-buffer reads for the differencing unit, and the router pushed them
+through the two slits rather than detour up to 2 mm to the channel. Release 1.0 had the same slits, but its empty
+column east of the rows gave those nets a wide path. Its router reported 19 tracks over on 16 edges.
+
+The fix is a second channel: SB3 moves west, leaving 190 um between RR0 and SB3 and 139 um between SB3 and SB4
+(``MACRO_MIDDLE_CHANNEL_RIGHT`` and ``MACRO_MIDDLE_PAIR_GAP`` in ``flow/compact.mk``). The west channel keeps the
+north and south gaps' column for the feedthrough and the search's reads, and the east one serves the east half.
+With the same netlist and settings the router ended with 20 tracks over on 19 edges, all east-west on Metal3 and
+Metal5 round the channels' ends and with free tracks, and setup at global routing rose from +0.29 to +1.07 ns.
+The detailed router was started on this floorplan alone.
+
+.. image:: compact-two-channels.png
+
+The first floorplan was run a second time, in a build folder of its own, to draw its picture, and gave the same
+figures.
+
+Density by band
+---------------
+
+``scripts/band_density.py`` on the placed design of ``compact-two-channels``, with each area's room less the macros
+and their keep-outs:
+
+=========================== ========= ========= ========
+area                        room mm2  cells mm2 density
+=========================== ========= ========= ========
+north band                  1.159     0.547     47.2%
+south band                  1.175     0.574     48.9%
+north row gap               0.102     0.040     39.0%
+middle row, west channel    0.057     0.000     0.8%
+middle row, east channel    0.040     0.000     0.4%
+south row gap               0.170     0.077     45.0%
+over TB0 and TB1            0.147     0.048     32.8%
+=========================== ========= ========= ========
+
+After routing the cells take 1.351 mm2 and the bands 49.2% and 51.2%. The plan gives the split by unit
+(*Floorplan and clocking*, Compact derivative).
+
+Routing and final timing
+------------------------
+
+The detailed router finished with no violation and no antenna violation after repair. The flow's timing of the
+final layout on extracted parasitics (``final_timing.log``):
+
+========= ============ =========== ============ ===========
+clock     setup, slow  hold, slow  setup, fast  hold, fast
+========= ============ =========== ============ ===========
+clk       +1.13        +0.21       +2.84        +0.09
+ft_clk    +1.46        +0.40       +2.85        +0.13
+cfg_clk   +15.74       +0.43       +17.54       +0.15
+========= ============ =========== ============ ===========
+
+Hold into the 618 SRAM data and address pins is met by 0.21 ns (slow) and 0.09 ns (fast), with 131 delay cells
+and 382 hold buffers in the block. The cell counts (``flow/count_cells.py``, without fill and tap cells) were
+69,968 after placement, 72,110 after the clock tree and 72,755 after routing, against release 1.0's 69,866 and
+72,860.

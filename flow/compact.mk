@@ -20,6 +20,12 @@ export MACRO_SOUTH_GAP_RIGHT = 1307.4
 export MACRO_MIDDLE_CHANNEL_RIGHT = 974.5
 export MACRO_MIDDLE_PAIR_GAP = 139.3
 
+# Clock tree
+# A macro clock's leaf buffer moves only to an ancestor driven by an 8x buffer or stronger. Hung on a 1x buffer of a
+# padding chain, 790 um away, RR1's leaf made the AXI read-data registers below that chain 0.4 ns late, past the
+# sign-off's bound on the skew of port registers.
+export MACRO_CLOCK_MIN_DRIVE = 8
+
 # Pins
 # Each edge keeps release 1.0's order of pins, so that the chip wires the same interfaces in the same order.
 export PIN_ORDER = $(FLOW_DIR)/compact_pin_order.txt

@@ -9,6 +9,20 @@ set block [ord::get_db_block]
 set macro_lead 0.7
 set max_fanout 8
 
+# The tree builder pads some branches with chains of small buffers, and a leaf buffer hung on one of those puts a long
+# wire on a weak driver, which makes every register below it late. Where the flow settings give
+# MACRO_CLOCK_MIN_DRIVE, a leaf buffer moves only to an ancestor whose driver has at least that drive strength.
+if {[info exists ::env(MACRO_CLOCK_MIN_DRIVE)]} {
+  set min_drive $::env(MACRO_CLOCK_MIN_DRIVE)
+} else {
+  set min_drive 0
+}
+
+proc drive_strength {iterm} {
+  regexp {_([0-9]+)$} [[[$iterm getInst] getMaster] getName] -> strength
+  return $strength
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -140,6 +154,9 @@ for {set round 0} {$round < 3} {incr round} {
     set best $parent
     set best_error [expr {abs([rise_arrival $clock_pin] - $aim)}]
     foreach net $ancestors {
+      if {[drive_strength [driver_of $net]] < $min_drive} {
+        continue
+      }
       set error [expr {abs([rise_arrival [driver_of $net]] + $leaf_delay - $aim)}]
       if {$net ne $parent && [load_count $net] < $max_fanout && $error < $best_error - 0.02} {
         set best $net

@@ -185,7 +185,7 @@ The plan's section on the compact derivative was read again against the requirem
      - Bands of 449.76 um; the south row's gap and the strip above the
        fetched-block SRAMs hold logic; a cell-area budget by unit and band
        (*Floorplan and clocking*, Compact derivative).
-     - runs ``compact-one-channel`` and ``compact-two-channels``: overflow,
+     - runs ``compact-one-channel`` and ``compact-two-channel``: overflow,
        congestion, placed timing and density per band before detailed
        routing
    * - D2
@@ -203,7 +203,7 @@ The plan's section on the compact derivative was read again against the requirem
      - low
      - Comment corrected in both limits files; the derivative's expected
        counts after synthesis, placement and routing in the plan.
-     - cell counts of run ``compact-two-channels``
+     - cell counts of run ``compact-two-channel``
    * - D4
      - A static IR-drop limit of 3% where the plan gives the block 1.5% of
        the chip's 3%.

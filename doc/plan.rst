@@ -373,7 +373,7 @@ room                        1.159          1.175          0.102        0.317
 density                     47.2%          48.9%          39.0%        39.4%
 =========================== ============== ============== ============ =====================
 
-Cells grow by 5% from placement to routing (1.287 to 1.351 mm2), which puts the bands at 49% and 51%, under the
+Cells grow by 5% from placement to routing (1.287 to 1.350 mm2), which puts the bands at 49% and 51%, under the
 placer's target density of 60%. ``make compact-check-floorplan`` prints the same table and fails where an area
 goes above 60%.
 
@@ -400,5 +400,5 @@ Cell counts
 
 Synthesis of the late change's sources gives 61,364 cells, as for release 1.0's late change. At release 1.0's
 overheads the plan expects about 70,000 after placement and 72,900 after routing. The flow's counts
-(``flow/count_cells.py``, without fill and tap cells) were 69,968 after placement, 72,110 after the clock tree and
-72,755 after routing.
+(``flow/count_cells.py``, without fill and tap cells) were 69,968 after placement, 71,951 after the clock tree and
+72,542 after routing.

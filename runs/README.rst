@@ -27,9 +27,21 @@ closure             routed    +1.58, +1.72    0, 0              +0.08 (0)       
 late-change         routed    +1.58, +1.72    0, 0              +0.08 (0)         base's   1        3.50 of 6.42 mm2
 release             routed    +1.58, +1.72    0, 0              +0.08 (0)         base's   0        3.50 of 6.42 mm2
 clean-checkout      routed    +1.58, +1.72    0, 0              +0.08 (0)         closure  0        3.50 of 6.42 mm2
+compact-one-channel placement +1.16, +1.73    0, 0              -0.16 (-4.61)     0.096    none     3.44 of 5.12 mm2
+compact-one-channel global    +0.29, +0.99    0, 0              +0.04 (0)         483      not run  not read
+                    route                                                         edges
+compact-two-channel placement +1.25, +1.57    0, 0              -0.20 (-4.75)     0.096    none     3.44 of 5.12 mm2
+compact-two-channel global    +1.07, +1.40    0, 0              +0.10 (0)         19 edges not run  not read
+                    route
+compact-first-run   routed    +1.13, +1.46    0, 0              +0.09 (0)         19 edges not read 3.50 of 5.12 mm2
+compact-min-drive   global    +1.51, +1.49    0, 0              +0.10 (0)         73 edges not run  not read
+                    route
+compact-min-drive   routed    +1.60, +1.51    0, 0              +0.06 (0)         73 edges SIGNOFF  3.50 of 5.12 mm2
 =================== ========= =============== ================= ================= ======== ======== ==================
 
-The cell area includes the macros (2.15 mm2). ``cfg_clk`` meets setup by 15 ns or more and hold in every run.
+The cell area includes the macros (2.15 mm2). Global-route rows give the flow's timing after global routing, with the
+clock trees and hold repair in, and the edges over the router's adjusted capacity. The ``compact-*`` rows are the
+compact derivative's (``compact.rst``), at the slow corner for setup and the fast corner for hold. ``cfg_clk`` meets setup by 15 ns or more and hold in every run.
 
 ========================================= ================================================================
 record                                    runs
@@ -45,6 +57,9 @@ record                                    runs
 ``hold-margin.rst``                       hold at the SRAM inputs of second-signoff, not in the table
 ``closure.rst``                           macro-tie-groups, reset-bypass, closure
 ``eco.rst``                               late-change
+``compact.rst``                           compact-one-channel, compact-two-channel, compact-first-run,
+                                          compact-min-drive: the compact derivative's floorplans, clock tree
+                                          and sign-off
 ``release.rst``                           release: the late change with its revision field, both revisions' sign-off;
                                           clean-checkout: ``make signoff`` in one piece, both layouts rebuilt byte for byte
 ========================================= ================================================================

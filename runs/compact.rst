@@ -24,7 +24,7 @@ run                   middle row      placed setup  placed   global router, trac
 ===================== =============== ============= ======== ====================== ========== =========== =====================
 compact-one-channel   one gap, 324 um +1.16, +1.73  -0.16    1,472 (483), 1,414     +0.29      47.7%,      ``compact-one-channel.png``
                                                     (-4.61)                                    48.3%
-compact-two-channels  gaps of 190 and +1.25, +1.57  -0.20    20 (19), none          +1.07      47.2%,      ``compact-two-channels.png``
+compact-two-channel   gaps of 190 and +1.25, +1.57  -0.20    20 (19), none          +1.07      47.2%,      ``compact-two-channels.png``
                       139 um                        (-4.75)                                    48.9%
 ===================== =============== ============= ======== ====================== ========== =========== =====================
 
@@ -69,7 +69,7 @@ figures.
 Density by band
 ---------------
 
-``scripts/band_density.py`` on the placed design of ``compact-two-channels``, with each area's room less the macros
+``scripts/band_density.py`` on the placed design of ``compact-two-channel``, with each area's room less the macros
 and their keep-outs:
 
 =========================== ========= ========= ========
@@ -84,27 +84,29 @@ south row gap               0.170     0.077     45.0%
 over TB0 and TB1            0.147     0.048     32.8%
 =========================== ========= ========= ========
 
-After routing the cells take 1.351 mm2 and the bands 49.2% and 51.2%. The plan gives the split by unit
+After routing the cells take 1.350 mm2 and the bands 49.2% and 51.2%. The plan gives the split by unit
 (*Floorplan and clocking*, Compact derivative).
 
 Routing and final timing
 ------------------------
 
-The detailed router finished with no violation and no antenna violation after repair. The flow's timing of the
-final layout on extracted parasitics (``final_timing.log``):
+The detailed router finished with no violation and no antenna violation after repair, on the first clock tree and
+on the rebuilt one below. The rebuilt tree changed the global route a little: 129 tracks over on 73 edges, 112 of
+them north-south in the 11 um between SB4 and the die's east edge, all with free tracks. The flow's timing of the
+final layout that was signed off, on extracted parasitics (``final_timing.log``):
 
 ========= ============ =========== ============ ===========
 clock     setup, slow  hold, slow  setup, fast  hold, fast
 ========= ============ =========== ============ ===========
-clk       +1.13        +0.21       +2.84        +0.09
-ft_clk    +1.46        +0.40       +2.85        +0.13
-cfg_clk   +15.74       +0.43       +17.54       +0.15
+clk       +1.60        +0.16       +3.06        +0.06
+ft_clk    +1.51        +0.40       +2.91        +0.13
+cfg_clk   +15.71       +0.42       +17.53       +0.14
 ========= ============ =========== ============ ===========
 
-Hold into the 618 SRAM data and address pins is met by 0.21 ns (slow) and 0.09 ns (fast), with 131 delay cells
-and 382 hold buffers in the block. The cell counts (``flow/count_cells.py``, without fill and tap cells) were
-69,968 after placement, 72,110 after the clock tree and 72,755 after routing, against release 1.0's 69,866 and
-72,860.
+Hold into the 618 SRAM data and address pins is met by 0.16 ns (slow) and 0.06 ns (fast), with 43 delay cells and
+181 hold buffers in the block. The cell counts (``flow/count_cells.py``, without fill and tap cells) were 69,968
+after placement, 71,951 after the clock tree and 72,542 after routing, against release 1.0's 69,866 and 72,860.
+On the first clock tree they were 72,110 and 72,755, with setup at +1.13 ns and 513 hold and delay cells.
 
 First whole sign-off run
 ------------------------
@@ -126,11 +128,11 @@ had hung RR1's leaf buffer on the first of the ``buf_1`` nets, to clock RR1 earl
 1x buffer, whose delay rose to 0.46 ns with a slew of 0.6 ns, and every register below it arrived about 0.4 ns
 late. Release 1.0 made the same kind of move, but onto stronger drivers.
 
-The fix lets a leaf buffer move only to an ancestor driven by an 8x buffer or stronger (``MACRO_CLOCK_MIN_DRIVE``
-in ``flow/compact.mk``; without it the script keeps release 1.0's choices, and the block's clock tree rebuilt to
-the same DEF). On the rebuilt layout the registers of ``clk`` arrive within 2.069 ns +0.087 ns (slow corner, the
-flow's extraction), 13 of the 17 macro clock pins still arrive 0.58 to 0.80 ns ahead of their registers, RR1's
-0.37 ns, and setup after routing rose from +1.13 to +1.60 ns.
+The fix lets a leaf buffer move only to an ancestor driven by an 8x buffer or stronger (``MACRO_CLOCK_MIN_DRIVE`` in
+``flow/compact.mk``; without it the script keeps release 1.0's choices, and the block's clock tree rebuilt to the
+same DEF). On the rebuilt layout no register of ``clk`` arrives more than 0.087 ns after their mean of 2.069 ns
+(slow corner, the flow's extraction), 10 of the 11 macro clock pins still arrive 0.58 to 0.80 ns ahead of their
+registers, RR1's 0.37 ns, and setup after routing rose from +1.13 to +1.60 ns.
 
 The run was stopped in its DRC step once the clock tree had to change. Until then every other check had passed,
 among them ``ir`` (worst drop 0.15% on VDD and 0.27% on VSS) and ``lvs``. The whole run on the rebuilt layout is

@@ -10,6 +10,7 @@ include tools/tools.mk
 
 B := $(BUILD_DIR)
 E := build/oropesa_isp_eco
+C := build/oropesa_isp_compact
 # Install places of the kit and the flow, where the environment does not give them
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -429,7 +430,6 @@ $(eval $(call revision_views,eco,$(ECO_RESULTS)/6_final.odb,$(E)/final.v,$(E)/fi
 # Compact derivative
 # The late change's function in a smaller outline: the patched sources are synthesized afresh with the base's
 # settings and laid out by the same flow, with the outline, macro columns and pin order of flow/compact.mk.
-C := build/oropesa_isp_compact
 COMPACT_RESULTS := $(C)/orfs/results/ihp-sg13g2/oropesa_isp/compact
 COMPACT_SETTINGS := flow/config.mk flow/compact.mk flow/compact_pin_order.txt
 ORFS_COMPACT := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/compact.mk) \

@@ -448,3 +448,45 @@ Not checked
   the netlist with supply pins has not been compared with the GDS.
 - The models have not been compared with flat timing of the block inside a
   chip.
+
+Compact derivative
+------------------
+
+``oropesa_isp_compact`` is the late change's function in a smaller outline: the same module name, ports, clocks,
+registers and ``ID`` (0x4F490101) as the late-change revision, laid out anew. Its views are in
+``build/views/compact`` (``make views``). A chip takes one of the three folders of views.
+
+=============================== ==================================================================================
+item                            compact derivative
+=============================== ==================================================================================
+die                             2704.32 x 1931.58 um (5,223,610 um2, 80.0% of release 1.0's)
+pins                            the block's edges and regions, and release 1.0's order along each edge
+                                (``flow/compact_pin_order.txt``); places along an edge differ
+supply                          TopMetal1 straps at 75.6 um; 684 VDD and 684 VSS feed points from straps at 100 um
+static IR drop                  0.189% VDD, 0.273% VSS at 67.42 mW (typical, workload activity)
+worst setup, hold               +1.024 ns (slow), +0.053 ns (fast) over both modes
+=============================== ==================================================================================
+
+Hold margins at the ports, on the fast-corner parasitics of the derivative's whole sign-off run
+(``make compact-margins``), as for the block above:
+
+=================== ====================== ======================= ===============================
+interface           inputs (ns)            outputs (ns)            worst path
+=================== ====================== ======================= ===============================
+pixel input         +0.399                 +0.737                  ``pix_data[3]``, ``pix_ready``
+RGB and IR          +0.171                 +0.152                  ``rgb_ready``, ``rgb_data[58]``
+AXI4                +0.119                 +0.218                  ``axi_rid[0]``, ``axi_rready``
+feedthrough         +0.115                 +0.218                  ``ft_in_data[118]``,
+                                                                   ``ft_out_data[3]``
+register port       +0.477                 +0.517                  ``cfg_we``, ``cfg_rdata[4]``
+scan                +0.129                 +0.251                  ``scan_in[7]``, ``scan_out[0]``
+=================== ====================== ======================= ===============================
+
+Inside the block the tightest hold is again at the SRAM data inputs, +0.053 ns at ``u_strip_buf.u_sram[4]``
+``A_DIN[45]``, and +0.121 ns at the address pins.
+
+The timing models are not those of the late change. ``make views-compare`` finds 248 to 276 of the 2,369 tables
+with other index points, and values up to 1.68 ns apart at the slow corner, the largest on the feedthrough outputs'
+clock-to-output tables, so a chip that moves from the late change to the derivative times it again with the
+derivative's own models. The derivative's metal fill is drawn by the same script as the block's. Its density under
+the kit's density deck and the fill's effect on timing have not been run yet.

@@ -137,3 +137,47 @@ registers, RR1's 0.37 ns, and setup after routing rose from +1.13 to +1.60 ns.
 The run was stopped in its DRC step once the clock tree had to change. Until then every other check had passed,
 among them ``ir`` (worst drop 0.15% on VDD and 0.27% on VSS) and ``lvs``. The whole run on the rebuilt layout is
 below.
+
+Whole sign-off run
+------------------
+
+``make signoff-compact`` with ``--record`` on the rebuilt layout of commit 73d4bca, at eight threads, took 111
+minutes, 110 of them in the DRC check with the kit's extra rules:
+
+::
+
+   PASS  clocks       22 of 22 items passed, 767 s
+   PASS  lvs          11 of 11 items passed, 2402 s
+   PASS  ir           2 of 2 items passed, 2792 s
+   PASS  drc          3 of 3 items passed, 6626 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS oropesa_isp_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The scan shift simulation (all 8 chains shift, and it fails as it should on chains one flop too long), the
+four-state reset run and the outline check (die 5,223,610 um2, 65.2%, aspect 1.409 on the rows) passed beside it.
+Figures of the report against release 1.0's late change:
+
+=========================== ==================== ====================
+figure                      late change          compact
+=========================== ==================== ====================
+``die_area_um2``            6,531,089            5,223,610
+``core_area_um2``           6,419,490            5,123,793
+``utilisation_pct``         not recorded         68.3
+``placed_cells``            76,054               75,644
+``wire_length_um``          5,797,160            5,566,662
+``setup_slack_ns``          +1.155               +1.024
+``hold_slack_ns``           +0.078               +0.053
+``port_skew_ns``            not recorded         0.089
+``power_mw``                67.29                67.42
+``ir_drop_pct``             0.23 VDD, 0.27 VSS   0.273 (worst rail)
+``router_violations``       0                    0
+=========================== ==================== ====================
+
+``make ir-budget`` on the same run's node voltages gives 0.189% on VDD and 0.273% on VSS, within the plan's 1.5%,
+and fails as it should with ``--budget 0.1``. ``make compact-equivalence`` proved the final netlist equal to the
+late change's RTL, and ``make compact-equivalence-bad`` found the two differences that it must: the inverted
+``cfg_ack`` and, against the base's RTL, ``cfg_rdata[0]`` with the threshold registers.
+
+Not run on this layout yet: the release run (``--release``), ``make density``, ``make fill-timing`` and
+``make signoff-compact`` from a clean checkout.

@@ -36,7 +36,7 @@ compact-two-channel global    +1.07, +1.40    0, 0              +0.10 (0)       
 compact-first-run   routed    +1.13, +1.46    0, 0              +0.09 (0)         19 edges not read 3.50 of 5.12 mm2
 compact-min-drive   global    +1.51, +1.49    0, 0              +0.10 (0)         73 edges not run  not read
                     route
-compact-min-drive   routed    +1.60, +1.51    0, 0              +0.06 (0)         73 edges SIGNOFF  3.50 of 5.12 mm2
+compact-min-drive   routed    +1.60, +1.51    0, 0              +0.06 (0)         73 edges 0        3.50 of 5.12 mm2
 =================== ========= =============== ================= ================= ======== ======== ==================
 
 The cell area includes the macros (2.15 mm2). Global-route rows give the flow's timing after global routing, with the

@@ -53,11 +53,12 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ab
 all: gds picture layout-picture
 
 # Content stamps
-# A stamp holds the hash of a stage's input files and their names, and is rewritten only when that changes, so
-# make compares the stage's output against the last change of content rather than of dates.
+# A stamp holds the hash of a stage's input files, their names and any options given after them, and is rewritten
+# only when that changes, so make compares the stage's output against the last change of content rather than of
+# dates.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo $(1); cat $(1); } | sha256sum > $@.new
+	@{ echo $(1) $(2); cat $(1); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
@@ -149,10 +150,13 @@ $(1)/final.def: $(1)/routed.def
 	sed -n '1,/^Clock /p' $(1)/final_timing.log | grep -v "^read\|^\[INFO\|^generated\|^Clock"
 	mv $(1)/final.def.new $$@
 
-$(1)/final.gds: $(1)/final.def $(B)/stamps/fill.hash
+$(1)/stamps/fill.hash: .FORCE
+	$$(call content_stamp,flow/fill.py,$(5))
+
+$(1)/final.gds: $(1)/final.def $(1)/stamps/fill.hash
 	rm -f $(2)/6_final.gds $(2)/6_1_merged.gds
 	$(3) do-gds
-	$$(call FILL,$(2)/6_final.gds,$$@,$(1)/fill.log)
+	$$(call FILL,$(2)/6_final.gds,$$@,$(1)/fill.log,$(5))
 
 # Picture of the placed design
 $(1)/placed.png: $(1)/placed.def
@@ -173,11 +177,8 @@ endef
 # Layout of the cells and macros merged into the routed design, then metal fill in the block's top cell, since the
 # chip's fill does not enter the block
 PYTHON_EXE ?= python3
-FILL = $(PYTHON_EXE) flow/fill.py $(1) $(basename $(2)).new.gds --threads $(THREADS) > $(3) 2>&1 || { tail $(3); exit 1; }; \
+FILL = $(PYTHON_EXE) flow/fill.py $(1) $(basename $(2)).new.gds --threads $(THREADS) $(4) > $(3) 2>&1 || { tail $(3); exit 1; }; \
   sed -n '/^layer/,/^$$/p' $(3); mv $(basename $(2)).new.gds $(2)
-
-$(B)/stamps/fill.hash: .FORCE
-	$(call content_stamp,flow/fill.py)
 
 # Base revision
 RTL_SNAPSHOT := $(addprefix $(B)/synth/rtl/,$(notdir $(RTL_SOURCES)))
@@ -432,6 +433,8 @@ $(eval $(call revision_views,eco,$(ECO_RESULTS)/6_final.odb,$(E)/final.v,$(E)/fi
 # settings and laid out by the same flow, with the outline, macro columns and pin order of flow/compact.mk.
 COMPACT_RESULTS := $(C)/orfs/results/ihp-sg13g2/oropesa_isp/compact
 COMPACT_SETTINGS := flow/config.mk flow/compact.mk flow/compact_pin_order.txt
+# Metal2 fill at the dense grids, which the derivative's global Metal2 density needs (see flow/fill.py)
+COMPACT_FILL := --dense Metal2
 ORFS_COMPACT := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/compact.mk) \
         WORK_HOME=$(abspath $(C))/orfs FLOW_VARIANT=compact OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(LAYOUT_THREADS) \
         SYNTH_NETLIST_FILES=$(abspath $(C))/synth/synth.v $(ORFS_ARGS)
@@ -439,7 +442,7 @@ COMPACT_SNAPSHOT := $(addprefix $(C)/synth/rtl/,$(notdir $(RTL_SOURCES)))
 SIGNOFF_COMPACT_OUT ?= build/signoff/oropesa_isp_compact
 
 $(eval $(call synthesis_flow,$(C),$(ECO_RTL_SOURCES),eco-src))
-$(eval $(call layout_flow,$(C),$(COMPACT_RESULTS),$(ORFS_COMPACT),$(COMPACT_SETTINGS)))
+$(eval $(call layout_flow,$(C),$(COMPACT_RESULTS),$(ORFS_COMPACT),$(COMPACT_SETTINGS),$(COMPACT_FILL)))
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-final compact-gds \
         compact-picture compact-layout-picture compact-check-floorplan compact-early signoff-compact pin-order \

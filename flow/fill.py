@@ -45,6 +45,14 @@ LAYERS = {
                       keepout={(126, 0): 3.0, (126, 2): 5.0, TRANS: 4.9}),
 }
 
+# Dense grids, for a layer named in --dense: Metal5's grids, with the pieces at the kit's least fill spacing
+# (0.42 um) and no larger than the kit's greatest fill width (5 um). The wires keep the layer's own space to the
+# fill, so the fill's coupling to them barely changes. The compact derivative needs it on Metal2: macros take 37% of
+# its die against 29% in the block's larger outline, and its rows are denser, so the grids above bring Metal2 to
+# 34.4% of the die alone, against the kit's global minimum of 35% (rule M2.j).
+DENSE_CELLS = LAYERS["Metal5"]["cells"]
+DENSE_GAP = LAYERS["Metal5"]["gap"]
+
 # Layers and datatypes that the kit's density deck counts
 DENSITY = {
     "Activ": ([(1, 0), (1, 20), (1, FILLER)], None),
@@ -72,12 +80,17 @@ parser.add_argument("--macro-margin", type=float, default=2.0, help="keep-out ro
 parser.add_argument("--edge-band", type=float, default=5.0, help="keep-out band along the die edge, in um")
 parser.add_argument("--pin-margin", type=float, default=10.0, help="keep-out round each signal pin on the die edge, in um")
 parser.add_argument("--threads", type=int, default=4, help="worker processes")
+parser.add_argument("--dense", default="", help="comma-separated fill layers that take the dense grids")
 arguments = parser.parse_args()
 
 for name in arguments.layers.split(","):
     if name not in LAYERS:
         sys.exit(f"unknown fill layer {name}")
 fill_names = arguments.layers.split(",")
+for name in filter(None, arguments.dense.split(",")):
+    if name not in fill_names or "macro_cell" in LAYERS[name]:
+        sys.exit(f"--dense: {name} is not a fill layer with plain grids")
+    LAYERS[name].update(cells=DENSE_CELLS, gap=DENSE_GAP)
 
 start = time.time()
 layout = db.Layout()

@@ -157,7 +157,8 @@ therefore signed off as a block. Its sign-off runs the kit's main and extra
 DRC rules with no waiver and leaves the density deck out, as the sign-off does
 for a block by default. ``make density`` runs the sign-off's DRC check again
 on each revision's filled GDS with the kit's density deck added (the
-configurations ``oropesa_isp_density`` and ``oropesa_isp_eco_density``), where
+configurations ``oropesa_isp_density`` and ``oropesa_isp_eco_density``, and
+``oropesa_isp_compact_density`` for the compact derivative), where
 TM2.c is the one rule listed as open, and prints the deck's global figure for
 each layer. Activ and GatPoly need no fill, since the decap cells in the rows
 bring Activ to 38.0% (35% to 55%, every 800 um window between 36.8% and 40.6%)
@@ -488,5 +489,38 @@ Inside the block the tightest hold is again at the SRAM data inputs, +0.053 ns a
 The timing models are not those of the late change. ``make views-compare`` finds 248 to 276 of the 2,369 tables
 with other index points, and values up to 1.68 ns apart at the slow corner, the largest on the feedthrough outputs'
 clock-to-output tables, so a chip that moves from the late change to the derivative times it again with the
-derivative's own models. The derivative's metal fill is drawn by the same script as the block's. Its density under
-the kit's density deck and the fill's effect on timing have not been run yet.
+derivative's own models.
+
+The derivative's metal fill is drawn by the same script as the block's, with Metal2 on Metal5's denser grids
+(``--dense Metal2``): 574,206 rectangles. Its macros cover 36.8% of its die against 29.4% of the block's, and
+with release 1.0's Metal2 grids the layer reached 34.4%, under the kit's global 35% (``runs/compact.rst``,
+Density and fill). The compact part of ``make density`` gives every rule of the kit's density deck passing but
+TM2.c, as for the block, with these global figures:
+
+======== ======== ======== ======== ======== ======== ======== ========= =========
+Activ    GatPoly  Metal1   Metal2   Metal3   Metal4   Metal5   TopMetal1 TopMetal2
+======== ======== ======== ======== ======== ======== ======== ========= =========
+37.06%   23.48%   40.09%   35.74%   37.03%   43.05%   40.73%   29.76%    0.00%
+======== ======== ======== ======== ======== ======== ======== ========= =========
+
+``make fill-timing`` times it as for the block above. The extraction without fill equals the SPEF of the
+derivative's whole sign-off run line for line, and the grounded fill raises the total wire capacitance by 11% (840
+to 930 pF at nominal):
+
+======== ====== ====== ============= ============= ========
+corner   mode   check  no fill       fill          change
+======== ====== ====== ============= ============= ========
+slow     func   setup  +1.024        +0.785        -0.238
+slow     func   hold   +0.178        +0.232        +0.055
+slow     shift  setup  +3.074        +2.726        -0.348
+slow     shift  hold   +0.178        +0.233        +0.055
+fast     func   setup  +2.875        +2.852        -0.023
+fast     func   hold   +0.053        +0.075        +0.022
+fast     shift  setup  +7.095        +6.986        -0.109
+fast     shift  hold   +0.053        +0.075        +0.022
+======== ====== ====== ============= ============= ========
+
+Slack in ns, worst over all three clocks, from the compact part of ``make fill-timing`` at commit 8bb0f58 on the
+layout of commit 73d4bca with that commit's fill. Every check stays met with the fill. The worst setup path with
+fill is in the motion search (``u_motion_search.select_row[3]`` to ``g_engine[1].u_sad_engine.picked[49]``), at
++0.785 ns; the worst hold stays at an SRAM data input (``u_strip_buf.u_sram[2]`` ``A_DIN[11]``), at +0.075 ns.

@@ -179,5 +179,55 @@ and fails as it should with ``--budget 0.1``. ``make compact-equivalence`` prove
 late change's RTL, and ``make compact-equivalence-bad`` found the two differences that it must: the inverted
 ``cfg_ack`` and, against the base's RTL, ``cfg_rdata[0]`` with the threshold registers.
 
-Not run on this layout yet: the release run (``--release``), ``make density``, ``make fill-timing`` and
-``make signoff-compact`` from a clean checkout.
+This run's figures were replaced in ``runs/signoff.csv`` by the run from a clean checkout below, after the fill
+changed; its layout differs from that run's in the Metal2 fill alone.
+
+Density and fill
+----------------
+
+The compact part of ``make density`` (the sign-off's DRC check with the kit's density deck, configuration
+``oropesa_isp_compact_density``, four threads) on the GDS of this layout failed a rule that release 1.0 meets:
+
+::
+
+   FAIL  drc          3 of 5 items passed, 2210 s
+           fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.' at (1352.16, 965.79)
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: ...]
+
+Metal2 covered 34.44% of the die, and the fill script's own report gave the same 34.4% (20.4% before fill). Its
+grids add 14.0 points of Metal2 here against 24.7 in release 1.0. The nine macros, whose layout holds its own
+Metal1 to Metal4 and takes no fill, cover 1.922 mm2: 36.8% of this die against 29.4% of release 1.0's. The rest
+is denser too (68.3% against 52% at the start), so more of its Metal2 is wire and less room is left for fill.
+
+Three trial fills of Metal2 alone, with a copy of ``flow/fill.py`` changed for each, gave:
+
+================================================== ============== ===========================================
+Metal2 grids                                       global Metal2  kept
+================================================== ============== ===========================================
+release 1.0's: 0.6 um between pieces               34.4%          no, under the kit's 35%
+Metal5's: 0.42 um between pieces, squares to 5 um   35.7%          yes
+release 1.0's, 0.42 um from the wires (not 0.6)     36.3%          no, more coupling to every Metal2 wire
+Metal5's with 10 um squares first                   36.2%          no, over the kit's 5 um fill width (M2Fil.a2)
+================================================== ============== ===========================================
+
+``flow/fill.py`` got the option ``--dense``, which gives the named layers Metal5's grids, and the derivative's
+flow passes ``--dense Metal2`` (commit 8bb0f58). The wires keep their 0.6 um from the fill. Without the option the
+script draws what it drew: ``make gds eco-gds`` rebuilt both released revisions' GDS, and each equals the one
+before, record by record, but the dates of its 359 library and cell headers, while their DEF files and netlists
+kept their hashes. The compact part of ``make density`` then gave:
+
+::
+
+   OPEN  drc          3 of 4 items passed, 2601 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ... [open: ...]
+   SIGNOFF PARTIAL oropesa_isp_compact_density (not signed off): 0 passed; open: drc; ...
+
+======== ======== ======== ======== ======== ======== ======== ========= =========
+Activ    GatPoly  Metal1   Metal2   Metal3   Metal4   Metal5   TopMetal1 TopMetal2
+======== ======== ======== ======== ======== ======== ======== ========= =========
+37.06%   23.48%   40.09%   35.74%   37.03%   43.05%   40.73%   29.76%    0.00%
+======== ======== ======== ======== ======== ======== ======== ========= =========
+
+Every rule of the deck but TM2.c passes, as for release 1.0, and TM2.c stays listed open under the density
+configurations alone (TopMetal2 belongs to the chip). The lowest 800 um window of Metal2 holds 29.4%, over the
+kit's local 25%.

@@ -520,7 +520,7 @@ fast     shift  setup  +7.095        +6.986        -0.109
 fast     shift  hold   +0.053        +0.075        +0.022
 ======== ====== ====== ============= ============= ========
 
-Slack in ns, worst over all three clocks, from the compact part of ``make fill-timing`` at commit 8bb0f58 on the
-layout of commit 73d4bca with that commit's fill. Every check stays met with the fill. The worst setup path with
-fill is in the motion search (``u_motion_search.select_row[3]`` to ``g_engine[1].u_sad_engine.picked[49]``), at
+Slack in ns, worst over all three clocks, from the compact part of ``make fill-timing`` at commit 8bb0f58, whose
+layout is that of commit 73d4bca with the denser Metal2 fill. Every check stays met with the fill. The worst setup
+path with fill is in the motion search (``u_motion_search.select_row[3]`` to ``g_engine[1].u_sad_engine.picked[49]``), at
 +0.785 ns; the worst hold stays at an SRAM data input (``u_strip_buf.u_sram[2]`` ``A_DIN[11]``), at +0.075 ns.

@@ -37,6 +37,7 @@ compact-first-run   routed    +1.13, +1.46    0, 0              +0.09 (0)       
 compact-min-drive   global    +1.51, +1.49    0, 0              +0.10 (0)         73 edges not run  not read
                     route
 compact-min-drive   routed    +1.60, +1.51    0, 0              +0.06 (0)         73 edges 0        3.50 of 5.12 mm2
+compact-clean       routed    +1.60, +1.51    0, 0              +0.06 (0)         73 edges 0        3.50 of 5.12 mm2
 =================== ========= =============== ================= ================= ======== ======== ==================
 
 The cell area includes the macros (2.15 mm2). Global-route rows give the flow's timing after global routing, with the
@@ -59,7 +60,9 @@ record                                    runs
 ``eco.rst``                               late-change
 ``compact.rst``                           compact-one-channel, compact-two-channel, compact-first-run,
                                           compact-min-drive: the compact derivative's floorplans, clock tree
-                                          and sign-off
+                                          and sign-off; compact-clean: ``make signoff-compact`` in one piece
+                                          from a clean checkout, compact-min-drive's layout rebuilt with the
+                                          denser Metal2 fill
 ``release.rst``                           release: the late change with its revision field, both revisions' sign-off;
                                           clean-checkout: ``make signoff`` in one piece, both layouts rebuilt byte for byte
 ========================================= ================================================================

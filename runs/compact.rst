@@ -231,3 +231,56 @@ Activ    GatPoly  Metal1   Metal2   Metal3   Metal4   Metal5   TopMetal1 TopMeta
 Every rule of the deck but TM2.c passes, as for release 1.0, and TM2.c stays listed open under the density
 configurations alone (TopMetal2 belongs to the chip). The lowest 800 um window of Metal2 holds 29.4%, over the
 kit's local 25%.
+
+From a clean checkout, with ``--record``
+----------------------------------------
+
+``make signoff-compact THREADS=8 SIGNOFF_ARGS=--record`` ran in one piece in a fresh clone of commit 8bb0f58, with
+``build`` linked to a new, empty folder and an empty home folder. It applied the late change's patch, synthesized
+the patched sources (61,364 cells), built the layout to its filled GDS in about 9 minutes, and ran the whole
+sign-off with the kit's extra DRC rules, the scan shift simulation, the four-state reset run and the outline check.
+It took 108 minutes and exited with 0:
+
+::
+
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  clocks       22 of 22 items passed, 832 s
+   PASS  lvs          11 of 11 items passed, 2531 s
+   PASS  ir           2 of 2 items passed, 3320 s
+   PASS  drc          3 of 3 items passed, 6042 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS oropesa_isp_compact: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The clone has no locked limits beside it, so ``lock`` did not apply there; the release run below compared them.
+All 8 scan chains shifted, no handshake output was unknown after reset, both scripts failed as they must on their
+bad inputs, and the outline check gave 5,223,610 um2 and 65.2%. The clone's synthesized netlist, final DEF and
+final netlist hash equal to those built in the working tree, and its GDS equals the working tree's record by
+record but the dates of its 365 library and cell headers. The 17 figures that it wrote equal the rows of the run
+above, so ``runs/signoff.csv`` did not change. Of the report's 103 figures, 102 equal those of the run on the
+earlier fill; the one that differs is the RTL simulation's wall time (``rtl_simulation_s`` 5.149 and 6.065 s).
+``scripts/ir_budget.py`` on this run's node voltages gives 0.189% on VDD and 0.273% on VSS again.
+
+Release run
+-----------
+
+``signoff run signoff/oropesa_isp_compact.toml -D eco_src=build/eco/src --release -j 8`` on the working tree's
+layout of commit 8bb0f58, which equals the clean checkout's as above, took 53 minutes:
+
+::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  mutants      2 of 2 items passed, 1425 s
+   PASS  lvs          11 of 11 items passed, 2405 s
+   PASS  drc          3 of 3 items passed, 2712 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS oropesa_isp_compact: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A release of a block over 10,000 cells leaves the extra DRC rules out, so the whole run above is the one that
+covers them. ``record`` compared the run's figures with the rows that the whole run wrote and passed all 19 items,
+and ``lock`` compared the locked limits. The mutation step left the same three survivors as the late change's
+runs (24, 30 and 104; the testbench page of the verification notes gives each). A release run on the layout with
+the earlier Metal2 fill had also passed, with 30 checks, before the density run found the Metal2 shortfall.
+

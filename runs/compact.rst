@@ -284,3 +284,27 @@ and ``lock`` compared the locked limits. The mutation step left the same three s
 runs (24, 30 and 104; the testbench page of the verification notes gives each). A release run on the layout with
 the earlier Metal2 fill had also passed, with 30 checks, before the density run found the Metal2 shortfall.
 
+Release 1.0 kept whole
+----------------------
+
+Both released revisions ran the lock, design and bench checks with the current locked limits at commit 31789db
+(``signoff run signoff/oropesa_isp.toml --only lock,design,bench`` and the same for ``oropesa_isp_eco`` with the
+late change's sources):
+
+::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 42 s
+   SIGNOFF PARTIAL oropesa_isp (not signed off): 3 passed; not run: coverage, mutants, ...
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        17 of 17 items passed, 39 s
+   SIGNOFF PARTIAL oropesa_isp_eco (not signed off): 3 passed; not run: coverage, mutants, ...
+
+PARTIAL is the verdict of any run of some checks alone; the three that ran passed. Their layouts stand as signed
+off in release 1.0: the final DEF files and netlists of both hash equal to those of release 1.0's builds after
+every change of the shared scripts, and their GDS, rebuilt after the fill script took ``--dense``, equal the
+earlier ones record by record but the header dates (Density and fill, above).
+

@@ -1,7 +1,13 @@
 # Oropesa-ISP functional mode
 
 # Clocks
-create_clock -name clk -period 9.708 [get_ports clk]
+# The main clock runs at 103 MHz, or at 115 MHz (8.695 ns) in the fast grade, whose flow and sign-off give the period
+# as CLK_PERIOD.
+set clk_period 9.708
+if {[info exists ::env(CLK_PERIOD)]} {
+  set clk_period $::env(CLK_PERIOD)
+}
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -97,7 +103,7 @@ set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[7]}]
 # main-clock period so that the release reaches the synchronizers and the test_mode bypass in time, and drop the hold
 # check, which has no meaning for an asynchronous input.
 set reset_inputs [get_ports {rst_n cfg_rst_n ft_rst_n}]
-set_max_delay 9.708 -ignore_clock_latency -from $reset_inputs
+set_max_delay $clk_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Register port crossing
@@ -105,7 +111,7 @@ set_false_path -hold -from $reset_inputs
 # cfg_clk and clk through two-stage synchronizers or are held stable while a toggle crosses. These are the only paths
 # between the two clocks. We bound each to one main-clock period, so that held data settles before the toggle that
 # qualifies it, and drop the hold check between asynchronous clocks.
-set_max_delay 9.708 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_max_delay 9.708 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

@@ -91,17 +91,24 @@ set_input_delay {*}$cfg_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$cfg_outside -max 20.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$cfg_outside -min 0.0 [get_ports {scan_out[7]}]
 
+# Crossing bound
+# One period of the main clock in the functional mode: 9.708 ns, or the fast grade's CLK_PERIOD
+set main_period 9.708
+if {[info exists ::env(CLK_PERIOD)]} {
+  set main_period $::env(CLK_PERIOD)
+}
+
 # Reset inputs
 # With test_mode = 1 the resets bypass their synchronizers and reach the clear pins directly. We keep the functional
 # bound of one main-clock period and drop the hold check, which has no meaning for an asynchronous input.
 set reset_inputs [get_ports {rst_n cfg_rst_n ft_rst_n}]
-set_max_delay 9.708 -ignore_clock_latency -from $reset_inputs
+set_max_delay $main_period -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Register port crossing
 # The tester's clocks are no more related than the functional ones, so the crossing keeps its functional bound of one
 # main-clock period and no hold check. With scan_en = 1 only the capture paths into the synchronizers remain.
-set_max_delay 9.708 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_max_delay 9.708 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+set_max_delay $main_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+set_max_delay $main_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]

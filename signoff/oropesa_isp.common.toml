@@ -1,13 +1,5 @@
-# Sign-off settings shared by both revisions and the compact derivative: modes, macros, scan, crossings and allowed
-# constants
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Sign-off settings shared by both revisions, the compact derivative and the fast grade: macros, scan, crossings and
+# allowed constants
 
 # The kit's own SRAM views. The flow platform's copy of the 1024x64 Liberty
 # gives A_DOUT a capacitance limit a thousand times too small.

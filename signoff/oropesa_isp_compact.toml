@@ -1,4 +1,4 @@
-include = ["signoff/oropesa_isp_compact.limits.toml", "signoff/oropesa_isp.common.toml",
+include = ["signoff/oropesa_isp_compact.limits.toml", "signoff/oropesa_isp.common.toml", "signoff/oropesa_isp.modes.toml",
            "signoff/oropesa_isp_compact.power.toml"]
 design = "${eco_src}/design.json"
 

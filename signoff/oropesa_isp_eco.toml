@@ -1,4 +1,5 @@
-include = ["signoff/oropesa_isp.limits.toml", "signoff/oropesa_isp.common.toml", "signoff/oropesa_isp.power.toml"]
+include = ["signoff/oropesa_isp.limits.toml", "signoff/oropesa_isp.common.toml", "signoff/oropesa_isp.modes.toml",
+           "signoff/oropesa_isp.power.toml"]
 design = "${eco_src}/design.json"
 
 # The late-change copy of the sources, which the late-change make fragment writes

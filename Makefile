@@ -11,6 +11,7 @@ include tools/tools.mk
 B := $(BUILD_DIR)
 E := build/oropesa_isp_eco
 C := build/oropesa_isp_compact
+F := build/oropesa_isp_fast
 # Install places of the kit and the flow, where the environment does not give them
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -65,10 +66,10 @@ endef
 .FORCE:
 
 # Synthesis of one copy of the sources
-# $(1): build folder, $(2): sources, $(3): what the sources need first
+# $(1): build folder, $(2): sources, $(3): what the sources need first, $(4): settings that the synthesis reads
 define synthesis_flow
 $(1)/stamps/synth.hash: $(3) .FORCE
-	$$(call content_stamp,$(2) $$(FUNC_SDC) tools/synth.tcl tools/tools.mk $$(SYNTH_LIBS) $$(TECH_LEF))
+	$$(call content_stamp,$(2) $$(FUNC_SDC) tools/synth.tcl tools/tools.mk $$(SYNTH_LIBS) $$(TECH_LEF) $(4))
 
 # Synthesis and the equivalence check both read this copy of the sources, so that they see the same RTL
 $(1)/synth/synth.v: RTL_SNAPSHOT = $(addprefix $(1)/synth/rtl/,$(notdir $(RTL_SOURCES)))
@@ -227,10 +228,11 @@ python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
   $(1) $(2)
 endef
 
-# Sign-off of both revisions' final layouts, each followed by the project's own checks of what the sign-off command
-# leaves out: a shift through every scan chain and a four-state reset of the final netlist, and the outline. The
-# late-change revision keeps the base's outline, which its frozen check compares. The sign-off configurations read
-# their files from build/, so this target runs with the default build folders.
+# Sign-off of every delivered design's final layout: both revisions, the compact derivative and the fast grade, each
+# followed by the project's own checks of what the sign-off command leaves out: a shift through every scan chain and a
+# four-state reset of the final netlist, and the outline. The late-change revision keeps the base's outline, which its
+# frozen check compares. The sign-off configurations read their files from build/, so this target runs with the
+# default build folders.
 SIGNOFF_OUT ?= build/signoff/oropesa_isp
 SIGNOFF_ECO_OUT ?= build/signoff/oropesa_isp_eco
 SIGNOFF_ARGS ?=
@@ -239,7 +241,8 @@ SIGNOFF_ARGS ?=
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
 	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	$(MAKE) --no-print-directory signoff-compact || status=1; exit $$status
+	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	$(MAKE) --no-print-directory signoff-fast || status=1; exit $$status
 
 signoff-base: $(B)/final.gds
 	@status=0; \
@@ -258,29 +261,32 @@ signoff-eco: $(E)/final.gds $(E)/synth/synth.v eco-src
 	python3 scripts/check_outline.py $(B)/floorplan.def $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) || status=1; \
 	exit $$status
 
-# Density evidence of both revisions' filled GDS: the sign-off's DRC check with the kit's density deck added
+# Density evidence of every design's filled GDS: the sign-off's DRC check with the kit's density deck added
 # (configurations *_density), and the deck's global figure of each layer. TopMetal2 is the chip's, so its rule
 # TM2.c stands listed under those configurations alone; the block's own sign-off leaves the density deck out.
 DENSITY_OUT ?= build/signoff/density
 .PHONY: density
-density: $(B)/final.gds $(E)/final.gds $(C)/final.gds eco-src
+density: $(B)/final.gds $(E)/final.gds $(C)/final.gds $(F)/final.gds $(F)/design.json eco-src
 	@status=0; \
 	signoff run signoff/oropesa_isp_density.toml --only drc -j $(THREADS) --out $(DENSITY_OUT)/base || status=1; \
 	signoff run signoff/oropesa_isp_eco_density.toml -D eco_src=$(ECO_SRC) --only drc -j $(THREADS) \
 	  --out $(DENSITY_OUT)/eco || status=1; \
 	signoff run signoff/oropesa_isp_compact_density.toml -D eco_src=$(ECO_SRC) --only drc -j $(THREADS) \
 	  --out $(DENSITY_OUT)/compact || status=1; \
-	for r in base eco compact; do \
+	signoff run signoff/oropesa_isp_fast_density.toml -D eco_src=$(ECO_SRC) --only drc -j $(THREADS) \
+	  --out $(DENSITY_OUT)/fast || status=1; \
+	for r in base eco compact fast; do \
 	  n=$$(grep -c "Density % =" $(DENSITY_OUT)/$$r/drc/density.log) || n=0; \
 	  if [ "$$n" -lt 10 ]; then echo "density: $$r: the deck's log gives $$n layer figures of 10"; status=1; fi; \
 	  sed -n "s/^.*: \([A-Za-z0-9]* *Density % = .*\)$$/$$r  \1/p" $(DENSITY_OUT)/$$r/drc/density.log; \
 	done; exit $$status
 
-# Timing of both revisions with the GDS fill extracted as grounded metal, beside the same extraction without it
+# Timing of every design with the GDS fill extracted as grounded metal, beside the same extraction without it; the
+# fast grade at its own period
 FILL_TIMING_ENV = LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
   FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 .PHONY: fill-timing
-fill-timing: $(B)/final.gds $(E)/final.gds $(C)/final.gds
+fill-timing: $(B)/final.gds $(E)/final.gds $(C)/final.gds $(F)/final.gds
 	@status=0; \
 	$(FILL_TIMING_ENV) bash scripts/fill_timing.sh $(B)/final.def $(B)/final.gds $(B)/fill_timing \
 	  $(wildcard $(SIGNOFF_OUT)/parasitics) || status=1; \
@@ -288,7 +294,24 @@ fill-timing: $(B)/final.gds $(E)/final.gds $(C)/final.gds
 	  $(wildcard $(SIGNOFF_ECO_OUT)/parasitics) || status=1; \
 	$(FILL_TIMING_ENV) bash scripts/fill_timing.sh $(C)/final.def $(C)/final.gds $(C)/fill_timing \
 	  $(wildcard $(SIGNOFF_COMPACT_OUT)/parasitics) || status=1; \
+	$(FILL_TIMING_ENV) CLK_PERIOD=$(FAST_PERIOD) bash scripts/fill_timing.sh $(F)/final.def $(F)/final.gds \
+	  $(F)/fill_timing \
+	  $(wildcard $(SIGNOFF_FAST_OUT)/parasitics) || status=1; \
 	exit $$status
+
+# Clock arrival at the registers of each tree at the slow corner, on the extraction without fill of the last
+# make fill-timing: the spread that the plan bounds, measured on extracted parasitics
+.PHONY: clock-arrivals
+clock-arrivals:
+	@status=0; for folder in $(B) $(E) $(C) $(F); do \
+	  if [ ! -f $$folder/fill_timing/slow_nofill.spef ]; then echo "$$folder: no fill timing, run make fill-timing"; \
+	    status=1; continue; fi; \
+	  LIBS="$(SYNTH_LIBS)" LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" DEF=$$folder/final.def \
+	    SPEF=$$folder/fill_timing/slow_nofill.spef SDC=$(FUNC_SDC) \
+	    openroad -no_splash -no_init -threads $(THREADS) -exit flow/clock_arrivals.tcl > $$folder/clock_arrivals.log 2>&1 \
+	    || { tail $$folder/clock_arrivals.log; status=1; continue; }; \
+	  echo "$$folder"; sed -n '/^clock /,$$p' $$folder/clock_arrivals.log; \
+	done; exit $$status
 
 # Hold margins at the ports and SRAM inputs, and the slack and room of the late change's site, on the sign-off's
 # own parasitics of the last whole run
@@ -501,3 +524,129 @@ ir-budget:
 
 # Hand-off views of the derivative, whose timing models are compared with the late change's
 $(eval $(call revision_views,compact,$(COMPACT_RESULTS)/6_final.odb,$(C)/final.v,$(C)/final.def,$(C)/final.gds))
+
+# Fast grade
+# The late change's function at 115 MHz in release 1.0's outline: the patched sources are synthesized afresh at the
+# grade's period and laid out by the block's flow with the settings of flow/fast.mk. The constraints read the period
+# as CLK_PERIOD, and the grade's stages take the technology LEF's via resistance.
+FAST_RESULTS := $(F)/orfs/results/ihp-sg13g2/oropesa_isp/fast
+FAST_SETTINGS := flow/config.mk flow/fast.mk flow/layer_rc.tcl flow/fast_pin_places.txt
+FAST_PERIOD := $(shell sed -n 's/^export CLK_PERIOD = //p' flow/fast.mk)
+FAST_FILL :=
+ORFS_FAST := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/fast.mk) \
+        WORK_HOME=$(abspath $(F))/orfs FLOW_VARIANT=fast OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(LAYOUT_THREADS) \
+        SYNTH_NETLIST_FILES=$(abspath $(F))/synth/synth.v $(ORFS_ARGS)
+FAST_SNAPSHOT := $(addprefix $(F)/synth/rtl/,$(notdir $(RTL_SOURCES)))
+FAST_ENV := CLK_PERIOD=$(FAST_PERIOD) LAYER_PARASITICS_FILE=$(abspath flow/layer_rc.tcl) TECH_LEF=$(TECH_LEF)
+SIGNOFF_FAST_OUT ?= build/signoff/oropesa_isp_fast
+
+$(F)/%: export CLK_PERIOD := $(FAST_PERIOD)
+$(F)/%: export LAYER_PARASITICS_FILE := $(abspath flow/layer_rc.tcl)
+$(F)/%: export TECH_LEF := $(TECH_LEF)
+
+$(eval $(call synthesis_flow,$(F),$(ECO_RTL_SOURCES),eco-src,flow/fast.mk))
+$(eval $(call layout_flow,$(F),$(FAST_RESULTS),$(ORFS_FAST),$(FAST_SETTINGS),$(FAST_FILL)))
+
+# The late change's design description with the main clock at the grade's period, for the sign-off
+$(F)/design.json: eco-src flow/fast.mk scripts/grade_design.py
+	python3 scripts/grade_design.py $(ECO_SRC)/design.json $@ --clock clk --period $(FAST_PERIOD)
+
+.PHONY: fast-synth fast-floorplan fast-place fast-cts fast-grt fast-route fast-final fast-gds fast-picture \
+        fast-layout-picture fast-check-floorplan fast-early fast-timing signoff-fast fast-place-equivalence \
+        fast-equivalence fast-equivalence-bad fast-margins fast-design
+fast-synth: $(F)/synth/synth.v
+fast-floorplan: $(F)/floorplan.def
+fast-place: $(F)/placed.def
+fast-cts: $(F)/cts.def
+fast-grt: $(F)/grt.def
+fast-route: $(F)/routed.def
+fast-final: $(F)/final.def
+fast-gds: $(F)/final.gds
+fast-picture: $(F)/placed.png
+fast-layout-picture: $(F)/final.png
+fast-design: $(F)/design.json
+
+# Release 1.0's pin places, which the grade keeps
+.PHONY: pin-places
+pin-places: $(B)/final.def
+	python3 flow/pin_places.py $(B)/final.def flow/fast_pin_places.txt
+
+# Floorplan and scan targets in release 1.0's outline
+fast-check-floorplan: $(F)/placed.def
+	python3 scripts/check_floorplan.py $(F)/placed.def flow/config.mk flow/fast.mk
+
+fast-early: $(F)/placed.def $(F)/design.json
+	signoff run signoff/oropesa_isp_fast.toml -D eco_src=$(ECO_SRC) --early $(F)/placed.def --out build/signoff/fast_early
+
+# Setup and hold by clock after placement, at the grade's period
+fast-timing: $(F)/placed.def
+	$(call run_layout,flow/report_timing.tcl,$(FAST_ENV) STAGE=$(F)/placed.odb SDC=$(FUNC_SDC) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)",$(F)/placed_timing.log)
+	grep -E "^(clk|ft_clk|cfg_clk) " $(F)/placed_timing.log
+
+# The grade's netlists against the patched RTL; the same job must find the difference in the netlist with an
+# inverted acknowledge and against the base's RTL, whose threshold and ID differ
+fast-place-equivalence: $(F)/placed.def $(F)/synth/synth.v
+	$(call run_equivalence,$(F)/placed.v,$(F)/place_equivalence,0,$(FAST_SNAPSHOT),$(F)/synth)
+
+fast-equivalence: $(F)/final.def $(F)/synth/synth.v
+	$(call run_equivalence,$(F)/final.v,$(F)/equivalence,0,$(FAST_SNAPSHOT),$(F)/synth)
+
+fast-equivalence-bad: $(F)/final.def $(F)/synth/synth.v $(B)/synth/synth.v
+	$(call invert_ack,$(F)/final.v,$(F)/inverted_ack.v)
+	$(call run_equivalence,$(F)/inverted_ack.v,$(F)/equivalence_bad,1,$(FAST_SNAPSHOT),$(F)/synth)
+	$(call run_equivalence,$(F)/final.v,$(F)/equivalence_base_rtl,1,$(RTL_SNAPSHOT),$(B)/synth)
+
+signoff-fast: $(F)/final.gds $(F)/synth/synth.v $(F)/design.json eco-src
+	@status=0; \
+	signoff run signoff/oropesa_isp_fast.toml -D eco_src=$(ECO_SRC) -j $(THREADS) $(SIGNOFF_ARGS) \
+	  --out $(SIGNOFF_FAST_OUT) || status=1; \
+	bash scripts/scan_shift.sh $(F)/final.v $(F)/scan_shift || status=1; \
+	bash scripts/four_state.sh $(F)/final.v $(F)/four_state || status=1; \
+	python3 scripts/check_outline.py $(F)/floorplan.def $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --die-area 6531100 \
+	  || status=1; \
+	exit $$status
+
+# Hold margins at the ports and SRAM inputs, on the parasitics of the grade's last whole run
+fast-margins: $(F)/final.def
+	$(FAST_ENV) LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" DEF=$(F)/final.def SLOW_LIBS="$(SYNTH_LIBS)" \
+	  FAST_LIBS="$(FAST_LIBS)" SDC=$(FUNC_SDC) SIGNOFF_SPEF=$(SIGNOFF_FAST_OUT)/parasitics/fast_1p32V_m40C.spef \
+	  openroad -no_init -exit -threads $(THREADS) flow/hold_compare.tcl > $(F)/hold_margins.log 2>&1 \
+	  || { tail $(F)/hold_margins.log; exit 1; }
+	grep -v "^\[\|^read\|^OpenROAD\|^Features\|^This program\|^Components" $(F)/hold_margins.log
+
+# Hand-off views of the grade, whose constraints carry its period and whose timing models are compared with the
+# late change's
+$(VIEWS_DIR)/fast/%: export CLK_PERIOD := $(FAST_PERIOD)
+$(eval $(call revision_views,fast,$(FAST_RESULTS)/6_final.odb,$(F)/final.v,$(F)/final.def,$(F)/final.gds))
+
+# Timing of a layout at the grade's period without and with its fill extracted: worst slack by mode and corner,
+# every setup endpoint below +0.2 ns at the slow corner by unit and class, and the read slack of each SRAM
+# $(1): build folder, $(2): output folder
+define fast_period_timing
+$(FILL_TIMING_ENV) CLK_PERIOD=$(FAST_PERIOD) bash scripts/fill_timing.sh $(1)/final.def $(1)/final.gds $(2) \
+  || status=1; \
+for fill in nofill fill; do \
+  LIBS="$(SYNTH_LIBS)" LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" DEF=$(1)/final.def SDC=$(FUNC_SDC) \
+    SPEF=$(2)/slow_$$fill.spef CLK_PERIOD=$(FAST_PERIOD) SLACK_LIMIT=0.2 \
+    openroad -no_splash -no_init -threads $(THREADS) -exit flow/endpoint_slack.tcl \
+    > $(2)/endpoints_$$fill.log 2>&1 || { tail $(2)/endpoints_$$fill.log; status=1; }; \
+  python3 scripts/endpoint_classes.py $(2)/endpoints_$$fill.log > $(2)/classes_$$fill.txt || status=1; \
+  echo "$(2), slow corner, $$fill"; cat $(2)/classes_$$fill.txt; \
+done
+endef
+
+# The released layouts of the late change and the compact derivative at the grade's period
+FAST_RELEASED_OUT ?= build/fast_released
+.PHONY: fast-released-timing fast-endpoints
+fast-released-timing: $(E)/final.gds $(C)/final.gds
+	@status=0; \
+	$(call fast_period_timing,$(E),$(FAST_RELEASED_OUT)/eco); \
+	$(call fast_period_timing,$(C),$(FAST_RELEASED_OUT)/compact); \
+	exit $$status
+
+# The same endpoint tables of the grade's own layout
+fast-endpoints: $(F)/final.gds
+	@status=0; \
+	$(call fast_period_timing,$(F),$(F)/endpoints); \
+	exit $$status

@@ -21,6 +21,33 @@ proc ports {args} {
   return $names
 }
 
+# Pin places
+# A layout that keeps another's pins exactly names a file of that layout's pin places (PIN_PLACES). Each pin is
+# placed there, and the placer then leaves them as they are.
+if {[info exists ::env(PIN_PLACES)]} {
+  set places_file [open $::env(PIN_PLACES)]
+  set placed 0
+  foreach line [split [read $places_file] "\n"] {
+    if {[llength $line] != 6 || [string index $line 0] eq "#"} {
+      continue
+    }
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr placed
+  }
+  close $places_file
+  set signals 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$placed != $signals} {
+    utl::error FLW 946 "$placed pins placed from $::env(PIN_PLACES), for $signals signal ports."
+  }
+  return
+}
+
 # Bands and gaps from the placed macros, clear of their keep-outs
 set clear 12.0
 lassign [box_microns [unit_macro u_strip_buf 0]] north_west_left north_row_bottom north_west_right

@@ -9,7 +9,12 @@ foreach lib $::env(FAST_LIBS) {
 }
 read_db $::env(STAGE)
 read_sdc $::env(SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The platform's layer parasitics, unless a flow variant names its own
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 estimate_parasitics -placement
 
 # Worst and total negative slack of each clock's endpoints

@@ -143,11 +143,11 @@ views-check-bad: views-check-bad-base
 
 $(eval $(call revision_views,base,$(BASE_DATABASE),$(BASE_NETLIST),$(BASE_DEF),$(BASE_GDS)))
 
-# The two revisions' timing models, and the late change's against the compact derivative's, table by table at each
-# corner
+# The two revisions' timing models, and the late change's against the compact derivative's and the fast grade's,
+# table by table at each corner
 .PHONY: views-compare
 views-compare: views
-	@for pair in base:eco eco:compact; do first=$${pair%:*}; second=$${pair#*:}; \
+	@for pair in base:eco eco:compact eco:fast; do first=$${pair%:*}; second=$${pair#*:}; \
 	  for corner in $(VIEW_CORNERS); do echo "$$first and $$second, $$corner"; \
 	  python3 scripts/compare_views.py $(VIEWS_DIR)/$$first/oropesa_isp_$$corner.lib \
 	  $(VIEWS_DIR)/$$second/oropesa_isp_$$corner.lib || exit 1; done; done

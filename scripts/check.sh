@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # The project's test command: model, unit and block tests, the layout flow
 # through placement, equivalence, early sign-off and the floorplan targets, for
-# the block and for its compact derivative.
+# the block, its compact derivative and its fast grade.
 # A step that fails is a listed miss only when signoff/pending has a row
 # under its key; a listed step that passes fails too, so the list stays true.
 set -uo pipefail
@@ -52,6 +52,10 @@ step compact_place make compact-place
 step compact_equivalence make compact-place-equivalence
 step compact_early make compact-early
 step compact_floorplan make compact-check-floorplan
+step fast_place make fast-place
+step fast_equivalence make fast-place-equivalence
+step fast_early make fast-early
+step fast_floorplan make fast-check-floorplan
 
 echo
 echo "check: $failed failed, $misses listed misses"

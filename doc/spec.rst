@@ -339,6 +339,35 @@ keeps release 1.0's order of pins, so that the chip wires the same
 interfaces in the same order. *Floorplan and clocking* derives its
 floorplan.
 
+Fast grade
+----------
+
+The fast grade, ``oropesa_isp_fast``, is the late change for a faster
+version of the chip, whose pixel and memory fabric runs at 115 MHz. Its
+function is the late change's, from the same sources, and ``ID`` reads
+0x4F490101. It keeps release 1.0's outline, pins and pin order, ports,
+modes, layers and every port budget in ns. Only the main clock differs:
+
+=================== ==================== ====================
+quantity            block                fast grade
+=================== ==================== ====================
+``clk``             103 MHz, 9.708 ns    115 MHz, 8.695 ns
+crossing bound      9.708 ns             8.695 ns
+cycles a line       1,300                about 1,451
+cycles a block      208                  about 232
+=================== ==================== ====================
+
+Both periods are rounded down, so that the clock is never slower than its
+frequency. ``ft_clk`` stays at 133 MHz and ``cfg_clk`` at 25 MHz, and the
+register-port crossing keeps its bound of one main-clock period, which is
+now 8.695 ns.
+
+The sensor's line time is fixed in ns (12.62 us), so at 115 MHz a line
+takes about 1,451 cycles, 800 of them active. A band of 8 lines then allows
+about 232 cycles for each of its 50 blocks, against 208 at 103 MHz. The
+search at two engines needs about 176, so ``NUM_ENGINES`` stays at 2, and
+the block still accepts two pixels in every cycle of ``pix_valid``.
+
 Unit interfaces
 ---------------
 

@@ -128,8 +128,9 @@ $(1)/cts.def: $(1)/stamps/cts.hash
 	sed -n '1,/^Clock /p' $(1)/cts_timing.log | grep -v "^read\|^\[INFO\|^generated\|^Clock"
 
 # Global routing, judged before detailed routing
+# Only this stage's results go: a later stage whose inputs come out unchanged is not run again, and keeps its own.
 $(1)/grt.def: $(1)/stamps/grt.hash
-	rm -f $(2)/5_* $(2)/6_*
+	rm -f $(2)/5_1_*
 	$(3) do-5_1_grt
 	$$(call run_layout,flow/write_views.tcl,STAGE=$(2)/5_1_grt.odb VIEWS=$(1)/grt,$(1)/grt.log)
 	$$(call STAGE_TIMING,$(1)/grt.odb,global_routing,$(1)/grt_timing.log)

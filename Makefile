@@ -321,7 +321,7 @@ margins: $(B)/final.def
 	  SDC=$(FUNC_SDC) SIGNOFF_SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
 	  openroad -no_init -exit -threads $(THREADS) flow/hold_compare.tcl > $(B)/hold_margins.log 2>&1 \
 	  || { tail $(B)/hold_margins.log; exit 1; }
-	LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" DEF=$(B)/final.def SLOW_LIBS="$(SYNTH_LIBS)" SDC=$(FUNC_SDC) \
+	LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" DEF=$(B)/final.def LIBS="$(SYNTH_LIBS)" SDC=$(FUNC_SDC) \
 	  SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 	  openroad -no_init -exit -threads $(THREADS) flow/eco_site_report.tcl > $(B)/eco_site.log 2>&1 \
 	  || { tail $(B)/eco_site.log; exit 1; }

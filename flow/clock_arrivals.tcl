@@ -1,20 +1,8 @@
 # Clock arrival at every register and macro clock pin of each clock, at one corner, on given parasitics. The spread
-# of arrivals at the registers is the tree's skew, as the plan bounds it; macro clock pins are clocked early on
+# of arrivals at the registers is the skew of the tree on those parasitics; macro clock pins are clocked early on
 # purpose and counted apart.
 
-foreach lib $::env(LIBS) {
-  read_liberty $lib
-}
-foreach lef $::env(LEFS) {
-  read_lef $lef
-}
-read_def $::env(DEF)
-read_spef $::env(SPEF)
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-suppress_message STA 1010
+source [file join [file dirname [info script]] timing_session.tcl]
 
 puts [format "%-8s %-9s %6s %9s %9s %9s" clock sinks count earliest latest spread]
 foreach clock {clk ft_clk cfg_clk} {

@@ -1,19 +1,7 @@
 # Setup slack of the best register's load and compare paths, and room for the late change around the best-candidate logic
 
 # Design at the slow corner
-foreach lib $::env(SLOW_LIBS) {
-  read_liberty $lib
-}
-foreach lef $::env(LEFS) {
-  read_lef $lef
-}
-read_def $::env(DEF)
-read_spef $::env(SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
-# The clk to cfg_clk crossing is bounded in the SDC, so the timer's note that the two share no period is dropped
-suppress_message STA 1010
+source [file join [file dirname [info script]] timing_session.tcl]
 report_worst_slack -max -digits 3
 
 # Best-candidate registers and engine 0's SAD registers

@@ -14,6 +14,7 @@ CLASSES = [
     ("SAD engines", r"g_engine|u_sad_engine", r"g_engine|u_sad_engine"),
     ("search control", r"u_motion_search", r"u_motion_search"),
     ("clock-gate enables", r"", r"_gate\b|_gate\.|u_cell/GATE|/GATE$"),
+    ("strip-buffer writes to the AXI manager", r"u_strip_buf", r"u_axi_mgr"),
     ("AXI ports", r"^axi_|u_axi_mgr", r"^axi_|u_axi_mgr"),
     ("feedthrough", r"^ft_|u_ft_pipe", r"^ft_|u_ft_pipe"),
     ("pixel and stream ports", r"^(pix|rgb|ir)_", r"^(pix|rgb|ir)_"),

@@ -518,10 +518,11 @@ signoff-compact: $(C)/final.gds $(C)/synth/synth.v eco-src
 	  --die-area 5224871 || status=1; \
 	exit $$status
 
-# Static IR drop of the derivative's last whole run against the plan's own budget of 1.5% a rail, which is half of
-# the specification's limit that the sign-off checks
+# Static IR drop of the derivative's and the fast grade's last whole runs against the plan's own budget of 1.5% a
+# rail, which is half of the specification's limit that the sign-off checks
 ir-budget:
 	python3 scripts/ir_budget.py $(SIGNOFF_COMPACT_OUT)/ir --budget 1.5
+	python3 scripts/ir_budget.py $(SIGNOFF_FAST_OUT)/ir --budget 1.5
 
 # Hand-off views of the derivative, whose timing models are compared with the late change's
 $(eval $(call revision_views,compact,$(COMPACT_RESULTS)/6_final.odb,$(C)/final.v,$(C)/final.def,$(C)/final.gds))

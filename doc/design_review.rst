@@ -212,3 +212,73 @@ The plan's section on the compact derivative was read again against the requirem
        the limits. The plan's 1.5% is checked apart.
      - sign-off ``ir`` on the derivative against 3%; ``make ir-budget``
        against 1.5%
+
+Fast grade
+----------
+
+The plan's section on the fast grade was read against the requirements, the whole plan, the grade's limits and the
+released layouts' run records, with cases worked at 8.695 ns. Each finding changed the plan. The first was then
+measured, and its cause turned out to be another than the one given: the plan and this table say what was seen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 7 32 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Repair at the new period would not reach the binding paths. The
+       late change reads +1.58 ns in the flow's final timing, +1.155 ns in
+       the sign-off and +0.671 ns with the fill, so at 8.695 ns the flow
+       would read +0.57 ns and repair nothing while the filled layout
+       misses by about 0.34 ns. The cause was given as the via resistance.
+       Measured, the flow's via figures (a tenth of the technology LEF's)
+       account for 0.01 ns; the 0.43 ns is the sign-off's slow-corner
+       capacitance, 1.12 times the nominal extraction that the flow times.
+     - high
+     - The grade's flow takes the sign-off's capacitance scale at each
+       corner and the LEF's via resistance (``flow/layer_rc.tcl``), and
+       repairs with a setup margin of 0.5 ns for the fill. Runs are judged
+       by the sign-off's slack and the filled timing.
+     - ``runs/fast.rst``: the late change timed both ways; the flow's
+       slack, the sign-off's ``setup_slack_ns`` and the filled setup of
+       each layout of the grade
+   * - F2
+     - The binding paths were taken from one layout. The compact
+       derivative's worst filled path runs from the search's window select
+       (``select_row``) to an engine's candidate register (``picked``) at
+       -0.23 ns at 8.695 ns, which no lever of the plan touched.
+     - medium
+     - Both released layouts timed with the fill at 8.695 ns, every
+       endpoint below +0.2 ns listed by unit and class; the window select
+       and its levers added to the plan.
+     - ``make fast-released-timing`` and ``make fast-endpoints``: endpoint
+       tables of both released layouts and of the grade
+   * - F3
+     - SRAM read margin overstated: 8.695 - 7.67 - 0.3 - 0.35 leaves about
+       0.4 ns before the macro clock advance, not 0.6, and the advance does
+       nothing for the other named paths.
+     - low
+     - Figure corrected; the advance is kept and is no lever for the
+       other paths.
+     - read slack of all nine SRAMs at 8.695 ns in the endpoint tables;
+       hold at ``A_DIN`` and ``A_ADDR`` at the fast corner
+       (``make fast-margins``)
+   * - F4
+     - A period of 8.696 ns passes 114.995 MHz.
+     - low
+     - 8.695 ns, rounded down, in the limits, the constraints and the plan.
+     - ``period_ns`` and ``max_delays_ns`` of the grade's sign-off
+   * - F5
+     - The fill lever had no figure. Fill at 1.0 um instead of 0.6 um from
+       a lone Metal2 wire wins at most about 0.2 ns of the fill's 0.48 ns,
+       and every treated net takes fill out of windows that must stay
+       inside the kit's density rules.
+     - medium
+     - The lever is given a spacing, a net list and a budget per window in
+       the plan, and is kept in reserve: the grade's first layouts met
+       setup with the fill by 0.2 ns or more without it.
+     - ``make density`` and ``make fill-timing`` on the grade

@@ -158,7 +158,8 @@ DRC rules with no waiver and leaves the density deck out, as the sign-off does
 for a block by default. ``make density`` runs the sign-off's DRC check again
 on each revision's filled GDS with the kit's density deck added (the
 configurations ``oropesa_isp_density`` and ``oropesa_isp_eco_density``, and
-``oropesa_isp_compact_density`` for the compact derivative), where
+``oropesa_isp_compact_density`` and ``oropesa_isp_fast_density`` for the
+compact derivative and the fast grade), where
 TM2.c is the one rule listed as open, and prints the deck's global figure for
 each layer. Activ and GatPoly need no fill, since the decap cells in the rows
 bring Activ to 38.0% (35% to 55%, every 800 um window between 36.8% and 40.6%)
@@ -524,3 +525,100 @@ Slack in ns, worst over all three clocks, from the compact part of ``make fill-t
 layout is that of commit 73d4bca with the denser Metal2 fill. Every check stays met with the fill. The worst setup
 path with fill is in the motion search (``u_motion_search.select_row[3]`` to ``g_engine[1].u_sad_engine.picked[49]``), at
 +0.785 ns; the worst hold stays at an SRAM data input (``u_strip_buf.u_sram[2]`` ``A_DIN[11]``), at +0.075 ns.
+
+Fast grade
+----------
+
+``oropesa_isp_fast`` is the late change's function at 115 MHz: the same module name, ports, registers and ``ID``
+(0x4F490101) as the late-change revision, in release 1.0's outline and with every pin at release 1.0's place, laid
+out anew. Its views are in ``build/views/fast`` (``make views``), and its constraints set ``clk`` to 8.695 ns and
+the register-port crossing to the same bound. ``ft_clk`` and ``cfg_clk`` and every port budget are the block's.
+
+=============================== ==================================================================================
+item                            fast grade
+=============================== ==================================================================================
+die                             3015.36 x 2165.94 um (6,531,089 um2), release 1.0's
+pins                            release 1.0's places, layers and sizes (``flow/fast_pin_places.txt``)
+supply                          release 1.0's grid and feed points
+static IR drop                  0.18% VDD, 0.21% VSS at 76.04 mW (typical, workload activity at 115 MHz)
+worst setup, hold               +0.781 ns (slow), +0.076 ns (fast) over both modes, at 8.695 ns
+=============================== ==================================================================================
+
+Setup at 115 MHz by interface, at the slow corner on the sign-off's extraction, without and with the fill
+(``make fast-endpoints``). The block's share of each ``clk`` port path is 1.013 ns shorter than at 103 MHz
+(*Floorplan and clocking*, Fast grade):
+
+=================== ============= ============= =========================
+interface           no fill (ns)  fill (ns)     inside the block (ns)
+=================== ============= ============= =========================
+pixel input         +1.708        +1.544        4.495
+``pix_ready``       +2.056        +1.676        4.495
+RGB and IR outputs  +2.144        +1.674        3.995
+RGB and IR ready    +1.589        +1.373        3.995
+AXI4 inputs         +0.880        +0.805        3.095
+AXI4 outputs        +1.344        +1.223        3.095
+feedthrough         +1.444        +1.266        3.892 (``ft_clk``)
+register port       +15.000       +14.813       18.8 (``cfg_clk``)
+=================== ============= ============= =========================
+
+The ``ft_clk`` and ``cfg_clk`` rows are the worst of all paths of those clocks. Hold margins at the ports, on the
+fast-corner parasitics of the grade's whole sign-off run (``make fast-margins``), as for the block above:
+
+=================== ====================== ======================= ===============================
+interface           inputs (ns)            outputs (ns)            worst path
+=================== ====================== ======================= ===============================
+pixel input         +0.323                 +0.660                  ``pix_valid``, ``pix_ready``
+RGB and IR          +0.136                 +0.221                  ``rgb_ready``, ``rgb_data[39]``
+AXI4                +0.113                 +0.234                  ``axi_rdata[22]``, ``axi_rready``
+feedthrough         +0.205                 +0.379                  ``ft_in_ctrl[19]``,
+                                                                   ``ft_out_data[24]``
+register port       +0.442                 +0.472                  ``cfg_req``, ``cfg_rdata[2]``
+scan                +0.288                 +0.207                  ``scan_in[5]``, ``scan_out[2]``
+=================== ====================== ======================= ===============================
+
+Inside the block the tightest hold is at the SRAM data inputs, +0.076 ns at ``u_strip_buf.u_sram[4]``
+``A_DIN[21]``, and +0.081 ns at the address pins (``B_ADDR`` of ``u_ir_diff.u_sram[1]``).
+
+The timing models are not the late change's. ``make views-compare`` finds 292, 267 and 218 of the 2,369 tables
+with other index points at the slow, typical and fast corners, and values up to 1.45 ns apart at the slow corner,
+the largest on the setup constraint of ``pix_eol``, so a chip that takes the grade times it with the grade's own
+models.
+
+The grade's power with the workload's activity at 115 MHz is 76.04 mW at the typical corner, against 67.29 mW for
+the late change at 103 MHz: 60.38 mW internal, 15.47 mW switching and 0.19 mW leakage, of which the clock trees
+take 18.03 mW and the SRAMs 11.75 mW. That is 13% more for 12% more clock. The figures are the sign-off's, from the
+grade's whole run (``runs/fast.rst``).
+
+The grade's metal fill is drawn by the same script with the block's settings, so its layers reach the block's
+figures. The fast part of ``make density`` (``signoff/oropesa_isp_fast_density.toml``, at commit a145522) gives every
+rule of the kit's density deck passing but TM2.c, as for the block, with these global figures:
+
+======== ======== ======== ======== ======== ======== ======== ========= =========
+Activ    GatPoly  Metal1   Metal2   Metal3   Metal4   Metal5   TopMetal1 TopMetal2
+======== ======== ======== ======== ======== ======== ======== ========= =========
+38.02%   26.60%   41.13%   40.97%   42.59%   47.04%   46.17%   33.43%    0.00%
+======== ======== ======== ======== ======== ======== ======== ========= =========
+
+The fill's own window report puts the lowest 800 um window of Metal2 at 28.5% after fill.
+
+``make fill-timing`` times the grade as for the block above, at 8.695 ns. Its metal fill is the block's, 798,122
+rectangles:
+
+======== ====== ====== ============= ============= ========
+corner   mode   check  no fill       fill          change
+======== ====== ====== ============= ============= ========
+slow     func   setup  +0.781        +0.805        +0.024
+slow     func   hold   +0.193        +0.257        +0.064
+slow     shift  setup  +2.433        +2.098        -0.336
+slow     shift  hold   +0.193        +0.257        +0.064
+fast     func   setup  +2.197        +2.170        -0.027
+fast     func   hold   +0.076        +0.095        +0.019
+fast     shift  setup  +6.194        +6.089        -0.105
+fast     shift  hold   +0.076        +0.095        +0.019
+======== ====== ====== ============= ============= ========
+
+Slack in ns, worst over all three clocks, from ``make fill-timing`` at commit a145522. The worst setup path
+without fill is an SRAM read (``u_strip_buf.u_sram[1]`` ``A_DOUT[1]`` to ``read_data[65]``), and with fill the AXI
+write-ready input into ``u_axi_mgr.axi_wdata[63]``. That read's slack rises with the fill, from +0.781 to +0.850 ns.
+The fill loads the clock nets as well as the data nets, so a path's slack can rise where its capture clock is
+slowed more than its launch; the path itself was not broken down.

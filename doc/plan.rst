@@ -402,3 +402,152 @@ Synthesis of the late change's sources gives 61,364 cells, as for release 1.0's 
 overheads the plan expects about 70,000 after placement and 72,900 after routing. The flow's counts
 (``flow/count_cells.py``, without fill and tap cells) were 69,968 after placement, 71,951 after the clock tree and
 72,542 after routing.
+
+Fast grade
+----------
+
+The fast grade, ``oropesa_isp_fast``, runs the late change at 115 MHz (8.695 ns) in release 1.0's outline, with
+release 1.0's macro rows, power grid and pins. The sources are the late change's and are synthesized afresh at the
+new period. The flow is the block's with the settings of ``flow/fast.mk``: the period, the parasitics of
+``flow/layer_rc.tcl``, a setup margin and the pin places. Every port budget keeps its figure in ns, so the block's
+share of each ``clk`` port path shrinks by the 1.013 ns that the period loses:
+
+=============== ========= ======== =========== =============== ============
+interface       clock     period   uncertainty budget in, out  left inside
+=============== ========= ======== =========== =============== ============
+pixel input     clk       8.695    0.3         3.9             4.495
+RGB and IR      clk       8.695    0.3         4.4             3.995
+AXI4            clk       8.695    0.3         5.3             3.095
+feedthrough     ft_clk    7.518    0.226       3.4             3.892
+register port   cfg_clk   40.0     1.2         20.0            18.8
+=============== ========= ======== =========== =============== ============
+
+The register-port crossing is bounded to one main-clock period, 8.695 ns. The shift mode is unchanged.
+
+Why the flow reads high
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's late change reads +1.58 ns in the flow's final timing, +1.155 ns in the sign-off and +0.671 ns with
+the fill extracted. We timed its final layout both ways to find the 0.43 ns between the first two. The flow's
+platform gives each via 2 ohms, a tenth of the technology LEF's 20 ohms, which the sign-off takes. With the LEF's
+figure the flow's extracted slack moves from +1.58 to +1.57 ns, and at 8.695 ns from +0.57 to +0.56 ns, so the via
+resistance is not the cause. The sign-off times the slow corner with every extracted capacitance 1.12 times the
+nominal one (its note: the rules are nominal only, and max and min RC are 1.12 and 0.88 times their capacitance).
+The flow times the nominal extraction at both corners. The sign-off's own extraction read at the nominal
+capacitance gives +0.570 ns at 8.695 ns, the flow's figure, and at 1.12 times it +0.142 ns, the sign-off's. The
+capacitance scale is the whole difference.
+
+The grade's flow therefore gives each corner the platform's wire figures with the sign-off's capacitance scale, 1.12
+at the slow corner and 0.88 at the fast one, and the LEF's via resistance, in every estimate that placement, the
+clock tree, repair and global routing use. On release 1.0's global-routing database the slow-corner slack so
+estimated falls from +1.73 to +0.70 ns. The flow's extraction after routing stays nominal, so its final figure is
+read beside the sign-off's and the filled one, never alone.
+
+The fill is not seen by the flow at all. At 8.695 ns it takes 0.484 ns of setup from the late change and 0.238 ns
+from the compact derivative. Repair of the grade keeps a setup margin of 0.5 ns (``SETUP_SLACK_MARGIN``), the larger
+of the two.
+
+Released layouts at 8.695 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both released layouts were timed at 8.695 ns on the sign-off's extraction, without and with their fill
+(``make fast-released-timing``), while the grade's first layout ran. Setup at the slow corner and hold at the fast one, functional
+mode:
+
+======================== ============= ============= ============= =============
+layout                   setup,        setup,        hold,         hold,
+                         no fill       fill          no fill       fill
+======================== ============= ============= ============= =============
+late change (release     +0.142        -0.342        +0.078        +0.082
+1.0's outline)
+compact derivative       +0.011        -0.228        +0.053        +0.075
+======================== ============= ============= ============= =============
+
+Few endpoints lie near the worst. Without fill one endpoint of each layout is below +0.2 ns, and with fill 40 of
+the late change's and 20 of the compact derivative's. By class, with fill:
+
+=========================================== ============= ============= ============================================
+class                                       late change   compact       worst path
+=========================================== ============= ============= ============================================
+strip-buffer read and luma binning          26, -0.342    13, -0.200    ``read_data`` to ``u_luma_blocks.lb_data``
+search window select to the engines         none          7, -0.228     ``select_row`` to an engine's ``picked``
+strip-buffer writes to the AXI manager      14, +0.019    none          ``u_write_stream.queue_head`` to
+                                                                        ``u_axi_mgr.write_outstanding``
+=========================================== ============= ============= ============================================
+
+Each entry gives the endpoints below +0.2 ns and the worst slack. Every other class keeps more than +0.2 ns with
+fill. Its worst slack, late change and compact derivative:
+
+=========================== ============= =============
+class                       late change   compact
+=========================== ============= =============
+SRAM reads, nine macros     +0.80         +0.59
+best-candidate update       +2.47         +2.94
+clock-gate enables          +2.70         +2.61
+AXI inputs                  +0.58         +0.49
+AXI outputs                 +0.92         +0.67
+pixel input                 +1.01         +1.32
+RGB and IR outputs          +1.78         +1.38
+``ft_clk``                  +1.49         +1.25
+=========================== ============= =============
+
+The SRAM read leaves 8.695 - 7.67 - 0.3 - 0.35 = 0.375 ns before the macro clock advance. The advance of 0.60 to
+0.76 ns, which the flow builds for hold, adds to it, and the nine read paths keep +0.59 to +1.37 ns at 8.695 ns. The
+advance moves only macro clock pins, so it gains nothing on the other classes. Hold into ``A_DIN`` and ``A_ADDR`` at
+the fast corner is repaired afresh on the grade's tree and measured by ``make fast-margins``.
+
+Budgets and levers
+~~~~~~~~~~~~~~~~~~
+
+A class whose filled slack is below zero at 8.695 ns must gain that much and keep the margin of the flow's estimates.
+We take the levers in order of cost and count on each as follows:
+
+================================== ========== ======================================== ===================
+class                              to gain    lever                                    expected gain
+================================== ========== ======================================== ===================
+strip-buffer read and luma         0.34 ns    repair on the sign-off's capacitance      0.5 ns or more
+binning                                       with a margin of 0.5 ns; the binning
+                                              logic placed by timing beside the strip
+                                              buffer's pins
+search window select to the        0.23 ns    the same repair; duplicated select       0.5 ns or more
+engines                                       drivers by the repair's rebuffering
+strip-buffer writes to the AXI     none       the same repair                          kept above 0.2 ns
+manager, AXI inputs
+SRAM reads                         none       the capture regions and the macro        none needed
+                                              clock advance as built
+fill near the worst nets           reserve    1.0 um from the nets of the worst         at most 0.2 ns
+                                              paths instead of 0.6 um
+one more engine stage (RTL)        reserve    a second patch, ``ID`` 0x4F490102        about half the
+                                                                                       path that it cuts
+================================== ========== ======================================== ===================
+
+The fill lever has a spacing, a net list and a budget. Fill 1.0 um from a lone Metal2 wire instead of 0.6 um adds
+0.037 fF/um instead of 0.066 fF/um (*Integration notes*, Fill), so it wins at most about 0.2 ns of a path's fill
+cost. The nets to treat are those of the filled endpoints below +0.2 ns, about 40 nets of the luma binning and the
+window select. Each um of treated net gives up about 0.8 um2 of Metal2 fill, and an 800 um window of 640,000 um2
+loses one point of density for every 8 mm of treated net. The fill's window report gives the grade's worst Metal2
+window 28.5% after fill, so keeping it at 26% or more leaves about 20 mm of treated net in that window.
+
+The register lever is the last: a second patch on the late change's sources, applied to a copy, with its own
+``ID``. One more engine stage costs one drain cycle a block (about 182 of the 232 cycles a block at 115 MHz), keeps
+two pixels a cycle and leaves the vector hand-off within 5 cycles. It is taken only where a report shows a path that
+the other levers cannot close.
+
+The first two levers closed the grade (``runs/fast.rst``): its sign-off reads +0.78 ns and its filled timing +0.81
+ns, no endpoint lies below +0.2 ns with fill, and neither the fill lever nor the register lever was taken. The
+grade's fill is release 1.0's, and its RTL is the late change's.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built by the block's script with the same bound of 0.15 ns a tree. The tree builder gave ``clk`` 119.9
+ps, ``ft_clk`` 9.0 ps and ``cfg_clk`` 5.6 ps at the slow corner on placement parasitics. On the sign-off's
+extraction at the slow corner, the registers' clock arrivals spread further (``make clock-arrivals``): figures are
+in ``runs/fast.rst``.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power grows with the clock, about 75 mW typical against 67.3 mW, and the static IR drop to about 0.3% a
+rail, within the specification's 3% and the plan's 1.5%. The sign-off measures both with the workload's activity at
+115 MHz.

@@ -38,11 +38,21 @@ compact-min-drive   global    +1.51, +1.49    0, 0              +0.10 (0)       
                     route
 compact-min-drive   routed    +1.60, +1.51    0, 0              +0.06 (0)         73 edges 0        3.50 of 5.12 mm2
 compact-clean       routed    +1.60, +1.51    0, 0              +0.06 (0)         73 edges 0        3.50 of 5.12 mm2
+fast-pin-order      global    +0.31, +1.29    0, 0              +0.06 (0)         8 edges  not run  3.52 of 6.42 mm2
+                    route
+fast-pin-order      routed    +0.40, +1.57    0, 0              +0.06 (0)         8 edges  not run  not read
+fast-pin-places     placement +0.24, +1.51    0, 0              -0.27 (-7.00)     0.094    none     not read
+fast-pin-places     global    +0.70, +1.21    0, 0              +0.09 (0)         6 edges  not run  3.53 of 6.42 mm2
+                    route
+fast-pin-places     routed    +0.75, +1.50    0, 0              +0.07 (0)         6 edges  0        3.53 of 6.42 mm2
+fast-clean          routed    +0.75, +1.50    0, 0              +0.07 (0)         6 edges  0        3.53 of 6.42 mm2
 =================== ========= =============== ================= ================= ======== ======== ==================
 
 The cell area includes the macros (2.15 mm2). Global-route rows give the flow's timing after global routing, with the
 clock trees and hold repair in, and the edges over the router's adjusted capacity. The ``compact-*`` rows are the
-compact derivative's (``compact.rst``), at the slow corner for setup and the fast corner for hold. ``cfg_clk`` meets setup by 15 ns or more and hold in every run.
+compact derivative's (``compact.rst``), at the slow corner for setup and the fast corner for hold. The ``fast-*``
+rows are the fast grade's at 8.695 ns (``fast.rst``), on the grade's layer parasitics; its sign-off and filled
+figures are in that record. ``cfg_clk`` meets setup by 15 ns or more and hold in every run.
 
 ========================================= ================================================================
 record                                    runs
@@ -63,6 +73,9 @@ record                                    runs
                                           and sign-off; compact-clean: ``make signoff-compact`` in one piece
                                           from a clean checkout, compact-min-drive's layout rebuilt with the
                                           denser Metal2 fill
+``fast.rst``                              fast-pin-order, fast-pin-places: the fast grade's layouts, the flow's
+                                          optimism and the released layouts at 8.695 ns; fast-clean:
+                                          ``make signoff-fast`` in one piece from a clean checkout
 ``release.rst``                           release: the late change with its revision field, both revisions' sign-off;
                                           clean-checkout: ``make signoff`` in one piece, both layouts rebuilt byte for byte
 ========================================= ================================================================

@@ -308,3 +308,32 @@ off in release 1.0: the final DEF files and netlists of both hash equal to those
 every change of the shared scripts, and their GDS, rebuilt after the fill script took ``--dense``, equal the
 earlier ones record by record but the header dates (Density and fill, above).
 
+
+Skew of the ``ft_clk`` tree
+---------------------------
+
+The flow's final report gives ``ft_clk`` 0.633 ns of skew. That figure is the timer's clock skew report, which takes
+the earliest arrival at the fast corner with the early derate (0.388 ns at a south-slice register) and the latest
+at the slow corner with the late derate (1.021 ns at a north-slice register), so it spans two corners and both
+derates and is no tree's skew. The plan bounds each tree's skew to 0.15 ns, measured as the tree builder measures
+it: at the slow corner, on one set of parasitics.
+
+``flow/clock_arrivals.tcl`` takes the clock arrival at every register clock pin of each clock at one corner. On the
+released layout, with the sign-off's extraction at the slow corner (the extraction without fill of
+``make fast-released-timing``, whose resistances and capacitances do not depend on the period), it gave:
+
+=========== =========== ============ ============ ============ ================================
+clock       registers   earliest, ns latest, ns   spread, ns   tree builder's skew, placement
+=========== =========== ============ ============ ============ ================================
+``clk``     11,587      2.092        2.300        0.208        135.1 ps
+``ft_clk``  640         1.033        1.073        0.040        25.4 ps
+``cfg_clk`` 86          0.866        0.903        0.037        5.6 ps
+=========== =========== ============ ============ ============ ================================
+
+The ``ft_clk`` tree is inside the bound by either figure, so release 1.1's feedthrough paths are as signed off, and
+its layout did not change. The ``clk`` tree is inside the bound by the tree builder's figure, the one the plan
+names, but its registers' arrivals spread by 0.208 ns on extracted parasitics. The same script gave release 1.0's
+late change 0.310 ns for ``clk``, 0.030 ns for ``ft_clk`` and 0.015 ns for ``cfg_clk``, and release 1.0's tree
+builder gave its ``clk`` tree 162.5 ps, over the bound. The sign-off's clocks check, which holds the port registers
+to 3% of the period or 500 ps of their mean arrival, passed on both releases. Both figures are listed among the
+releases' open items.

@@ -300,18 +300,53 @@ fill-timing: $(B)/final.gds $(E)/final.gds $(C)/final.gds $(F)/final.gds
 	  $(wildcard $(SIGNOFF_FAST_OUT)/parasitics) || status=1; \
 	exit $$status
 
-# Clock arrival at the registers of each tree at the slow corner, on the extraction without fill of the last
-# make fill-timing: the spread that the plan bounds, measured on extracted parasitics
+# Clock arrivals at each design's registers and macro clock pins at both corners (flow/clock_arrivals.tcl). A design
+# is measured on the sign-off's parasitics of its last whole run where that run read this same DEF (the DEF's hash in
+# its report.json), else on the extraction without fill that make fill-timing leaves. The fast grade, at its own
+# period, also writes its clk registers and tree cells at each corner and their picture at the slow corner.
+# The fast grade's trees are held to the plan's bound and its SRAM clock pins to their lead, unless signoff/pending
+# lists the miss
+CLOCK_SPREAD_BOUND := 0.15
+CLOCK_PENDING ?= signoff/pending
+CLOCK_ARRIVAL_DESIGNS = $(B):$(SIGNOFF_OUT) $(E):$(SIGNOFF_ECO_OUT) $(C):$(SIGNOFF_COMPACT_OUT) $(F):$(SIGNOFF_FAST_OUT)
+SAME_DEF_AS_SIGNOFF = python3 -c 'import hashlib, json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
+  sys.exit(0 if inputs.get(sys.argv[2]) == hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() else 1)'
 .PHONY: clock-arrivals
 clock-arrivals:
-	@status=0; for folder in $(B) $(E) $(C) $(F); do \
-	  if [ ! -f $$folder/fill_timing/slow_nofill.spef ]; then echo "$$folder: no fill timing, run make fill-timing"; \
-	    status=1; continue; fi; \
-	  LIBS="$(SYNTH_LIBS)" LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" DEF=$$folder/final.def \
-	    SPEF=$$folder/fill_timing/slow_nofill.spef SDC=$(FUNC_SDC) \
-	    openroad -no_splash -no_init -threads $(THREADS) -exit flow/clock_arrivals.tcl > $$folder/clock_arrivals.log 2>&1 \
-	    || { tail $$folder/clock_arrivals.log; status=1; continue; }; \
-	  echo "$$folder"; sed -n '/^clock /,$$p' $$folder/clock_arrivals.log; \
+	@status=0; for pair in $(CLOCK_ARRIVAL_DESIGNS); do \
+	  folder=$${pair%%:*}; signoff=$${pair#*:}; \
+	  if $(SAME_DEF_AS_SIGNOFF) $$signoff/report.json $$folder/final.def 2>/dev/null; then \
+	    slow=$$signoff/parasitics/slow_1p08V_125C.spef; fast=$$signoff/parasitics/fast_1p32V_m40C.spef; \
+	    source="the sign-off's parasitics of its last whole run, $$signoff"; \
+	  elif [ -f $$folder/fill_timing/slow_nofill.spef ] && [ -f $$folder/fill_timing/fast_nofill.spef ]; then \
+	    slow=$$folder/fill_timing/slow_nofill.spef; fast=$$folder/fill_timing/fast_nofill.spef; \
+	    source="the extraction without fill, $$folder/fill_timing"; \
+	  else \
+	    echo "$$folder: the sign-off's last run read another DEF and there is no fill timing, run make fill-timing"; \
+	    status=1; continue; \
+	  fi; \
+	  period=; [ $$folder = $(F) ] && period=$(FAST_PERIOD); \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs="$(SYNTH_LIBS)"; spef=$$slow; else libs="$(FAST_LIBS)"; spef=$$fast; fi; \
+	    tsv=; tree=; \
+	    if [ $$folder = $(F) ]; then \
+	      tsv=$$folder/clock_arrivals_$$corner.tsv; tree=$$folder/clock_tree_$$corner.tsv; rm -f $$tsv $$tree; \
+	    fi; \
+	    env $${period:+CLK_PERIOD=$$period} LIBS="$$libs" LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	      DEF=$$folder/final.def SPEF=$$spef SDC=$(FUNC_SDC) ARRIVALS_TSV=$$tsv CLOCK_TREE_TSV=$$tree \
+	      openroad -no_splash -no_init -threads $(THREADS) -exit flow/clock_arrivals.tcl \
+	      > $$folder/clock_arrivals_$$corner.log 2>&1 || { tail $$folder/clock_arrivals_$$corner.log; status=1; continue; }; \
+	    echo "$$folder, $$corner corner, on $$source"; sed -n '/^clock /,$$p' $$folder/clock_arrivals_$$corner.log; \
+	    if [ $$folder = $(F) ]; then \
+	      python3 scripts/clock_bounds.py $$folder/clock_arrivals_$$corner.log --corner $$corner \
+	        --spread $(CLOCK_SPREAD_BOUND) --key clock-arrivals.oropesa_isp_fast --pending $(CLOCK_PENDING) || status=1; \
+	    fi; \
+	  done; \
+	  if [ $$folder = $(F) ] && [ -s $$folder/clock_arrivals_slow.tsv ]; then \
+	    $(PYTHON_EXE) scripts/clock_picture.py $$folder/final.def $$folder/clock_arrivals_slow.tsv \
+	      $$folder/clock_arrivals.png --tree $$folder/clock_tree_slow.tsv --title "FAST GRADE CLK ARRIVAL, SLOW CORNER" \
+	      || status=1; \
+	  fi; \
 	done; exit $$status
 
 # Hold margins at the ports and SRAM inputs, and the slack and room of the late change's site, on the sign-off's
@@ -532,7 +567,8 @@ $(eval $(call revision_views,compact,$(COMPACT_RESULTS)/6_final.odb,$(C)/final.v
 # grade's period and laid out by the block's flow with the settings of flow/fast.mk. The constraints read the period
 # as CLK_PERIOD, and the grade's stages take the technology LEF's via resistance.
 FAST_RESULTS := $(F)/orfs/results/ihp-sg13g2/oropesa_isp/fast
-FAST_SETTINGS := flow/config.mk flow/fast.mk flow/layer_rc.tcl flow/fast_pin_places.txt
+FAST_SETTINGS := flow/config.mk flow/fast.mk flow/layer_rc.tcl flow/fast_pin_places.txt flow/clock_regions.tcl \
+                 flow/clock_region_roots.tcl flow/clock_trunk.tcl flow/clock_pads.tcl flow/spare_cells.tcl
 FAST_PERIOD := $(shell sed -n 's/^export CLK_PERIOD = //p' flow/fast.mk)
 FAST_FILL :=
 ORFS_FAST := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/fast.mk) \
@@ -548,6 +584,126 @@ $(F)/%: export TECH_LEF := $(TECH_LEF)
 
 $(eval $(call synthesis_flow,$(F),$(ECO_RTL_SOURCES),eco-src,flow/fast.mk))
 $(eval $(call layout_flow,$(F),$(FAST_RESULTS),$(ORFS_FAST),$(FAST_SETTINGS),$(FAST_FILL)))
+
+# Clock balance on the routed layout: each round extracts it as the sign-off does and pads the large branches of the
+# main clock's trees that come out early (flow/clock_route_balance.tcl), and the last extraction is measured again;
+# the final stage then starts from the balanced database
+FAST_BALANCE_ROUNDS := 1
+FAST_PAD_CELLS := $(shell sed -n 's/^export CLOCK_PAD_CELLS = //p' flow/fast.mk)
+FAST_BRANCH_TOLERANCE := $(shell sed -n 's/^export CLOCK_BRANCH_TOLERANCE = //p' flow/fast.mk)
+FAST_BRANCH_REGISTERS := $(shell sed -n 's/^export CLOCK_BRANCH_REGISTERS = //p' flow/fast.mk)
+FILL_CELL_LIST := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
+$(F)/stamps/balance.hash: $(F)/routed.def .FORCE
+	$(call content_stamp,$(F)/routed.def flow/clock_route_balance.tcl flow/clock_pads.tcl flow/fill_parasitics.tcl \
+	  flow/clock_arrivals.tcl flow/clock_regions.tcl flow/timing_session.tcl \
+	  $(FAST_SETTINGS))
+
+$(F)/balanced.def: $(F)/stamps/balance.hash
+	rm -rf $(F)/balance
+	mkdir -p $(F)/balance
+	cp $(F)/routed.odb $(F)/balance/round_0.odb
+	cp $(F)/routed.def $(F)/balance/round_0.def
+	for round in $$(seq 0 $(FAST_BALANCE_ROUNDS)); do \
+	  stage=$(F)/balance/round_$$round; next=$(F)/balance/round_$$((round + 1)); \
+	  LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" DEF=$$stage.def SPEF=$$stage.nominal.spef \
+	    RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+	    openroad -no_splash -no_init -threads $(THREADS) -exit flow/fill_parasitics.tcl > $$stage.extract.log 2>&1 \
+	    || { tail $$stage.extract.log; exit 1; }; \
+	  sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $$stage.nominal.spef > $$stage.slow.spef; \
+	  grep -q '^\*C_UNIT 1.12 PF$$' $$stage.slow.spef || { echo "$$stage: no C_UNIT line"; exit 1; }; \
+	  CLK_PERIOD=$(FAST_PERIOD) LIBS="$(SYNTH_LIBS)" LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" DEF=$$stage.def \
+	    SPEF=$$stage.slow.spef SDC=$(FUNC_SDC) ARRIVALS_TSV=$$stage.arrivals.tsv \
+	    openroad -no_splash -no_init -threads $(THREADS) -exit flow/clock_arrivals.tcl > $$stage.arrivals.log 2>&1 \
+	    || { tail $$stage.arrivals.log; exit 1; }; \
+	  echo "round $$round, on extraction:"; sed -n '/^clock /,/^$$/p;/^clk registers by clock region/,/^$$/p' \
+	    $$stage.arrivals.log; \
+	  [ $$round -eq $(FAST_BALANCE_ROUNDS) ] && break; \
+	  $(call run_layout,flow/clock_route_balance.tcl,$(FAST_ENV) STAGE=$$stage.odb ARRIVALS=$$stage.arrivals.tsv \
+	    OUTPUT=$$next SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	    FILL_CELLS="$(FILL_CELL_LIST)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	    CLOCK_PAD_CELLS="$(FAST_PAD_CELLS)" CLOCK_BRANCH_TOLERANCE=$(FAST_BRANCH_TOLERANCE) \
+	    CLOCK_BRANCH_REGISTERS=$(FAST_BRANCH_REGISTERS),$$stage.balance.log); \
+	  grep "FLW-098" $$stage.balance.log; \
+	done
+	cp $(F)/balance/round_$(FAST_BALANCE_ROUNDS).odb $(FAST_RESULTS)/5_route.odb
+	cp $(F)/balance/round_$(FAST_BALANCE_ROUNDS).def $@
+
+$(F)/final.def: $(F)/balanced.def
+
+# Spare cells: every cell's reach to a group, and the hand-off list for changes in metal alone
+SPARE_LEFS := $(addprefix --lef ,$(SC_LEF) $(MACRO_LEFS))
+.PHONY: fast-spares fast-spares-bad
+fast-spares: $(F)/final.def
+	python3 scripts/spare_reach.py $(F)/final.def $(SPARE_LEFS)
+	python3 scripts/spare_list.py $(F)/final.def $(F)/spares.csv $(SPARE_LEFS)
+
+# Without group g009, which alone reaches the cells above TB1, the reach check must fail
+fast-spares-bad: $(F)/final.def
+	python3 scripts/spare_reach.py $(F)/final.def $(SPARE_LEFS) --drop g009 > $(F)/spare_reach_bad.log; \
+	  status=$$?; tail -3 $(F)/spare_reach_bad.log; test $$status -eq 1
+
+# Trial metal-only change on the fast grade's spare cells
+# A flow variant of its own copies the release's final database, wires spare cells near two motion-search registers
+# by metal alone and routes only the touched nets again. The release's folder is only read.
+FT := build/oropesa_isp_fast_trial
+TRIAL_BASE ?= $(F)
+TRIAL_FROM = $(TRIAL_BASE)/orfs/results/ihp-sg13g2/oropesa_isp/fast
+TRIAL_RESULTS := $(FT)/orfs/results/ihp-sg13g2/oropesa_isp/fast_trial
+TRIAL_REPORTS := $(FT)/orfs/reports/ihp-sg13g2/oropesa_isp/fast_trial
+ORFS_TRIAL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/fast.mk) \
+        WORK_HOME=$(abspath $(FT))/orfs FLOW_VARIANT=fast_trial OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
+        SYNTH_NETLIST_FILES=$(abspath $(F))/synth/synth.v $(ORFS_ARGS)
+TRIAL_FROZEN_OUT ?= build/signoff/oropesa_isp_fast_trial
+
+$(FT)/%: export CLK_PERIOD := $(FAST_PERIOD)
+$(FT)/%: export LAYER_PARASITICS_FILE := $(abspath flow/layer_rc.tcl)
+$(FT)/%: export TECH_LEF := $(TECH_LEF)
+
+.PHONY: fast-spare-trial fast-spare-trial-frozen fast-spare-trial-frozen-bad
+fast-spare-trial: $(FT)/final.gds
+
+$(FT)/stamps/trial.hash: $(TRIAL_BASE)/final.def .FORCE
+	$(call content_stamp,$(TRIAL_FROM)/6_final.odb $(TRIAL_FROM)/6_final.sdc flow/spare_trial.tcl tools/tools.mk)
+
+# Spare cells wired and the touched nets routed, then the flow's final report and GDS merge on the variant
+$(FT)/final.def: $(FT)/stamps/trial.hash
+	@mkdir -p $(TRIAL_RESULTS) $(TRIAL_REPORTS)
+	rm -f $(TRIAL_RESULTS)/6_* $(TRIAL_REPORTS)/6_*
+	cp $(TRIAL_FROM)/6_final.sdc $(TRIAL_RESULTS)/6_1_fill.sdc
+	$(call run_layout,flow/spare_trial.tcl,SOURCE_DB=$(TRIAL_FROM)/6_final.odb TRIAL_DB=$(TRIAL_RESULTS)/6_1_fill.odb \
+	  DRC_REPORT=$(TRIAL_REPORTS)/6_trial_drc.rpt MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5,$(FT)/trial.log)
+	grep -E "^(change|cell|checks):|Number of violations" $(FT)/trial.log
+	$(ORFS_TRIAL) do-6_report
+	cp $(TRIAL_RESULTS)/6_final.v $(FT)/final.v
+	cp $(TRIAL_RESULTS)/6_final.def $@
+
+$(FT)/stamps/fill.hash: .FORCE
+	$(call content_stamp,flow/fill.py,$(FAST_FILL))
+
+$(FT)/final.gds: $(FT)/final.def $(FT)/stamps/fill.hash
+	rm -f $(TRIAL_RESULTS)/6_final.gds $(TRIAL_RESULTS)/6_1_merged.gds
+	$(ORFS_TRIAL) do-gds
+	$(call FILL,$(TRIAL_RESULTS)/6_final.gds,$@,$(FT)/fill.log,$(FAST_FILL))
+
+# The trial against the release's final DEF: cells, places, pins, clock tree and top metals unchanged
+fast-spare-trial-frozen: $(FT)/final.gds $(F)/design.json eco-src
+	signoff run signoff/oropesa_isp_fast_trial.toml -D eco_src=$(ECO_SRC) -D trial=$(FT) -D release=$(TRIAL_BASE) \
+	  --only frozen --out $(TRIAL_FROZEN_OUT)
+
+# The same check must fail, on placement and base layers, for a copy of the trial in which one unused spare
+# inverter stands a site to the east
+fast-spare-trial-frozen-bad: $(FT)/final.gds $(F)/design.json eco-src
+	@mkdir -p $(FT)/bad
+	awk '!moved && $$1 == "-" && $$2 ~ /^spare_g[0-9]+_inv_2$$/ && $$5 == "PLACED" { $$7 += 480; moved = 1 } { print }' \
+	  $(FT)/final.def > $(FT)/bad/final.def
+	if cmp -s $(FT)/final.def $(FT)/bad/final.def; then echo "no spare inverter to move"; exit 1; fi
+	status=0; signoff run signoff/oropesa_isp_fast_trial.toml -D eco_src=$(ECO_SRC) -D trial=$(FT)/bad \
+	  -D release=$(TRIAL_BASE) --only frozen --out $(TRIAL_FROZEN_OUT)_bad || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "frozen check exit $$status, where 1 passes"; exit 1; fi
+	python3 -c 'import json, sys; frozen = json.load(open(sys.argv[1]))["checks"]["frozen"]; \
+	  items = {item["name"]: item["status"] for item in frozen["items"]}; print(items); \
+	  sys.exit(0 if items.get("placement") == "fail" and items.get("base_layers") == "fail" else 1)' \
+	  $(TRIAL_FROZEN_OUT)_bad/report.json
 
 # The late change's design description with the main clock at the grade's period, for the sign-off
 $(F)/design.json: eco-src flow/fast.mk scripts/grade_design.py

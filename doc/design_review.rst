@@ -282,3 +282,79 @@ measured, and its cause turned out to be another than the one given: the plan an
        the plan, and is kept in reserve: the grade's first layouts met
        setup with the fill by 0.2 ns or more without it.
      - ``make density`` and ``make fill-timing`` on the grade
+
+Fast grade, tape-out revision
+-----------------------------
+
+The plan's section on the grade's tape-out revision was read against the requirements, the whole plan, the grade's
+limits, release 1.2's run records and flow scripts, and the sign-off's notes on clock trunks and ECOs, with cases
+worked at the limits, mode changes and budgets. All five findings changed the plan. No limit changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 7 32 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Clock gates unbalanced under a hand-built trunk. Where the builder
+       is given the trunk's tap nets, a gated net gets a tree only if it is
+       listed, and a listed net is not balanced against the free branches.
+       A window-row gate of about 280 flops would put its flops one gate
+       delay and a three-level subtree, about 0.8 ns, after their free
+       neighbours.
+     - high
+     - Each region's tree is built by the tree builder over that region's
+       sinks alone, as a clock of its own, so that it balances the gated
+       branches inside it as for a whole clock. A gate whose flops stand
+       in two regions is copied into the second (13 copies).
+     - ``make clock-arrivals``: arrivals by region and by gate at both
+       corners (``runs/fast-clock.rst``)
+   * - T2
+     - Taps balanced before the regions' trees exist. The north band needs
+       about five levels at clusters of 8 and a 300-register region three,
+       so at 0.16 to 0.19 ns a level the north band would land about
+       0.35 ns after the small region.
+     - high
+     - Leaves first: the trunk is built after the region trees, and each
+       early root is padded by its shortfall, once on placement parasitics
+       and again after routing on the sign-off's extraction. The channel
+       and the east column join the north tree.
+     - arrivals per region before and after the padding in
+       ``runs/fast-clock.rst``
+   * - T3
+     - The bound is tighter than this builder has given on extraction:
+       without its 46-register tail release 1.2 still spreads about 0.25
+       ns, and extraction widened the builder's own 119.9 ps by about
+       0.08 ns.
+     - medium
+     - Region trees built to 0.07 ns, and a scripted stage after routing
+       that pads early branches from the extracted arrivals. The bound
+       stays 0.15 ns; the run record gives each attempt's figures at both
+       corners.
+     - ``runs/fast-clock.rst``: attempts A to G
+   * - T4
+     - Two tie cells cannot hold a group's inputs: a group ties about 24
+       inputs, so one tie cell would drive 12 or more, over the library's
+       fanout limit of 8 and the block's six loads a tie cell.
+     - medium
+     - Tie cells of at most six loads. The group's mix holds 27 tied
+       inputs, which four ties at six loads cannot take, so each group has
+       five: one high tie for the flop's reset and both NAND2s, four low
+       ties for the rest.
+     - the spare script stops on a tie of more than six loads; the
+       sign-off's electrical check
+   * - T5
+     - Spare mix too thin for a useful change: one XOR2 and one buffer a
+       group, about three groups within 200 um of a point, cannot make a
+       4-bit equality or tap more than three nets already at the fanout
+       limit.
+     - low
+     - The largest change is stated (a 4-bit equality, a register bit and
+       a mux select); two XOR2 and two 4x buffers a group, and more groups
+       beside the search and the strip buffer's read logic.
+     - the trial change on release 1.3's routed database, judged by the
+       sign-off's frozen check (``runs/fast-spare-trial.rst``)

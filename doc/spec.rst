@@ -368,6 +368,12 @@ about 232 cycles for each of its 50 blocks, against 208 at 103 MHz. The
 search at two engines needs about 176, so ``NUM_ENGINES`` stays at 2, and
 the block still accepts two pixels in every cycle of ``pix_valid``.
 
+Release 1.3 lays the fast grade out again for tape-out, with a planned clock
+tree and spare cells for later changes in metal alone. Its function, its
+sources and ``ID`` (0x4F490101) are release 1.2's, so software sees no
+difference between the two. The spare cells drive nothing, so they add no
+behaviour at any port or register.
+
 Unit interfaces
 ---------------
 

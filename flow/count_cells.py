@@ -14,8 +14,9 @@ added = Counter()
 for master, name in cells:
     name = name.lstrip("\\")
     match = re.match(r"(u_[a-z_]+)[./]", name)
-    unit = match.group(1) if match else "top level"
-    if not match:
+    spare = re.match(r"spare_g[0-9]+_", name)
+    unit = match.group(1) if match else "spares" if spare else "top level"
+    if not match and not spare:
         added[re.sub(r"[0-9_]+$", "", re.sub(r"\$.*", "", name)) or "unnamed"] += 1
     by_unit[unit] += 1
     if master.startswith("RM_"):

@@ -18,6 +18,14 @@ if {[info exists ::env(MACRO_CLOCK_MIN_DRIVE)]} {
   set min_drive 0
 }
 
+# Where the flow settings give MACRO_CLOCK_ROOTS, a pattern of instance names, a leaf buffer moves no higher than
+# the net that such a root drives, so that it stays in its region's tree.
+if {[info exists ::env(MACRO_CLOCK_ROOTS)]} {
+  set root_pattern $::env(MACRO_CLOCK_ROOTS)
+} else {
+  set root_pattern ""
+}
+
 proc drive_strength {iterm} {
   regexp {_([0-9]+)$} [[[$iterm getInst] getMaster] getName] -> strength
   return $strength
@@ -131,6 +139,9 @@ foreach macro [$block getInsts] {
         break
       }
       lappend ancestors $net
+      if {$root_pattern ne "" && [string match $root_pattern [[$driver getInst] getName]]} {
+        break
+      }
       set input [[$driver getInst] findITerm A]
       if {$input eq "NULL"} {
         break
@@ -173,6 +184,79 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 utl::info FLW 954 "Made $moved moves of macro clock leaf buffers."
+
+# Macro clock pins still off the aim
+# The moves go by whole levels of the tree. Where the flow settings give MACRO_CLOCK_PAD_CELLS and
+# MACRO_CLOCK_LEAF_SIZES, a pin still more than 0.05 ns early gets pads ahead of its leaf buffer, each the cell that
+# brings it nearest the aim, and a pin more than 0.05 ns late gets the size of leaf buffer that does.
+proc macro_pad {leaf cell} {
+  set box [$leaf getBBox]
+  insert_buffer -buffer_cell $cell -load_pins [list "[$leaf getName]/A"] \
+    -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+    -buffer_name macro_clock_pad -net_name macro_clock_pad_net
+}
+
+proc macro_unpad {leaf} {
+  set input [$leaf findITerm A]
+  set pad_net [$input getNet]
+  set pad [[driver_of $pad_net] getInst]
+  set before [[$pad findITerm A] getNet]
+  $input disconnect
+  [$pad findITerm A] disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $pad_net
+  $input connect $before
+}
+
+if {[info exists ::env(MACRO_CLOCK_PAD_CELLS)]} {
+  set pads 0
+  set resized 0
+  foreach entry $leaves {
+    lassign $entry clock_pin neighbours leaf_input
+    set leaf [$leaf_input getInst]
+    set aim [expr {[mean_arrival $neighbours] - $macro_lead}]
+    for {set count 0} {$count < 6} {incr count} {
+      set error [expr {$aim - [rise_arrival $clock_pin]}]
+      if {$error < 0.05} {
+        break
+      }
+      set best ""
+      foreach cell $::env(MACRO_CLOCK_PAD_CELLS) {
+        macro_pad $leaf $cell
+        estimate_parasitics -placement
+        set trial [expr {abs($aim - [rise_arrival $clock_pin])}]
+        macro_unpad $leaf
+        if {$trial < $error} {
+          set error $trial
+          set best $cell
+        }
+      }
+      if {$best eq ""} {
+        break
+      }
+      macro_pad $leaf $best
+      [[driver_of [[$leaf findITerm A] getNet]] getInst] setDoNotTouch 1
+      estimate_parasitics -placement
+      incr pads
+    }
+    if {[rise_arrival $clock_pin] - $aim > 0.05} {
+      set error [expr {[rise_arrival $clock_pin] - $aim}]
+      set best [[$leaf getMaster] getName]
+      foreach cell $::env(MACRO_CLOCK_LEAF_SIZES) {
+        $leaf swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        if {abs($aim - [rise_arrival $clock_pin]) < $error} {
+          set error [expr {abs($aim - [rise_arrival $clock_pin])}]
+          set best $cell
+        }
+      }
+      $leaf swapMaster [[ord::get_db] findMaster $best]
+      estimate_parasitics -placement
+      incr resized
+    }
+  }
+  utl::info FLW 956 "Padded macro clock leaves with $pads buffers and sized $resized."
+}
 
 # Later repair must leave the moved buffers alone
 foreach entry $leaves {

@@ -61,9 +61,10 @@ proc ends_badly {inst} {
 }
 
 # Flops by clock
+# Spare flops (spare_*) stay out of the chains, since a metal-only change may take them as logic.
 set domains [dict create clk {} ft_clk {} cfg_clk {}]
 foreach inst [$block getInsts] {
-  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set source [clock_source [$inst findITerm CLK]]

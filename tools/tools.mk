@@ -26,8 +26,9 @@ endef
 # while the findings list such reads the job takes an x of the reference as a don't-care.
 # Scan is held off and the scan outputs, which the RTL ties low, are left out of both sides. The checker refuses
 # paths through symbolic links and inputs in its own folder, so it runs in the real folder with the inputs below it.
-# $(1): netlist, $(2): work folder, $(3): the exit status that passes, 0 if not given, $(4): RTL sources and
-# $(5): synthesis folder, the base's if not given
+# $(1): netlist, $(2): work folder, $(3): the exit status that passes, 0 if not given, $(4): RTL sources,
+# $(5): synthesis folder, the base's if not given, and $(6): more lines of the job, such as the key that lets the
+# netlist hold copies of clock gates
 define run_equivalence
 rm -rf $(2) && mkdir -p $(2)/in
 $(SYNTHESIS) ref --top oropesa_isp $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \
@@ -59,6 +60,7 @@ printf '%s\n' \
   "hints: ['in/stages']" \
   "threads: $(THREADS)" \
   "budget_wall_s: $(EQUIVALENCE_BUDGET)" \
+  $(6) \
   "report_json: report.json" \
   "log_file: eqcheck.log" > $(2)/job.yaml
 cd $$(realpath $(2)) && { $(EQUIVALENCE) --config job.yaml > run.log 2>&1; status=$$?; tail -15 run.log; \

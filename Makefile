@@ -304,9 +304,11 @@ fill-timing: $(B)/final.gds $(E)/final.gds $(C)/final.gds $(F)/final.gds
 # is measured on the sign-off's parasitics of its last whole run where that run read this same DEF (the DEF's hash in
 # its report.json), else on the extraction without fill that make fill-timing leaves. The fast grade, at its own
 # period, also writes its clk registers and tree cells at each corner and their picture at the slow corner.
-# The fast grade's trees are held to the plan's bound and its SRAM clock pins to their lead, unless signoff/pending
-# lists the miss
+# The fast grade's trees are held to the plan's bound, its SRAM clock pins to their lead and, on its sign-off's
+# parasitics, its clock-tree power to release 1.2's, unless signoff/pending lists the miss
 CLOCK_SPREAD_BOUND := 0.15
+# Release 1.2's clock-tree power with the workload, which release 1.3 must not pass
+CLOCK_POWER_CEILING := 18.03
 CLOCK_PENDING ?= signoff/pending
 CLOCK_ARRIVAL_DESIGNS = $(B):$(SIGNOFF_OUT) $(E):$(SIGNOFF_ECO_OUT) $(C):$(SIGNOFF_COMPACT_OUT) $(F):$(SIGNOFF_FAST_OUT)
 SAME_DEF_AS_SIGNOFF = python3 -c 'import hashlib, json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
@@ -338,7 +340,9 @@ clock-arrivals:
 	      > $$folder/clock_arrivals_$$corner.log 2>&1 || { tail $$folder/clock_arrivals_$$corner.log; status=1; continue; }; \
 	    echo "$$folder, $$corner corner, on $$source"; sed -n '/^clock /,$$p' $$folder/clock_arrivals_$$corner.log; \
 	    if [ $$folder = $(F) ]; then \
-	      python3 scripts/clock_bounds.py $$folder/clock_arrivals_$$corner.log --corner $$corner \
+	      power=; [ $$corner = slow ] && [ "$$signoff" = "$${slow%/parasitics/*}" ] && \
+	        power="--report $$signoff/report.json --clock-power $(CLOCK_POWER_CEILING)"; \
+	      python3 scripts/clock_bounds.py $$folder/clock_arrivals_$$corner.log --corner $$corner $$power \
 	        --spread $(CLOCK_SPREAD_BOUND) --key clock-arrivals.oropesa_isp_fast --pending $(CLOCK_PENDING) || status=1; \
 	    fi; \
 	  done; \
@@ -747,13 +751,15 @@ fast-timing: $(F)/placed.def
 fast-place-equivalence: $(F)/placed.def $(F)/synth/synth.v
 	$(call run_equivalence,$(F)/placed.v,$(F)/place_equivalence,0,$(FAST_SNAPSHOT),$(F)/synth)
 
+# The grade's tree copies clock gates whose flops stand in two regions, so its jobs let the netlist hold such copies
+FAST_EQUIVALENCE_JOB := "cloned_gates: allow"
 fast-equivalence: $(F)/final.def $(F)/synth/synth.v
-	$(call run_equivalence,$(F)/final.v,$(F)/equivalence,0,$(FAST_SNAPSHOT),$(F)/synth)
+	$(call run_equivalence,$(F)/final.v,$(F)/equivalence,0,$(FAST_SNAPSHOT),$(F)/synth,$(FAST_EQUIVALENCE_JOB))
 
 fast-equivalence-bad: $(F)/final.def $(F)/synth/synth.v $(B)/synth/synth.v
 	$(call invert_ack,$(F)/final.v,$(F)/inverted_ack.v)
-	$(call run_equivalence,$(F)/inverted_ack.v,$(F)/equivalence_bad,1,$(FAST_SNAPSHOT),$(F)/synth)
-	$(call run_equivalence,$(F)/final.v,$(F)/equivalence_base_rtl,1,$(RTL_SNAPSHOT),$(B)/synth)
+	$(call run_equivalence,$(F)/inverted_ack.v,$(F)/equivalence_bad,1,$(FAST_SNAPSHOT),$(F)/synth,$(FAST_EQUIVALENCE_JOB))
+	$(call run_equivalence,$(F)/final.v,$(F)/equivalence_base_rtl,1,$(RTL_SNAPSHOT),$(B)/synth,$(FAST_EQUIVALENCE_JOB))
 
 signoff-fast: $(F)/final.gds $(F)/synth/synth.v $(F)/design.json eco-src
 	@status=0; \

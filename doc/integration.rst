@@ -622,3 +622,67 @@ without fill is an SRAM read (``u_strip_buf.u_sram[1]`` ``A_DOUT[1]`` to ``read_
 write-ready input into ``u_axi_mgr.axi_wdata[63]``. That read's slack rises with the fill, from +0.781 to +0.850 ns.
 The fill loads the clock nets as well as the data nets, so a path's slack can rise where its capture clock is
 slowed more than its launch; the path itself was not broken down.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is the fast grade laid out again for tape-out: the same netlist, function, ``ID``, outline, pins, macro
+places, power grid and fill settings as release 1.2, with a ``clk`` tree of one tree per macro-row region under a
+trunk of the block's own, and spare cells. The figures above are release 1.2's; release 1.3's that differ follow.
+Its views are made as above (``make views``) and replace release 1.2's.
+
+The chip's clock trees see the block's clock pins through these insertion delays, on the sign-off's extraction of
+release 1.3, registers only (``make clock-arrivals``):
+
+=========== ========= ==================== ================ ==================== ================
+clock       corner    earliest to latest   spread           median insertion     SRAM clock pins
+=========== ========= ==================== ================ ==================== ================
+``clk``     slow      2.031 to 2.200 ns    0.168 ns         2.126 ns             1.410 to 1.614 ns
+``clk``     fast      0.907 to 1.008 ns    0.101 ns         0.953 ns             0.633 to 0.736 ns
+``ft_clk``  slow      0.652 to 0.675 ns    0.022 ns
+``ft_clk``  fast      0.310 to 0.327 ns    0.017 ns
+``cfg_clk`` slow      0.765 to 0.782 ns    0.017 ns
+``cfg_clk`` fast      0.341 to 0.349 ns    0.008 ns
+=========== ========= ==================== ================ ==================== ================
+
+Release 1.2's ``clk`` reached its registers over 2.139 to 2.926 ns (slow) and 0.927 to 1.399 ns (fast), so a chip
+that balanced its tree to release 1.2 sees release 1.3's ``clk`` registers about 0.1 ns earlier at the median and
+its latest register 0.73 ns earlier at the slow corner. Port delays count from the mean arrival at the port
+registers as before, and the timing models of release 1.3's views carry the new latencies: ``make
+fast-views-compare`` against release 1.2's views finds 216, 209 and 134 of the 2,369 tables with other index points
+at the slow, typical and fast corners, and values up to 1.42 ns apart at the slow corner, the largest on the setup
+constraint of ``cfg_wdata[23]``, so a chip that takes release 1.3 times it with release 1.3's own models.
+
+Hold margins at the ports, on the fast-corner parasitics of release 1.3's whole sign-off run (``make fast-margins``):
+
+=================== ============ ============ ===============================================
+interface           inputs (ns)  outputs (ns) worst path
+=================== ============ ============ ===============================================
+pixel input         +0.331       +0.551       ``pix_valid``, ``pix_ready``
+RGB and IR          +0.140       +0.225       ``rgb_ready``, ``rgb_data[6]``
+AXI4                +0.157       +0.204       ``axi_rdata[28]``, ``axi_rready``
+feedthrough         +0.210       +0.359       ``ft_in_ctrl[7]``, ``ft_out_data[24]``
+register port       +0.440       +0.506       ``cfg_req``, ``cfg_rdata[25]``
+scan                +0.277       +0.204       ``scan_in[1]``, ``scan_out[1]``
+=================== ============ ============ ===============================================
+
+Inside the block the tightest hold is at ``A_DIN[12]`` of ``u_strip_buf.u_sram[4]``, +0.010 ns, whose clock pin
+leads its registers by only 0.509 ns (``signoff/pending``), then the address pins (+0.080 ns at ``A_ADDR[1]`` of the
+same macro). Power with the workload at 115 MHz is 76.77 mW at the typical corner, of which the clock trees take
+18.24 mW, and the static IR drop 0.16% on VDD and 0.18% on VSS (the sign-off's whole run).
+
+Spare cells
+^^^^^^^^^^^
+
+Release 1.3 holds 98 groups of spare cells for later changes made in metal alone, 1,862 cells and 23,471 um2. Each
+group has two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an ``sg13g2_and2_1``, an
+``sg13g2_or2_1``, two ``sg13g2_xor2_1``, an ``sg13g2_mux2_1``, two ``sg13g2_buf_4`` and an ``sg13g2_sdfrbp_1``, with
+one ``sg13g2_tiehi`` and four ``sg13g2_tielo`` of at most six loads. The instances are named
+``spare_gNNN_KIND_N``, the ties ``spare_gNNN_tie_N`` and their nets ``spare_gNNN_low_N`` and ``spare_gNNN_high_1``.
+Every standard cell has a group within 200 um with no macro in between. The spare flops are sinks of the ``clk``
+tree with their reset held off and their scan enable low, and are in no scan chain.
+
+``make fast-spares`` writes the list of every spare cell (group, instance, master, place, orientation, tie nets and
+clock net) to ``build/oropesa_isp_fast/spares.csv``, and a copy from release 1.3's layout stands in
+``runs/fast-1.3-spares.csv``. A change made with them is judged by the sign-off's frozen check against release 1.3's
+final layout with the base layers kept, as the trial in ``runs/fast-spare-trial.rst`` was.

@@ -551,3 +551,126 @@ Power and IR drop
 Dynamic power grows with the clock, about 75 mW typical against 67.3 mW, and the static IR drop to about 0.3% a
 rail, within the specification's 3% and the plan's 1.5%. The sign-off measures both with the workload's activity at
 115 MHz.
+
+Fast grade, tape-out revision
+-----------------------------
+
+Release 1.3 lays the fast grade out again for tape-out from the same netlist, outline, pins, macro places, power
+grid, fill settings and limits as release 1.2, with a planned ``clk`` tree and spare cells for later changes in
+metal alone. Release 1.2's tree reads 119.9 ps in the tree builder's own figure, but on the sign-off's extraction its
+11,587 registers spread over 0.787 ns at the slow corner. One branch causes the tail: ``clkbuf_10_30__f_clk`` stands
+south of the middle macro row and two of its six leaves stand north of it, so both its wire and its parent's go
+round through the channel, 3.4 and 3.6 times their straight length (2,361 and 2,081 um, mostly on Metal5 and
+Metal4). The builder priced those nets at 0.10 and 0.09 pF and saw the leaves 0.09 ns late; extracted they are 0.29
+and 0.28 pF, and the 46 registers below the two northern leaves come 0.55 ns after their neighbours. Without them
+the tree still spreads 0.25 ns (``runs/fast-clock.rst``).
+
+Regions and their trees
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/clock_regions.tcl`` finds the regions from the macro rows by query. Everything above the middle row is the
+north band, with the north row's gaps open to it. The middle row has two gaps, the channel (x 795 to 1,034 um) and
+the east column (east of x 2,608 um). The south band below it is one open area, cut at the channel's sides for
+reporting. The trees take the regions as follows, with the counts of release 1.3's layout (gates that drive
+registers, the copies included):
+
+============== ========================================== ============ ============= ===========
+tree           regions                                    sinks on the registers      clock gates
+                                                          port net     below it
+============== ========================================== ============ ============= ===========
+north          north band, channel, east column           2,974        3,742         8
+south_west     south band west of the channel's east side 501          3,016         13
+south_east     south band east of it                      3,553        4,927         19
+============== ========================================== ============ ============= ===========
+
+The channel and the east column hold five spare flops and no other register, so they join the north tree, which
+they open on. One tree over the whole south band took ten levels and 1.52 to 1.58 ns; cut at the channel's east
+side the two trees take eight and nine levels and 0.94 to 1.05 ns, and the north tree eight levels and 1.05 to
+1.11 ns, on the builder's estimate.
+
+Before the tree builder runs, ``flow/clock_region_roots.tcl`` moves every sink of the port net (registers, clock
+gates and SRAM clock pins) to a root buffer of its tree at the middle of its sinks, and declares each root's output
+a clock of its own for the builder alone. The builder then builds each tree over its own sinks and balances the
+gated branches inside it against the free ones, as it does for a whole clock, to a skew of 0.07 ns. A clock gate
+whose flops stand in two regions is copied into the second region with the same enable and test enable, and those
+flops move to the copy: seven window-row gates of the search have 4 to 12 flops each at the strip buffer's read
+pins in the north band, and the staged, engine and differencing gates have flops on both sides of the south cut,
+13 copies in all. The builder's own non-default rule on the upper levels is left off, because its estimates do not
+see the wider wire.
+
+Trunk
+~~~~~
+
+``flow/clock_trunk.tcl`` builds the trunk after the trees: a ``sg13g2_buf_16`` beside the ``clk`` pin on the west
+edge (y 1,741 um), a junction buffer above the channel's middle (929, 1,295 um), then a straight way to the north
+root and a way down the channel and along the south band to each south root, with one more buffer where a way is
+longer than 1,700 um (before the south-east root). Every trunk net stands in the north band, the channel or the
+south band, so none needs to cross a macro, and each gets a non-default rule of double width and spacing on Metal3
+and Metal4. The trunk takes 0.56 ns to the junction and 0.84 ns to the south-east root's way at the slow corner on
+placement estimates.
+
+The trees differ in depth, so the trunk is balanced last. Each early root is padded at its input with buffers
+whose delays, measured in place by a trial, add up closest to its shortfall against the latest tree's mean
+arrival, in two rounds on placement parasitics, and the root's own size corrects what is left. After routing, a
+scripted stage (``make fast-gds`` runs it as ``balanced.def``) extracts the layout as the sign-off does, with
+the slow corner's capacitance scale, and pads every branch of at least 100 registers whose registers all come more
+than 0.10 ns before the latest register, the highest such branch first, with only the pads placed and only the
+changed nets routed again.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Every SRAM clock pin keeps its lead of 0.6 to 0.8 ns ahead of the registers that feed and capture it. The leaf
+buffer of each macro moves up its own region's tree, never above the root, and a pin still more than 0.05 ns early
+after the moves gets pads ahead of its leaf buffer, while one more than 0.05 ns late gets the leaf size that brings
+it nearest (``flow/macro_clock.tcl``, with settings that the released designs do not give).
+
+Spare cells
+~~~~~~~~~~~
+
+Each group holds two inverters, two NAND2, two NOR2, an AND2, an OR2, two XOR2, a MUX2, two 4x buffers and a scan
+flop with reset, all of the smallest size but the buffers. The mix has 27 inputs to hold, so four tie cells at six
+loads cannot take them: each group has five, one high tie for the flop's ``RESET_B`` and both NAND2s, and four low
+ties for the flop's D, SCD and SCE and the other gates. Every input is inactive, the reset off and scan enable low.
+A group takes 19 cells and about 240 um2.
+
+``flow/spare_cells.tcl`` places the groups after global placement. A lattice of about 250 um covers the core, less
+the sites on macros, with one more group in each lattice square crowded with the motion search (700 cells) or the
+strip buffer's read logic (250 cells, traced four levels from the ``A_DOUT`` capture flops), and more where any free
+row is still out of reach. Groups are planned to reach 175 um, so that legalization stays within 200 um. The gates
+and ties are ``dont_touch``. The spare flops are left free for the tree builder and hang on ``clk`` as sinks of their
+region's tree, and the scan stitch skips every instance named ``spare_*``, so the chains keep their lengths.
+
+======================= ===================================
+figure                  release 1.3
+======================= ===================================
+groups                  98 (82 lattice, 9 search, 3 read
+                        logic, 4 cover)
+spare cells and ties    1,862, 23,471 um2, 0.37% of the core
+worst reach             176.9 um
+======================= ===================================
+
+``make fast-spares`` checks that every standard cell has a group within 200 um whose straight way to it crosses no
+macro, and writes the hand-off list (``build/oropesa_isp_fast/spares.csv``). The largest change the spares must
+carry is a 4-bit equality of two signals, a register bit and a mux select, from groups within reach. The trial of
+such a change has its own flow variant (``make fast-spare-trial``) and is judged by the sign-off's frozen check
+with the base layers kept.
+
+Targets
+~~~~~~~
+
+============================================= ================= =========================================
+target                                        bound             derivation
+============================================= ================= =========================================
+register arrivals of each tree, slow and      0.15 ns           the plan's bound a tree, on the sign-off's
+fast corner, whole, by region and by gate                       extraction
+region trees on the builder's estimate        0.07 ns           extraction widened release 1.2's tree by
+                                                                about 0.08 ns beyond the builder's figure
+median ``clk`` insertion delay                2.23 ns           release 1.2's
+clock-tree power with the workload            18.03 mW          release 1.2's
+SRAM clock lead                               0.6 to 0.8 ns     hold into ``A_DIN`` and ``A_ADDR``
+spare reach                                   200 um            no macro between a cell and its group
+============================================= ================= =========================================
+
+Release 1.3 meets every target but two (``runs/fast-clock.rst``): ``clk`` spreads 0.168 ns at the slow corner
+(0.101 ns at the fast one), and ``u_strip_buf.u_sram[4]`` leads by 0.509 ns. Both stand in ``signoff/pending``.

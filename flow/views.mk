@@ -151,3 +151,13 @@ views-compare: views
 	  for corner in $(VIEW_CORNERS); do echo "$$first and $$second, $$corner"; \
 	  python3 scripts/compare_views.py $(VIEWS_DIR)/$$first/oropesa_isp_$$corner.lib \
 	  $(VIEWS_DIR)/$$second/oropesa_isp_$$corner.lib || exit 1; done; done
+
+# The fast grade's views against an earlier release's, kept in a folder of their own (release 1.2's views made at
+# commit a145522, for example)
+FAST_VIEWS_BEFORE ?= build/views/fast_1.2
+.PHONY: fast-views-compare
+fast-views-compare: views
+	@test -d $(FAST_VIEWS_BEFORE) || { echo "no earlier views in $(FAST_VIEWS_BEFORE)"; exit 1; }
+	@for corner in $(VIEW_CORNERS); do echo "$(FAST_VIEWS_BEFORE) and fast, $$corner"; \
+	  python3 scripts/compare_views.py $(FAST_VIEWS_BEFORE)/oropesa_isp_$$corner.lib \
+	  $(VIEWS_DIR)/fast/oropesa_isp_$$corner.lib || exit 1; done

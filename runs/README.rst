@@ -46,6 +46,10 @@ fast-pin-places     global    +0.70, +1.21    0, 0              +0.09 (0)       
                     route
 fast-pin-places     routed    +0.75, +1.50    0, 0              +0.07 (0)         6 edges  0        3.53 of 6.42 mm2
 fast-clean          routed    +0.75, +1.50    0, 0              +0.07 (0)         6 edges  0        3.53 of 6.42 mm2
+fast-1.3            global    +0.53, +1.27    0, 0              +0.10 (0)         4 edges  not run  not read
+                    route
+fast-1.3            routed    +0.64, +1.59    0, 0              +0.01 (0)         4 edges  0        3.55 of 6.42 mm2
+fast-1.3-clean      routed    +0.64, +1.59    0, 0              +0.01 (0)         fast-1.3 0        3.55 of 6.42 mm2
 =================== ========= =============== ================= ================= ======== ======== ==================
 
 The cell area includes the macros (2.15 mm2). Global-route rows give the flow's timing after global routing, with the
@@ -76,6 +80,11 @@ record                                    runs
 ``fast.rst``                              fast-pin-order, fast-pin-places: the fast grade's layouts, the flow's
                                           optimism and the released layouts at 8.695 ns; fast-clean:
                                           ``make signoff-fast`` in one piece from a clean checkout
+``fast-clock.rst``                        fast-1.3: release 1.3's region trees, trunk and balance after
+                                          routing, with attempts A to H measured on extraction and not in
+                                          this table, and the spare cells; fast-1.3-clean: ``make
+                                          signoff-fast`` in one piece from a clean checkout
+``fast-spare-trial.rst``                  the trial metal-only change on release 1.3, not in the table
 ``release.rst``                           release: the late change with its revision field, both revisions' sign-off;
                                           clean-checkout: ``make signoff`` in one piece, both layouts rebuilt byte for byte
 ========================================= ================================================================

@@ -7,9 +7,9 @@ sign-off's ``frozen`` check then judges whether only metal changed. It is a flow
 database, and it is never released. ``flow/spare_trial.tcl`` makes the edits and routes the touched nets, the
 flow's final report and GDS merge follow on the variant, and the metal fill is made with the grade's settings.
 
-Every figure below was made on one database, the spare-cell test layout of the fast grade, copied before the run
-(``6_final.odb`` sha256 7080f58e, its final DEF d1637d84). Release 1.3's own database held no spare groups when
-the trial was made, so the trial has not yet run on it.
+The figures below are those of the trial on release 1.3's database, as ``make fast-gds`` builds it at commit
+04ee551 (final DEF sha256 a08b5dcc). The stage was first developed on a test layout with the same spare groups,
+where it gave the same cells, routes and verdicts.
 
 The change
 ----------
@@ -75,86 +75,45 @@ with metal alone and without timing, since a diode or repeater would add a cell.
 - ``u_motion_search._03481_``, the old data of ``running_sad[0]``, now on the mux's ``A0``
 - the six tie nets that lost pins: ``spare_g006_low_1`` to ``_4``, ``spare_g019_low_2`` and ``_low_3``
 
+From ``build/oropesa_isp_fast_trial/trial.log``:
+
 .. code-block:: text
 
    change: g006 and g019, 9 cells, 25 nets touched (6 tie nets)
+   [INFO DRT-0199]   Number of violations = 4.
    [INFO DRT-0199]   Number of violations = 0.
-   [INFO ANT-0002] Found 0 net violations.
+   [INFO DRT-0199]   Number of violations = 0.
    checks: 0 router violations, antenna violations 0, routed 1, 0 cells added, 0 cells moved or changed
+   Total wire length = 6106031 um.
+   Total number of vias = 624593.
 
-=============================== ================== ==================
-figure                          source database    trial
-=============================== ================== ==================
-router violations               0                  0, in the first pass
-antenna violations              0                  0
-total wire length               6,073,627 um       6,074,782 um
-vias                            620,806            620,861
-cells (final report)            325,203            325,203
-=============================== ================== ==================
-
-The trial's final DEF and GDS have sha256 d1c47d5d and a05d0538. The source's figures are from its flow's
-route log. The incremental route took 2 s at four threads, and the
-whole stage about 6 minutes, nearly all of it metal fill. A DEF comparison confirms the log: the
-``COMPONENTS`` sections of the source and trial are identical, and exactly the 25 nets above differ in
-``NETS``. The stage ran a second time from the same database with the same results, byte for byte (final DEF,
-netlist and database).
-
-The flow's timing of the trial on extracted parasitics gives every clock's worst setup and hold slack as in the
-source (``clk`` +0.72 ns setup at the slow corner, +0.05 ns hold at the fast one). The new endpoints are far from
-critical:
-
-=============================================== ============= ============
-endpoint                                        setup, slow   hold, fast
-=============================================== ============= ============
-spare_g006_sdfrbp_1/D                           +6.48 ns      +0.35 ns
-g_engine[1].u_sad_engine.running_sad[0]/D       +6.07 ns      +0.20 ns
-=============================================== ============= ============
+The router left four violations after its first pass and none after the second. The trial's final DEF has sha256
+538f78eb.
 
 The frozen check
 ----------------
 
 The check compares the trial's final DEF with the release's (``signoff/oropesa_isp_fast_trial.toml``). It keeps
 the base layers, placement, pins, pin order, outline, ports and clock tree, and the wires on the top metals.
-
-On the DEF files as the flow writes them the check could not run. Its netlist reader refuses the start DEF,
-because three buffers of the main clock's trunk share their names with the nets they drive:
+``make fast-spare-trial-frozen`` on release 1.3's database:
 
 .. code-block:: text
 
-   ERROR frozen       0 of 1 items passed, 95 s
-           error run: yosys exited with 1: .../frozen/start.v:329069: ERROR: Cannot add cell `\clock_trunk_junction'
-           because a signal with the same name was already created at .../frozen/start.v:6621.7-6621.27!
+   PASS  frozen       11 of 11 items passed, 131 s
+   figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 28
 
-The names are ``clock_trunk_junction``, ``clock_trunk_port`` and ``clock_trunk_south_east_1``. The sign-off's
-other checks that read a netlist can be expected to stop on them too (not tried), so the clock trunk should give
-its nets names of their own. To judge the trial meanwhile, both DEF files were copied with those three nets
-renamed (``_net`` added) and checked again. The copies' sha256 are 9b7d9c30 for the start and 3dc94819 for the
-trial:
+The check counts 28 nets rerouted where the stage touched 25; the difference was not broken down.
+``make fast-spare-trial-frozen-bad`` moves one unused spare inverter a site east in a copy of the trial's DEF and
+passes only when the check exits 1 with both ``placement`` and ``base_layers`` failed. It did: the check
+failed with ``base_layers`` and ``placement`` failed and the nine other items passed.
 
-================================ ========== ============ ============ ========== ==========================
-run                              verdict    cells_added  cells_moved  nets       failed items
-                                                                      rerouted
-================================ ========== ============ ============ ========== ==========================
-trial                            PASS, 11   0            0            25         none
-                                 of 11
-one unused spare inverter moved  FAIL, 9    0            1            25         base_layers, placement
-a site east                      of 11                                           (spare_g001_inv_2)
-an unconnected inverter added    FAIL, 10   0            0            25         base_layers
-                                 of 11                                           (trial_extra_inv)
-================================ ========== ============ ============ ========== ==========================
-
-No cell was removed or resized in any of the three. The first two are ``make fast-spare-trial-frozen`` and
-``make fast-spare-trial-frozen-bad``, run on the renamed copies. The second passes only when the check exits 1
-with both items failed, and before the renaming it did fail as it should, on a check that could not run
-(``{'run': 'error'}``). Each took about 2.5 minutes.
-
-Note that ``cells_added`` stays 0 for an added cell that has no connections, where ``base_layers`` finds it.
+On the test layout the check also failed, on ``base_layers`` alone, for a copy with an unconnected inverter added,
+for which ``cells_added`` stayed 0. A first version of the clock trunk gave three buffers the names of the nets
+they drive, and the check's netlist reader refused that DEF; the trunk's nets now carry a name of their own.
 
 Not checked
 -----------
 
-- The trial on release 1.3's own database, and the frozen check on unchanged DEF files (blocked by the clock
-  trunk's names).
 - The sign-off's other checks on the trial: DRC and LVS decks, electrical, antennas and timing at its corners.
   The router's own DRC and antenna checks passed.
 - The function of the change. No simulation or equivalence check was run. The flag register has no reset, so

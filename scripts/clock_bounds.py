@@ -1,10 +1,13 @@
 #!/usr/bin/env python3
-"""Holds a clock-arrival report (flow/clock_arrivals.tcl) to the tree bound and, at the slow corner, the SRAM lead.
+"""Holds a clock-arrival report (flow/clock_arrivals.tcl) to the tree bound and, at the slow corner, the SRAM lead,
+and where a sign-off report is given, its clock-tree power to a ceiling.
 
-A miss passes only where the pending list holds a row under KEY.CLOCK.CORNER_spread or KEY.sram_lead.
+A miss passes only where the pending list holds a row under KEY.CLOCK.CORNER_spread, KEY.sram_lead or
+KEY.clock_power.
 """
 
 import argparse
+import json
 import re
 import sys
 
@@ -15,6 +18,8 @@ parser.add_argument("--spread", type=float, required=True)
 parser.add_argument("--lead", type=float, nargs=2, default=[0.6, 0.8])
 parser.add_argument("--key", required=True)
 parser.add_argument("--pending", required=True)
+parser.add_argument("--report", help="the sign-off's report.json whose clock_power_mw is held to --clock-power")
+parser.add_argument("--clock-power", type=float)
 arguments = parser.parse_args()
 
 text = open(arguments.log).read()
@@ -43,6 +48,15 @@ if arguments.corner == "slow":
     for pin, lead in leads:
         if not low <= float(lead) <= high:
             misses.append((f"{arguments.key}.sram_lead", f"{pin} leads its registers by {lead} ns, outside {low} to {high} ns"))
+
+if arguments.report:
+    power = json.load(open(arguments.report))["figures"].get("clock_power_mw")
+    if power is None or arguments.clock_power is None:
+        sys.exit(f"{arguments.report}: no clock_power_mw, or no ceiling given")
+    if power > arguments.clock_power:
+        misses.append((f"{arguments.key}.clock_power", f"clock-tree power {power:.2f} mW, over {arguments.clock_power} mW"))
+    else:
+        print(f"clock-tree power {power:.2f} mW, within {arguments.clock_power} mW")
 
 status = 0
 for key, message in misses:

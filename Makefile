@@ -751,15 +751,40 @@ fast-timing: $(F)/placed.def
 fast-place-equivalence: $(F)/placed.def $(F)/synth/synth.v
 	$(call run_equivalence,$(F)/placed.v,$(F)/place_equivalence,0,$(FAST_SNAPSHOT),$(F)/synth)
 
-# The grade's tree copies clock gates whose flops stand in two regions, so its jobs let the netlist hold such copies
-FAST_EQUIVALENCE_JOB := "cloned_gates: allow"
-fast-equivalence: $(F)/final.def $(F)/synth/synth.v
-	$(call run_equivalence,$(F)/final.v,$(F)/equivalence,0,$(FAST_SNAPSHOT),$(F)/synth,$(FAST_EQUIVALENCE_JOB))
+# The region trees copy a clock gate whose flops stand in two regions, and the proof found no partner in the RTL
+# for the copies. The netlists are proved with each copy folded into its original, after a check of the structure
+# that both take the same enables and the same clock through buffers alone; a copy that fails it stops the proof.
+define fold_gate_copies
+python3 scripts/merge_gate_copies.py $(1) $(2) --lib $(SYNTH_LIBS) --report $(basename $(2)).tsv
+endef
 
-fast-equivalence-bad: $(F)/final.def $(F)/synth/synth.v $(B)/synth/synth.v
+$(F)/folded/final.v: $(F)/final.def scripts/merge_gate_copies.py
+	@mkdir -p $(@D)
+	$(call fold_gate_copies,$(F)/final.v,$@)
+
+fast-equivalence: $(F)/folded/final.v $(F)/synth/synth.v
+	$(call run_equivalence,$(F)/folded/final.v,$(F)/equivalence,0,$(FAST_SNAPSHOT),$(F)/synth)
+
+fast-equivalence-bad: $(F)/folded/final.v $(F)/synth/synth.v $(B)/synth/synth.v
 	$(call invert_ack,$(F)/final.v,$(F)/inverted_ack.v)
-	$(call run_equivalence,$(F)/inverted_ack.v,$(F)/equivalence_bad,1,$(FAST_SNAPSHOT),$(F)/synth,$(FAST_EQUIVALENCE_JOB))
-	$(call run_equivalence,$(F)/final.v,$(F)/equivalence_base_rtl,1,$(RTL_SNAPSHOT),$(B)/synth,$(FAST_EQUIVALENCE_JOB))
+	$(call fold_gate_copies,$(F)/inverted_ack.v,$(F)/folded/inverted_ack.v)
+	$(call run_equivalence,$(F)/folded/inverted_ack.v,$(F)/equivalence_bad,1,$(FAST_SNAPSHOT),$(F)/synth)
+	$(call run_equivalence,$(F)/folded/final.v,$(F)/equivalence_base_rtl,1,$(RTL_SNAPSHOT),$(B)/synth)
+
+# The fold must refuse a copy whose enable comes from another net than its original's, and one on another clock
+.PHONY: fast-fold-bad
+fast-fold-bad: $(F)/final.def
+	@mkdir -p $(F)/folded
+	sed '0,/u_cell_south_west  (.GATE([^)]*)/s//u_cell_south_west  (.GATE(scan_en)/' $(F)/final.v \
+	  > $(F)/folded/moved_enable.v
+	awk '!done && /u_cell_south_west  \(/ { inside = 1 } inside && !done && /\.CLK\(/ { \
+	  sub(/\.CLK\([^)]*\)/, ".CLK(ft_clk)"); done = 1 } { print }' $(F)/final.v > $(F)/folded/moved_clock.v
+	for case in moved_enable:"has GATE from scan_en" moved_clock:"is clocked from ft_clk"; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if cmp -s $(F)/final.v $(F)/folded/$$name.v; then echo "$$name: no copy of a clock gate changed"; exit 1; fi; \
+	  if $(call fold_gate_copies,$(F)/folded/$$name.v,$(F)/folded/$${name}_folded.v) 2> $(F)/folded/$$name.log; \
+	  then echo "$$name: the fold passed it"; exit 1; fi; \
+	  grep "^FAIL: copy .* $$message" $(F)/folded/$$name.log || exit 1; done
 
 signoff-fast: $(F)/final.gds $(F)/synth/synth.v $(F)/design.json eco-src
 	@status=0; \

@@ -641,6 +641,15 @@ fast-spares: $(F)/final.def
 	python3 scripts/spare_reach.py $(F)/final.def $(SPARE_LEFS)
 	python3 scripts/spare_list.py $(F)/final.def $(F)/spares.csv $(SPARE_LEFS)
 
+# The spare flops' share of the clock trees' power, an estimate on the parasitics and power run of the grade's last
+# whole sign-off run
+.PHONY: fast-spare-clock-share
+fast-spare-clock-share: $(F)/final.def
+	python3 scripts/spare_list.py $(F)/final.def $(F)/spares.csv $(SPARE_LEFS)
+	python3 scripts/spare_clock_share.py $(SIGNOFF_FAST_OUT)/power/instances.tsv $(SIGNOFF_FAST_OUT)/power/clocks.log \
+	  --spares $(F)/spares.csv --def $(F)/final.def --spef $(SIGNOFF_FAST_OUT)/parasitics/typ_1p20V_25C.spef \
+	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --period $(FAST_PERIOD)
+
 # Without group g009, which alone reaches the cells above TB1, the reach check must fail
 fast-spares-bad: $(F)/final.def
 	python3 scripts/spare_reach.py $(F)/final.def $(SPARE_LEFS) --drop g009 > $(F)/spare_reach_bad.log; \

@@ -595,7 +595,9 @@ gated branches inside it against the free ones, as it does for a whole clock, to
 whose flops stand in two regions is copied into the second region with the same enable and test enable, and those
 flops move to the copy: seven window-row gates of the search have 4 to 12 flops each at the strip buffer's read
 pins in the north band, and the staged, engine and differencing gates have flops on both sides of the south cut,
-13 copies in all. The builder's own non-default rule on the upper levels is left off, because its estimates do not
+13 copies in all. The equivalence proof folds each copy back into its original, after a check of the netlist's
+structure that both take the same enables and the same clock through buffers alone (``scripts/merge_gate_copies.py``).
+The builder's own non-default rule on the upper levels is left off, because its estimates do not
 see the wider wire.
 
 Trunk

@@ -211,3 +211,63 @@ merge's dates). With the shared scripts that release 1.3 changes (``flow/scan_st
 base, the late change and the compact derivative with final DEF files and netlists equal to their reference hashes
 (``runs/fast.rst``), and so did the working tree's own rebuild. In that clone, placed beside the lock, each passed
 ``signoff run signoff/NAME.toml --only lock,design,bench`` (lock 3, 2 and 3 items, design 14, bench 16, 17 and 17).
+
+Equivalence of the netlist
+--------------------------
+
+The flow's proof of release 1.3's final netlist against the late change's RTL (``make fast-equivalence``) first
+ended without an answer, at 300 s and again at 1,800 s, where release 1.2's netlist had been proved in seconds. The
+checker's diagnosis named the 13 copied clock gates as registers without a partner (``u_cell_south_west`` and
+``u_cell_north`` beside each original ``u_cell``), and letting its registers take copies of clock gates changed
+nothing.
+
+The proof now reads the netlist with each copy folded into its original by ``scripts/merge_gate_copies.py``. For
+each copy the script checks the structure first: same master as the original, the enable and the test enable
+from the same nets through buffers and inverters alone, both clock pins from the ``clk`` input through buffers and
+inverters alone with the same inversion, and no other driver on the copy's output. It then removes the copy and
+drives the copy's output net from the original's. Buffers on the clock and on the enables change only timing, so the
+folded netlist computes what the given one computes, and a proof of the folded netlist holds for the given one.
+The report of each fold is ``build/oropesa_isp_fast/folded/final.tsv``.
+
+On the final netlist of commit 04ee551's layout (final DEF a08b5dcc):
+
+::
+
+   13 clock-gate copies folded into their originals
+   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, with registers free
+   (not paired one to one), assuming inputs held at constants: scan_en=0; ...
+
+The proof took 50 s on four threads. ``make fast-equivalence-bad`` folds the netlist with the inverted ``cfg_ack``
+buffer and proves it against the patched RTL, and the folded final netlist against the base's RTL: both end
+``NOT-EQUIVALENT (exit 1)``, as they must. ``make fast-fold-bad`` gives the fold two bad copies of the final
+netlist, one copy's enable moved to ``scan_en`` and one copy's clock to ``ft_clk``, and the script refuses both:
+
+::
+
+   FAIL: copy u_ir_diff.u_datapath_gate.u_cell_south_west has GATE from scan_en (0 inversions mod 2), its original
+   from u_ir_diff._1138_ (0)
+   FAIL: copy u_ir_diff.u_datapath_gate.u_cell_south_west is clocked from ft_clk (0 inversions mod 2), its original
+   from clk (0)
+
+The structural check follows buffers and inverters alone. A copy whose enable came through any other gate, even an
+equal one, would be refused rather than folded, and the proof would then not run.
+
+Clock power and the spare flops
+-------------------------------
+
+The sign-off's ``clock_power_mw`` of release 1.3 is 18.24 mW with the workload, against release 1.2's 18.03 mW.
+Summed over the power run's clock group by ``scripts/spare_clock_share.py`` on each release's whole run (2,297
+and 2,591 clock cells), the clock cells' internal power fell from 9.13 to 8.53 mW and the switching of their
+output nets rose from 8.90 to 9.71 mW, so the excess is capacitance on the clock nets. ``make fast-spare-clock-share`` estimates the spare flops' part of it on release 1.3's whole run:
+
+::
+
+   spare flops: 98 on 88 clock nets
+   clock pins: 288 fF, wire share: 721 fF, 0.167 mW at 1.2 V and 115.0 MHz
+   leaf buffers that drive spare flops alone: 16, 0.103 mW with their output nets
+
+The wire share is each leaf net's extracted capacitance times the part of its rectilinear spanning tree that the
+spare flops add, not a route of the net without them. The second figure includes the output nets of those 16
+buffers, which the first figure counts too, so the spares take between 0.17 and 0.27 mW, about the 0.21 mW of
+excess. The trees' own roots, trunk and extra levels were not broken down, and no layout without the spare flops
+on the trees was run, since the plan makes them sinks of the ``clk`` tree. ``signoff/pending`` keeps the row.

@@ -27,8 +27,7 @@ endef
 # Scan is held off and the scan outputs, which the RTL ties low, are left out of both sides. The checker refuses
 # paths through symbolic links and inputs in its own folder, so it runs in the real folder with the inputs below it.
 # $(1): netlist, $(2): work folder, $(3): the exit status that passes, 0 if not given, $(4): RTL sources,
-# $(5): synthesis folder, the base's if not given, and $(6): more lines of the job, such as the key that lets the
-# netlist hold copies of clock gates
+# $(5): synthesis folder, the base's if not given, and $(6): more lines of the job that one design needs alone
 define run_equivalence
 rm -rf $(2) && mkdir -p $(2)/in
 $(SYNTHESIS) ref --top oropesa_isp $(foreach lib,$(SYNTH_LIBS),--lib $(lib)) --remove-port scan_out \

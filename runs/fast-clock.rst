@@ -271,3 +271,25 @@ spare flops add, not a route of the net without them. The second figure includes
 buffers, which the first figure counts too, so the spares take between 0.17 and 0.27 mW, about the 0.21 mW of
 excess. The trees' own roots, trunk and extra levels were not broken down, and no layout without the spare flops
 on the trees was run, since the plan makes them sinks of the ``clk`` tree. ``signoff/pending`` keeps the row.
+
+Density
+-------
+
+The fast part of ``make density`` (the sign-off's DRC check with ``signoff/oropesa_isp_fast_density.toml``) ran
+on release 1.3's GDS in 30 minutes, with the configuration that release 1.2 used. Every rule but TM2.c passed, as for
+release 1.2:
+
+::
+
+   OPEN  drc          3 of 4 items passed, 1799 s
+           fail rule/TM2.c: ... [open: TopMetal2 global density 0.00% against the kit's 25%: ...]
+   Activ      Density % = 38.00%  [Min = 35.00%,  Max = 55.00%]
+   GatPoly    Density % = 26.50%  [Min = 15.00%]
+   Metal1     Density % = 41.10%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 40.86%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 42.55%  [Min = 35.00%,  Max = 60.00%]
+   Metal4     Density % = 46.87%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 46.15%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % = 33.43%  [Min = 25.00%,  Max = 70.00%]
+
+The other three designs' density runs were not repeated, since their GDS files are unchanged.

@@ -86,78 +86,87 @@ Runs
 
 Each run names the findings of the design review that it covers.
 
-============== ========== ==================================================== ========
-run            case       what it checks                                       finding
-============== ========== ==================================================== ========
-workload       workload   Off then on at 1600 x 16 with sensor timing, sinks   R6, R8
-                          and memory always ready. ``pix_ready`` must never
-                          drop. It prints ``FIGURE pixels_per_cycle`` and
-                          ``FIGURE cycles`` and gives the activity for power.
-fullrate       workload   No blanking. The cycles a block at the IR output     R6, R7
-                          must be 208 or fewer, the band's budget
-                          (``+block_cycles_limit``, 0 for no limit). The
-                          target of 128 holds at 3 engines, not at the 2
-                          built, and is open.
-backpressure   small      Random back-pressure on RGB, IR, AXI and the         R16
-                          feedthrough. The IR sink is also held for 3,000
-                          cycles once the first on frame starts to come out,
-                          so the next off frame arrives meanwhile.
-reset_core     small      ``rst_n`` alone, once with a write burst cut and     R1, R3,
-                          once with a read burst cut. A register write made    R13
-                          in reset lands once after release. A frame offered
-                          from reset into the first cycle after release is
-                          dropped, because ``CTRL.ENABLE`` is 0. A third
-                          reset arrives while a register write is on its
-                          way to the register file, and the write must land
-                          once after release with every bit it carries. A
-                          clean pass of the whole case follows.
-reset_cfg      workload   ``cfg_rst_n`` alone while idle, one and three        R3, R14
-                          cycles into a request and while the acknowledge is
-                          high, each followed by a request in the first cycle
-                          after release. Every request gets one access and
-                          one acknowledge while pixels keep flowing.
-reset_ft       small      ``ft_rst_n`` alone twice in mid-traffic, with a      R1
-                          beat offered through the reset. Pixels and register
-                          reads go on.
-edges          edges      1600 x 12 at full rate. Every RGB line and IR pixel  R2
-                          is counted, including the short last band, and the
-                          fetches clamped at both frame edges stay inside the
-                          buffers.
-panning        panning    Vectors stepping by +9 and -10 at sensor timing,     R7
-                          bit-exact, with the cycles a block and a band
-                          printed.
-noref          noref      64 x 132 at sensor timing. An on frame first after   R4, R15
-                          reset gives its raw pixels and ``STATUS.NO_REF``
-                          without reads. In the middle of the next off frame
-                          the bases move from the case's buffers (A) to
-                          buffers 0x100000 higher (B), and the on frame
-                          follows at once. With ``+drain_hold=1000`` the
-                          memory holds the write channel and write responses
-                          for 1,000 cycles from 4 lines before the off
-                          frame's end. At least one write burst and one
-                          response must come after the on frame's first
-                          pair, or the run fails. Every access must stay in
-                          A, which is all the memory model knows, and the on
-                          frame's first read must follow the last write
-                          response. The last on frame is 132 lines high, a
-                          height with bit 7 set, and two of its fetches end
-                          on the last line.
-bias           bias       Static scene on the base revision (``ir.hex``).      R5, R10
-                          With ``+eco`` it compares with ``ir_eco.hex``.
-errors         generated  A short line, a long line, a short frame, a long     R4
-                          frame and pairs before the first start of frame at
-                          64 x 8, checked by their ``STATUS`` bits, by
-                          ``pix_ready`` while the short line and the short
-                          frame are padded, and by exactly ``H`` lines for
-                          each off frame. On frames without a reference (after
-                          the short frame, at 96 wide after a clean 64-wide
-                          frame, and after a write answered with SLVERR) give
-                          their raw pixels. A frame offered while
-                          ``CTRL.ENABLE`` is 0 is dropped and not counted.
-                          Register clipping, unlisted addresses and the base
-                          registers written with all ones and alternating bits
-                          are read back.
-============== ========== ==================================================== ========
+================ ========== ==================================================== ========
+run              case       what it checks                                       finding
+================ ========== ==================================================== ========
+workload         workload   Off then on at 1600 x 16 with sensor timing, sinks   R6, R8
+                            and memory always ready. ``pix_ready`` must never
+                            drop. It prints ``FIGURE pixels_per_cycle`` and
+                            ``FIGURE cycles`` and gives the activity for power.
+fullrate         workload   No blanking. The cycles a block at the IR output     R6, R7
+                            must be 208 or fewer, the band's budget
+                            (``+block_cycles_limit``, 0 for no limit). The
+                            target of 128 holds at 3 engines, not at the 2
+                            built, and is open.
+backpressure     small      Random back-pressure on RGB, IR, AXI and the         R16
+                            feedthrough. The IR sink is also held for 3,000
+                            cycles once the first on frame starts to come out,
+                            so the next off frame arrives meanwhile. Each on
+                            frame is one band followed by an off frame, so no
+                            later line of an on frame arrives while the IR
+                            output waits.
+ir_backpressure  noref      Full rate, the IR sink ready in half of the cycles   R16
+                            at random, over on frames of 17 bands. The on
+                            blocks fall two bands behind, so the input waits
+                            for the line slots of the older band while its last
+                            beats wait at the IR output. The run also fails if
+                            the input never waited.
+reset_core       small      ``rst_n`` alone, once with a write burst cut and     R1, R3,
+                            once with a read burst cut. A register write made    R13
+                            in reset lands once after release. A frame offered
+                            from reset into the first cycle after release is
+                            dropped, because ``CTRL.ENABLE`` is 0. A third
+                            reset arrives while a register write is on its
+                            way to the register file, and the write must land
+                            once after release with every bit it carries. A
+                            clean pass of the whole case follows.
+reset_cfg        workload   ``cfg_rst_n`` alone while idle, one and three        R3, R14
+                            cycles into a request and while the acknowledge is
+                            high, each followed by a request in the first cycle
+                            after release. Every request gets one access and
+                            one acknowledge while pixels keep flowing.
+reset_ft         small      ``ft_rst_n`` alone twice in mid-traffic, with a      R1
+                            beat offered through the reset. Pixels and register
+                            reads go on.
+edges            edges      1600 x 12 at full rate. Every RGB line and IR pixel  R2
+                            is counted, including the short last band, and the
+                            fetches clamped at both frame edges stay inside the
+                            buffers.
+panning          panning    Vectors stepping by +9 and -10 at sensor timing,     R7
+                            bit-exact, with the cycles a block and a band
+                            printed.
+noref            noref      64 x 132 at sensor timing. An on frame first after   R4, R15
+                            reset gives its raw pixels and ``STATUS.NO_REF``
+                            without reads. In the middle of the next off frame
+                            the bases move from the case's buffers (A) to
+                            buffers 0x100000 higher (B), and the on frame
+                            follows at once. With ``+drain_hold=1000`` the
+                            memory holds the write channel and write responses
+                            for 1,000 cycles from 4 lines before the off
+                            frame's end. At least one write burst and one
+                            response must come after the on frame's first
+                            pair, or the run fails. Every access must stay in
+                            A, which is all the memory model knows, and the on
+                            frame's first read must follow the last write
+                            response. The last on frame is 132 lines high, a
+                            height with bit 7 set, and two of its fetches end
+                            on the last line.
+bias             bias       Static scene on the base revision (``ir.hex``).      R5, R10
+                            With ``+eco`` it compares with ``ir_eco.hex``.
+errors           generated  A short line, a long line, a short frame, a long     R4
+                            frame and pairs before the first start of frame at
+                            64 x 8, checked by their ``STATUS`` bits, by
+                            ``pix_ready`` while the short line and the short
+                            frame are padded, and by exactly ``H`` lines for
+                            each off frame. On frames without a reference (after
+                            the short frame, at 96 wide after a clean 64-wide
+                            frame, and after a write answered with SLVERR) give
+                            their raw pixels. A frame offered while
+                            ``CTRL.ENABLE`` is 0 is dropped and not counted.
+                            Register clipping, unlisted addresses and the base
+                            registers written with all ones and alternating bits
+                            are read back.
+================ ========== ==================================================== ========
 
 The hold in ``noref`` matters because an off frame that drains in vertical
 blanking hands over its reference before the next frame has copied any
@@ -207,23 +216,24 @@ and 13 blocks round to another vector than on the base revision.
 
 We ran ``make eco-bench`` at two threads. Every run passed.
 
-============ ========== ================ ==========================================
-run          case       cycles a block   other figures
-                        (mean, longest)
-============ ========== ================ ==========================================
-workload     workload   190.7, 743       2.0000 pixels a cycle, 52,829 cycles
-fullrate     workload   185.0, 217       38,665 cycles, mean limit 208
-reset_cfg    workload
-edges        edges      142.9, 210
-panning      panning    189.0, 880
-noref        noref
-bias         bias       181.7, 210
-threshold    threshold  183.7, 207       64 IR blocks in 2 on frames
-backpressure small                       ``small`` is the same in both revisions
-reset_core   small
-reset_ft     small
-errors       generated
-============ ========== ================ ==========================================
+=============== ========== ================ ==========================================
+run             case       cycles a block   other figures
+                           (mean, longest)
+=============== ========== ================ ==========================================
+workload        workload   190.7, 743       2.0000 pixels a cycle, 52,829 cycles
+fullrate        workload   185.0, 217       38,665 cycles, mean limit 208
+reset_cfg       workload
+edges           edges      142.9, 210
+panning         panning    189.0, 880
+noref           noref
+bias            bias       181.7, 210
+threshold       threshold  183.7, 207       64 IR blocks in 2 on frames
+backpressure    small                       ``small`` is the same in both revisions
+ir_backpressure noref
+reset_core      small
+reset_ft        small
+errors          generated
+=============== ========== ================ ==========================================
 
 The base bench, run on the base sources at the same time, gave 2.0000 pixels
 a cycle and 52,816 cycles for workload and 184.7 cycles a block for
@@ -241,8 +251,8 @@ where ``t`` must equal ``c``, and at ``c = 333``, ``s = 291``.
 Mutation check
 --------------
 
-The mutation step of the sign-off runs all eleven runs against one mutant at a
-time. On commit bcf1e1a it caught 28 of the 30 mutants drawn over all modules
+The mutation step of the sign-off runs every run of ``design.json`` against one
+mutant at a time. On commit bcf1e1a it caught 28 of the 30 mutants drawn over all modules
 and 19 of the 20 drawn in control logic, and proved three others equivalent.
 Three earlier survivors are caught by the runs described above: the 132-line
 frame of ``noref`` (bit 7 of the frame height in the differencing unit), the
@@ -278,8 +288,8 @@ at most one group (three words) ahead of the output, and the output of row
 complete before the reads get past its first group. The last two rows of a
 frame need no input, but their reads start only after those of the row
 before, when the last line is already in its final group. A probe in a scratch build
-of the testbench saw the index at 3 or less in those cycles in all eleven runs,
-and bit 6 needs 64.
+of the testbench saw the index at 3 or less in those cycles in all eleven runs
+that the bench had then (``ir_backpressure`` was not probed), and bit 6 needs 64.
 
 ``rs_ready`` is reset to 0 and set to 1 in every cycle after the release. It
 matters only together with ``rs_valid``, which comes from the read-data queue

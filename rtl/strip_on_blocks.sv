@@ -1,7 +1,7 @@
 // On-block stream of on frames. It walks the same blocks as the luma blocks,
 // never ahead of them, and sends each block's raw pixels row by row, two a
-// beat, through a ring of one group. A band's slots are released with its last
-// beat.
+// beat, through a ring of one group. A band's slots are released when its last
+// beat is taken.
 module strip_on_blocks (
   input  logic          clk,
   input  logic          rst_n,
@@ -342,11 +342,11 @@ module strip_on_blocks (
     end
   end
 
-  // Band release
+  // Band release, in the cycle that the band's last beat is taken
   always_comb begin
     release_mask = 16'd0;
     for (int r = 0; r < 8; r++) begin
-      if (band_end && (r < 4 || !short_band)) begin
+      if (emit && band_end && (r < 4 || !short_band)) begin
         release_mask[4'(band_line + 5'(r))] = 1'b1;
       end
     end

@@ -124,7 +124,8 @@ the arbitration, so its ring keeps aside the bits of words 0 and 1 that pairs
 2 and 5 need and frees those words one pair sooner, which leaves each read a
 cycle to spare. The reader starts a block only after the luma-block reader has
 sent that block, so it always lags the luma blocks, and it releases the band's
-slots with the band's last beat.
+slots in the cycle that the band's last beat is taken, never while that beat
+waits at the IR output.
 
 Arbitration
 -----------

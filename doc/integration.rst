@@ -18,7 +18,8 @@ clock       frequency  notes
 =========== ========== =================================================
 
 The three clocks are asynchronous to each other. In scan shift all three run
-at 25 MHz. Port budgets count from the mean clock arrival at the block's port
+at 25 MHz. ``ft_clk`` may be idle, also from power-up, and ``cfg_clk`` may stop
+between requests. The image path needs neither. Port budgets count from the mean clock arrival at the block's port
 registers, so the top balances its own registers at these ports to that
 arrival.
 

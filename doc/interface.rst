@@ -50,7 +50,8 @@ Registers
 ---------
 
 The register port addresses 32-bit registers by byte address; ``cfg_addr[1:0]``
-is ignored. An address not listed reads 0 and ignores writes.
+is ignored. An address not listed reads 0 and ignores writes. Bits that the
+table does not list read 0 and ignore writes.
 
 ====== ============= ====== =========== ==================================================
 addr   name          access reset       content
@@ -66,7 +67,7 @@ addr   name          access reset       content
 0x10   RAW_BASE      RW     0           byte address of the raw frame; bits 2:0 read 0
 0x14   LUMA_BASE     RW     0           byte address of the binned luma; bits 2:0 read 0
 0x18   COEF          RW     0           bits 7:0 kr, 15:8 kg, 23:16 kb, in 1/256
-0x1C   FRAME_COUNT   RO     0           frames started since reset, wrapping
+0x1C   FRAME_COUNT   RO     0           bits 31:0: frames started since reset, wrapping
 0x20   ID            RO     0x4F4901xx  block identifier; bits 7:0 give the revision
 ====== ============= ====== =========== ==================================================
 
@@ -99,7 +100,8 @@ port            dir    function
 ``cfg_we``      in     1 for a write, 0 for a read
 ``cfg_addr``    in     byte address, bits 1:0 ignored
 ``cfg_wdata``   in     write data
-``cfg_ack``     out    high from the end of the access until ``cfg_req`` falls
+``cfg_ack``     out    high from the end of the access until the first
+                       ``cfg_clk`` edge at which ``cfg_req`` is low
 ``cfg_rdata``   out    read data, valid while ``cfg_ack`` is high
 =============== ====== ========================================================
 
@@ -135,12 +137,13 @@ Main clock reset
 ~~~~~~~~~~~~~~~~
 
 A reset of ``rst_n`` alone resets the register file and the image path. A
-request that the port sent before it saw the reset is sent again once the
-register file is back, and earlier acknowledge edges are ignored. The
-requester therefore sees exactly one ``cfg_ack``, and the register file makes
-the access exactly once after its reset. If the first access was made before
-the reset, it is repeated, which is safe because the reset has already
-undone it. A request raised while ``clk`` is in reset waits and is served
+request that is unacknowledged when the port sees the reset is sent again
+once the register file is back, and earlier acknowledge edges are ignored.
+The requester therefore sees exactly one ``cfg_ack`` for it, and the register
+file makes the access once after its reset. If the first access was made
+before the reset, it is repeated, which is safe because the reset has already
+undone it. An acknowledge can still arrive up to two ``cfg_clk`` cycles after
+``rst_n`` is asserted. Its access was made before the reset, which undoes it. A request raised while ``clk`` is in reset waits and is served
 after the release. These are the cases that a plain edge detector gets
 wrong.
 
@@ -213,8 +216,9 @@ points are settled as follows.
   at that pair.
 * A ``pix_sof`` in the middle of a line pads that line as well and sets
   ``LINE_ERR`` as well as ``FRAME_ERR``.
-* Pairs after the ``H``-th line set ``FRAME_ERR`` but leave the frame without
-  a frame error, because its last beat has already been passed on. Such an
+* The first pair after the ``H``-th line sets ``FRAME_ERR``, and the later
+  pairs before the next ``pix_sof`` do not set it again. They leave the frame
+  without a frame error, because its last beat has already been passed on. Such an
   off frame can still become the reference. ``px_error`` is high only on the
   last beat of a frame that was cut short by a ``pix_sof``.
 * Pairs that complete an over-long last line, up to its ``pix_eol``, set only

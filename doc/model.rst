@@ -132,7 +132,8 @@ The specification leaves a few cases open, and we settled them as follows.
   that pair, even when no further pair of the line arrives.
 * A start of frame in the middle of a line completes the line with zero pairs
   and sets ``LINE_ERR`` as well as ``FRAME_ERR``.
-* Pairs after the ``H``-th line of a frame set ``FRAME_ERR`` but leave the
+* The first pair after the ``H``-th line of a frame sets ``FRAME_ERR``, the
+  later pairs before the next ``pix_sof`` do not set it again, and they leave the
   frame itself without a frame error, because it has already ended when they
   arrive. Such an off frame still becomes the reference. Only a frame cut
   short by an early start of frame carries the error.

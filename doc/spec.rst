@@ -301,10 +301,12 @@ and ``H`` lines, so the input stage repairs the stream and flags the error.
 * A ``pix_sof`` that arrives before ``H`` lines are complete waits, with
   ``pix_ready`` low, while the frame is completed with zero lines. Pairs that
   arrive after the ``H``-th line and before the next ``pix_sof`` are dropped.
-  Each case sets ``STATUS.FRAME_ERR``, and an off frame with a frame error
-  does not become the reference.
+  Each case sets ``STATUS.FRAME_ERR``: the early ``pix_sof`` sets it, and of
+  the pairs after the ``H``-th line the first sets it, and the later pairs
+  before the next ``pix_sof`` do not set it again. An off frame with a frame
+  error does not become the reference.
 * Pairs before the first ``pix_sof`` after reset, or while ``CTRL.ENABLE``
-  is 0 at a frame start, are accepted and dropped.
+  is 0 at a frame start, are accepted and dropped, and set no status bit.
 
 Settings per frame
 ------------------
@@ -322,7 +324,10 @@ as long as the RGB and IR sinks and the memory keep up. With the sensor's
 line period of 1,300 cycles (800 active, 500 blanking), a band of 8 lines
 arrives in 10,400 cycles, and its 50 blocks must be searched and differenced
 within that time. The search takes ``320 / NUM_ENGINES`` cycles a block plus
-the window fill, about 124 cycles at 3 engines and 176 at 2.
+the window fill, about 124 cycles at 3 engines and 176 at 2. At 2 engines an
+off frame that follows an on frame needs one line time (1,300 cycles) of
+vertical blanking before it; without it, its input waits about 900 cycles for
+the on frame's last band.
 
 Compact derivative
 ------------------

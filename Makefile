@@ -596,6 +596,7 @@ FAST_BALANCE_ROUNDS := 1
 FAST_PAD_CELLS := $(shell sed -n 's/^export CLOCK_PAD_CELLS = //p' flow/fast.mk)
 FAST_BRANCH_TOLERANCE := $(shell sed -n 's/^export CLOCK_BRANCH_TOLERANCE = //p' flow/fast.mk)
 FAST_BRANCH_REGISTERS := $(shell sed -n 's/^export CLOCK_BRANCH_REGISTERS = //p' flow/fast.mk)
+FAST_PAD_DISPLACEMENT := $(shell sed -n 's/^export CLOCK_PAD_DISPLACEMENT = //p' flow/fast.mk)
 FILL_CELL_LIST := $(shell sed -n 's/^export FILL_CELLS = //p' flow/config.mk)
 $(F)/stamps/balance.hash: $(F)/routed.def .FORCE
 	$(call content_stamp,$(F)/routed.def flow/clock_route_balance.tcl flow/clock_pads.tcl flow/fill_parasitics.tcl \
@@ -626,8 +627,8 @@ $(F)/balanced.def: $(F)/stamps/balance.hash
 	    OUTPUT=$$next SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	    FILL_CELLS="$(FILL_CELL_LIST)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	    CLOCK_PAD_CELLS="$(FAST_PAD_CELLS)" CLOCK_BRANCH_TOLERANCE=$(FAST_BRANCH_TOLERANCE) \
-	    CLOCK_BRANCH_REGISTERS=$(FAST_BRANCH_REGISTERS),$$stage.balance.log); \
-	  grep "FLW-098" $$stage.balance.log; \
+	    CLOCK_PAD_DISPLACEMENT=$(FAST_PAD_DISPLACEMENT) CLOCK_BRANCH_REGISTERS=$(FAST_BRANCH_REGISTERS),$$stage.balance.log); \
+	  grep "FLW-09[89]" $$stage.balance.log; \
 	done
 	cp $(F)/balance/round_$(FAST_BALANCE_ROUNDS).odb $(FAST_RESULTS)/5_route.odb
 	cp $(F)/balance/round_$(FAST_BALANCE_ROUNDS).def $@

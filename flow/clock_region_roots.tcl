@@ -13,19 +13,22 @@ set clock_net [$block findNet $::env(CLOCK_TRUNK_PORT)]
 set period [get_property [get_clocks $::env(CLOCK_TRUNK_PORT)] period]
 
 # Trees of the regions, from the flow settings as region=tree pairs
-set tree_of_region {}
+set ::clock_tree_of_region {}
 foreach pair $::env(CLOCK_REGION_TREES) {
   lassign [split $pair =] region tree
-  dict set tree_of_region $region $tree
+  dict set ::clock_tree_of_region $region $tree
 }
 
-proc sink_tree {iterm} {
-  upvar tree_of_region tree_of_region
+# Tree of a sink; with a fallback given, a sink in a region that no tree takes gets it instead of an error
+proc sink_tree {iterm {fallback ""}} {
   set region [iterm_clock_region $iterm]
-  if {![dict exists $tree_of_region $region]} {
+  if {![dict exists $::clock_tree_of_region $region]} {
+    if {$fallback ne ""} {
+      return $fallback
+    }
     utl::error FLW 973 "[[$iterm getInst] getName] lies in clock region $region, which no tree takes."
   }
-  dict get $tree_of_region $region
+  dict get $::clock_tree_of_region $region
 }
 
 proc driven_sinks {net} {
@@ -47,6 +50,26 @@ proc middle_of {iterms} {
     set y_sum [expr {$y_sum + $y}]
   }
   list [expr {$x_sum / [llength $iterms]}] [expr {$y_sum / [llength $iterms]}]
+}
+
+# A copied gate stands at the middle of its registers. Where that middle lies outside the tree's region (registers
+# on both sides of a macro, for example), it stands at the register nearest the middle whose place is in the region.
+proc place_copy {copy clock_pin tree sinks} {
+  lassign [middle_of $sinks] x y
+  set spots [list [list 0 $x $y]]
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] found sx sy
+    lappend spots [list [expr {hypot($sx - $x, $sy - $y)}] $sx $sy]
+  }
+  foreach spot [lsort -real -index 0 $spots] {
+    lassign $spot distance sx sy
+    $copy setLocation [expr {int($sx)}] [expr {int($sy)}]
+    $copy setPlacementStatus PLACED
+    if {[sink_tree $clock_pin "none"] eq $tree} {
+      return
+    }
+  }
+  utl::error FLW 992 "No place in tree $tree's region for the copy [$copy getName]."
 }
 
 # Clock gates with registers in another tree
@@ -71,14 +94,12 @@ foreach iterm [driven_sinks $clock_net] {
   foreach tree [array names strays] {
     set name "[$gate getName]_$tree"
     set copy [odb::dbInst_create $block [$gate getMaster] $name]
-    lassign [middle_of $strays($tree)] x y
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
     foreach input [$gate getITerms] {
       if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
         [$copy findITerm [[$input getMTerm] getName]] connect [$input getNet]
       }
     }
+    place_copy $copy [$copy findITerm [[$iterm getMTerm] getName]] $tree $strays($tree)
     set copy_net [odb::dbNet_create $block "${name}_clock"]
     $copy_net setSigType CLOCK
     [$copy findITerm GCLK] connect $copy_net

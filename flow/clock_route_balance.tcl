@@ -5,8 +5,8 @@
 # the slow corner (ARRIVALS, written by flow/clock_arrivals.tcl), walks each region's tree from its root down, and
 # pads the input of every large branch whose registers are all early against the latest register by more than the
 # tolerance, the highest such branch first. Small branches are left alone: padded by the hundred, their pads' delays
-# on estimates missed their extracted ones by up to twice, and the spread grew. Fill and decap cells beside a pad make room, only the pads are placed,
-# the changed nets are routed again and the gaps filled.
+# on estimates missed their extracted ones by up to twice, and the spread grew. Fill and decap cells beside a pad make
+# room, only the pads are placed, the changed nets are routed again and the gaps filled.
 
 source [file join [file dirname [info script]] clock_pads.tcl]
 
@@ -206,36 +206,64 @@ if {[llength $early] > 0} {
       [$inst getName] [lindex $::branches([$inst getName]) 2] $shortfall $chain $total]
   }
 
-  # Room beside the pads
-  set distance [ord::microns_to_dbu 10]
+  # Room beside the pads: fill and decap cells within a window round each pad are taken out and only the pads are
+  # placed. Where a pad would land more than CLOCK_PAD_DISPLACEMENT from its place (in a dense spot the placer can
+  # take it a millimetre away), the pads go back to their places and the window doubles, up to 80 um.
+  set wanted [dict create]
+  foreach pad $pads {
+    dict set wanted $pad [inst_middle $pad]
+  }
+  set limit [ord::microns_to_dbu $::env(CLOCK_PAD_DISPLACEMENT)]
   set freed 0
-  foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {![string match sg13g2_fill_* $name] && ![string match sg13g2_decap_* $name]} {
-      continue
-    }
-    lassign [inst_middle $inst] x y
-    foreach pad $pads {
-      lassign [inst_middle $pad] pad_x pad_y
-      if {abs($pad_x - $x) < $distance && abs($pad_y - $y) < $distance} {
-        odb::dbInst_destroy $inst
-        incr freed
-        break
+  for {set window 10} {1} {set window [expr {2 * $window}]} {
+    set distance [ord::microns_to_dbu $window]
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {![string match sg13g2_fill_* $name] && ![string match sg13g2_decap_* $name]} {
+        continue
+      }
+      lassign [inst_middle $inst] x y
+      foreach pad $pads {
+        lassign [dict get $wanted $pad] pad_x pad_y
+        if {abs($pad_x - $x) < $distance && abs($pad_y - $y) < $distance} {
+          odb::dbInst_destroy $inst
+          incr freed
+          break
+        }
       }
     }
-  }
 
-  # Only the pads placed
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $pads $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
+    # Only the pads placed
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[lsearch -exact $pads $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
     }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
+    detailed_placement
+    foreach inst $held {
+      $inst setPlacementStatus PLACED
+    }
+    set moved 0
+    foreach pad $pads {
+      lassign [dict get $wanted $pad] pad_x pad_y
+      lassign [inst_middle $pad] x y
+      set moved [expr {max($moved, abs($x - $pad_x) + abs($y - $pad_y))}]
+    }
+    utl::info FLW 993 [format "Pads placed with fill taken out %d um round them: the farthest moved %.1f um." $window \
+      [ord::dbu_to_microns $moved]]
+    if {$moved <= $limit} {
+      break
+    }
+    if {$window >= 80} {
+      utl::error FLW 994 [format "A pad moved %.1f um with fill taken out 80 um round it." [ord::dbu_to_microns $moved]]
+    }
+    foreach pad $pads {
+      lassign [dict get $wanted $pad] pad_x pad_y
+      set box [$pad getBBox]
+      $pad setLocation [expr {$pad_x - ([$box xMax] - [$box xMin]) / 2}] [expr {$pad_y - ([$box yMax] - [$box yMin]) / 2}]
+    }
   }
 
   # Changed nets routed again, gaps filled

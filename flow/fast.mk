@@ -48,6 +48,7 @@ export CLOCK_PAD_TOLERANCE = 0.02
 # padded, in one round (runs/fast-clock.rst)
 export CLOCK_BRANCH_TOLERANCE = 0.10
 export CLOCK_BRANCH_REGISTERS = 100
+export CLOCK_PAD_DISPLACEMENT = 50
 export MACRO_CLOCK_ROOTS = clock_root_*
 export MACRO_CLOCK_PAD_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4
 export MACRO_CLOCK_LEAF_SIZES = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16

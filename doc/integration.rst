@@ -6,6 +6,16 @@ flat. This page lists what the chip top must provide and what it can rely on.
 Ports, registers and the behaviour at each port are in the interface
 specification; the floorplan is in the plan.
 
+Every design was laid out again with the strip buffer's slot-release mend, by
+which an on-frame band's line slots are released only when the band's last IR
+beat is taken; before it, the IR output could take pixels of a later line
+while ``ir_ready`` held that beat. The README gives the mended layouts'
+sign-off figures and ``runs/slot-release.rst`` their runs. Where a figure
+below names release 1.0, 1.1, 1.2 or 1.3, it is that release's, made on a
+layout that carries the fault; the views, hold margins per interface, fill
+timing and density of the mended layouts are given below only where a section
+says so.
+
 Clocks
 ------
 
@@ -32,8 +42,8 @@ motion search keeps the centre candidate unless another candidate's SAD is
 lower by more than one eighth of the centre's (block specification,
 Selection). The late change was made as an ECO on the base's routed database,
 so its macros, pins, grid and clock tree are those of the base. The two differ
-only in 92 cells and the routing of the nets that they touch: 85 beside the
-best-candidate register (the 77 cells of the threshold and 8 buffers that keep
+only in 91 cells and the routing of the nets that they touch: 84 beside the
+best-candidate register (the 77 cells of the threshold and 7 buffers that keep
 the centre SAD's fanout within the library's 8) and 7 beside the register
 port, which set the revision field of ``ID``.
 

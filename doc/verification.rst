@@ -214,7 +214,12 @@ the late change. The ``bias`` case does not show this. There the model
 moves 45 of 100 blocks on the base revision and still 38 in the late change,
 and 13 blocks round to another vector than on the base revision.
 
-We ran ``make eco-bench`` at two threads. Every run passed.
+``make eco-bench`` at commit 64acfc5 passed every run. Its design check leaves
+the item ``bench/runs`` open, since the sign-off allows twelve runs and the
+late change lists thirteen (``signoff/pending``). The figures below are those
+of an earlier run of the twelve runs before ``ir_backpressure``; the workload
+and fullrate figures of the run at 64acfc5 are the same (52,829 and 38,665
+cycles).
 
 =============== ========== ================ ==========================================
 run             case       cycles a block   other figures

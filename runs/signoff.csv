@@ -20,19 +20,19 @@ oropesa_isp_compact,bench_block_cycles,185
 oropesa_isp_compact,bench_cycles,52829
 oropesa_isp_compact,bench_fullrate_cycles,38665
 oropesa_isp_compact,bench_pixels_per_cycle,2
-oropesa_isp_compact,cell_area_um2,1.34965e+06
+oropesa_isp_compact,cell_area_um2,1.3589e+06
 oropesa_isp_compact,core_area_um2,5.12379e+06
 oropesa_isp_compact,die_area_um2,5.22361e+06
 oropesa_isp_compact,excepted_endpoints,3446
 oropesa_isp_compact,exceptions,16
-oropesa_isp_compact,hold_slack_ns,0.053291
+oropesa_isp_compact,hold_slack_ns,0.057284
 oropesa_isp_compact,max_delays_ns,9.708
 oropesa_isp_compact,period_ns,9.708
-oropesa_isp_compact,power_mw,67.4159
-oropesa_isp_compact,setup_slack_ns,1.02356
-oropesa_isp_compact,synth_cells,61355
+oropesa_isp_compact,power_mw,67.6527
+oropesa_isp_compact,setup_slack_ns,1.46837
+oropesa_isp_compact,synth_cells,61373
 oropesa_isp_compact,timed_endpoints,54147
-oropesa_isp_compact,wire_length_um,5.56666e+06
+oropesa_isp_compact,wire_length_um,5.57121e+06
 oropesa_isp_eco,bench_block_cycles,185
 oropesa_isp_eco,bench_cycles,52829
 oropesa_isp_eco,bench_fullrate_cycles,38665

@@ -1,0 +1,116 @@
+Slot-release mend: the fault, its test and the four layouts
+===========================================================
+
+The strip buffer released an on-frame band's line slots from the position of the band's last beat at the IR output,
+not from that beat being taken. While the beat waited, the slot table cleared ``need_block`` again in every cycle,
+also for a slot that the input had just allocated to a line of the next band, and sixteen lines later the input
+overwrote that line before its band was read: the IR output took pixels of a later line. The mend
+(``rtl/strip_on_blocks.sv``, band release) takes the release only in the cycle that the beat is taken. Every
+released layout carried the fault, so all four designs are laid out again from the mended sources. This record
+gives the test, the layouts and their sign-off runs.
+
+The other releases of the strip buffer and the units round it were read for the same fault: the window's line
+release (``row_done`` includes the beat's handshake), the write stream's raw-line release (``read_grant``), the
+ring's word release (``consume``), the differencing unit's slot release (a read issue, which never waits) and the
+search's block release (the vector queue's handshake). None releases from a position alone.
+
+The test
+--------
+
+The testbench run ``ir_backpressure`` plays the ``noref`` case (64 x 132, on, off, on, 17 bands a frame) at full rate
+with the IR sink ready in half of the cycles at random, and fails if the input never waited. ``design.json`` lists
+it after ``backpressure``, and the late change's patch lists it with ``+eco``. The run's own binary, built by the
+sign-off's bench check, with ``+seed=N``:
+
+====== ==================================== ===========================
+seed   sources before the mend (5469b98^^)   mended sources
+====== ==================================== ===========================
+1      BENCH FAIL, 428 wrong IR beats        BENCH PASS
+2      BENCH FAIL, 59                        BENCH PASS
+3      BENCH FAIL, 46                        BENCH PASS
+4      BENCH FAIL, 287                       BENCH PASS
+5      BENCH FAIL, 122                       BENCH PASS
+6      BENCH FAIL, 221                       BENCH PASS
+7      BENCH FAIL, 314                       BENCH PASS
+8      BENCH FAIL, 338                       BENCH PASS
+====== ==================================== ===========================
+
+With seed 1 the first wrong beat before the mend is IR beat 904 (frame 0, block 7, beat 8), 0x276fc6 where
+0x7ca62d is due. The sign-off's ``--only lock,design,bench`` on the base failed ``ir_backpressure`` alone before
+the mend (16 of 17 bench items) and passed 17 of 17 after it; on the late change it passed all 18 bench items
+after it, with the figures of the other runs unchanged (``bench_cycles`` 52,816 base and 52,829 late change).
+
+The sign-off's design rule allows twelve bench runs. The base lists twelve; the late change's patch, a locked file,
+lists thirteen, so the design check of the late change, the compact derivative and the fast grade fails its item
+``bench/runs``, while their bench, gate-level and mutation checks run all thirteen. ``signoff/pending`` lists the
+item under ``oropesa_isp_*``, so their whole runs end SIGNOFF OPEN and no release run of them can pass.
+
+Layouts
+-------
+
+Each design was laid out from synthesis with the flow of commit 64acfc5, the late change again as its ECO on the
+base's new routed database. Flow timing of the final layouts on extracted parasitics (``final_timing.log``), worst
+``clk`` slack in ns:
+
+================= ================= ================= =========================================
+design            setup, slow       hold, fast        notes
+================= ================= ================= =========================================
+base              +1.37             +0.07             release 1.0: +1.58, +0.08
+late change       +1.37             +0.07             ECO: 91 cells added (84 threshold, 7 ID)
+compact           +1.48             +0.04             release 1.1: +1.60, +0.06
+fast grade        +0.64             +0.06             release 1.3: +0.64, +0.01
+================= ================= ================= =========================================
+
+The fast grade's clock flow needed two mends on the new placement (commit 64acfc5). A clock gate copied for
+registers of another region stood at their middle, which for registers on both sides of the middle macro row lay
+inside the row, where no tree is, and the root script stopped. After routing, one pad chain stood in a dense spot
+where a window of 10 um of fill gave no room, and the placer took one pad 1,456 um away: that run's south-east tree
+came out 1.9 ns late, with hold at -0.45 ns at the fast corner over 219 endpoints. With the window doubled until no
+pad moves more than 50 um (the third try, 40 um, moved one 28.4 um), the round gave:
+
+======== ============= ========= ========= ========= =========
+corner   region        registers earliest  latest    spread
+======== ============= ========= ========= ========= =========
+slow     north         3,810     2.346     2.597     0.251
+slow     south_west    1,995     2.520     2.721     0.201
+slow     south_channel 1,039     2.365     2.587     0.222
+slow     south_east    4,837     2.360     2.564     0.204
+slow     whole ``clk`` 11,687    2.346     2.721     0.375
+======== ============= ========= ========= ========= =========
+
+These are the flow's own extraction after its balance round. The new placement gives 34 copied clock gates against
+release 1.3's 13 (the search's gates stand in the south-east, most of their registers in the south-west and north)
+and three region trees against four; the region trees spread 0.20 to 0.25 ns against 0.12 to 0.14 ns in release
+1.3, and the whole ``clk`` 0.375 ns against 0.168 ns. The spare groups number 100 (1,900 cells, 23,950 um2), and
+every cell has one within reach (``make fast-spares``).
+
+The grade's final netlist, with its 34 copied clock gates folded into their originals, is EQUIVALENT to the late
+change's mended RTL (``make fast-equivalence``).
+
+Whole sign-off runs
+-------------------
+
+Each whole run is ``make signoff-<design> THREADS=8 SIGNOFF_ARGS=--record`` in the working tree, with the kit's
+extra DRC rules, and the scan shift simulation, the four-state reset run and the outline check after it. Their
+figures are in ``runs/signoff.csv``.
+
+Compact derivative, layout of commit 64acfc5 (final DEF 20b67c11), 101 minutes:
+
+::
+
+   OPEN  design       13 of 14 items passed, 2 s
+           fail bench/runs: 13 runs (at most 12) [open: ...]
+   PASS  bench        18 of 18 items passed, 56 s
+   PASS  equiv        6 of 6 items passed, 418 s
+   PASS  slack        39 of 39 items passed, 474 s
+   PASS  gatesim      26 of 26 items passed, 1150 s
+   PASS  lvs          11 of 11 items passed, 2464 s
+   PASS  mutants      2 of 2 items passed, 3270 s
+   PASS  drc          3 of 3 items passed, 6032 s
+   SIGNOFF OPEN oropesa_isp_compact (not signed off): 28 passed; open: design; not applicable: frozen, rebuilt,
+   levels, faults, record
+
+Every other check passed. The mutation check caught 28 of 30 over all modules (93.3%) and 19 of 20 in control
+logic (95%); the survivors are 24, 30 and 104, as before. All 8 scan chains shifted, no handshake output was unknown
+after reset, and the outline check gave 5,223,610 um2 and 65.2%; the scan and four-state scripts failed, as they
+must, on their bad inputs.

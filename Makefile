@@ -589,6 +589,30 @@ $(F)/%: export TECH_LEF := $(TECH_LEF)
 $(eval $(call synthesis_flow,$(F),$(ECO_RTL_SOURCES),eco-src,flow/fast.mk))
 $(eval $(call layout_flow,$(F),$(FAST_RESULTS),$(ORFS_FAST),$(FAST_SETTINGS),$(FAST_FILL)))
 
+# Capacitance and slew repair of the base on the routed layout: it is extracted as the sign-off extracts it (at
+# the slow corner's 1.12 times nominal capacitance), and each driver of a net over its limit takes the next stronger
+# cell of its function (flow/electrical_repair.tcl); the final stage then starts from the repaired database
+$(B)/stamps/repair.hash: $(B)/routed.def .FORCE
+	$(call content_stamp,$(B)/routed.def flow/electrical_repair.tcl flow/fill_parasitics.tcl flow/config.mk)
+
+$(B)/repaired.def: $(B)/stamps/repair.hash
+	rm -rf $(B)/repair
+	mkdir -p $(B)/repair
+	LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" DEF=$(B)/routed.def SPEF=$(B)/repair/nominal.spef \
+	  RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+	  openroad -no_splash -no_init -threads $(THREADS) -exit flow/fill_parasitics.tcl > $(B)/repair/extract.log 2>&1 \
+	  || { tail $(B)/repair/extract.log; exit 1; }
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(B)/repair/nominal.spef > $(B)/repair/slow.spef
+	grep -q '^\*C_UNIT 1.12 PF$$' $(B)/repair/slow.spef || { echo "$(B)/repair: no C_UNIT line"; exit 1; }
+	$(call run_layout,flow/electrical_repair.tcl,STAGE=$(B)/routed.odb SPEF=$(B)/repair/slow.spef \
+	  OUTPUT=$(B)/repair/repaired SDC=$(FUNC_SDC) SLOW_LIBS="$(SYNTH_LIBS)" DONT_USE="$(SYNTH_DONT_USE)" \
+	  FILL_CELLS="$(FILL_CELL_LIST)" MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5,$(B)/repair/repair.log)
+	grep "FLW-099[79]\|FLW-100[13]" $(B)/repair/repair.log
+	cp $(B)/repair/repaired.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(B)/repair/repaired.def $@
+
+$(B)/final.def: $(B)/repaired.def
+
 # Clock balance on the routed layout: each round extracts it as the sign-off does and pads the large branches of the
 # main clock's trees that come out early (flow/clock_route_balance.tcl), and the last extraction is measured again;
 # the final stage then starts from the balanced database

@@ -159,8 +159,10 @@ $iterm disconnect
 $iterm connect [dict get $port_net id_data]
 
 # Fanout
-# The centre's SAD bits already drive up to seven pins, and the cone adds up to four, past the library's limit of 8.
-# Where that happens on a net into either cone, one buffer takes over the cone's pins on the net.
+# The centre's SAD bits already drive up to eight pins, and the cone adds up to four, past the library's limit of 8.
+# Where that happens on a net into either cone, one buffer takes over the cone's pins on the net, and where the net
+# would still drive more than 8 pins with the buffer's, the buffer also takes the base pins farthest from the driver
+# that are over that count.
 set max_fanout 8
 set buffer_master [$db findMaster sg13g2_buf_1]
 set buffers 0
@@ -171,16 +173,33 @@ dict for {port net} $port_net {
   }
   set sinks 0
   set cone_pins {}
+  set base_pins {}
+  set driver_x 0
+  set driver_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] driver_x driver_y
+    }
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       incr sinks
       if {[lsearch -exact $new_cells [$iterm getInst]] >= 0} {
         lappend cone_pins $iterm
+      } else {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend base_pins [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $iterm]
       }
     }
   }
   if {$sinks <= $max_fanout} {
     continue
+  }
+  set extra [expr {[llength $base_pins] + 1 - $max_fanout}]
+  if {$extra > 0} {
+    foreach pair [lrange [lsort -integer -decreasing -index 0 $base_pins] 0 [expr {$extra - 1}]] {
+      lappend cone_pins [lindex $pair 1]
+    }
   }
   incr buffers
   set group [expr {[string match id_* $port] ? "eco_revision" : "eco_threshold"}]

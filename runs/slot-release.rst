@@ -48,18 +48,35 @@ item under ``oropesa_isp_*``, so their whole runs end SIGNOFF OPEN and no releas
 Layouts
 -------
 
-Each design was laid out from synthesis with the flow of commit 64acfc5, the late change again as its ECO on the
-base's new routed database. Flow timing of the final layouts on extracted parasitics (``final_timing.log``), worst
-``clk`` slack in ns:
+Each design was laid out from synthesis, the late change again as its ECO on the base's new routed database: the
+compact derivative and the fast grade with the flow of commit 64acfc5, the base with that of commit e1cda1a and the
+late change with that of commit 32af168 (the commits between change no input of the other layouts). Flow timing of
+the final layouts on extracted parasitics (``final_timing.log``), worst ``clk`` slack in ns:
 
 ================= ================= ================= =========================================
 design            setup, slow       hold, fast        notes
 ================= ================= ================= =========================================
-base              +1.37             +0.07             release 1.0: +1.58, +0.08
-late change       +1.37             +0.07             ECO: 91 cells added (84 threshold, 7 ID)
+base              +1.37             +0.08             release 1.0: +1.58, +0.08
+late change       +1.37             +0.08             ECO: 91 cells added (84 threshold, 7 ID)
 compact           +1.48             +0.04             release 1.1: +1.60, +0.06
 fast grade        +0.64             +0.06             release 1.3: +0.64, +0.01
 ================= ================= ================= =========================================
+
+Two faults showed in the sign-off's checks of the first base and late-change layouts, and each got a stage of its
+own before the whole runs:
+
+- The base's electrical check failed: 17 drivers over their 300 fF limit at the slow corner on extraction
+  (``input290`` 430.7 fF, the ``pix_data`` port buffers and their rebuffers, and one inverter of the search) and 3
+  pins over the slew limit on the same nets. The flow repairs on placement estimates at nominal capacitance, and the
+  sign-off takes 1.12 times the extracted capacitance at the slow corner. ``flow/electrical_repair.tcl`` (commit
+  e1cda1a), a stage between routing and the final database, resized the 17 cells one drive up (16 buffers to
+  ``sg13g2_buf_2``, one ``sg13g2_inv_1`` to ``inv_2``); with fill taken out 10 um round them the placer took one
+  2,337 um away, with 20 um the farthest moved 24.8 um. The sign-off's electrical and slack checks then passed (19
+  of 19, 39 of 39; setup +1.225 ns, hold +0.064 ns).
+- The late change's electrical check then failed one fanout item at every corner and mode:
+  ``running_sad[11]`` of engine 0 drives eight base pins, and beside the fanout buffer that took the cone's pins the
+  net kept nine loads. The buffer now also takes the base pins over the count (commit 32af168); the ECO still adds
+  91 cells and moves none, and the frozen (8 of 8) and electrical (19 of 19) checks passed.
 
 The fast grade's clock flow needed two mends on the new placement (commit 64acfc5). A clock gate copied for
 registers of another region stood at their middle, which for registers on both sides of the middle macro row lay
@@ -114,3 +131,39 @@ Every other check passed. The mutation check caught 28 of 30 over all modules (9
 logic (95%); the survivors are 24, 30 and 104, as before. All 8 scan chains shifted, no handshake output was unknown
 after reset, and the outline check gave 5,223,610 um2 and 65.2%; the scan and four-state scripts failed, as they
 must, on their bad inputs.
+
+Fast grade, layout of commit 64acfc5 (final DEF d2c9f311), 117 minutes:
+
+::
+
+   OPEN  design       13 of 14 items passed
+           fail bench/runs: 13 runs (at most 12) [open: ...]
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   19 of 19 items passed, 567 s
+   PASS  slack        39 of 39 items passed, 572 s
+   PASS  gatesim      26 of 26 items passed, 955 s
+   PASS  lvs          11 of 11 items passed, 2454 s
+   PASS  mutants      2 of 2 items passed, 3527 s
+   PASS  ir           2 of 2 items passed, 4019 s
+   PASS  drc          3 of 3 items passed, 7025 s
+   SIGNOFF OPEN oropesa_isp_fast (not signed off): 28 passed; open: design; not applicable: frozen, rebuilt,
+   levels, faults, record
+
+Setup +0.622 ns at the slow corner and hold +0.025 ns at the fast corner, at 8.695 ns; 80,920 placed cells, 55.4%
+utilization, 5.88 m of wire, 77.43 mW with the workload, of it 18.75 mW in the clock trees, static IR drop 0.18%.
+The mutation check caught 27 of 30 and 19 of 20 (survivors 3, 24, 30 and 104, as in release 1.3). All 8 scan
+chains shifted, no handshake output was unknown after reset, and the outline check gave 52.0% at 1.400:1.
+
+``make clock-arrivals`` on this run's parasitics (picture ``mend-fast-clk.png``):
+
+======== ============================== =========== ================= ======================
+corner   ``clk`` registers              spread      median insertion  release 1.3
+======== ============================== =========== ================= ======================
+slow     11,687, 2.346 to 2.721 ns      0.375 ns    2.499 ns          0.168 ns, 2.126 ns
+fast     11,687                         0.169 ns    1.107 ns          0.101 ns
+======== ============================== =========== ================= ======================
+
+Four SRAM clock pins lead their registers by less than 0.6 ns at the slow corner (``u_strip_buf.u_sram[3]`` 0.521,
+``u_ref_rows.g_sram[0]`` 0.571, ``u_ir_diff.u_sram[1]`` B_CLK 0.584, ``u_strip_buf.u_sram[0]`` 0.597 ns), and the
+clock trees take 18.75 mW against the plan's ceiling of 18.03 mW. These stand in ``signoff/pending``; the median
+insertion delay of 2.499 ns is over release 1.2's 2.23 ns, which the plan also asks, and no script checks it.

@@ -167,3 +167,23 @@ Four SRAM clock pins lead their registers by less than 0.6 ns at the slow corner
 ``u_ref_rows.g_sram[0]`` 0.571, ``u_ir_diff.u_sram[1]`` B_CLK 0.584, ``u_strip_buf.u_sram[0]`` 0.597 ns), and the
 clock trees take 18.75 mW against the plan's ceiling of 18.03 mW. These stand in ``signoff/pending``; the median
 insertion delay of 2.499 ns is over release 1.2's 2.23 ns, which the plan also asks, and no script checks it.
+
+The fast grade with its GDS fill extracted (``scripts/fill_timing.sh`` as ``make fill-timing`` runs it; the
+extraction without fill equals the whole run's nets, resistances and capacitances):
+
+======== ====== ======= ========== ========
+corner   mode   check   no fill    fill
+======== ====== ======= ========== ========
+slow     func   setup   +0.622     +0.506
+fast     func   hold    +0.025     +0.069
+slow     shift  setup   +1.886     +1.244
+fast     shift  hold    +0.025     +0.069
+======== ====== ======= ========== ========
+
+The compact derivative the same way: setup +1.468 and +1.287 ns at the slow corner, hold +0.057 and +0.070 ns at
+the fast corner, without and with fill (its extraction was not compared with the whole run's, which had not ended).
+
+The flow's own equivalence runs on the mended layouts, at commit 4d595fa: ``make fast-equivalence`` EQUIVALENT with
+34 copies folded, ``make fast-equivalence-bad`` NOT-EQUIVALENT in both runs (exit 1, as it must), ``make
+fast-fold-bad`` refusing the copy on ``scan_en`` and the copy on ``ft_clk``; ``make eco-equivalence`` and ``make
+compact-equivalence`` EQUIVALENT, and their ``-bad`` runs NOT-EQUIVALENT in each of their two runs.

@@ -183,7 +183,7 @@ fast     shift  hold    +0.025     +0.069
 The compact derivative the same way: setup +1.468 and +1.287 ns at the slow corner, hold +0.057 and +0.070 ns at
 the fast corner, without and with fill (its extraction was not compared with the whole run's, which had not ended).
 
-The flow's own equivalence runs on the mended layouts, at commit 4d595fa: ``make fast-equivalence`` EQUIVALENT with
+The flow's own equivalence runs on the mended layouts (flow of commit 32af168): ``make fast-equivalence`` EQUIVALENT with
 34 copies folded, ``make fast-equivalence-bad`` NOT-EQUIVALENT in both runs (exit 1, as it must), ``make
 fast-fold-bad`` refusing the copy on ``scan_en`` and the copy on ``ft_clk``; ``make eco-equivalence`` and ``make
 compact-equivalence`` EQUIVALENT, and their ``-bad`` runs NOT-EQUIVALENT in each of their two runs.

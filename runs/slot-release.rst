@@ -180,8 +180,17 @@ slow     shift  setup   +1.886     +1.244
 fast     shift  hold    +0.025     +0.069
 ======== ====== ======= ========== ========
 
-The compact derivative the same way: setup +1.468 and +1.287 ns at the slow corner, hold +0.057 and +0.070 ns at
-the fast corner, without and with fill (its extraction was not compared with the whole run's, which had not ended).
+The other designs the same way, worst setup at the slow corner and hold at the fast corner in either mode, without
+and with fill (their extractions were not compared with their whole runs', which had not ended):
+
+============ ================== ==================
+design       setup              hold
+============ ================== ==================
+base         +1.225, +0.790     +0.064, +0.061
+late change  +1.225, +0.790     +0.064, +0.061
+compact      +1.468, +1.287     +0.057, +0.057
+============ ================== ==================
+
 
 The flow's own equivalence runs on the mended layouts (flow of commit 32af168): ``make fast-equivalence`` EQUIVALENT with
 34 copies folded, ``make fast-equivalence-bad`` NOT-EQUIVALENT in both runs (exit 1, as it must), ``make

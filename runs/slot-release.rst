@@ -188,7 +188,7 @@ design       setup              hold
 ============ ================== ==================
 base         +1.225, +0.790     +0.064, +0.061
 late change  +1.225, +0.790     +0.064, +0.061
-compact      +1.468, +1.287     +0.057, +0.057
+compact      +1.468, +1.287     +0.057, +0.070
 ============ ================== ==================
 
 

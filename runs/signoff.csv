@@ -3,19 +3,19 @@ oropesa_isp,bench_block_cycles,184.7
 oropesa_isp,bench_cycles,52816
 oropesa_isp,bench_fullrate_cycles,38637
 oropesa_isp,bench_pixels_per_cycle,2
-oropesa_isp,cell_area_um2,1.35367e+06
+oropesa_isp,cell_area_um2,1.36002e+06
 oropesa_isp,core_area_um2,6.41949e+06
 oropesa_isp,die_area_um2,6.53109e+06
 oropesa_isp,excepted_endpoints,3446
 oropesa_isp,exceptions,16
-oropesa_isp,hold_slack_ns,0.077727
+oropesa_isp,hold_slack_ns,0.063799
 oropesa_isp,max_delays_ns,9.708
 oropesa_isp,period_ns,9.708
-oropesa_isp,power_mw,67.2812
-oropesa_isp,setup_slack_ns,1.15491
-oropesa_isp,synth_cells,61306
+oropesa_isp,power_mw,67.6878
+oropesa_isp,setup_slack_ns,1.22544
+oropesa_isp,synth_cells,61261
 oropesa_isp,timed_endpoints,54147
-oropesa_isp,wire_length_um,5.79353e+06
+oropesa_isp,wire_length_um,5.91254e+06
 oropesa_isp_compact,bench_block_cycles,185
 oropesa_isp_compact,bench_cycles,52829
 oropesa_isp_compact,bench_fullrate_cycles,38665

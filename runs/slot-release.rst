@@ -196,3 +196,26 @@ The flow's own equivalence runs on the mended layouts (flow of commit 32af168): 
 34 copies folded, ``make fast-equivalence-bad`` NOT-EQUIVALENT in both runs (exit 1, as it must), ``make
 fast-fold-bad`` refusing the copy on ``scan_en`` and the copy on ``ft_clk``; ``make eco-equivalence`` and ``make
 compact-equivalence`` EQUIVALENT, and their ``-bad`` runs NOT-EQUIVALENT in each of their two runs.
+
+Base, layout of commit e1cda1a (final DEF 50310c4c), about 115 minutes (DRC 6,690 s):
+
+::
+
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        17 of 17 items passed, 50 s
+   PASS  equiv        6 of 6 items passed, 318 s
+   PASS  electrical   19 of 19 items passed, 412 s
+   PASS  slack        39 of 39 items passed, 426 s
+   PASS  lvs          11 of 11 items passed, 2112 s
+   PASS  mutants      2 of 2 items passed, 4055 s
+   PASS  ir           2 of 2 items passed, 4291 s
+   PASS  drc          3 of 3 items passed, 6690 s
+   SIGNOFF PASS oropesa_isp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +1.225 ns at the slow corner, hold +0.064 ns at the fast corner, 76,903 placed cells, 54.7% utilization,
+67.69 mW with the workload, static IR drop 0.23%. Mutants 28 of 30 and 19 of 20 (survivors 24, 30, 104). All 8 scan
+chains shifted, no handshake output was unknown after reset, and the outline check gave 52.0% at 1.400:1.
+
+The late change's whole run was not made in this work: the time ran out after the other three. On its layout of
+commit 32af168 the sign-off's frozen and electrical checks passed (``--only electrical,frozen``), ``make eco-bench``
+passed every run with the design item open, and its fill timing is in the table above.

@@ -111,6 +111,26 @@ On the test layout the check also failed, on ``base_layers`` alone, for a copy w
 for which ``cells_added`` stayed 0. A first version of the clock trunk gave three buffers the names of the nets
 they drive, and the check's netlist reader refused that DEF; the trunk's nets now carry a name of their own.
 
+On the mended layout
+--------------------
+
+``make fast-spare-trial``, ``make fast-spare-trial-frozen`` and ``make fast-spare-trial-frozen-bad`` ran again at
+commit f5292c9 on the fast grade's mended layout (commit 64acfc5, final DEF sha256 d2c9f311, 100 spare groups). The
+script took groups g026 and g025 for the same change:
+
+.. code-block:: text
+
+   change: g026 and g025, 9 cells, 25 nets touched (6 tie nets)
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0199]   Number of violations = 0.
+   checks: 0 router violations, antenna violations 0, routed 1, 0 cells added, 0 cells moved or changed
+
+The main group's cells lie 47.4 to 58.8 um from their farthest register, and the second XOR pair (g025) 141.9 and
+151.1 um. The trial's final DEF has sha256 236ca4fe. The frozen check passed 11 of 11 items in 212 s (cells added,
+removed, resized and moved 0, nets rerouted 26), and its bad copy failed with 9 of 11 items passed, ``placement``
+and ``base_layers`` failed, as it must.
+
 Not checked
 -----------
 

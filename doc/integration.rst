@@ -10,11 +10,12 @@ Every design was laid out again with the strip buffer's slot-release mend, by
 which an on-frame band's line slots are released only when the band's last IR
 beat is taken; before it, the IR output could take pixels of a later line
 while ``ir_ready`` held that beat. The README gives the mended layouts'
-sign-off figures and ``runs/slot-release.rst`` their runs. Where a figure
-below names release 1.0, 1.1, 1.2 or 1.3, it is that release's, made on a
-layout that carries the fault; the views, hold margins per interface, fill
-timing and density of the mended layouts are given below only where a section
-says so.
+sign-off figures and ``runs/slot-release.rst`` their runs. The figures on
+this page are those of the mended layouts: the base of commit e1cda1a, the
+late change of commit 32af168, and the compact derivative and the fast grade
+of commit 64acfc5, but the density figures (Fill), which are still the
+releases'. Where a figure names release 1.0, 1.1, 1.2 or 1.3, it is that
+release's, made on a layout that carries the fault.
 
 Clocks
 ------
@@ -59,7 +60,8 @@ The chip picks a revision by taking that revision's folder of views
 one chip, since they share the module name. The choice is made at the chip's
 netlist freeze, and software reads which one it got from ``ID``. The port
 timing and clock latencies below hold for both. The two revisions' timing
-models agree at the ports to 31 ps, on two clock-to-output arcs (Views).
+models agree at the ports to 26 ps, on the clock-to-output arcs of
+``axi_awaddr[26]`` (Views).
 
 Hold margins
 ------------
@@ -74,33 +76,34 @@ the top's own skew and hold time are counted.
 =================== ====================== ======================= ===============================
 interface           inputs (ns)            outputs (ns)            worst path
 =================== ====================== ======================= ===============================
-pixel input         +0.343                 +0.609                  ``pix_data[9]``, ``pix_ready``
-RGB and IR          +0.238                 +0.179                  ``rgb_ready``, ``rgb_data[25]``
-AXI4                +0.112                 +0.211                  ``axi_rdata[42]``,
-                                                                   ``axi_arid[3]``
-feedthrough         +0.212                 +0.259                  ``ft_in_ctrl[2]``,
-                                                                   ``ft_out_data[50]``
-register port       +0.374                 +0.384                  ``cfg_wdata[20]``, ``cfg_rdata[0]``
-scan                +0.089                 +0.243                  ``scan_in[2]``, ``scan_out[0]``
+pixel input         +0.411                 +0.637                  ``pix_data[20]``, ``pix_ready``
+RGB and IR          +0.196                 +0.311                  ``rgb_ready``, ``rgb_data[45]``
+AXI4                +0.079                 +0.280                  ``axi_arready``, ``axi_arid[2]``
+feedthrough         +0.209                 +0.330                  ``ft_in_valid``,
+                                                                   ``ft_out_data[71]``
+register port       +0.423                 +0.523                  ``cfg_wdata[9]``, ``cfg_rdata[11]``
+scan                +0.064                 +0.215                  ``scan_in[2]``, ``scan_out[0]``
 =================== ====================== ======================= ===============================
 
 The resets have no hold check, and the register-port crossing none between
 its clocks. Scan ports are timed in the functional mode too, with the pixel
 budget on their chain's clock.
 
-Inside the block the tightest hold is at the SRAM inputs, which the macro
-clocks reach about 0.7 ns early. These are the worst pins of each kind over
-all nine macros at the same corner:
+At the SRAM inputs, which the macro clocks reach ahead of their registers,
+these are the worst pins of each kind over all nine macros at the same
+corner:
 
 =============== ======= ========== =================================================
 pins            count   hold (ns)  worst pin
 =============== ======= ========== =================================================
-``A_DIN``       512     +0.078     ``u_strip_buf.u_sram[2]`` ``A_DIN[8]``
-``A_ADDR``      88      +0.084     ``u_ir_diff.u_sram[0]`` ``A_ADDR[3]``
-``B_ADDR``      18      +0.162     ``u_ir_diff.u_sram[0]`` ``B_ADDR[4]``
-``A_MEN``       9       +0.208     ``u_strip_buf.u_sram[4]``
-``A_REN``       9       +0.215     ``u_strip_buf.u_sram[3]``
-``A_WEN``       9       +0.225     ``u_strip_buf.u_sram[3]``
+``A_DIN``       512     +0.084     ``u_strip_buf.u_sram[2]`` ``A_DIN[8]``
+``A_ADDR``      88      +0.099     ``u_ir_diff.u_sram[0]`` ``A_ADDR[3]``
+``B_ADDR``      18      +0.107     ``u_ir_diff.u_sram[1]`` ``B_ADDR[4]``
+``A_REN``       9       +0.231     ``u_strip_buf.u_sram[4]``
+``A_WEN``       9       +0.231     ``u_strip_buf.u_sram[1]``
+``A_MEN``       9       +0.249     ``u_strip_buf.u_sram[1]``
+``B_REN``       2       +0.631     ``u_ir_diff.u_sram[1]``
+``B_MEN``       2       +0.643     ``u_ir_diff.u_sram[1]``
 =============== ======= ========== =================================================
 
 The bit masks, delay and BIST pins are tied and have no timing check.
@@ -111,10 +114,11 @@ wires carry less capacitance than its estimate, so the data arrives earlier.
 The sign-off's own extraction, with via resistance and minimum RC, takes a few
 picoseconds more. The run record *Hold margin at the SRAM inputs* gives the
 path line by line for an earlier layout, and *Closure with decap and fill*
-the hold repair after routing that was tried and left out. The figures on
-this page are from ``make margins`` (``flow/hold_compare.tcl``) on the base
-revision of commit dad60db, with the fast-corner parasitics of its whole
-sign-off run, and equal the sign-off's own hold slack (+0.078 ns).
+the hold repair after routing that was tried and left out. The figures in
+this section are from ``make margins`` (``flow/hold_compare.tcl``) at commit
+f5292c9 on the base revision's layout of commit e1cda1a, with the fast-corner
+parasitics of its whole sign-off run; the worst of them, +0.064 ns at
+``scan_in[2]``, equals the sign-off's own hold slack.
 
 Resets
 ------
@@ -277,41 +281,40 @@ Fill on one side adds about half of these. Metal3 and Metal4 sit in the same
 stack and give nearly the same figures.
 
 ``make fill-timing`` measures the fill's effect on each revision. It adds
-every fill rectangle of the final GDS (811,720 on the base and 811,519 on the
+every fill rectangle of the final GDS (806,734 on the base and 806,412 on the
 late change) to the final layout as grounded wires, extracts it with the
 sign-off's rules and via resistances, and times both modes at both corners on
 that extraction and on the same extraction without fill. The capacitance of
 each corner is scaled as the sign-off's is (1.12 at the slow corner, 0.88 at
 the fast one). The extraction without fill equals the sign-off's own SPEF of
-each revision's whole run, line for line, so the difference is the fill's
-alone. Grounded fill gives an upper bound. With it the base's total wire
-capacitance rises by 13% (834 to 942 pF at nominal), and the fill shields part
+the base's whole run (nets, resistances and capacitances), so the difference
+is the fill's alone. Grounded fill gives an upper bound, and it shields part
 of the coupling between signal nets.
 
 ======== ====== ====== ============= ============= ============= =============
 corner   mode   check  base, no fill base, fill    late change,  late change,
                                                    no fill       fill
 ======== ====== ====== ============= ============= ============= =============
-slow     func   setup  +1.155        +0.671        +1.155        +0.671
-slow     func   hold   +0.217        +0.198        +0.217        +0.198
-slow     shift  setup  +2.486        +2.036        +2.482        +2.038
-slow     shift  hold   +0.217        +0.198        +0.217        +0.198
-fast     func   setup  +2.948        +2.912        +2.948        +2.912
-fast     func   hold   +0.078        +0.082        +0.078        +0.082
-fast     shift  setup  +6.827        +6.692        +6.826        +6.693
-fast     shift  hold   +0.078        +0.082        +0.078        +0.082
+slow     func   setup  +1.225        +0.790        +1.225        +0.790
+slow     func   hold   +0.219        +0.261        +0.219        +0.261
+slow     shift  setup  +3.133        +2.797        +3.133        +2.797
+slow     shift  hold   +0.219        +0.261        +0.219        +0.261
+fast     func   setup  +3.029        +3.011        +3.029        +3.011
+fast     func   hold   +0.064        +0.061        +0.064        +0.061
+fast     shift  setup  +7.060        +6.955        +7.060        +6.955
+fast     shift  hold   +0.064        +0.061        +0.064        +0.061
 ======== ====== ====== ============= ============= ============= =============
 
-Slack in ns, worst over all three clocks, from ``make fill-timing`` at commit
-f0e2d40, on the base's layout of commit dad60db and the late change's of
-commit 73c3310. Every check stays met with the fill. The fill costs 0.48 ns of
-setup at the slow corner, on the strip buffer's read data into the luma-block
-register (``u_strip_buf.read_data[39]`` to
-``u_strip_buf.u_luma_blocks.lb_data[31]``), which leaves +0.671 ns. Hold at
-the fast corner rises by 4 ps, and the worst hold path moves from an SRAM data
-input (``A_DIN[8]``) to a scan input in the strip buffer, at +0.082 ns. The
-margin that the fill leaves is therefore +0.671 ns of setup and +0.082 ns of
-hold.
+Slack in ns, worst over all three clocks, from ``make fill-timing`` on the
+base's layout of commit e1cda1a and the late change's of commit 32af168
+(``build/*/fill_timing/summary.txt``). Every check stays met with the fill.
+The fill costs 0.435 ns of setup at the slow corner, on the strip buffer's
+write stream (``u_strip_buf.u_write_stream.return_sram[2][2]`` to
+``queue_data[1][32]``), which leaves +0.790 ns. Hold at the fast corner falls
+by 3 ps, to +0.061 ns, and its worst path moves from ``scan_in[2]`` to a scan
+input of the luma-block register (``u_motion_search.g_block[1].g_slot[5]``
+``slot_data[37]`` to ``u_strip_buf.u_luma_blocks.lb_data[37]``). The margin
+that the fill leaves is therefore +0.790 ns of setup and +0.061 ns of hold.
 
 Views
 -----
@@ -320,8 +323,9 @@ Each revision of the block reaches the chip as one folder of views, which
 ``make views`` builds under ``build/views/REVISION`` from the revision's final
 database, netlist, DEF and GDS. A later revision is one more line in the make
 fragment of the views. Every file is named after the block. The figures in
-this section come from ``make views`` at commit bacea41, on the base's final
-layout of commit dad60db and the late change's of commit 73c3310:
+this section come from ``make views`` and ``make views-compare`` at commit
+f5292c9, on the base's final layout of commit e1cda1a and the late change's of
+commit 32af168:
 
 =============================== ==================================================
 file                            content
@@ -343,15 +347,13 @@ file                            content
 
 ``make views-compare`` compares the two revisions' models table by table
 (``scripts/compare_views.py``). Of the 2,369 timing tables at each corner, the
-largest difference is 30.5 ps at the slow corner, 18.2 ps at typical and
-10.6 ps at fast, on the clock-to-output arcs of ``scan_out[5]`` and
-``axi_wdata[40]``, and every other table differs by 8 ps or less. Both
-outputs come from one register, ``u_axi_mgr.axi_wdata[40]``, the last of scan
-chain 5, through a buffer whose output net keeps its route in both revisions
-but has 9.3 fF less extracted capacitance in the late change. The difference
-therefore comes from wires round that net that the ECO's routing changed. At the slow corner
-one table, the fall transition of ``ft_out_data[88]``, has seven points in the
-late change's model and six in the base's.
+largest difference is 26.0 ps at the slow corner, 15.0 ps at typical and
+8.5 ps at fast, on the clock-to-output arcs of ``axi_awaddr[26]``, then of
+``axi_awaddr[27]``; the cause was not traced on these layouts. One table at
+the slow corner (the fall transition of ``ft_out_data[35]``) and two at the
+fast corner (the fall transitions of ``axi_wdata[17]`` and ``axi_wdata[56]``)
+have index points of their own in one model and are not compared value by
+value.
 
 The abstract has the 798 signal pins at the die edge, 580 on Metal2 and 218
 on Metal3, and VDD and VSS as the vertical TopMetal1 straps. Metal1 to
@@ -407,9 +409,9 @@ mean clock arrival at the block's registers, which the models assume to be:
 =========== ========= ========= =========
 clock       slow      typical   fast
 =========== ========= ========= =========
-``clk``     1.803 ns  1.178 ns  0.823 ns
-``ft_clk``  0.687 ns  0.445 ns  0.312 ns
-``cfg_clk`` 0.490 ns  0.338 ns  0.250 ns
+``clk``     2.046 ns  1.320 ns  0.911 ns
+``ft_clk``  0.669 ns  0.436 ns  0.307 ns
+``cfg_clk`` 0.636 ns  0.420 ns  0.299 ns
 =========== ========= ========= =========
 
 The top balances its own registers at the block's ports to these latencies,
@@ -423,15 +425,15 @@ and the setup and hold that one input of each clock needs at the block's pins:
 ======= =================================== ====== ====== ====== ======
 corner  output / input                      late   early  setup  hold
 ======= =================================== ====== ====== ====== ======
-slow    ``rgb_valid`` / ``pix_valid``       2.663  2.600  1.176  0.668
-slow    ``ft_out_valid`` / ``ft_in_valid``  2.273  2.132  1.372  -0.010
-slow    ``cfg_ack`` / ``cfg_req``           2.535  2.326  3.606  -0.898
-typical ``rgb_valid`` / ``pix_valid``       1.687  1.642  0.747  0.482
-typical ``ft_out_valid`` / ``ft_in_valid``  1.403  1.312  0.817  0.008
-typical ``cfg_ack`` / ``cfg_req``           1.529  1.380  2.105  -0.468
-fast    ``rgb_valid`` / ``pix_valid``       1.134  1.112  0.498  0.380
-fast    ``ft_out_valid`` / ``ft_in_valid``  0.918  0.874  0.500  0.027
-fast    ``cfg_ack`` / ``cfg_req``           0.958  0.888  1.270  -0.255
+slow    ``rgb_valid`` / ``pix_valid``       3.439  3.436  0.518  0.870
+slow    ``ft_out_valid`` / ``ft_in_valid``  2.160  2.030  1.272  0.047
+slow    ``cfg_ack`` / ``cfg_req``           2.844  2.619  4.195  -0.953
+typical ``rgb_valid`` / ``pix_valid``       2.152  2.142  0.295  0.564
+typical ``ft_out_valid`` / ``ft_in_valid``  1.336  1.246  0.759  0.060
+typical ``cfg_ack`` / ``cfg_req``           1.714  1.550  2.487  -0.487
+fast    ``rgb_valid`` / ``pix_valid``       1.437  1.434  0.173  0.395
+fast    ``ft_out_valid`` / ``ft_in_valid``  0.874  0.831  0.468  0.059
+fast    ``cfg_ack`` / ``cfg_req``           1.074  0.995  1.494  -0.253
 ======= =================================== ====== ====== ====== ======
 
 All figures are in ns. The build fails unless each clock-to-output falls from
@@ -476,8 +478,8 @@ die                             2704.32 x 1931.58 um (5,223,610 um2, 80.0% of re
 pins                            the block's edges and regions, and release 1.0's order along each edge
                                 (``flow/compact_pin_order.txt``); places along an edge differ
 supply                          TopMetal1 straps at 75.6 um; 684 VDD and 684 VSS feed points from straps at 100 um
-static IR drop                  0.189% VDD, 0.273% VSS at 67.42 mW (typical, workload activity)
-worst setup, hold               +1.024 ns (slow), +0.053 ns (fast) over both modes
+static IR drop                  0.209% VDD, 0.224% VSS at 67.65 mW (typical, workload activity)
+worst setup, hold               +1.468 ns (slow), +0.057 ns (fast) over both modes
 =============================== ==================================================================================
 
 Hold margins at the ports, on the fast-corner parasitics of the derivative's whole sign-off run
@@ -486,25 +488,26 @@ Hold margins at the ports, on the fast-corner parasitics of the derivative's who
 =================== ====================== ======================= ===============================
 interface           inputs (ns)            outputs (ns)            worst path
 =================== ====================== ======================= ===============================
-pixel input         +0.399                 +0.737                  ``pix_data[3]``, ``pix_ready``
-RGB and IR          +0.171                 +0.152                  ``rgb_ready``, ``rgb_data[58]``
-AXI4                +0.119                 +0.218                  ``axi_rid[0]``, ``axi_rready``
-feedthrough         +0.115                 +0.218                  ``ft_in_data[118]``,
-                                                                   ``ft_out_data[3]``
-register port       +0.477                 +0.517                  ``cfg_we``, ``cfg_rdata[4]``
-scan                +0.129                 +0.251                  ``scan_in[7]``, ``scan_out[0]``
+pixel input         +0.360                 +0.653                  ``pix_valid``, ``pix_ready``
+RGB and IR          +0.171                 +0.248                  ``rgb_ready``, ``rgb_data[27]``
+AXI4                +0.143                 +0.229                  ``axi_rdata[27]``, ``axi_rready``
+feedthrough         +0.273                 +0.169                  ``ft_out_ready``,
+                                                                   ``ft_out_data[96]``
+register port       +0.504                 +0.541                  ``cfg_addr[5]``, ``cfg_rdata[27]``
+scan                +0.057                 +0.266                  ``scan_in[3]``, ``scan_out[0]``
 =================== ====================== ======================= ===============================
 
-Inside the block the tightest hold is again at the SRAM data inputs, +0.053 ns at ``u_strip_buf.u_sram[4]``
-``A_DIN[45]``, and +0.121 ns at the address pins.
+The worst of these, +0.057 ns at ``scan_in[3]``, is the sign-off's own hold slack. At the SRAMs the data inputs
+are tightest, +0.074 ns at ``u_strip_buf.u_sram[4]`` ``A_DIN[9]``, then the address pins, +0.119 ns at ``B_ADDR[7]``
+of ``u_ir_diff.u_sram[1]``. The figures are from ``make compact-margins`` at commit f5292c9.
 
-The timing models are not those of the late change. ``make views-compare`` finds 248 to 276 of the 2,369 tables
-with other index points, and values up to 1.68 ns apart at the slow corner, the largest on the feedthrough outputs'
-clock-to-output tables, so a chip that moves from the late change to the derivative times it again with the
-derivative's own models.
+The timing models are not those of the late change. ``make views-compare`` at commit f5292c9 finds 411, 360 and 389
+of the 2,369 tables with other index points at the slow, typical and fast corners, and values up to 2.28 ns apart at
+the slow corner, the largest on the setup constraint of ``rst_n``, so a chip that moves from the late change to the
+derivative times it again with the derivative's own models.
 
 The derivative's metal fill is drawn by the same script as the block's, with Metal2 on Metal5's denser grids
-(``--dense Metal2``): 574,206 rectangles. Its macros cover 36.8% of its die against 29.4% of the block's, and
+(``--dense Metal2``): 576,868 rectangles. Its macros cover 36.8% of its die against 29.4% of the block's, and
 with release 1.0's Metal2 grids the layer reached 34.4%, under the kit's global 35% (``runs/compact.rst``,
 Density and fill). The compact part of ``make density`` gives every rule of the kit's density deck passing but
 TM2.c, as for the block, with these global figures:
@@ -516,26 +519,25 @@ Activ    GatPoly  Metal1   Metal2   Metal3   Metal4   Metal5   TopMetal1 TopMeta
 ======== ======== ======== ======== ======== ======== ======== ========= =========
 
 ``make fill-timing`` times it as for the block above. The extraction without fill equals the SPEF of the
-derivative's whole sign-off run line for line, and the grounded fill raises the total wire capacitance by 11% (840
-to 930 pF at nominal):
+derivative's whole sign-off run:
 
 ======== ====== ====== ============= ============= ========
 corner   mode   check  no fill       fill          change
 ======== ====== ====== ============= ============= ========
-slow     func   setup  +1.024        +0.785        -0.238
-slow     func   hold   +0.178        +0.232        +0.055
-slow     shift  setup  +3.074        +2.726        -0.348
-slow     shift  hold   +0.178        +0.233        +0.055
-fast     func   setup  +2.875        +2.852        -0.023
-fast     func   hold   +0.053        +0.075        +0.022
-fast     shift  setup  +7.095        +6.986        -0.109
-fast     shift  hold   +0.053        +0.075        +0.022
+slow     func   setup  +1.468        +1.287        -0.182
+slow     func   hold   +0.112        +0.074        -0.038
+slow     shift  setup  +4.201        +3.950        -0.251
+slow     shift  hold   +0.112        +0.074        -0.038
+fast     func   setup  +2.924        +2.907        -0.017
+fast     func   hold   +0.057        +0.070        +0.013
+fast     shift  setup  +7.535        +7.458        -0.077
+fast     shift  hold   +0.057        +0.070        +0.013
 ======== ====== ====== ============= ============= ========
 
-Slack in ns, worst over all three clocks, from the compact part of ``make fill-timing`` at commit 8bb0f58, whose
-layout is that of commit 73d4bca with the denser Metal2 fill. Every check stays met with the fill. The worst setup
-path with fill is in the motion search (``u_motion_search.select_row[3]`` to ``g_engine[1].u_sad_engine.picked[49]``), at
-+0.785 ns; the worst hold stays at an SRAM data input (``u_strip_buf.u_sram[2]`` ``A_DIN[11]``), at +0.075 ns.
+Slack in ns, worst over all three clocks, from the compact part of ``make fill-timing`` on the layout of commit
+64acfc5. Every check stays met with the fill. The worst setup path with fill is in the motion search
+(``u_motion_search.select_row[3]`` to ``g_engine[1].u_sad_engine.picked[6]``), at +1.287 ns; the worst hold is at a
+scan input (``scan_in[3]`` to ``u_motion_search.g_window[2].row_data[198]``), at +0.070 ns.
 
 Fast grade
 ----------
@@ -551,25 +553,25 @@ item                            fast grade
 die                             3015.36 x 2165.94 um (6,531,089 um2), release 1.0's
 pins                            release 1.0's places, layers and sizes (``flow/fast_pin_places.txt``)
 supply                          release 1.0's grid and feed points
-static IR drop                  0.18% VDD, 0.21% VSS at 76.04 mW (typical, workload activity at 115 MHz)
-worst setup, hold               +0.781 ns (slow), +0.076 ns (fast) over both modes, at 8.695 ns
+static IR drop                  0.178% VDD, 0.179% VSS at 77.43 mW (typical, workload activity at 115 MHz)
+worst setup, hold               +0.622 ns (slow), +0.025 ns (fast) over both modes, at 8.695 ns
 =============================== ==================================================================================
 
 Setup at 115 MHz by interface, at the slow corner on the sign-off's extraction, without and with the fill
-(``make fast-endpoints``). The block's share of each ``clk`` port path is 1.013 ns shorter than at 103 MHz
+(``make fast-endpoints`` at commit f5292c9). The block's share of each ``clk`` port path is 1.013 ns shorter than at 103 MHz
 (*Floorplan and clocking*, Fast grade):
 
 =================== ============= ============= =========================
 interface           no fill (ns)  fill (ns)     inside the block (ns)
 =================== ============= ============= =========================
-pixel input         +1.708        +1.544        4.495
-``pix_ready``       +2.056        +1.676        4.495
-RGB and IR outputs  +2.144        +1.674        3.995
-RGB and IR ready    +1.589        +1.373        3.995
-AXI4 inputs         +0.880        +0.805        3.095
-AXI4 outputs        +1.344        +1.223        3.095
-feedthrough         +1.444        +1.266        3.892 (``ft_clk``)
-register port       +15.000       +14.813       18.8 (``cfg_clk``)
+pixel input         +1.401        +1.045        4.495
+``pix_ready``       +2.097        +1.635        4.495
+RGB and IR outputs  +2.079        +1.725        3.995
+RGB and IR ready    +1.674        +1.541        3.995
+AXI4 inputs         +0.622        +0.506        3.095
+AXI4 outputs        +1.205        +0.897        3.095
+feedthrough         +1.400        +1.254        3.892 (``ft_clk``)
+register port       +14.982       +14.911       18.8 (``cfg_clk``)
 =================== ============= ============= =========================
 
 The ``ft_clk`` and ``cfg_clk`` rows are the worst of all paths of those clocks. Hold margins at the ports, on the
@@ -578,27 +580,29 @@ fast-corner parasitics of the grade's whole sign-off run (``make fast-margins``)
 =================== ====================== ======================= ===============================
 interface           inputs (ns)            outputs (ns)            worst path
 =================== ====================== ======================= ===============================
-pixel input         +0.323                 +0.660                  ``pix_valid``, ``pix_ready``
-RGB and IR          +0.136                 +0.221                  ``rgb_ready``, ``rgb_data[39]``
-AXI4                +0.113                 +0.234                  ``axi_rdata[22]``, ``axi_rready``
-feedthrough         +0.205                 +0.379                  ``ft_in_ctrl[19]``,
-                                                                   ``ft_out_data[24]``
-register port       +0.442                 +0.472                  ``cfg_req``, ``cfg_rdata[2]``
-scan                +0.288                 +0.207                  ``scan_in[5]``, ``scan_out[2]``
+pixel input         +0.433                 +0.727                  ``pix_data[3]``, ``pix_ready``
+RGB and IR          +0.187                 +0.221                  ``rgb_ready``, ``rgb_data[56]``
+AXI4                +0.177                 +0.216                  ``axi_arready``, ``axi_awaddr[13]``
+feedthrough         +0.213                 +0.233                  ``ft_in_ctrl[6]``,
+                                                                   ``ft_out_data[51]``
+register port       +0.363                 +0.476                  ``cfg_req``, ``cfg_rdata[24]``
+scan                +0.229                 +0.253                  ``scan_in[2]``, ``scan_out[0]``
 =================== ====================== ======================= ===============================
 
-Inside the block the tightest hold is at the SRAM data inputs, +0.076 ns at ``u_strip_buf.u_sram[4]``
-``A_DIN[21]``, and +0.081 ns at the address pins (``B_ADDR`` of ``u_ir_diff.u_sram[1]``).
+Inside the block the tightest hold is at the SRAM data inputs, +0.025 ns at ``u_strip_buf.u_sram[3]``
+``A_DIN[57]`` (the sign-off's own hold slack), whose clock pin leads its registers by only 0.521 ns
+(``signoff/pending``), then +0.106 ns at the address pins (``B_ADDR[3]`` of ``u_ir_diff.u_sram[1]``). The figures
+are from ``make fast-margins`` at commit f5292c9.
 
-The timing models are not the late change's. ``make views-compare`` finds 292, 267 and 218 of the 2,369 tables
-with other index points at the slow, typical and fast corners, and values up to 1.45 ns apart at the slow corner,
-the largest on the setup constraint of ``pix_eol``, so a chip that takes the grade times it with the grade's own
-models.
+The timing models are not the late change's. ``make views-compare`` at commit f5292c9 finds 402, 360 and 364 of
+the 2,369 tables with other index points at the slow, typical and fast corners, and values up to 1.40 ns apart at the
+slow corner, the largest on the setup constraint of ``cfg_rst_n``, so a chip that takes the grade times it with the
+grade's own models.
 
-The grade's power with the workload's activity at 115 MHz is 76.04 mW at the typical corner, against 67.29 mW for
-the late change at 103 MHz: 60.38 mW internal, 15.47 mW switching and 0.19 mW leakage, of which the clock trees
-take 18.03 mW and the SRAMs 11.75 mW. That is 13% more for 12% more clock. The figures are the sign-off's, from the
-grade's whole run (``runs/fast.rst``).
+The grade's power with the workload's activity at 115 MHz is 77.43 mW at the typical corner, against 67.70 mW for
+the late change at 103 MHz: 60.69 mW internal, 16.55 mW switching and 0.19 mW leakage, of which the clock trees
+take 18.75 mW and the SRAMs 11.76 mW. That is 14% more for 12% more clock. The figures are the sign-off's, from
+both designs' whole runs on the mended layouts (``runs/slot-release.rst``).
 
 The grade's metal fill is drawn by the same script with the block's settings, so its layers reach the block's
 figures. The fast part of ``make density`` (``signoff/oropesa_isp_fast_density.toml``, at commit a145522) gives every
@@ -610,82 +614,63 @@ Activ    GatPoly  Metal1   Metal2   Metal3   Metal4   Metal5   TopMetal1 TopMeta
 38.02%   26.60%   41.13%   40.97%   42.59%   47.04%   46.17%   33.43%    0.00%
 ======== ======== ======== ======== ======== ======== ======== ========= =========
 
-The fill's own window report puts the lowest 800 um window of Metal2 at 28.5% after fill.
+The fill's own window report puts the lowest 800 um window of Metal2 at 28.9% after fill.
 
-``make fill-timing`` times the grade as for the block above, at 8.695 ns. Its metal fill is the block's, 798,122
-rectangles:
+``make fill-timing`` times the grade as for the block above, at 8.695 ns. Its metal fill is the block's, 806,674
+rectangles, and the extraction without fill equals the SPEF of the grade's whole sign-off run:
 
 ======== ====== ====== ============= ============= ========
 corner   mode   check  no fill       fill          change
 ======== ====== ====== ============= ============= ========
-slow     func   setup  +0.781        +0.805        +0.024
-slow     func   hold   +0.193        +0.257        +0.064
-slow     shift  setup  +2.433        +2.098        -0.336
-slow     shift  hold   +0.193        +0.257        +0.064
-fast     func   setup  +2.197        +2.170        -0.027
-fast     func   hold   +0.076        +0.095        +0.019
-fast     shift  setup  +6.194        +6.089        -0.105
-fast     shift  hold   +0.076        +0.095        +0.019
+slow     func   setup  +0.622        +0.506        -0.116
+slow     func   hold   +0.185        +0.228        +0.043
+slow     shift  setup  +1.886        +1.244        -0.642
+slow     shift  hold   +0.185        +0.228        +0.043
+fast     func   setup  +2.090        +2.046        -0.044
+fast     func   hold   +0.025        +0.069        +0.044
+fast     shift  setup  +6.024        +5.824        -0.200
+fast     shift  hold   +0.025        +0.069        +0.044
 ======== ====== ====== ============= ============= ========
 
-Slack in ns, worst over all three clocks, from ``make fill-timing`` at commit a145522. The worst setup path
-without fill is an SRAM read (``u_strip_buf.u_sram[1]`` ``A_DOUT[1]`` to ``read_data[65]``), and with fill the AXI
-write-ready input into ``u_axi_mgr.axi_wdata[63]``. That read's slack rises with the fill, from +0.781 to +0.850 ns.
-The fill loads the clock nets as well as the data nets, so a path's slack can rise where its capture clock is
-slowed more than its launch; the path itself was not broken down.
+Slack in ns, worst over all three clocks, from ``make fill-timing`` on the layout of commit 64acfc5. The worst setup
+path is the AXI read-valid input into ``u_axi_mgr.u_read_data.entries[1][24]``, without and with fill. The worst
+hold at the fast corner stays at the SRAM data input above (``A_DIN[57]`` of ``u_strip_buf.u_sram[3]``), which the
+fill slows to +0.069 ns. The fill loads the clock nets as well as the data nets, so a path's slack can rise
+where its capture clock is slowed more than its launch; the paths were not broken down.
 
-Release 1.3
-~~~~~~~~~~~
+Clock tree
+~~~~~~~~~~
 
-Release 1.3 is the fast grade laid out again for tape-out: the same netlist, function, ``ID``, outline, pins, macro
-places, power grid and fill settings as release 1.2, with a ``clk`` tree of one tree per macro-row region under a
-trunk of the block's own, and spare cells. The figures above are release 1.2's; release 1.3's that differ follow.
-Its views are made as above (``make views``) and replace release 1.2's.
+The grade has a ``clk`` tree of one tree per macro-row region under a trunk of the block's own, and spare cells
+(*Floorplan and clocking*, Fast grade, tape-out revision). Release 1.3 introduced both; the mended layout is built by
+the same flow from the mended sources and replaces release 1.3's.
 
 The chip's clock trees see the block's clock pins through these insertion delays, on the sign-off's extraction of
-release 1.3, registers only (``make clock-arrivals``):
+the mended layout's whole run, registers only (``make clock-arrivals``):
 
 =========== ========= ==================== ================ ==================== ================
 clock       corner    earliest to latest   spread           median insertion     SRAM clock pins
 =========== ========= ==================== ================ ==================== ================
-``clk``     slow      2.031 to 2.200 ns    0.168 ns         2.126 ns             1.410 to 1.614 ns
-``clk``     fast      0.907 to 1.008 ns    0.101 ns         0.953 ns             0.633 to 0.736 ns
-``ft_clk``  slow      0.652 to 0.675 ns    0.022 ns
-``ft_clk``  fast      0.310 to 0.327 ns    0.017 ns
-``cfg_clk`` slow      0.765 to 0.782 ns    0.017 ns
-``cfg_clk`` fast      0.341 to 0.349 ns    0.008 ns
+``clk``     slow      2.346 to 2.721 ns    0.375 ns         2.499 ns             1.862 to 2.128 ns
+``clk``     fast      1.033 to 1.202 ns    0.169 ns         1.107 ns             0.822 to 0.949 ns
+``ft_clk``  slow      0.763 to 0.804 ns    0.041 ns
+``ft_clk``  fast      0.358 to 0.390 ns    0.031 ns
+``cfg_clk`` slow      0.635 to 0.641 ns    0.006 ns
+``cfg_clk`` fast      0.276 to 0.282 ns    0.005 ns
 =========== ========= ==================== ================ ==================== ================
 
-Release 1.2's ``clk`` reached its registers over 2.139 to 2.926 ns (slow) and 0.927 to 1.399 ns (fast), so a chip
-that balanced its tree to release 1.2 sees release 1.3's ``clk`` registers about 0.1 ns earlier at the median and
-its latest register 0.73 ns earlier at the slow corner. Port delays count from the mean arrival at the port
-registers as before, and the timing models of release 1.3's views carry the new latencies: ``make
-fast-views-compare`` against release 1.2's views finds 216, 209 and 134 of the 2,369 tables with other index points
-at the slow, typical and fast corners, and values up to 1.42 ns apart at the slow corner, the largest on the setup
-constraint of ``cfg_wdata[23]``, so a chip that takes release 1.3 times it with release 1.3's own models.
-
-Hold margins at the ports, on the fast-corner parasitics of release 1.3's whole sign-off run (``make fast-margins``):
-
-=================== ============ ============ ===============================================
-interface           inputs (ns)  outputs (ns) worst path
-=================== ============ ============ ===============================================
-pixel input         +0.331       +0.551       ``pix_valid``, ``pix_ready``
-RGB and IR          +0.140       +0.225       ``rgb_ready``, ``rgb_data[6]``
-AXI4                +0.157       +0.204       ``axi_rdata[28]``, ``axi_rready``
-feedthrough         +0.210       +0.359       ``ft_in_ctrl[7]``, ``ft_out_data[24]``
-register port       +0.440       +0.506       ``cfg_req``, ``cfg_rdata[25]``
-scan                +0.277       +0.204       ``scan_in[1]``, ``scan_out[1]``
-=================== ============ ============ ===============================================
-
-Inside the block the tightest hold is at ``A_DIN[12]`` of ``u_strip_buf.u_sram[4]``, +0.010 ns, whose clock pin
-leads its registers by only 0.509 ns (``signoff/pending``), then the address pins (+0.080 ns at ``A_ADDR[1]`` of the
-same macro). Power with the workload at 115 MHz is 76.77 mW at the typical corner, of which the clock trees take
-18.24 mW, and the static IR drop 0.16% on VDD and 0.18% on VSS (the sign-off's whole run).
+Release 1.3's ``clk`` reached its registers over 2.031 to 2.200 ns (slow, median 2.126 ns) and 0.907 to 1.008 ns
+(fast), so a chip that balanced its tree to release 1.3 sees the mended layout's ``clk`` registers about 0.37 ns
+later at the median at the slow corner. The spread, the median and the SRAM clock leads miss the plan's targets for
+this tree (``signoff/pending``). Port delays count from the mean arrival at the port registers as before, and the
+timing models of the views carry the new latencies; the mended views were not compared with release 1.3's (``make
+fast-views-compare`` needs release 1.3's views in a folder of their own).
 
 Spare cells
 ^^^^^^^^^^^
 
-Release 1.3 holds 98 groups of spare cells for later changes made in metal alone, 1,862 cells and 23,471 um2. Each
+The mended layout holds 100 groups of spare cells for later changes made in metal alone, 1,900 cells and 23,950 um2
+(release 1.3: 98 groups). Each
 group has two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an ``sg13g2_and2_1``, an
 ``sg13g2_or2_1``, two ``sg13g2_xor2_1``, an ``sg13g2_mux2_1``, two ``sg13g2_buf_4`` and an ``sg13g2_sdfrbp_1``, with
 one ``sg13g2_tiehi`` and four ``sg13g2_tielo`` of at most six loads. The instances are named
@@ -694,6 +679,7 @@ Every standard cell has a group within 200 um with no macro in between. The spar
 tree with their reset held off and their scan enable low, and are in no scan chain.
 
 ``make fast-spares`` writes the list of every spare cell (group, instance, master, place, orientation, tie nets and
-clock net) to ``build/oropesa_isp_fast/spares.csv``, and a copy from release 1.3's layout stands in
-``runs/fast-1.3-spares.csv``. A change made with them is judged by the sign-off's frozen check against release 1.3's
-final layout with the base layers kept, as the trial in ``runs/fast-spare-trial.rst`` was.
+clock net) to ``build/oropesa_isp_fast/spares.csv``. A copy from the mended layout stands in ``runs/fast-spares.csv``
+and one from release 1.3's in ``runs/fast-1.3-spares.csv``. A change made with them is judged by the sign-off's
+frozen check against the final layout that it starts from, with the base layers kept, as the trial in
+``runs/fast-spare-trial.rst`` was.

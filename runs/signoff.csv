@@ -37,19 +37,19 @@ oropesa_isp_eco,bench_block_cycles,185
 oropesa_isp_eco,bench_cycles,52829
 oropesa_isp_eco,bench_fullrate_cycles,38665
 oropesa_isp_eco,bench_pixels_per_cycle,2
-oropesa_isp_eco,cell_area_um2,1.35454e+06
+oropesa_isp_eco,cell_area_um2,1.36088e+06
 oropesa_isp_eco,core_area_um2,6.41949e+06
 oropesa_isp_eco,die_area_um2,6.53109e+06
 oropesa_isp_eco,excepted_endpoints,3446
 oropesa_isp_eco,exceptions,16
-oropesa_isp_eco,hold_slack_ns,0.077727
+oropesa_isp_eco,hold_slack_ns,0.063849
 oropesa_isp_eco,max_delays_ns,9.708
 oropesa_isp_eco,period_ns,9.708
-oropesa_isp_eco,power_mw,67.2888
-oropesa_isp_eco,setup_slack_ns,1.15491
-oropesa_isp_eco,synth_cells,61355
+oropesa_isp_eco,power_mw,67.6956
+oropesa_isp_eco,setup_slack_ns,1.22544
+oropesa_isp_eco,synth_cells,61373
 oropesa_isp_eco,timed_endpoints,54147
-oropesa_isp_eco,wire_length_um,5.79716e+06
+oropesa_isp_eco,wire_length_um,5.917e+06
 oropesa_isp_fast,bench_block_cycles,184.9
 oropesa_isp_fast,bench_cycles,52818
 oropesa_isp_fast,bench_fullrate_cycles,38661

@@ -216,6 +216,87 @@ Setup +1.225 ns at the slow corner, hold +0.064 ns at the fast corner, 76,903 pl
 67.69 mW with the workload, static IR drop 0.23%. Mutants 28 of 30 and 19 of 20 (survivors 24, 30, 104). All 8 scan
 chains shifted, no handshake output was unknown after reset, and the outline check gave 52.0% at 1.400:1.
 
-The late change's whole run was not made in this work: the time ran out after the other three. On its layout of
-commit 32af168 the sign-off's frozen and electrical checks passed (``--only electrical,frozen``), ``make eco-bench``
-passed every run with the design item open, and its fill timing is in the table above.
+Late change, layout of commit 32af168 (final DEF 4a3c99a5), 121 minutes (DRC 7,202 s), run at commit f5292c9:
+
+::
+
+   OPEN  design       13 of 14 items passed, 3 s
+           fail bench/runs: 13 runs (at most 12) [open: ...]
+   PASS  bench        18 of 18 items passed, 92 s
+   PASS  equiv        6 of 6 items passed, 326 s
+   PASS  electrical   19 of 19 items passed, 462 s
+   PASS  slack        39 of 39 items passed, 475 s
+   PASS  frozen       8 of 8 items passed, 608 s
+   PASS  gatesim      26 of 26 items passed, 1000 s
+   PASS  mutants      2 of 2 items passed, 1585 s
+   PASS  lvs          11 of 11 items passed, 2703 s
+   PASS  ir           2 of 2 items passed, 3042 s
+   PASS  drc          3 of 3 items passed, 7202 s
+   SIGNOFF OPEN oropesa_isp_eco (not signed off): 29 passed; open: design; not applicable: rebuilt, levels, faults,
+   record
+
+Setup +1.225 ns at the slow corner and hold +0.064 ns at the fast corner, as the base's; 76,994 placed cells,
+54.7% utilization, 67.70 mW with the workload, static IR drop 0.23% (0.188% VDD, 0.227% VSS by ``scripts/ir_budget.py``
+on its folder). The frozen check against the base's final DEF counts 91 cells added and none removed, resized or
+moved, and 157 nets rerouted. Mutants 28 of 30 and 19 of 20 (survivors 24, 30, 104); ``bench_cycles`` 52,829. All 8
+scan chains shifted, no handshake output was unknown after reset, and the outline check gave 52.0% at 1.400:1. The
+extraction without fill of the late change's fill timing equals this run's SPEF (compared afterwards as the script
+compares).
+
+A first attempt at this run was stopped after 76 minutes by the machine's out-of-memory handler, which ended the
+sign-off's own process while three density runs (below) ran beside its DRC; every check that had ended by then had
+passed. The run above was made again; density runs beside it were started with a higher out-of-memory score and
+stopped when free memory fell under 3 GB, and were made again after it.
+
+Integration evidence on the mended layouts
+------------------------------------------
+
+These ran at commit f5292c9 on the layouts above; the integration notes give their figures.
+
+- ``make margins``, ``make compact-margins`` and ``make fast-margins`` (hold at the ports and SRAM inputs on each
+  whole run's fast-corner parasitics): the worst is the sign-off's own hold slack in each design, ``scan_in[2]``
+  +0.064 ns on the base, ``scan_in[3]`` +0.057 ns on the compact derivative and ``A_DIN[57]`` of
+  ``u_strip_buf.u_sram[3]`` +0.025 ns on the fast grade. ``make margins`` also wrote the late change's site report
+  (``build/oropesa_isp/eco_site.log``).
+- ``make ir-budget``: the compact derivative 0.209% VDD and 0.224% VSS, the fast grade 0.178% and 0.179%, every rail
+  within the plan's 1.5%.
+- ``make views`` for all four designs, with each model's read-back check, and ``make views-compare``: base against
+  late change 26.0, 15.0 and 8.5 ps at most at the slow, typical and fast corners (1, 0 and 2 tables with index
+  points of their own); the late change against the compact derivative 411, 360 and 389 such tables and up to
+  2.28 ns, and against the fast grade 402, 360 and 364 and up to 1.40 ns. ``make fast-views-compare`` was not run:
+  release 1.3's views are not in the build folder.
+- ``make fast-endpoints``: setup by interface at 115 MHz, the worst the AXI inputs, +0.622 ns without fill and
+  +0.506 ns with it.
+- ``make fast-spare-trial`` and its frozen checks (``runs/fast-spare-trial.rst``, On the mended layout): the change
+  on groups g026 and g025, frozen 11 of 11 items passed, its bad copy failing as it must.
+- The extraction without fill of ``make fill-timing`` was compared with the whole runs' SPEF after they ended, as
+  the script itself compares (the body after ``*L_UNIT``, with the whole run's report naming the same DEF): equal
+  for the base and the compact derivative, as for the fast grade in the script's own run.
+
+More balance rounds on the fast grade, tried and not taken
+----------------------------------------------------------
+
+The fast grade's ``clk`` spread of 0.375 ns comes mostly from one round's overshoot: of its 11,687 registers, 98% lie
+within 2.378 to 2.597 ns at the slow corner, and the 111 latest (2.65 to 2.72 ns) are whole leaves of the
+south-west tree's ungated part, below the root that the balance round after routing padded by 0.200 ns on estimates
+(``sg13g2_buf_4``, ``sg13g2_buf_4``, ``sg13g2_buf_1``): on extraction the south-west region's earliest register
+rose by 0.378 ns in that round. The round's
+script (``flow/clock_route_balance.tcl``) was run for three more rounds outside the build, from the layout's last
+balance database, each with the flow's extraction and ``flow/clock_arrivals.tcl`` after it, with the pad displacement limit
+raised from 50 to 80 um from the third round on (at 50 um the third round stopped: one pad found no place nearer
+than 58.8 um even with 80 um of fill taken out round it):
+
+====== ================== ========== ============ ===========================================
+rounds ``clk`` registers  spread     median       pads in the round
+====== ================== ========== ============ ===========================================
+1      2.346 to 2.721     0.375      2.499        11 (the layout's own)
+2      2.472 to 2.739     0.267      2.681        6
+3      2.576 to 2.772     0.197      2.691        5
+4      2.616 to 2.798     0.182      2.706        6
+====== ================== ========== ============ ===========================================
+
+Slow corner, ns. Each round pads the branches that are early against the latest register, so the latest rises with
+every overshoot and the median insertion delay with it: four rounds would halve the spread but still miss the plan's
+0.15 ns, and would take the median 0.21 ns further over release 1.2's 2.23 ns, with more tree power. The layout keeps
+its one round, and both targets stay listed as missed. A balance that can also take a pad back from a branch that
+came out late was not written.

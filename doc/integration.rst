@@ -13,9 +13,8 @@ while ``ir_ready`` held that beat. The README gives the mended layouts'
 sign-off figures and ``runs/slot-release.rst`` their runs. The figures on
 this page are those of the mended layouts: the base of commit e1cda1a, the
 late change of commit 32af168, and the compact derivative and the fast grade
-of commit 64acfc5, but the density figures (Fill), which are still the
-releases'. Where a figure names release 1.0, 1.1, 1.2 or 1.3, it is that
-release's, made on a layout that carries the fault.
+of commit 64acfc5. Where a figure names release 1.0, 1.1, 1.2 or 1.3, it is
+that release's, made on a layout that carries the fault.
 
 Clocks
 ------
@@ -226,36 +225,37 @@ side.
 Figures
 ~~~~~~~
 
-``make density`` ran the kit's density deck through the sign-off's DRC check on
-each revision's filled GDS at commit 2f8a2de: the base's, with the fill of
-commit 2e33004, and the late change's of commit 73c3310. Both pass every
-density rule but TM2.c, which stands open under the density configurations
-alone, and the main DRC rules that run beside the deck leave no marker. The
-deck's global figures after fill are below. It reports a window only when it
-fails, so the figures before fill and those of the windows are from
-``flow/fill.py``'s own report, which takes the same 800 um windows at a 400 um
-step with the last row and column on the die's upper and right edges. Its
-global figures agree with the deck's to 0.1%, and its window figures are the
-same for both revisions.
+``make density``'s configurations ran the kit's density deck through the
+sign-off's DRC check on each revision's filled GDS at commit f5292c9, on the
+base's layout of commit e1cda1a and the late change's of commit 32af168. Both
+pass every density rule but TM2.c, which stands open under the density
+configurations alone, and the main DRC rules that run beside the deck leave no
+marker. The deck's global figures after fill are below. It reports a window
+only when it fails, so the figures before fill and those of the windows are
+from ``flow/fill.py``'s own report, which takes the same 800 um windows at a
+400 um step with the last row and column on the die's upper and right edges.
+Its global figures agree with the deck's to 0.1%, and its window figures of
+the two revisions differ by 0.1% at most.
 
 =========== ============= ============ ============ =============== ====================
 layer       global before base, after  late change, worst window    rule, global and
                                        after        after           window
 =========== ============= ============ ============ =============== ====================
-Activ       38.0%         37.99%       37.99%       36.8%, 40.5%    35 to 55%, 25 to 65%
-GatPoly     26.7%         26.68%       26.68%       22.9%           at least 15%
-Metal1      40.2%         41.14%       41.14%       40.0%, 42.8%    35 to 60%, 25 to 75%
-Metal2      16.5%         41.20%       41.19%       28.8%, 57.6%    35 to 60%, 25 to 75%
-Metal3      19.1%         43.23%       43.23%       31.4%, 57.2%    35 to 60%, 25 to 75%
-Metal4      20.6%         47.37%       47.37%       33.1%, 60.9%    35 to 60%, 25 to 75%
-Metal5      6.8%          46.62%       46.62%       35.5%, 62.9%    35 to 60%, 25 to 75%
+Activ       38.0%         37.97%       37.97%       36.8%, 40.6%    35 to 55%, 25 to 65%
+GatPoly     26.7%         26.65%       26.65%       22.7%           at least 15%
+Metal1      40.2%         41.12%       41.12%       39.9%, 43.0%    35 to 60%, 25 to 75%
+Metal2      16.6%         41.30%       41.29%       29.3%, 59.8%    35 to 60%, 25 to 75%
+Metal3      19.2%         42.99%       42.98%       30.9%, 58.6%    35 to 60%, 25 to 75%
+Metal4      20.6%         46.99%       46.99%       33.3%, 62.0%    35 to 60%, 25 to 75%
+Metal5      7.0%          46.23%       46.22%       33.5%, 61.6%    35 to 60%, 25 to 75%
 TopMetal1   5.8%          33.43%       33.43%       29.4%, 43.2%    25 to 70%
 TopMetal2   0.0%          0.00%        0.00%                        25 to 70%, the chip's
 =========== ============= ============ ============ =============== ====================
 
-A worst window is given as its lowest and highest figure. The lowest Metal2
-window, 28.8%, is the margin that the block has least of. The fill takes
-about 1.5 minutes at eight processes and 1 GB a process.
+A worst window is given as its lowest and highest figure, from the base's
+report. The lowest Metal2 window, 29.3%, is the margin that the block has
+least of. The fill of the base took 8 minutes in its build, beside the other
+layouts, and 1.0 GB in its largest process.
 
 Timing and coupling
 ~~~~~~~~~~~~~~~~~~~
@@ -509,13 +509,13 @@ derivative times it again with the derivative's own models.
 The derivative's metal fill is drawn by the same script as the block's, with Metal2 on Metal5's denser grids
 (``--dense Metal2``): 576,868 rectangles. Its macros cover 36.8% of its die against 29.4% of the block's, and
 with release 1.0's Metal2 grids the layer reached 34.4%, under the kit's global 35% (``runs/compact.rst``,
-Density and fill). The compact part of ``make density`` gives every rule of the kit's density deck passing but
+Density and fill). The compact part of ``make density`` at commit f5292c9 gives every rule of the kit's density deck passing but
 TM2.c, as for the block, with these global figures:
 
 ======== ======== ======== ======== ======== ======== ======== ========= =========
 Activ    GatPoly  Metal1   Metal2   Metal3   Metal4   Metal5   TopMetal1 TopMetal2
 ======== ======== ======== ======== ======== ======== ======== ========= =========
-37.06%   23.48%   40.09%   35.74%   37.03%   43.05%   40.73%   29.76%    0.00%
+37.07%   23.44%   40.09%   35.38%   36.82%   43.20%   40.89%   29.76%    0.00%
 ======== ======== ======== ======== ======== ======== ======== ========= =========
 
 ``make fill-timing`` times it as for the block above. The extraction without fill equals the SPEF of the
@@ -605,13 +605,13 @@ take 18.75 mW and the SRAMs 11.76 mW. That is 14% more for 12% more clock. The f
 both designs' whole runs on the mended layouts (``runs/slot-release.rst``).
 
 The grade's metal fill is drawn by the same script with the block's settings, so its layers reach the block's
-figures. The fast part of ``make density`` (``signoff/oropesa_isp_fast_density.toml``, at commit a145522) gives every
+figures. The fast part of ``make density`` (``signoff/oropesa_isp_fast_density.toml``, at commit f5292c9) gives every
 rule of the kit's density deck passing but TM2.c, as for the block, with these global figures:
 
 ======== ======== ======== ======== ======== ======== ======== ========= =========
 Activ    GatPoly  Metal1   Metal2   Metal3   Metal4   Metal5   TopMetal1 TopMetal2
 ======== ======== ======== ======== ======== ======== ======== ========= =========
-38.02%   26.60%   41.13%   40.97%   42.59%   47.04%   46.17%   33.43%    0.00%
+37.98%   26.47%   41.08%   40.81%   42.59%   47.13%   46.44%   33.43%    0.00%
 ======== ======== ======== ======== ======== ======== ======== ========= =========
 
 The fill's own window report puts the lowest 800 um window of Metal2 at 28.9% after fill.

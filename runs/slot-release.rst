@@ -251,7 +251,8 @@ stopped when free memory fell under 3 GB, and were made again after it.
 Integration evidence on the mended layouts
 ------------------------------------------
 
-These ran at commit f5292c9 on the layouts above; the integration notes give their figures.
+These ran on the layouts above, in the tree of commit f5292c9 or of the later commits of this record, which change
+documents alone; the integration notes give their figures.
 
 - ``make margins``, ``make compact-margins`` and ``make fast-margins`` (hold at the ports and SRAM inputs on each
   whole run's fast-corner parasitics): the worst is the sign-off's own hold slack in each design, ``scan_in[2]``
@@ -269,9 +270,26 @@ These ran at commit f5292c9 on the layouts above; the integration notes give the
   +0.506 ns with it.
 - ``make fast-spare-trial`` and its frozen checks (``runs/fast-spare-trial.rst``, On the mended layout): the change
   on groups g026 and g025, frozen 11 of 11 items passed, its bad copy failing as it must.
+- ``make density``'s four configurations, each run as its recipe runs it (``--only drc``), the base's first and
+  the other three side by side after the late change's whole run: every rule of the kit's density deck and the
+  main rules passed but TM2.c (TopMetal2 0.00%, listed in ``signoff/pending``), in 3,449, 3,665, 3,069 and 3,673 s
+  (base, late change, compact, fast), with ten global figures each; Metal2 41.30%, 41.29%, 35.38% and 40.81%.
 - The extraction without fill of ``make fill-timing`` was compared with the whole runs' SPEF after they ended, as
   the script itself compares (the body after ``*L_UNIT``, with the whole run's report naming the same DEF): equal
   for the base and the compact derivative, as for the fast grade in the script's own run.
+
+The density runs, in the order base, late change, compact derivative, fast grade:
+
+::
+
+   OPEN  drc          3 of 4 items passed, 3449 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1507.68, 1082.97) ...
+   OPEN  drc          3 of 4 items passed, 3665 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1507.68, 1082.97) ...
+   OPEN  drc          3 of 4 items passed, 3069 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1352.16, 965.79) ...
+   OPEN  drc          3 of 4 items passed, 3673 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1507.68, 1082.97) ...
 
 More balance rounds on the fast grade, tried and not taken
 ----------------------------------------------------------

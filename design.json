@@ -83,7 +83,6 @@
       "+test=workload",
       "+test=fullrate +block_cycles_limit=208",
       "+test=backpressure",
-      "+test=ir_backpressure",
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_ft",

@@ -33,3 +33,9 @@ $(ECO_SRC)/design.json: $(ECO_SRC).hash
 eco-bench: eco-src
 	signoff run signoff/oropesa_isp_eco.toml -D eco_src=$(ECO_SRC) --only lock,design,bench -j $(THREADS) \
 	  --out $(ECO_SIGNOFF_OUT)
+
+# The bench's noref run with seeds 1 to 24 on both revisions, with the strip buffer's band release as it is (every
+# run must pass) and without its handshake term (every run must fail with a wrong IR beat)
+.PHONY: slot-release-seeds
+slot-release-seeds: eco-src
+	JOBS=$(THREADS) bash tests/slot_release/run.sh 1 24

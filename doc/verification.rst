@@ -105,12 +105,6 @@ backpressure     small      Random back-pressure on RGB, IR, AXI and the        
                             frame is one band followed by an off frame, so no
                             later line of an on frame arrives while the IR
                             output waits.
-ir_backpressure  noref      Full rate, the IR sink ready in half of the cycles   R16
-                            at random, over on frames of 17 bands. The on
-                            blocks fall two bands behind, so the input waits
-                            for the line slots of the older band while its last
-                            beats wait at the IR output. The run also fails if
-                            the input never waited.
 reset_core       small      ``rst_n`` alone, once with a write burst cut and     R1, R3,
                             once with a read burst cut. A register write made    R13
                             in reset lands once after release. A frame offered
@@ -135,8 +129,8 @@ edges            edges      1600 x 12 at full rate. Every RGB line and IR pixel 
 panning          panning    Vectors stepping by +9 and -10 at sensor timing,     R7
                             bit-exact, with the cycles a block and a band
                             printed.
-noref            noref      64 x 132 at sensor timing. An on frame first after   R4, R15
-                            reset gives its raw pixels and ``STATUS.NO_REF``
+noref            noref      64 x 132 at sensor timing. An on frame first after   R4, R15,
+                            reset gives its raw pixels and ``STATUS.NO_REF``     R16
                             without reads. In the middle of the next off frame
                             the bases move from the case's buffers (A) to
                             buffers 0x100000 higher (B), and the on frame
@@ -150,7 +144,17 @@ noref            noref      64 x 132 at sensor timing. An on frame first after  
                             frame's first read must follow the last write
                             response. The last on frame is 132 lines high, a
                             height with bit 7 set, and two of its fetches end
-                            on the last line.
+                            on the last line. The run then pulses ``rst_n``
+                            and sends the first on frame (17 bands, no
+                            reference) again at full rate with the IR sink
+                            ready in 40% of the cycles. The on blocks fall two
+                            bands behind, so the input waits for the line
+                            slots of the older band while that band's last
+                            beats wait at the IR output. Every IR beat must
+                            equal the frame's raw pixels, exactly one frame of
+                            IR beats must come out, ``STATUS`` must show
+                            ``NO_REF``, and the run fails if the input never
+                            waited.
 bias             bias       Static scene on the base revision (``ir.hex``).      R5, R10
                             With ``+eco`` it compares with ``ir_eco.hex``.
 errors           generated  A short line, a long line, a short frame, a long     R4
@@ -175,6 +179,17 @@ would still pass. A scratch copy of the RTL whose write stream passed on the
 next frame's bases with the off frame's last write failed the run with
 ``+drain_hold=1000`` at the on frame's first read (0x00108000, row 0 of the
 luma in B), and passed without the hold.
+
+The full-rate phase at the end of ``noref`` is the only case that holds the IR
+output while the input waits for line slots, which a band release that does
+not wait for the band's last beat to be taken gets wrong. ``make
+slot-release-seeds`` (``tests/slot_release/run.sh``) runs ``noref`` with
+seeds 1 to 24 on both revisions, once with the strip buffer's sources as they
+are and once with the handshake term taken out of the on-block stream's band
+release, which gives the release logic of commit 81670b8. It passes only when
+every run of the first kind passes and every run of the second fails with a
+wrong IR beat. At commit d2c0dd0 it passed: 48 of 48 runs passed, and 48 of 48
+failed at the IR output. The script is not one of the sign-off runs.
 
 Each run has a watchdog of three times the frames' sensor time plus 60,000
 cycles. The bench accepts ``+seed=N`` for its random choices, ``+cases=DIR``
@@ -214,12 +229,9 @@ the late change. The ``bias`` case does not show this. There the model
 moves 45 of 100 blocks on the base revision and still 38 in the late change,
 and 13 blocks round to another vector than on the base revision.
 
-``make eco-bench`` at commit 64acfc5 passed every run. Its design check leaves
-the item ``bench/runs`` open, since the sign-off allows twelve runs and the
-late change lists thirteen (``signoff/pending``). The figures below are those
-of an earlier run of the twelve runs before ``ir_backpressure``; the workload
-and fullrate figures of the run at 64acfc5 are the same (52,829 and 38,665
-cycles).
+``make eco-bench`` at commit d2c0dd0 passed every one of the late change's
+twelve runs, with the lock, design and bench checks (17 bench items). The
+figures below are that run's.
 
 =============== ========== ================ ==========================================
 run             case       cycles a block   other figures
@@ -234,7 +246,6 @@ noref           noref
 bias            bias       181.7, 210
 threshold       threshold  183.7, 207       64 IR blocks in 2 on frames
 backpressure    small                       ``small`` is the same in both revisions
-ir_backpressure noref
 reset_core      small
 reset_ft        small
 errors          generated
@@ -294,7 +305,7 @@ complete before the reads get past its first group. The last two rows of a
 frame need no input, but their reads start only after those of the row
 before, when the last line is already in its final group. A probe in a scratch build
 of the testbench saw the index at 3 or less in those cycles in all eleven runs
-that the bench had then (``ir_backpressure`` was not probed), and bit 6 needs 64.
+that the bench had then (the full-rate phase that ``noref`` now ends with was not probed), and bit 6 needs 64.
 
 ``rs_ready`` is reset to 0 and set to 1 in every cycle after the release. It
 matters only together with ``rs_valid``, which comes from the read-data queue

@@ -12,6 +12,9 @@ B := $(BUILD_DIR)
 E := build/oropesa_isp_eco
 C := build/oropesa_isp_compact
 F := build/oropesa_isp_fast
+# The fast grade's release 1.3 and its released layout with the slot-release mend in metal alone
+FR := build/oropesa_isp_fast_release
+FM := build/oropesa_isp_fast_mend
 # Install places of the kit and the flow, where the environment does not give them
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -267,7 +270,7 @@ signoff-eco: $(E)/final.gds $(E)/synth/synth.v eco-src
 # TM2.c stands listed under those configurations alone; the block's own sign-off leaves the density deck out.
 DENSITY_OUT ?= build/signoff/density
 .PHONY: density
-density: $(B)/final.gds $(E)/final.gds $(C)/final.gds $(F)/final.gds $(F)/design.json eco-src
+density: $(B)/final.gds $(E)/final.gds $(C)/final.gds $(FM)/final.gds $(F)/design.json eco-src
 	@status=0; \
 	signoff run signoff/oropesa_isp_density.toml --only drc -j $(THREADS) --out $(DENSITY_OUT)/base || status=1; \
 	signoff run signoff/oropesa_isp_eco_density.toml -D eco_src=$(ECO_SRC) --only drc -j $(THREADS) \
@@ -287,7 +290,7 @@ density: $(B)/final.gds $(E)/final.gds $(C)/final.gds $(F)/final.gds $(F)/design
 FILL_TIMING_ENV = LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
   FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) RCX_RULES=$(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 .PHONY: fill-timing
-fill-timing: $(B)/final.gds $(E)/final.gds $(C)/final.gds $(F)/final.gds
+fill-timing: $(B)/final.gds $(E)/final.gds $(C)/final.gds $(FM)/final.gds
 	@status=0; \
 	$(FILL_TIMING_ENV) bash scripts/fill_timing.sh $(B)/final.def $(B)/final.gds $(B)/fill_timing \
 	  $(wildcard $(SIGNOFF_OUT)/parasitics) || status=1; \
@@ -295,8 +298,8 @@ fill-timing: $(B)/final.gds $(E)/final.gds $(C)/final.gds $(F)/final.gds
 	  $(wildcard $(SIGNOFF_ECO_OUT)/parasitics) || status=1; \
 	$(FILL_TIMING_ENV) bash scripts/fill_timing.sh $(C)/final.def $(C)/final.gds $(C)/fill_timing \
 	  $(wildcard $(SIGNOFF_COMPACT_OUT)/parasitics) || status=1; \
-	$(FILL_TIMING_ENV) CLK_PERIOD=$(FAST_PERIOD) bash scripts/fill_timing.sh $(F)/final.def $(F)/final.gds \
-	  $(F)/fill_timing \
+	$(FILL_TIMING_ENV) CLK_PERIOD=$(FAST_PERIOD) bash scripts/fill_timing.sh $(FM)/final.def $(FM)/final.gds \
+	  $(FM)/fill_timing \
 	  $(wildcard $(SIGNOFF_FAST_OUT)/parasitics) || status=1; \
 	exit $$status
 
@@ -310,7 +313,7 @@ CLOCK_SPREAD_BOUND := 0.15
 # Release 1.2's clock-tree power with the workload, which release 1.3 must not pass
 CLOCK_POWER_CEILING := 18.03
 CLOCK_PENDING ?= signoff/pending
-CLOCK_ARRIVAL_DESIGNS = $(B):$(SIGNOFF_OUT) $(E):$(SIGNOFF_ECO_OUT) $(C):$(SIGNOFF_COMPACT_OUT) $(F):$(SIGNOFF_FAST_OUT)
+CLOCK_ARRIVAL_DESIGNS = $(B):$(SIGNOFF_OUT) $(E):$(SIGNOFF_ECO_OUT) $(C):$(SIGNOFF_COMPACT_OUT) $(FM):$(SIGNOFF_FAST_OUT)
 SAME_DEF_AS_SIGNOFF = python3 -c 'import hashlib, json, sys; inputs = json.load(open(sys.argv[1]))["inputs"]; \
   sys.exit(0 if inputs.get(sys.argv[2]) == hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest() else 1)'
 .PHONY: clock-arrivals
@@ -327,11 +330,11 @@ clock-arrivals:
 	    echo "$$folder: the sign-off's last run read another DEF and there is no fill timing, run make fill-timing"; \
 	    status=1; continue; \
 	  fi; \
-	  period=; [ $$folder = $(F) ] && period=$(FAST_PERIOD); \
+	  period=; [ $$folder = $(FM) ] && period=$(FAST_PERIOD); \
 	  for corner in slow fast; do \
 	    if [ $$corner = slow ]; then libs="$(SYNTH_LIBS)"; spef=$$slow; else libs="$(FAST_LIBS)"; spef=$$fast; fi; \
 	    tsv=; tree=; \
-	    if [ $$folder = $(F) ]; then \
+	    if [ $$folder = $(FM) ]; then \
 	      tsv=$$folder/clock_arrivals_$$corner.tsv; tree=$$folder/clock_tree_$$corner.tsv; rm -f $$tsv $$tree; \
 	    fi; \
 	    env $${period:+CLK_PERIOD=$$period} LIBS="$$libs" LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
@@ -339,14 +342,14 @@ clock-arrivals:
 	      openroad -no_splash -no_init -threads $(THREADS) -exit flow/clock_arrivals.tcl \
 	      > $$folder/clock_arrivals_$$corner.log 2>&1 || { tail $$folder/clock_arrivals_$$corner.log; status=1; continue; }; \
 	    echo "$$folder, $$corner corner, on $$source"; sed -n '/^clock /,$$p' $$folder/clock_arrivals_$$corner.log; \
-	    if [ $$folder = $(F) ]; then \
+	    if [ $$folder = $(FM) ]; then \
 	      power=; [ $$corner = slow ] && [ "$$signoff" = "$${slow%/parasitics/*}" ] && \
 	        power="--report $$signoff/report.json --clock-power $(CLOCK_POWER_CEILING)"; \
 	      python3 scripts/clock_bounds.py $$folder/clock_arrivals_$$corner.log --corner $$corner $$power \
 	        --spread $(CLOCK_SPREAD_BOUND) --key clock-arrivals.oropesa_isp_fast --pending $(CLOCK_PENDING) || status=1; \
 	    fi; \
 	  done; \
-	  if [ $$folder = $(F) ] && [ -s $$folder/clock_arrivals_slow.tsv ]; then \
+	  if [ $$folder = $(FM) ] && [ -s $$folder/clock_arrivals_slow.tsv ]; then \
 	    $(PYTHON_EXE) scripts/clock_picture.py $$folder/final.def $$folder/clock_arrivals_slow.tsv \
 	      $$folder/clock_arrivals.png --tree $$folder/clock_tree_slow.tsv --title "FAST GRADE CLK ARRIVAL, SLOW CORNER" \
 	      || status=1; \
@@ -659,38 +662,134 @@ $(F)/balanced.def: $(F)/stamps/balance.hash
 
 $(F)/final.def: $(F)/balanced.def
 
+# The fast grade's released layout: release 1.3's routed database with the slot-release mend wired from its spare
+# cells, in metal alone. Release 1.3 is built by its own sources and flow, taken from the project's history at
+# commit 81670b8 (final DEF sha256 a08b5dcc); scripts/band_release_change.py reads the mend's connections off its final
+# netlist, flow/spare_change.tcl makes them and routes the touched nets again, and the flow's final report, GDS merge
+# and fill follow on a variant of their own. The grade's synthesized netlist (its equivalence reference) stays
+# $(F)/synth/synth.v, from the mended sources.
+FAST_RELEASE := 81670b8
+FR_BUILD := $(FR)/src/build/oropesa_isp_fast
+FR_RESULTS := $(FR_BUILD)/orfs/results/ihp-sg13g2/oropesa_isp/fast
+FM_RESULTS := $(FM)/orfs/results/ihp-sg13g2/oropesa_isp/fast_mend
+FM_REPORTS := $(FM)/orfs/reports/ihp-sg13g2/oropesa_isp/fast_mend
+ORFS_MEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/fast.mk) \
+        WORK_HOME=$(abspath $(FM))/orfs FLOW_VARIANT=fast_mend OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
+        SYNTH_NETLIST_FILES=$(abspath $(FR_BUILD))/synth/synth.v $(ORFS_ARGS)
+
+$(FM)/%: export CLK_PERIOD := $(FAST_PERIOD)
+$(FM)/%: export LAYER_PARASITICS_FILE := $(abspath flow/layer_rc.tcl)
+$(FM)/%: export TECH_LEF := $(TECH_LEF)
+
+.PHONY: fast-release fast-mend-change
+# Release 1.3's tree, written again only when the commit named changes
+$(FR)/src/Makefile:
+	rm -rf $(FR)/src.new
+	mkdir -p $(FR)/src.new
+	git archive $(FAST_RELEASE) | tar -x -C $(FR)/src.new
+	rm -rf $(FR)/src
+	mv $(FR)/src.new $(FR)/src
+
+$(FR)/stamps/commit: .FORCE
+	@mkdir -p $(@D)
+	@echo $(FAST_RELEASE) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; rm -rf $(FR)/src; fi
+
+fast-release: $(FR)/stamps/commit
+	$(MAKE) --no-print-directory $(FR)/src/Makefile
+	$(MAKE) --no-print-directory -C $(FR)/src fast-final THREADS=$(THREADS)
+
+$(FR_BUILD)/final.def: fast-release
+
+# The mend's connections, read off release 1.3's final netlist
+$(FM)/mend.change: $(FR_BUILD)/final.def scripts/band_release_change.py
+	@mkdir -p $(@D)
+	python3 scripts/band_release_change.py $(FR_BUILD)/final.v $@.new
+	mv $@.new $@
+
+fast-mend-change: $(FM)/mend.change
+
+$(FM)/stamps/mend.hash: $(FM)/mend.change .FORCE
+	$(call content_stamp,$(FR_RESULTS)/6_final.odb $(FR_RESULTS)/6_final.sdc $(FM)/mend.change \
+	  flow/spare_change.tcl flow/spare_common.tcl tools/tools.mk)
+
+# Spares wired and the touched nets routed, then the flow's final report on the variant
+$(FM)/final.def: $(FM)/stamps/mend.hash
+	@mkdir -p $(FM_RESULTS) $(FM_REPORTS)
+	rm -f $(FM_RESULTS)/6_* $(FM_REPORTS)/6_*
+	cp $(FR_RESULTS)/6_final.sdc $(FM_RESULTS)/6_1_fill.sdc
+	cp $(FR_BUILD)/floorplan.def $(FM)/floorplan.def
+	$(call run_layout,flow/spare_change.tcl,SOURCE_DB=$(FR_RESULTS)/6_final.odb OUTPUT_DB=$(FM_RESULTS)/6_1_fill.odb \
+	  CHANGE=$(FM)/mend.change DRC_REPORT=$(FM_REPORTS)/6_change_drc.rpt MIN_ROUTING_LAYER=Metal2 \
+	  MAX_ROUTING_LAYER=Metal5,$(FM)/change.log)
+	grep -E "^(change|cell|net|checks):|Number of violations" $(FM)/change.log
+	$(ORFS_MEND) do-6_report
+	cp $(FM_RESULTS)/6_1_fill.sdc $(FM_RESULTS)/6_final.sdc
+	cp $(FM_RESULTS)/6_final.v $(FM)/final.v
+	$(call STAGE_TIMING,$(FM_RESULTS)/6_final.odb,extracted,$(FM)/final_timing.log)
+	sed -n '1,/^Clock /p' $(FM)/final_timing.log | grep -v "^read\|^\[INFO\|^generated\|^Clock"
+	cp $(FM_RESULTS)/6_final.def $@
+
+# The sign-off's gate-level check on release 1.3's own final netlist, with the mended sources' synthesized netlist
+# beside it, must fail on the final netlist's noref run alone: the bench sees the fault that the change mends
+FAST_RELEASE_GATESIM_OUT ?= build/signoff/fast_release_gatesim
+.PHONY: fast-release-gatesim-bad
+fast-release-gatesim-bad: $(FR_BUILD)/final.def $(F)/synth/synth.v $(F)/design.json eco-src
+	status=0; signoff run signoff/oropesa_isp_fast_trial.toml -D eco_src=$(ECO_SRC) -D trial=$(FR_BUILD) \
+	  -D release=$(FR_BUILD) --only gatesim -j $(THREADS) --out $(FAST_RELEASE_GATESIM_OUT) || status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "gate-level check exit $$status, where 1 passes"; exit 1; fi
+	python3 -c 'import json, sys; items = json.load(open(sys.argv[1]))["checks"]["gatesim"]["items"]; \
+	  failed = [item["name"] for item in items if item["status"] != "pass"]; print("failed:", failed); \
+	  sys.exit(0 if len(failed) == 1 and failed[0].startswith("final/test=noref,") else 1)' \
+	  $(FAST_RELEASE_GATESIM_OUT)/report.json
+
+$(FM)/stamps/fill.hash: .FORCE
+	$(call content_stamp,flow/fill.py,$(FAST_FILL))
+
+$(FM)/final.gds: $(FM)/final.def $(FM)/stamps/fill.hash
+	rm -f $(FM_RESULTS)/6_final.gds $(FM_RESULTS)/6_1_merged.gds
+	$(ORFS_MEND) do-gds
+	$(call FILL,$(FM_RESULTS)/6_final.gds,$@,$(FM)/fill.log,$(FAST_FILL))
+
+$(FM)/final.png: $(FM)/final.def
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FM)/final.def PICTURE_PNG=$(abspath $@) \
+	  PICTURE_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" \
+	  openroad -no_init -exit flow/layout_picture.tcl > $(FM)/layout_picture.log 2>&1 \
+	  || { tail $(FM)/layout_picture.log; exit 1; }
+
 # Spare cells: every cell's reach to a group, and the hand-off list for changes in metal alone
 SPARE_LEFS := $(addprefix --lef ,$(SC_LEF) $(MACRO_LEFS))
 .PHONY: fast-spares fast-spares-bad
-fast-spares: $(F)/final.def
-	python3 scripts/spare_reach.py $(F)/final.def $(SPARE_LEFS)
-	python3 scripts/spare_list.py $(F)/final.def $(F)/spares.csv $(SPARE_LEFS)
+fast-spares: $(FM)/final.def
+	python3 scripts/spare_reach.py $(FM)/final.def $(SPARE_LEFS)
+	python3 scripts/spare_list.py $(FM)/final.def $(FM)/spares.csv $(SPARE_LEFS)
 
 # The spare flops' share of the clock trees' power, an estimate on the parasitics and power run of the grade's last
 # whole sign-off run
 .PHONY: fast-spare-clock-share
-fast-spare-clock-share: $(F)/final.def
-	python3 scripts/spare_list.py $(F)/final.def $(F)/spares.csv $(SPARE_LEFS)
+fast-spare-clock-share: $(FM)/final.def
+	python3 scripts/spare_list.py $(FM)/final.def $(FM)/spares.csv $(SPARE_LEFS)
 	python3 scripts/spare_clock_share.py $(SIGNOFF_FAST_OUT)/power/instances.tsv $(SIGNOFF_FAST_OUT)/power/clocks.log \
-	  --spares $(F)/spares.csv --def $(F)/final.def --spef $(SIGNOFF_FAST_OUT)/parasitics/typ_1p20V_25C.spef \
+	  --spares $(FM)/spares.csv --def $(FM)/final.def --spef $(SIGNOFF_FAST_OUT)/parasitics/typ_1p20V_25C.spef \
 	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib --period $(FAST_PERIOD)
 
 # Without group g009, which alone reaches the cells above TB1, the reach check must fail
-fast-spares-bad: $(F)/final.def
-	python3 scripts/spare_reach.py $(F)/final.def $(SPARE_LEFS) --drop g009 > $(F)/spare_reach_bad.log; \
-	  status=$$?; tail -3 $(F)/spare_reach_bad.log; test $$status -eq 1
+fast-spares-bad: $(FM)/final.def
+	python3 scripts/spare_reach.py $(FM)/final.def $(SPARE_LEFS) --drop g009 > $(FM)/spare_reach_bad.log; \
+	  status=$$?; tail -3 $(FM)/spare_reach_bad.log; test $$status -eq 1
 
 # Trial metal-only change on the fast grade's spare cells
 # A flow variant of its own copies the release's final database, wires spare cells near two motion-search registers
 # by metal alone and routes only the touched nets again. The release's folder is only read.
 FT := build/oropesa_isp_fast_trial
-TRIAL_BASE ?= $(F)
-TRIAL_FROM = $(TRIAL_BASE)/orfs/results/ihp-sg13g2/oropesa_isp/fast
+TRIAL_BASE ?= $(FM)
+TRIAL_FROM ?= $(FM_RESULTS)
 TRIAL_RESULTS := $(FT)/orfs/results/ihp-sg13g2/oropesa_isp/fast_trial
 TRIAL_REPORTS := $(FT)/orfs/reports/ihp-sg13g2/oropesa_isp/fast_trial
 ORFS_TRIAL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/fast.mk) \
         WORK_HOME=$(abspath $(FT))/orfs FLOW_VARIANT=fast_trial OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) \
-        SYNTH_NETLIST_FILES=$(abspath $(F))/synth/synth.v $(ORFS_ARGS)
+        SYNTH_NETLIST_FILES=$(abspath $(FR_BUILD))/synth/synth.v $(ORFS_ARGS)
 TRIAL_FROZEN_OUT ?= build/signoff/oropesa_isp_fast_trial
 
 $(FT)/%: export CLK_PERIOD := $(FAST_PERIOD)
@@ -701,7 +800,8 @@ $(FT)/%: export TECH_LEF := $(TECH_LEF)
 fast-spare-trial: $(FT)/final.gds
 
 $(FT)/stamps/trial.hash: $(TRIAL_BASE)/final.def .FORCE
-	$(call content_stamp,$(TRIAL_FROM)/6_final.odb $(TRIAL_FROM)/6_final.sdc flow/spare_trial.tcl tools/tools.mk)
+	$(call content_stamp,$(TRIAL_FROM)/6_final.odb $(TRIAL_FROM)/6_final.sdc flow/spare_trial.tcl \
+	  flow/spare_common.tcl tools/tools.mk)
 
 # Spare cells wired and the touched nets routed, then the flow's final report and GDS merge on the variant
 $(FT)/final.def: $(FT)/stamps/trial.hash
@@ -749,17 +849,19 @@ $(F)/design.json: eco-src flow/fast.mk scripts/grade_design.py
 
 .PHONY: fast-synth fast-floorplan fast-place fast-cts fast-grt fast-route fast-final fast-gds fast-picture \
         fast-layout-picture fast-check-floorplan fast-early fast-timing signoff-fast fast-place-equivalence \
-        fast-equivalence fast-equivalence-bad fast-margins fast-design
+        fast-equivalence fast-equivalence-bad fast-margins fast-design fast-relayout-final fast-relayout-gds
 fast-synth: $(F)/synth/synth.v
 fast-floorplan: $(F)/floorplan.def
 fast-place: $(F)/placed.def
 fast-cts: $(F)/cts.def
 fast-grt: $(F)/grt.def
 fast-route: $(F)/routed.def
-fast-final: $(F)/final.def
-fast-gds: $(F)/final.gds
+fast-final: $(FM)/final.def
+fast-gds: $(FM)/final.gds
+fast-relayout-final: $(F)/final.def
+fast-relayout-gds: $(F)/final.gds
 fast-picture: $(F)/placed.png
-fast-layout-picture: $(F)/final.png
+fast-layout-picture: $(FM)/final.png
 fast-design: $(F)/design.json
 
 # Release 1.0's pin places, which the grade keeps
@@ -792,56 +894,56 @@ define fold_gate_copies
 python3 scripts/merge_gate_copies.py $(1) $(2) --lib $(SYNTH_LIBS) --report $(basename $(2)).tsv
 endef
 
-$(F)/folded/final.v: $(F)/final.def scripts/merge_gate_copies.py
+$(FM)/folded/final.v: $(FM)/final.def scripts/merge_gate_copies.py
 	@mkdir -p $(@D)
-	$(call fold_gate_copies,$(F)/final.v,$@)
+	$(call fold_gate_copies,$(FM)/final.v,$@)
 
-fast-equivalence: $(F)/folded/final.v $(F)/synth/synth.v
-	$(call run_equivalence,$(F)/folded/final.v,$(F)/equivalence,0,$(FAST_SNAPSHOT),$(F)/synth)
+fast-equivalence: $(FM)/folded/final.v $(F)/synth/synth.v
+	$(call run_equivalence,$(FM)/folded/final.v,$(FM)/equivalence,0,$(FAST_SNAPSHOT),$(F)/synth)
 
-fast-equivalence-bad: $(F)/folded/final.v $(F)/synth/synth.v $(B)/synth/synth.v
-	$(call invert_ack,$(F)/final.v,$(F)/inverted_ack.v)
-	$(call fold_gate_copies,$(F)/inverted_ack.v,$(F)/folded/inverted_ack.v)
-	$(call run_equivalence,$(F)/folded/inverted_ack.v,$(F)/equivalence_bad,1,$(FAST_SNAPSHOT),$(F)/synth)
-	$(call run_equivalence,$(F)/folded/final.v,$(F)/equivalence_base_rtl,1,$(RTL_SNAPSHOT),$(B)/synth)
+fast-equivalence-bad: $(FM)/folded/final.v $(F)/synth/synth.v $(B)/synth/synth.v
+	$(call invert_ack,$(FM)/final.v,$(FM)/inverted_ack.v)
+	$(call fold_gate_copies,$(FM)/inverted_ack.v,$(FM)/folded/inverted_ack.v)
+	$(call run_equivalence,$(FM)/folded/inverted_ack.v,$(FM)/equivalence_bad,1,$(FAST_SNAPSHOT),$(F)/synth)
+	$(call run_equivalence,$(FM)/folded/final.v,$(FM)/equivalence_base_rtl,1,$(RTL_SNAPSHOT),$(B)/synth)
 
 # The fold must refuse a copy whose enable comes from another net than its original's, and one on another clock
 .PHONY: fast-fold-bad
-fast-fold-bad: $(F)/final.def
-	@mkdir -p $(F)/folded
-	sed '0,/u_cell_south_west  (.GATE([^)]*)/s//u_cell_south_west  (.GATE(scan_en)/' $(F)/final.v \
-	  > $(F)/folded/moved_enable.v
+fast-fold-bad: $(FM)/final.def
+	@mkdir -p $(FM)/folded
+	sed '0,/u_cell_south_west  (.GATE([^)]*)/s//u_cell_south_west  (.GATE(scan_en)/' $(FM)/final.v \
+	  > $(FM)/folded/moved_enable.v
 	awk '!done && /u_cell_south_west  \(/ { inside = 1 } inside && !done && /\.CLK\(/ { \
-	  sub(/\.CLK\([^)]*\)/, ".CLK(ft_clk)"); done = 1 } { print }' $(F)/final.v > $(F)/folded/moved_clock.v
+	  sub(/\.CLK\([^)]*\)/, ".CLK(ft_clk)"); done = 1 } { print }' $(FM)/final.v > $(FM)/folded/moved_clock.v
 	for case in moved_enable:"has GATE from scan_en" moved_clock:"is clocked from ft_clk"; do \
 	  name=$${case%%:*}; message=$${case#*:}; \
-	  if cmp -s $(F)/final.v $(F)/folded/$$name.v; then echo "$$name: no copy of a clock gate changed"; exit 1; fi; \
-	  if $(call fold_gate_copies,$(F)/folded/$$name.v,$(F)/folded/$${name}_folded.v) 2> $(F)/folded/$$name.log; \
+	  if cmp -s $(FM)/final.v $(FM)/folded/$$name.v; then echo "$$name: no copy of a clock gate changed"; exit 1; fi; \
+	  if $(call fold_gate_copies,$(FM)/folded/$$name.v,$(FM)/folded/$${name}_folded.v) 2> $(FM)/folded/$$name.log; \
 	  then echo "$$name: the fold passed it"; exit 1; fi; \
-	  grep "^FAIL: copy .* $$message" $(F)/folded/$$name.log || exit 1; done
+	  grep "^FAIL: copy .* $$message" $(FM)/folded/$$name.log || exit 1; done
 
-signoff-fast: $(F)/final.gds $(F)/synth/synth.v $(F)/design.json eco-src
+signoff-fast: $(FM)/final.gds $(F)/synth/synth.v $(F)/design.json eco-src
 	@status=0; \
 	signoff run signoff/oropesa_isp_fast.toml -D eco_src=$(ECO_SRC) -j $(THREADS) $(SIGNOFF_ARGS) \
 	  --out $(SIGNOFF_FAST_OUT) || status=1; \
-	bash scripts/scan_shift.sh $(F)/final.v $(F)/scan_shift || status=1; \
-	bash scripts/four_state.sh $(F)/final.v $(F)/four_state || status=1; \
-	python3 scripts/check_outline.py $(F)/floorplan.def $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --die-area 6531100 \
+	bash scripts/scan_shift.sh $(FM)/final.v $(FM)/scan_shift || status=1; \
+	bash scripts/four_state.sh $(FM)/final.v $(FM)/four_state || status=1; \
+	python3 scripts/check_outline.py $(FM)/floorplan.def $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --die-area 6531100 \
 	  || status=1; \
 	exit $$status
 
 # Hold margins at the ports and SRAM inputs, on the parasitics of the grade's last whole run
-fast-margins: $(F)/final.def
-	$(FAST_ENV) LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" DEF=$(F)/final.def SLOW_LIBS="$(SYNTH_LIBS)" \
+fast-margins: $(FM)/final.def
+	$(FAST_ENV) LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" DEF=$(FM)/final.def SLOW_LIBS="$(SYNTH_LIBS)" \
 	  FAST_LIBS="$(FAST_LIBS)" SDC=$(FUNC_SDC) SIGNOFF_SPEF=$(SIGNOFF_FAST_OUT)/parasitics/fast_1p32V_m40C.spef \
-	  openroad -no_init -exit -threads $(THREADS) flow/hold_compare.tcl > $(F)/hold_margins.log 2>&1 \
-	  || { tail $(F)/hold_margins.log; exit 1; }
-	grep -v "^\[\|^read\|^OpenROAD\|^Features\|^This program\|^Components" $(F)/hold_margins.log
+	  openroad -no_init -exit -threads $(THREADS) flow/hold_compare.tcl > $(FM)/hold_margins.log 2>&1 \
+	  || { tail $(FM)/hold_margins.log; exit 1; }
+	grep -v "^\[\|^read\|^OpenROAD\|^Features\|^This program\|^Components" $(FM)/hold_margins.log
 
 # Hand-off views of the grade, whose constraints carry its period and whose timing models are compared with the
 # late change's
 $(VIEWS_DIR)/fast/%: export CLK_PERIOD := $(FAST_PERIOD)
-$(eval $(call revision_views,fast,$(FAST_RESULTS)/6_final.odb,$(F)/final.v,$(F)/final.def,$(F)/final.gds))
+$(eval $(call revision_views,fast,$(FM_RESULTS)/6_final.odb,$(FM)/final.v,$(FM)/final.def,$(FM)/final.gds))
 
 # Timing of a layout at the grade's period without and with its fill extracted: worst slack by mode and corner,
 # every setup endpoint below +0.2 ns at the slow corner by unit and class, and the read slack of each SRAM
@@ -869,7 +971,7 @@ fast-released-timing: $(E)/final.gds $(C)/final.gds
 	exit $$status
 
 # The same endpoint tables of the grade's own layout
-fast-endpoints: $(F)/final.gds
+fast-endpoints: $(FM)/final.gds
 	@status=0; \
-	$(call fast_period_timing,$(F),$(F)/endpoints); \
+	$(call fast_period_timing,$(FM),$(FM)/endpoints); \
 	exit $$status

@@ -17,7 +17,17 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { CLK_PERIOD = "8.695" }
 
+# The layout is release 1.3's with the slot-release mend wired from its spare cells; the synthesized netlist, which
+# the final netlist is proved equal to, is the mended sources' own
 [files]
 synth = "build/oropesa_isp_fast/synth/synth.v"
-def = "build/oropesa_isp_fast/final.def"
-gds = "build/oropesa_isp_fast/final.gds"
+def = "build/oropesa_isp_fast_mend/final.def"
+gds = "build/oropesa_isp_fast_mend/final.gds"
+
+# The mend is a change in metal alone on release 1.3's routed database: against the release's final DEF, no cell,
+# fill cell, pin or port moves, the clock tree and the top metals stay
+[frozen]
+start = "build/oropesa_isp_fast_release/src/build/oropesa_isp_fast/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+reason = "the slot-release mend on spare cells that release 1.3 already holds: no cell, fill cell or port moves and the top metals stay"

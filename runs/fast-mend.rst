@@ -1,0 +1,101 @@
+Fast grade: the slot-release mend in metal alone on release 1.3
+===============================================================
+
+The fast grade's released layout is release 1.3's routed database with the strip buffer's slot-release mend wired
+from one of its spare cells. Release 1.3 is built by its own sources and flow at commit 81670b8 (``make
+fast-release`` takes that tree from the project's history into ``build/oropesa_isp_fast_release``); its final DEF
+came out with sha256 a08b5dcc, the release's own. ``make fast-gds`` then reads the mend's connections off the
+release's final netlist (``scripts/band_release_change.py``), makes them and routes the touched nets again
+(``flow/spare_change.tcl``, with the procedures it shares with the spare trial in ``flow/spare_common.tcl``), and
+runs the flow's final report, GDS merge and fill on a variant of their own in ``build/oropesa_isp_fast_mend``.
+The grade's synthesized netlist, which the sign-off proves the final netlist equal to, stays the mended sources'
+own (``build/oropesa_isp_fast/synth/synth.v``).
+
+.. image:: fast-mend.png
+
+The change
+----------
+
+The mend gates the on-block stream's band release with ``emit``, the beat taken at the IR output. In the release's
+netlist, ``band_end`` reaches the slot table's release logic as the complement ``u_strip_buf._03786_`` (a NAND2's
+output), through the repair buffer ``rebuffer20560``, whose output ``net20302`` runs about 480 um north to the
+release logic and also feeds one gate outside it (``u_strip_buf._23858_``, which gives ``emit & band_end`` to the
+stream's own counters). The script finds:
+
+- the release logic: the 95 cells whose outputs reach only the D pins of the sixteen ``need_block`` registers;
+- among the 52 nets that enter it, those that read the pair counter, each of which must carry ``band_end`` or its
+  complement by simulation of its cone over 2,048 random register values (half of them with ``band_end`` forced
+  true) against ``band_end`` as the RTL defines it; only ``net20302`` does, as the complement;
+- nets that carry the complement of ``emit``, by their full truth table over the eleven registers that ``emit``
+  reads (four such nets; ``net8984``, with three loads, is taken).
+
+Since a buffer drives the complement over the long wire, the gate goes ahead of the buffer, and the one load
+outside the release logic moves to the buffer's input (``build/oropesa_isp_fast_mend/mend.change``):
+
+.. code-block:: text
+
+   cell  or2   A  u_strip_buf._03786_  mend_release_n
+   cell  or2   B  net8984              mend_release_n
+   move  rebuffer20560        A  u_strip_buf._03786_  mend_release_n
+   move  u_strip_buf._23858_  B  net20302             u_strip_buf._03786_
+
+The OR2 gives ``not (band_end and emit)`` to the buffer, so the release logic sees ``band_end and emit``, and the
+counters keep ``band_end``. The stage took the nearest free OR2 within 200 um of every cell of the change, with no
+macro between (``build/oropesa_isp_fast_mend/change.log``):
+
+.. code-block:: text
+
+   change: group g046, 1 cells, 2 pins moved, 5 nets touched (1 tie nets)
+   cell: spare_g046_or2_1 sg13g2_or2_1 at (2164.6, 848.6) um, farthest cell of the change 78.5 um
+   net: spare_g046_low_2, 4 loads
+   net: u_strip_buf._03786_, 2 loads
+   net: mend_release_n, 1 loads
+   net: net8984, 4 loads
+   net: net20302, 2 loads
+   checks: 0 router violations, antenna violations 0, routed 1, 0 cells added, 0 cells moved or changed
+
+A first version put the OR2 on ``net20302`` itself; no spare group stood within 200 um of both the buffer's
+output and its loads 480 um north, and the stage stopped. The final DEF has sha256 a83900f3. The flow's timing of
+the final database (``build/oropesa_isp_fast_mend/final_timing.log``) equals release 1.3's: ``clk`` setup +0.640
+ns at the slow corner and hold +0.010 ns at the fast corner, on the flow's extraction.
+
+On an already mended netlist the script stops, as it must, since the net into the release logic that reads the
+pair counter is then ``band_end and emit``:
+
+.. code-block:: text
+
+   FAIL: u_strip_buf._13347_ enters the release logic and reads the pair counter, but is not band_end
+
+Checks of the change
+--------------------
+
+Run at the commit that brought the stage in, before the grade's whole run:
+
+- The sign-off's ``frozen`` check against release 1.3's final DEF (base layers, placement, pins, pin order,
+  outline, ports, clock tree and the top metals), now part of the grade's configuration: 11 of 11 items passed.
+- The sign-off's ``equiv`` (final netlist against the mended sources' synthesized netlist): 6 of 6 items passed.
+- The sign-off's ``rtl`` (final netlist against the mended RTL): 7 of 7 items passed; all sixteen ``need_block``
+  registers' next states are among the proved points, and 151 of 40,163 compare points, none in the slot table,
+  rest on random cycles.
+- ``make fast-equivalence`` (the flow's own proof with the 13 copied clock gates folded): EQUIVALENT. ``make
+  fast-equivalence-bad``: the netlist with an inverted acknowledge and the base's RTL both NOT-EQUIVALENT, as they
+  must be. A third run that proved release 1.3's own netlist against the mended RTL ended INCONCLUSIVE on its
+  300 s budget, with no relation found between the registers, and was taken out of the target.
+- ``make fast-release-gatesim-bad``: the sign-off's gate-level check on release 1.3's own final netlist, with the
+  mended synthesized netlist beside it, failed with 23 of 24 items passed; the one failure is the final netlist's
+  ``noref`` run, from all four starts (three random seeds and all ones), as the target requires:
+
+  .. code-block:: text
+
+     FAIL  gatesim      23 of 24 items passed, 299 s
+             fail final/test=noref,drain_hold=1000,eco,cases=cases: fails from seed1, seed2, seed3, ones: BENCH FAIL
+
+- ``make slot-release-seeds`` shows the bench's ``noref`` failing without the gating term and passing with it, on
+  the RTL of both revisions.
+
+The spare trial
+---------------
+
+``flow/spare_trial.tcl`` now shares its procedures with the change stage. ``make fast-spare-trial`` on the mended
+database took groups g006 and g019, as on release 1.3, with 9 cells and 25 nets touched, and the router's checks
+passed (0 violations, 0 antennas, no cell added or moved).

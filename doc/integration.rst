@@ -6,15 +6,18 @@ flat. This page lists what the chip top must provide and what it can rely on.
 Ports, registers and the behaviour at each port are in the interface
 specification; the floorplan is in the plan.
 
-Every design was laid out again with the strip buffer's slot-release mend, by
-which an on-frame band's line slots are released only when the band's last IR
-beat is taken; before it, the IR output could take pixels of a later line
-while ``ir_ready`` held that beat. The README gives the mended layouts'
-sign-off figures and ``runs/slot-release.rst`` their runs. The figures on
-this page are those of the mended layouts: the base of commit e1cda1a, the
-late change of commit 32af168, and the compact derivative and the fast grade
-of commit 64acfc5. Where a figure names release 1.0, 1.1, 1.2 or 1.3, it is
-that release's, made on a layout that carries the fault.
+Every design carries the strip buffer's slot-release mend, by which an
+on-frame band's line slots are released only when the band's last IR beat is
+taken; before it, the IR output could take pixels of a later line while
+``ir_ready`` held that beat. The base, the late change and the compact
+derivative were laid out again with it, and the fast grade's layout is release
+1.3's with the mend wired from one spare cell in metal alone. The README gives
+the sign-off figures, ``runs/slot-release.rst`` and ``runs/fast-mend.rst``
+the runs. The figures on this page are those of the mended layouts: the base
+of commit e1cda1a, the late change of commit 32af168, the compact derivative
+of commit 64acfc5 and the fast grade of commit fbca5c1. Where a figure names
+release 1.0, 1.1 or 1.2, it is that release's, made on a layout that carries
+the fault.
 
 Clocks
 ------
@@ -543,9 +546,11 @@ Fast grade
 ----------
 
 ``oropesa_isp_fast`` is the late change's function at 115 MHz: the same module name, ports, registers and ``ID``
-(0x4F490101) as the late-change revision, in release 1.0's outline and with every pin at release 1.0's place, laid
-out anew. Its views are in ``build/views/fast`` (``make views``), and its constraints set ``clk`` to 8.695 ns and
-the register-port crossing to the same bound. ``ft_clk`` and ``cfg_clk`` and every port budget are the block's.
+(0x4F490101) as the late-change revision, in release 1.0's outline and with every pin at release 1.0's place. Its
+layout is release 1.3's, with the slot-release mend made of one spare OR2 and five nets routed again; cells, places,
+pins, clock tree and the top metals are release 1.3's (the sign-off's frozen check against release 1.3's final DEF).
+Its views are in ``build/views/fast`` (``make views``), and its constraints set ``clk`` to 8.695 ns and the
+register-port crossing to the same bound. ``ft_clk`` and ``cfg_clk`` and every port budget are the block's.
 
 =============================== ==================================================================================
 item                            fast grade
@@ -553,133 +558,127 @@ item                            fast grade
 die                             3015.36 x 2165.94 um (6,531,089 um2), release 1.0's
 pins                            release 1.0's places, layers and sizes (``flow/fast_pin_places.txt``)
 supply                          release 1.0's grid and feed points
-static IR drop                  0.178% VDD, 0.179% VSS at 77.43 mW (typical, workload activity at 115 MHz)
-worst setup, hold               +0.622 ns (slow), +0.025 ns (fast) over both modes, at 8.695 ns
+static IR drop                  0.158% VDD, 0.178% VSS at 76.77 mW (typical, workload activity at 115 MHz)
+worst setup, hold               +0.674 ns (slow), +0.010 ns (fast) over both modes, at 8.695 ns
 =============================== ==================================================================================
 
-Setup at 115 MHz by interface, at the slow corner on the sign-off's extraction, without and with the fill
-(``make fast-endpoints`` at commit f5292c9). The block's share of each ``clk`` port path is 1.013 ns shorter than at 103 MHz
-(*Floorplan and clocking*, Fast grade):
+The figures are the sign-off's, from the grade's whole run at commit c432efc (``runs/slot-release.rst``).
+
+Setup at 115 MHz by interface, at the slow corner on the extraction of ``make fast-endpoints``, without and with the
+fill, on the grade's layout at commit c432efc. The block's share of each ``clk`` port path is 1.013 ns shorter than
+at 103 MHz (*Floorplan and clocking*, Fast grade):
 
 =================== ============= ============= =========================
 interface           no fill (ns)  fill (ns)     inside the block (ns)
 =================== ============= ============= =========================
-pixel input         +1.401        +1.045        4.495
-``pix_ready``       +2.097        +1.635        4.495
-RGB and IR outputs  +2.079        +1.725        3.995
-RGB and IR ready    +1.674        +1.541        3.995
-AXI4 inputs         +0.622        +0.506        3.095
-AXI4 outputs        +1.205        +0.897        3.095
-feedthrough         +1.400        +1.254        3.892 (``ft_clk``)
-register port       +14.982       +14.911       18.8 (``cfg_clk``)
+pixel input         +1.401        +1.167        4.495
+``pix_ready``       +2.580        +2.242        4.495
+RGB and IR outputs  +2.255        +1.672        3.995
+RGB and IR ready    +1.649        +1.568        3.995
+AXI4 inputs         +0.925        +0.891        3.095
+AXI4 outputs        +1.246        +1.082        3.095
+feedthrough         +1.425        +1.315        3.892 (``ft_clk``)
+register port       +15.058       +14.866       18.8 (``cfg_clk``)
 =================== ============= ============= =========================
 
-The ``ft_clk`` and ``cfg_clk`` rows are the worst of all paths of those clocks. Hold margins at the ports, on the
-fast-corner parasitics of the grade's whole sign-off run (``make fast-margins``), as for the block above:
+The ``ft_clk`` and ``cfg_clk`` rows are the worst of all paths of those clocks. The block's worst setup path, +0.674
+ns without fill and +0.640 ns with it, is an internal one: the read of ``u_strip_buf.u_sram[0]``, whose read slack
+with the fill is +0.640 ns, the lowest of the nine SRAMs (+0.784 to +1.398 ns for the others). Hold margins at the
+ports, on the fast-corner parasitics of the grade's whole sign-off run (``make fast-margins`` at commit c432efc), as
+for the block above:
 
 =================== ====================== ======================= ===============================
 interface           inputs (ns)            outputs (ns)            worst path
 =================== ====================== ======================= ===============================
-pixel input         +0.433                 +0.727                  ``pix_data[3]``, ``pix_ready``
-RGB and IR          +0.187                 +0.221                  ``rgb_ready``, ``rgb_data[56]``
-AXI4                +0.177                 +0.216                  ``axi_arready``, ``axi_awaddr[13]``
-feedthrough         +0.213                 +0.233                  ``ft_in_ctrl[6]``,
-                                                                   ``ft_out_data[51]``
-register port       +0.363                 +0.476                  ``cfg_req``, ``cfg_rdata[24]``
-scan                +0.229                 +0.253                  ``scan_in[2]``, ``scan_out[0]``
+pixel input         +0.331                 +0.551                  ``pix_valid``, ``pix_ready``
+RGB and IR          +0.140                 +0.225                  ``rgb_ready``, ``rgb_data[6]``
+AXI4                +0.157                 +0.204                  ``axi_rdata[28]``, ``axi_rready``
+feedthrough         +0.210                 +0.359                  ``ft_in_ctrl[7]``,
+                                                                   ``ft_out_data[24]``
+register port       +0.440                 +0.506                  ``cfg_req``, ``cfg_rdata[25]``
+scan                +0.277                 +0.204                  ``scan_in[1]``, ``scan_out[1]``
 =================== ====================== ======================= ===============================
 
-Inside the block the tightest hold is at the SRAM data inputs, +0.025 ns at ``u_strip_buf.u_sram[3]``
-``A_DIN[57]`` (the sign-off's own hold slack), whose clock pin leads its registers by only 0.521 ns
-(``signoff/pending``), then +0.106 ns at the address pins (``B_ADDR[3]`` of ``u_ir_diff.u_sram[1]``). The figures
-are from ``make fast-margins`` at commit f5292c9.
+Inside the block the tightest hold is at the SRAM data inputs, +0.010 ns at ``u_strip_buf.u_sram[4]``
+``A_DIN[12]`` (the sign-off's own hold slack), whose clock pin leads its registers by only 0.509 ns
+(``signoff/pending``), then +0.080 ns at the address pins (``A_ADDR[1]`` of the same SRAM).
 
-The timing models are not the late change's. ``make views-compare`` at commit f5292c9 finds 402, 360 and 364 of
-the 2,369 tables with other index points at the slow, typical and fast corners, and values up to 1.40 ns apart at the
-slow corner, the largest on the setup constraint of ``cfg_rst_n``, so a chip that takes the grade times it with the
-grade's own models.
+The timing models are not the late change's. ``make views-compare`` at commit c432efc finds 423, 320 and 366 of the
+2,369 tables with other index points at the slow, typical and fast corners, and values up to 1.80 ns apart at the
+slow corner, the largest on the setup constraint of ``cfg_wdata[9]``, so a chip that takes the grade times it with
+the grade's own models. Against release 1.3's own views (made by ``make views-fast`` in release 1.3's tree,
+``make fast-views-compare FAST_VIEWS_BEFORE=build/oropesa_isp_fast_release/src/build/views/fast``), all 2,369
+tables match at all three corners and no value moves by more than 0.5 ps, so a chip that integrated release 1.3
+keeps its timing.
 
-The grade's power with the workload's activity at 115 MHz is 77.43 mW at the typical corner, against 67.70 mW for
-the late change at 103 MHz: 60.69 mW internal, 16.55 mW switching and 0.19 mW leakage, of which the clock trees
-take 18.75 mW and the SRAMs 11.76 mW. That is 14% more for 12% more clock. The figures are the sign-off's, from
-both designs' whole runs on the mended layouts (``runs/slot-release.rst``).
+The grade's power with the workload's activity at 115 MHz is 76.77 mW at the typical corner, against 67.70 mW for
+the late change at 103 MHz: 60.25 mW internal, 16.33 mW switching and 0.19 mW leakage, of which the clock trees take
+18.24 mW and the SRAMs 11.75 mW. The figures are the sign-off's, from both designs' whole runs
+(``runs/slot-release.rst``).
 
-The grade's metal fill is drawn by the same script with the block's settings, so its layers reach the block's
-figures. The fast part of ``make density`` (``signoff/oropesa_isp_fast_density.toml``, at commit f5292c9) gives every
-rule of the kit's density deck passing but TM2.c, as for the block, with these global figures:
+The grade's metal fill is drawn by the same script with the block's settings. The kit's density deck was not run on
+the mended layout: its run beside the grade's whole sign-off run was stopped when free memory fell under 3 GB.
+Release 1.3's layout passed every rule of the deck but TM2.c (``make density`` at commit 81670b8), and the mend
+changes the wires of five nets.
 
-======== ======== ======== ======== ======== ======== ======== ========= =========
-Activ    GatPoly  Metal1   Metal2   Metal3   Metal4   Metal5   TopMetal1 TopMetal2
-======== ======== ======== ======== ======== ======== ======== ========= =========
-37.98%   26.47%   41.08%   40.81%   42.59%   47.13%   46.44%   33.43%    0.00%
-======== ======== ======== ======== ======== ======== ======== ========= =========
-
-The fill's own window report puts the lowest 800 um window of Metal2 at 28.9% after fill.
-
-``make fill-timing`` times the grade as for the block above, at 8.695 ns. Its metal fill is the block's, 806,674
-rectangles, and the extraction without fill equals the SPEF of the grade's whole sign-off run:
+``make fast-endpoints`` at commit c432efc times the grade with the fill extracted, at 8.695 ns:
 
 ======== ====== ====== ============= ============= ========
 corner   mode   check  no fill       fill          change
 ======== ====== ====== ============= ============= ========
-slow     func   setup  +0.622        +0.506        -0.116
-slow     func   hold   +0.185        +0.228        +0.043
-slow     shift  setup  +1.886        +1.244        -0.642
-slow     shift  hold   +0.185        +0.228        +0.043
-fast     func   setup  +2.090        +2.046        -0.044
-fast     func   hold   +0.025        +0.069        +0.044
-fast     shift  setup  +6.024        +5.824        -0.200
-fast     shift  hold   +0.025        +0.069        +0.044
+slow     func   setup  +0.674        +0.640        -0.033
+slow     func   hold   +0.074        +0.128        +0.054
+slow     shift  setup  +3.363        +3.027        -0.336
+slow     shift  hold   +0.074        +0.128        +0.054
+fast     func   setup  +2.202        +2.188        -0.013
+fast     func   hold   +0.010        +0.029        +0.019
+fast     shift  setup  +6.563        +6.455        -0.108
+fast     shift  hold   +0.010        +0.029        +0.019
 ======== ====== ====== ============= ============= ========
 
-Slack in ns, worst over all three clocks, from ``make fill-timing`` on the layout of commit 64acfc5. The worst setup
-path is the AXI read-valid input into ``u_axi_mgr.u_read_data.entries[1][24]``, without and with fill. The worst
-hold at the fast corner stays at the SRAM data input above (``A_DIN[57]`` of ``u_strip_buf.u_sram[3]``), which the
-fill slows to +0.069 ns. The fill loads the clock nets as well as the data nets, so a path's slack can rise
+Slack in ns, worst over all three clocks. The worst hold at the fast corner stays at the SRAM data input above,
+which the fill slows to +0.029 ns. The fill loads the clock nets as well as the data nets, so a path's slack can rise
 where its capture clock is slowed more than its launch; the paths were not broken down.
 
 Clock tree
 ~~~~~~~~~~
 
 The grade has a ``clk`` tree of one tree per macro-row region under a trunk of the block's own, and spare cells
-(*Floorplan and clocking*, Fast grade, tape-out revision). Release 1.3 introduced both; the mended layout is built by
-the same flow from the mended sources and replaces release 1.3's.
+(*Floorplan and clocking*, Fast grade, tape-out revision), both release 1.3's and unchanged by the mend.
 
 The chip's clock trees see the block's clock pins through these insertion delays, on the sign-off's extraction of
-the mended layout's whole run, registers only (``make clock-arrivals``):
+the grade's whole run at commit c432efc, registers only (``make clock-arrivals``):
 
 =========== ========= ==================== ================ ==================== ================
 clock       corner    earliest to latest   spread           median insertion     SRAM clock pins
 =========== ========= ==================== ================ ==================== ================
-``clk``     slow      2.346 to 2.721 ns    0.375 ns         2.499 ns             1.862 to 2.128 ns
-``clk``     fast      1.033 to 1.202 ns    0.169 ns         1.107 ns             0.822 to 0.949 ns
-``ft_clk``  slow      0.763 to 0.804 ns    0.041 ns
-``ft_clk``  fast      0.358 to 0.390 ns    0.031 ns
-``cfg_clk`` slow      0.635 to 0.641 ns    0.006 ns
-``cfg_clk`` fast      0.276 to 0.282 ns    0.005 ns
+``clk``     slow      2.031 to 2.200 ns    0.168 ns         2.126 ns             1.410 to 1.614 ns
+``clk``     fast      0.907 to 1.008 ns    0.101 ns         0.953 ns             0.633 to 0.736 ns
+``ft_clk``  slow      0.652 to 0.675 ns    0.022 ns
+``ft_clk``  fast      0.310 to 0.327 ns    0.017 ns
+``cfg_clk`` slow      0.765 to 0.782 ns    0.017 ns
+``cfg_clk`` fast      0.341 to 0.349 ns    0.008 ns
 =========== ========= ==================== ================ ==================== ================
 
-Release 1.3's ``clk`` reached its registers over 2.031 to 2.200 ns (slow, median 2.126 ns) and 0.907 to 1.008 ns
-(fast), so a chip that balanced its tree to release 1.3 sees the mended layout's ``clk`` registers about 0.37 ns
-later at the median at the slow corner. The spread, the median and the SRAM clock leads miss the plan's targets for
-this tree (``signoff/pending``). Port delays count from the mean arrival at the port registers as before, and the
-timing models of the views carry the new latencies; the mended views were not compared with release 1.3's (``make
-fast-views-compare`` needs release 1.3's views in a folder of their own).
+These are release 1.3's arrivals. The slow-corner spread (over the plan's 0.15 ns), the lead of
+``u_strip_buf.u_sram[4]``'s clock pin (0.509 ns, under the plan's 0.6 ns; the other ten pins lead by 0.617 to
+0.728 ns) and the clock trees' 18.24 mW (over release 1.2's 18.03 mW) miss the plan's targets for this tree
+(``signoff/pending``); the fast-corner spread and the median insertion delay meet them.
 
 Spare cells
 ^^^^^^^^^^^
 
-The mended layout holds 100 groups of spare cells for later changes made in metal alone, 1,900 cells and 23,950 um2
-(release 1.3: 98 groups). Each
-group has two ``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an ``sg13g2_and2_1``, an
-``sg13g2_or2_1``, two ``sg13g2_xor2_1``, an ``sg13g2_mux2_1``, two ``sg13g2_buf_4`` and an ``sg13g2_sdfrbp_1``, with
-one ``sg13g2_tiehi`` and four ``sg13g2_tielo`` of at most six loads. The instances are named
-``spare_gNNN_KIND_N``, the ties ``spare_gNNN_tie_N`` and their nets ``spare_gNNN_low_N`` and ``spare_gNNN_high_1``.
-Every standard cell has a group within 200 um with no macro in between. The spare flops are sinks of the ``clk``
-tree with their reset held off and their scan enable low, and are in no scan chain.
+The layout holds release 1.3's 98 groups of spare cells for later changes made in metal alone, 1,862 cells and
+23,471 um2, of which the mend uses one, ``spare_g046_or2_1``. Each group has two ``sg13g2_inv_1``, two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, an ``sg13g2_and2_1``, an ``sg13g2_or2_1``, two ``sg13g2_xor2_1``, an
+``sg13g2_mux2_1``, two ``sg13g2_buf_4`` and an ``sg13g2_sdfrbp_1``, with one ``sg13g2_tiehi`` and four
+``sg13g2_tielo`` of at most six loads. The instances are named ``spare_gNNN_KIND_N``, the ties
+``spare_gNNN_tie_N`` and their nets ``spare_gNNN_low_N`` and ``spare_gNNN_high_1``. Every standard cell has a
+group within 200 um with no macro in between (``make fast-spares``: 0 cells out of reach). The spare flops are sinks
+of the ``clk`` tree with their reset held off and their scan enable low, and are in no scan chain.
 
 ``make fast-spares`` writes the list of every spare cell (group, instance, master, place, orientation, tie nets and
-clock net) to ``build/oropesa_isp_fast/spares.csv``. A copy from the mended layout stands in ``runs/fast-spares.csv``
-and one from release 1.3's in ``runs/fast-1.3-spares.csv``. A change made with them is judged by the sign-off's
-frozen check against the final layout that it starts from, with the base layers kept, as the trial in
-``runs/fast-spare-trial.rst`` was.
+clock net) to ``build/oropesa_isp_fast_mend/spares.csv``; a used spare has no tie nets. A copy stands in
+``runs/fast-spares.csv``, and release 1.3's own in ``runs/fast-1.3-spares.csv``. A change made with them is judged
+by the sign-off's frozen check against the final layout that it starts from, with the base layers kept, as the mend
+(``runs/fast-mend.rst``) and the trial in ``runs/fast-spare-trial.rst`` were.

@@ -653,7 +653,7 @@ worst reach             176.9 um
 ======================= ===================================
 
 ``make fast-spares`` checks that every standard cell has a group within 200 um whose straight way to it crosses no
-macro, and writes the hand-off list (``build/oropesa_isp_fast/spares.csv``). The largest change the spares must
+macro, and writes the hand-off list (``build/oropesa_isp_fast_mend/spares.csv``). The largest change the spares must
 carry is a 4-bit equality of two signals, a register bit and a mux select, from groups within reach. The trial of
 such a change has its own flow variant (``make fast-spare-trial``) and is judged by the sign-off's frozen check
 with the base layers kept.

@@ -54,6 +54,7 @@ mend-base           routed    +1.37, +1.90    0, 0              +0.08 (0)       
 mend-eco            routed    +1.37, +1.90    0, 0              +0.08 (0)         base's   0        3.51 of 6.42 mm2
 mend-compact        routed    +1.48, +1.68    0, 0              +0.04 (0)         18 edges 0        3.51 of 5.12 mm2
 mend-fast           routed    +0.64, +1.50    0, 0              +0.06 (0)         5 edges  0        3.56 of 6.42 mm2
+fast-mend           routed    +0.64, +1.59    0, 0              +0.01 (0)         fast-1.3 0        3.55 of 6.42 mm2
 =================== ========= =============== ================= ================= ======== ======== ==================
 
 The cell area includes the macros (2.15 mm2). Global-route rows give the flow's timing after global routing, with the
@@ -92,6 +93,8 @@ record                                    runs
                                           mended layout, not in the table
 ``slot-release.rst``                      mend-base, mend-eco, mend-compact, mend-fast: the four designs laid
                                           out again with the slot-release mend, and their whole sign-off runs
+``fast-mend.rst``                         fast-mend: release 1.3's routed database with the slot-release mend
+                                          wired from one spare cell in metal alone, and its whole sign-off run
 ``release.rst``                           release: the late change with its revision field, both revisions' sign-off;
                                           clean-checkout: ``make signoff`` in one piece, both layouts rebuilt byte for byte
 ========================================= ================================================================

@@ -99,3 +99,39 @@ The spare trial
 ``flow/spare_trial.tcl`` now shares its procedures with the change stage. ``make fast-spare-trial`` on the mended
 database took groups g006 and g019, as on release 1.3, with 9 cells and 25 nets touched, and the router's checks
 passed (0 violations, 0 antennas, no cell added or moved).
+
+The whole run
+-------------
+
+``make signoff-fast THREADS=8 SIGNOFF_ARGS=--record`` at commit c432efc, 118 minutes (DRC 6,777 s):
+
+::
+
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        17 of 17 items passed, 92 s
+   PASS  equiv        6 of 6 items passed, 363 s
+   PASS  electrical   19 of 19 items passed, 518 s
+   PASS  slack        39 of 39 items passed, 559 s
+   PASS  frozen       11 of 11 items passed, 713 s
+   PASS  gatesim      24 of 24 items passed, 975 s
+   PASS  mutants      2 of 2 items passed, 1453 s
+   PASS  lvs          11 of 11 items passed, 2700 s
+   PASS  rtl          7 of 7 items passed, 3673 s
+   PASS  ir           2 of 2 items passed, 3963 s
+   PASS  drc          3 of 3 items passed, 6777 s
+   SIGNOFF PASS oropesa_isp_fast: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check counts no cell added, removed, resized or moved and 5 nets rerouted, the five that the stage
+touched. Setup +0.674 ns at the slow corner and hold +0.010 ns at the fast corner, 80,229 placed cells, 55.3%
+utilization, 76.77 mW with the workload (clock trees 18.24 mW), static IR drop 0.158% VDD and 0.178% VSS, mutants 27
+of 30 and 19 of 20 (survivors 3, 24, 30 and 104): release 1.3's figures. All 8 scan chains shifted, no handshake
+output was unknown after reset, and the outline check passed.
+
+``make clock-arrivals`` on the run's parasitics gives release 1.3's arrivals: ``clk`` registers 2.031 to 2.200 ns at
+the slow corner (spread 0.168 ns, median 2.126 ns) and 0.907 to 1.008 ns at the fast corner (spread 0.101 ns,
+median 0.953 ns); SRAM clock pins lead their registers by 0.509 ns (``u_strip_buf.u_sram[4]``) and 0.617 to 0.728 ns.
+``make fast-views-compare`` against release 1.3's views (``make views-fast`` in release 1.3's tree) finds all 2,369
+tables matching at the three corners, with no value more than 0.5 ps apart.
+
+A run of the kit's density deck on this layout, started beside the whole run with a higher out-of-memory score, was
+stopped by the memory guard when free memory fell under 3 GB, and was not made again.

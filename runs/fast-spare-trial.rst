@@ -131,6 +131,18 @@ The main group's cells lie 47.4 to 58.8 um from their farthest register, and the
 removed, resized and moved 0, nets rerouted 26), and its bad copy failed with 9 of 11 items passed, ``placement``
 and ``base_layers`` failed, as it must.
 
+On the released layout with the mend
+------------------------------------
+
+The fast grade's layout is now release 1.3's with the slot-release mend in metal alone (``runs/fast-mend.rst``),
+and the trial starts from it. ``flow/spare_trial.tcl`` now takes its shared procedures from
+``flow/spare_common.tcl``. At commit fbca5c1 ``make fast-spare-trial`` took groups g006 and g019 with the same nine
+cells as on release 1.3, 25 nets touched (6 tie nets); the router ended with 0 violations after its first pass's 4,
+and no cell was added or moved. ``make fast-spare-trial-frozen`` passed 11 of 11 items (cells added, removed,
+resized and moved 0, nets rerouted 28), and ``make fast-spare-trial-frozen-bad`` failed with 9 of 11 items passed,
+``placement`` and ``base_layers`` failed, as it must. The mend's own spare, ``spare_g046_or2_1``, is in another
+group.
+
 Not checked
 -----------
 

@@ -54,16 +54,16 @@ oropesa_isp_fast,bench_block_cycles,184.9
 oropesa_isp_fast,bench_cycles,52818
 oropesa_isp_fast,bench_fullrate_cycles,38661
 oropesa_isp_fast,bench_pixels_per_cycle,2
-oropesa_isp_fast,cell_area_um2,1.40668e+06
+oropesa_isp_fast,cell_area_um2,1.40014e+06
 oropesa_isp_fast,core_area_um2,6.41949e+06
 oropesa_isp_fast,die_area_um2,6.53109e+06
 oropesa_isp_fast,excepted_endpoints,3446
 oropesa_isp_fast,exceptions,16
-oropesa_isp_fast,hold_slack_ns,0.024941
+oropesa_isp_fast,hold_slack_ns,0.009692
 oropesa_isp_fast,max_delays_ns,8.695
 oropesa_isp_fast,period_ns,8.695
-oropesa_isp_fast,power_mw,77.4263
-oropesa_isp_fast,setup_slack_ns,0.622208
+oropesa_isp_fast,power_mw,76.7729
+oropesa_isp_fast,setup_slack_ns,0.673745
 oropesa_isp_fast,synth_cells,61216
-oropesa_isp_fast,timed_endpoints,54215
-oropesa_isp_fast,wire_length_um,5.88471e+06
+oropesa_isp_fast,timed_endpoints,54173
+oropesa_isp_fast,wire_length_um,6.10461e+06

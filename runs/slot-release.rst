@@ -318,3 +318,41 @@ every overshoot and the median insertion delay with it: four rounds would halve 
 0.15 ns, and would take the median 0.21 ns further over release 1.2's 2.23 ns, with more tree power. The layout keeps
 its one round, and both targets stay listed as missed. A balance that can also take a pad back from a branch that
 came out late was not written.
+
+Whole runs with the IR back-pressure case in noref
+--------------------------------------------------
+
+The locked testbench and the late change's patch later moved the IR back-pressure case into the last phase of
+``noref`` (commit d2c0dd0), so the base lists eleven bench runs and the late change twelve, and every design needs
+its whole run again. The layouts of the base, the late change and the compact derivative are those above; the fast
+grade's is release 1.3's with the mend in metal alone (``runs/fast-mend.rst``).
+
+Base, layout of commit e1cda1a (final DEF 50310c4c), ``make signoff-base THREADS=8 SIGNOFF_ARGS=--record`` at commit
+b2322fc, 121 minutes (DRC 6,879 s):
+
+::
+
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 38 s
+   PASS  equiv        6 of 6 items passed, 270 s
+   PASS  electrical   19 of 19 items passed, 466 s
+   PASS  slack        39 of 39 items passed, 482 s
+   PASS  gatesim      22 of 22 items passed, 1118 s
+   PASS  lvs          11 of 11 items passed, 3501 s
+   PASS  ir           2 of 2 items passed, 3623 s
+   PASS  mutants      2 of 2 items passed, 4380 s
+   PASS  drc          3 of 3 items passed, 6879 s
+   SIGNOFF PASS oropesa_isp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures equal those of the base's earlier whole run (``runs/signoff.csv`` did not change): setup +1.225 ns at
+the slow corner, hold +0.064 ns at the fast corner, 67.69 mW, static IR drop 0.23%, mutants 28 of 30 and 19 of 20
+(survivors 24, 30, 104). All 8 scan chains shifted, no handshake output was unknown after reset, and the outline
+check passed. The 38 input files that the run's report lists have the same content at commit c432efc, the commit of
+the fast grade's run below.
+
+Fast grade, layout of commit fbca5c1 (final DEF a83900f3: release 1.3's with the mend in metal alone,
+``runs/fast-mend.rst``), ``make signoff-fast THREADS=8 SIGNOFF_ARGS=--record`` at commit c432efc, 118 minutes (DRC
+6,777 s): SIGNOFF PASS, 30 passed, with the frozen check against release 1.3's final DEF (11 of 11; 0 cells added,
+removed, resized or moved, 5 nets rerouted). Setup +0.674 ns, hold +0.010 ns, 76.77 mW, clock trees 18.24 mW,
+static IR drop 0.178%, mutants 27 of 30 and 19 of 20: release 1.3's figures. The scan shift, four-state and outline
+checks passed after it.

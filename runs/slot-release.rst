@@ -356,3 +356,11 @@ Fast grade, layout of commit fbca5c1 (final DEF a83900f3: release 1.3's with the
 removed, resized or moved, 5 nets rerouted). Setup +0.674 ns, hold +0.010 ns, 76.77 mW, clock trees 18.24 mW,
 static IR drop 0.178%, mutants 27 of 30 and 19 of 20: release 1.3's figures. The scan shift, four-state and outline
 checks passed after it.
+
+Compact derivative, layout of commit 64acfc5 (final DEF 20b67c11), ``make signoff-compact THREADS=8
+SIGNOFF_ARGS=--record`` at commit c432efc (documents of later commits in the working tree), 106 minutes (DRC 6,048
+s): SIGNOFF PASS, 29 passed. Its figures equal those of its earlier whole run (``runs/signoff.csv`` did not change):
+setup +1.468 ns, hold +0.057 ns, 67.65 mW (clock trees 14.99 mW), static IR drop 0.22%, mutants 28 of 30 and 19 of
+20. The scan shift, four-state and outline checks passed after it.
+
+The late change's whole run with this testbench was not made in this round.

@@ -363,4 +363,33 @@ s): SIGNOFF PASS, 29 passed. Its figures equal those of its earlier whole run (`
 setup +1.468 ns, hold +0.057 ns, 67.65 mW (clock trees 14.99 mW), static IR drop 0.22%, mutants 28 of 30 and 19 of
 20. The scan shift, four-state and outline checks passed after it.
 
-The late change's whole run with this testbench was not made in this round.
+Late change, layout of commit 32af168 (final DEF 4a3c99a5), ``make signoff-eco THREADS=8 SIGNOFF_ARGS=--record`` at
+commit 6bd7c2c, 119 minutes (DRC 7,102 s):
+
+::
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        17 of 17 items passed, 58 s
+   PASS  equiv        6 of 6 items passed, 292 s
+   PASS  electrical   19 of 19 items passed, 361 s
+   PASS  slack        39 of 39 items passed, 371 s
+   PASS  frozen       8 of 8 items passed, 545 s
+   PASS  gatesim      24 of 24 items passed, 709 s
+   PASS  mutants      2 of 2 items passed, 1383 s
+   PASS  lvs          11 of 11 items passed, 3225 s
+   PASS  ir           2 of 2 items passed, 4818 s
+   PASS  drc          3 of 3 items passed, 7102 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS oropesa_isp_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The ECO stays within its limits (goals: 91 cells added of at most 200, 0 moved of at most 500), and the frozen check
+against the base's final DEF counts no cell removed, resized or moved and 157 nets rerouted. Its figures equal those
+of its earlier whole run (``runs/signoff.csv`` did not change): setup +1.225 ns at the slow corner, hold +0.064 ns at
+the fast corner, 67.70 mW with the workload (clock trees 15.13 mW), static IR drop 0.188% VDD and 0.227% VSS,
+mutants 28 of 30 and 19 of 20 (survivors 24, 30 and 104). All 8 scan chains shifted, no handshake output was unknown
+after reset, and the outline check passed.
+
+The files that the base's, the compact derivative's and the fast grade's runs above read (38, 38 and 39 files, by
+the hashes in their reports) have the same content at commit 6bd7c2c, so all four designs passed with the same
+inputs as the late change's run.

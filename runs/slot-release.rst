@@ -393,3 +393,28 @@ after reset, and the outline check passed.
 The files that the base's, the compact derivative's and the fast grade's runs above read (38, 38 and 39 files, by
 the hashes in their reports) have the same content at commit 6bd7c2c, so all four designs passed with the same
 inputs as the late change's run.
+
+Base again, the same layout, ``make signoff-base THREADS=8 SIGNOFF_ARGS=--record`` at commit 6bd7c2c in a working
+tree of that commit beside the main one, with the same build folder, 137 minutes (DRC 8,173 s; a density run shared
+the machine in its last quarter of an hour):
+
+::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        16 of 16 items passed, 48 s
+   PASS  equiv        6 of 6 items passed, 415 s
+   PASS  electrical   19 of 19 items passed, 428 s
+   PASS  slack        39 of 39 items passed, 435 s
+   PASS  gatesim      22 of 22 items passed, 1301 s
+   PASS  lvs          11 of 11 items passed, 2668 s
+   PASS  mutants      2 of 2 items passed, 5057 s
+   PASS  ir           2 of 2 items passed, 5390 s
+   PASS  drc          3 of 3 items passed, 8173 s
+   SIGNOFF PASS oropesa_isp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures equal those of its run at commit b2322fc (``runs/signoff.csv`` did not change), and the scan shift,
+four-state and outline checks passed after it. The base and the late change thus have whole runs at commit 6bd7c2c;
+the compact derivative's run at that commit was started after the base's and stopped within a minute, as it could
+not end in the time left for this round of runs, so the compact derivative's and the fast grade's runs at 6bd7c2c
+are not made.

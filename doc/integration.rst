@@ -616,10 +616,10 @@ the late change at 103 MHz: 60.25 mW internal, 16.33 mW switching and 0.19 mW le
 18.24 mW and the SRAMs 11.75 mW. The figures are the sign-off's, from both designs' whole runs
 (``runs/slot-release.rst``).
 
-The grade's metal fill is drawn by the same script with the block's settings. The kit's density deck was not run on
-the mended layout: its run beside the grade's whole sign-off run was stopped when free memory fell under 3 GB.
-Release 1.3's layout passed every rule of the deck but TM2.c (``make density`` at commit 81670b8), and the mend
-changes the wires of five nets.
+The grade's metal fill is drawn by the same script with the block's settings. The fast part of ``make density`` at
+commit 6bd7c2c gives every rule of the kit's density deck passing but TM2.c on the mended layout, as on release 1.3,
+with release 1.3's global figures to 0.01 points: Activ 38.00%, GatPoly 26.50%, Metal1 41.10%, Metal2 40.86%,
+Metal3 42.55%, Metal4 46.86%, Metal5 46.16%, TopMetal1 33.43% and TopMetal2 0.00% (``runs/fast-mend.rst``).
 
 ``make fast-endpoints`` at commit c432efc times the grade with the fill extracted, at 8.695 ns:
 

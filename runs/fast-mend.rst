@@ -133,5 +133,24 @@ median 0.953 ns); SRAM clock pins lead their registers by 0.509 ns (``u_strip_bu
 ``make fast-views-compare`` against release 1.3's views (``make views-fast`` in release 1.3's tree) finds all 2,369
 tables matching at the three corners, with no value more than 0.5 ps apart.
 
-A run of the kit's density deck on this layout, started beside the whole run with a higher out-of-memory score, was
-stopped by the memory guard when free memory fell under 3 GB, and was not made again.
+The fast part of ``make density`` (the sign-off's DRC check with ``signoff/oropesa_isp_fast_density.toml``, ``--only
+drc -j 4``) on this layout, at commit 6bd7c2c, in 3,637 s beside the base's whole run: every rule but TM2.c passed, as
+on release 1.3. Metal4 and Metal5 moved by 0.01 points, the other layers not at all:
+
+::
+
+   OPEN  drc          3 of 4 items passed, 3637 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1507.68, 1082.97) ...
+   Activ      Density % = 38.00%  [Min = 35.00%,  Max = 55.00%]
+   GatPoly    Density % = 26.50%  [Min = 15.00%]
+   Metal1     Density % = 41.10%  [Min = 35.00%,  Max = 60.00%]
+   Metal2     Density % = 40.86%  [Min = 35.00%,  Max = 60.00%]
+   Metal3     Density % = 42.55%  [Min = 35.00%,  Max = 60.00%]
+   Metal4     Density % = 46.86%  [Min = 35.00%,  Max = 60.00%]
+   Metal5     Density % = 46.16%  [Min = 35.00%,  Max = 60.00%]
+   TopMetal1  Density % = 33.43%  [Min = 25.00%,  Max = 70.00%]
+   TopMetal2  Density % =  0.00%  [Min = 25.00%,  Max = 70.00%]
+   LBE        Density % =  0.00%  [Max = 20.00%]
+
+Earlier runs of the deck beside the grade's and the late change's whole runs were stopped by the memory guard when
+free memory fell under 3 GB.

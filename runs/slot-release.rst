@@ -414,7 +414,29 @@ the machine in its last quarter of an hour):
    SIGNOFF PASS oropesa_isp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The figures equal those of its run at commit b2322fc (``runs/signoff.csv`` did not change), and the scan shift,
-four-state and outline checks passed after it. The base and the late change thus have whole runs at commit 6bd7c2c;
-the compact derivative's run at that commit was started after the base's and stopped within a minute, as it could
-not end in the time left for this round of runs, so the compact derivative's and the fast grade's runs at 6bd7c2c
-are not made.
+four-state and outline checks passed after it.
+
+Compact derivative again, the same layout, ``make signoff-compact THREADS=8 SIGNOFF_ARGS=--record`` at commit 6bd7c2c
+in a working tree of that commit with the same build folder, which built nothing before the sign-off, 92 minutes
+(DRC 5,523 s):
+
+::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        17 of 17 items passed, 62 s
+   PASS  equiv        6 of 6 items passed, 391 s
+   PASS  electrical   19 of 19 items passed, 496 s
+   PASS  slack        39 of 39 items passed, 517 s
+   PASS  gatesim      24 of 24 items passed, 1170 s
+   PASS  lvs          11 of 11 items passed, 2413 s
+   PASS  mutants      2 of 2 items passed, 2966 s
+   PASS  ir           2 of 2 items passed, 3063 s
+   PASS  rtl          7 of 7 items passed, 3273 s
+   PASS  drc          3 of 3 items passed, 5523 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS oropesa_isp_compact: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures equal those of its run at commit c432efc (``runs/signoff.csv`` did not change): setup +1.468 ns, hold
++0.057 ns, 76,326 placed cells, 67.65 mW (clock trees 14.99 mW), mutants 28 of 30 and 19 of 20. All 8 scan chains
+shifted, no handshake output was unknown after reset, and the outline check passed.

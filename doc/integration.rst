@@ -562,7 +562,8 @@ static IR drop                  0.158% VDD, 0.178% VSS at 76.77 mW (typical, wor
 worst setup, hold               +0.674 ns (slow), +0.010 ns (fast) over both modes, at 8.695 ns
 =============================== ==================================================================================
 
-The figures are the sign-off's, from the grade's whole run at commit c432efc (``runs/slot-release.rst``).
+The figures are the sign-off's, from the grade's whole runs at commits c432efc and 6bd7c2c, which give the same
+figures (``runs/slot-release.rst``).
 
 Setup at 115 MHz by interface, at the slow corner on the extraction of ``make fast-endpoints``, without and with the
 fill, on the grade's layout at commit c432efc. The block's share of each ``clk`` port path is 1.013 ns shorter than

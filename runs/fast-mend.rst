@@ -127,6 +127,9 @@ utilization, 76.77 mW with the workload (clock trees 18.24 mW), static IR drop 0
 of 30 and 19 of 20 (survivors 3, 24, 30 and 104): release 1.3's figures. All 8 scan chains shifted, no handshake
 output was unknown after reset, and the outline check passed.
 
+The same run at commit 6bd7c2c (``runs/slot-release.rst``, Whole runs with the IR back-pressure case in noref), 125
+minutes (DRC 7,467 s): SIGNOFF PASS, 30 passed, the frozen check's counts and the figures unchanged.
+
 ``make clock-arrivals`` on the run's parasitics gives release 1.3's arrivals: ``clk`` registers 2.031 to 2.200 ns at
 the slow corner (spread 0.168 ns, median 2.126 ns) and 0.907 to 1.008 ns at the fast corner (spread 0.101 ns,
 median 0.953 ns); SRAM clock pins lead their registers by 0.509 ns (``u_strip_buf.u_sram[4]``) and 0.617 to 0.728 ns.

@@ -440,3 +440,31 @@ in a working tree of that commit with the same build folder, which built nothing
 The figures equal those of its run at commit c432efc (``runs/signoff.csv`` did not change): setup +1.468 ns, hold
 +0.057 ns, 76,326 placed cells, 67.65 mW (clock trees 14.99 mW), mutants 28 of 30 and 19 of 20. All 8 scan chains
 shifted, no handshake output was unknown after reset, and the outline check passed.
+
+Fast grade again, the same layout, ``make signoff-fast THREADS=8 SIGNOFF_ARGS=--record`` at commit 6bd7c2c in the same
+working tree, after the compact derivative's run, 125 minutes (DRC 7,467 s). Before the sign-off the make target
+wrote the change file of the mend in metal alone again and nothing downstream of it was rebuilt:
+
+::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        17 of 17 items passed, 59 s
+   PASS  equiv        6 of 6 items passed, 363 s
+   PASS  electrical   19 of 19 items passed, 480 s
+   PASS  slack        39 of 39 items passed, 492 s
+   PASS  frozen       11 of 11 items passed, 728 s
+   PASS  gatesim      24 of 24 items passed, 1008 s
+   PASS  mutants      2 of 2 items passed, 1594 s
+   PASS  lvs          11 of 11 items passed, 3054 s
+   PASS  ir           2 of 2 items passed, 4021 s
+   PASS  rtl          7 of 7 items passed, 4025 s
+   PASS  drc          3 of 3 items passed, 7467 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF PASS oropesa_isp_fast: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check against release 1.3's final DEF counts no cell added, removed, resized or moved and 5 nets
+rerouted. The figures equal those of its run at commit c432efc (``runs/signoff.csv`` did not change): setup +0.674
+ns, hold +0.010 ns, 80,229 placed cells, 76.77 mW (clock trees 18.24 mW), static IR drop 0.178%, mutants 27 of 30
+and 19 of 20 (survivors 3, 24, 30 and 104). All 8 scan chains shifted, no handshake output was unknown after reset,
+and the outline check passed. All four designs thus have whole runs with SIGNOFF PASS at commit 6bd7c2c.
